@@ -1,0 +1,149 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second time later from the plan
+and the requirements alone. Each finding below came with a failing case.
+The fix is in the specification, and the last column names the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At two samples a cycle the column pass emits two positions per
+       cycle, but a quantization word held one position, so a tile needed
+       384 reads and image tiles ran at 0.67 pixel a cycle.
+     - high
+     - A word holds the two 14-bit reciprocals of the two positions emitted
+       together, 32 words per component, 192 reads a tile.
+     - bench ``workload`` (throughput goal with image tiles of under 256
+       symbols); image coder unit test against the arithmetic over both
+       tables
+   * - R2
+     - Two releases in one cycle gave one toggle, and toggles on
+       consecutive cclk edges made a 0.9 ns pulse that a tclk sampler
+       misses. A lost credit never returns.
+     - high
+     - Credit queue per lane, toggles at least 8 cclk cycles apart, reset
+       credits through the same queue; stated as an interface rule.
+     - bench front-end model samples the toggle through two tclk flops and
+       checks the count in every run; ``lane_reset``; buffer manager unit
+       test
+   * - R3
+     - A cclk reset cleared the toggle flop and returned a credit for each
+       free buffer, so the front end held up to 5 credits for 2 buffers.
+     - high
+     - Credit logic and toggle flop take the lane reset only; after a cclk
+       reset only the credits of lost tiles come back.
+     - bench ``cclk_reset``
+   * - R4
+     - A cclk reset cleared the bridge acknowledge before hclk saw it; the
+       slave hung and the write ran again at the release.
+     - high
+     - The cclk reset is synchronized into hclk; accesses during it and a
+       pending handshake end with ERROR; a new request waits for the
+       acknowledge to be seen low.
+     - bench ``cclk_reset``; AHB unit test
+   * - R5
+     - With the east port stalled, flat tiles were credited at their
+       decision and about 21 descriptors piled up; any finite queue
+       overflows.
+     - high
+     - A flat tile is released only once it holds a descriptor entry.
+     - bench ``backpressure``
+   * - R6
+     - The mixed-tile release bound ignored pixels still in the read
+       pipeline; four escapes could take a tile over raw after its buffer
+       was credited.
+     - high
+     - The bound adds 29 bits for every pixel of the tile that the palette
+       coder has not yet seen.
+     - bench ``near_raw``; palette coder unit test of the bound
+   * - R7
+     - The 5-cycle bound cannot hold while the coder serves the other head.
+     - high
+     - The bound is the decision latency: 5 cycles after the last write,
+       or 1 cycle after the previous pass's last read.
+     - assertion in ``buffer_manager``, live in every bench run
+   * - R8
+     - No store for 4:2:0 chroma, whose last row comes from the tile's last
+       quad.
+     - medium
+     - A chroma store for two tiles in ``color_convert``.
+     - first synthesis cell count; bench ``workload`` with back-to-back
+       image tiles
+   * - R9
+     - A straight cclk spine takes 62 to 75 ps of the 80 ps skew budget.
+     - medium
+     - Balanced trunk to 8 taps at equal wire length, leaf trees from the
+       taps.
+     - clock skew script after the clock tree (not yet run)
+   * - R10
+     - The west fifth came to about 81% utilization against 52% overall.
+     - medium
+     - Classifiers move east of the buffer columns, beside the buffer
+       manager.
+     - utilization by region at placement (floorplan check)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The front end sends tiles while the cclk reset holds the receive
+       path. Nobody sees the headers, no credit returns, and the lane stops
+       for good.
+     - high
+     - The lane counts headers that arrive while it is held, in tclk and
+       reset by the lane reset only; each returns its credit after the
+       reset.
+     - bench ``cclk_reset`` (tiles sent during the reset)
+   * - S2
+     - A flat tile released at its decision takes a descriptor before an
+       earlier image tile of its head that waits for the coder, so the
+       old picture can overwrite the new one.
+     - high
+     - Tiles of one head start in arrival order; a flat tile waits behind
+       an earlier tile of its head.
+     - bench scoreboard (per-head order) in ``backpressure`` and
+       ``workload``
+   * - S3
+     - The encoder's reset credits are lost when the front end leaves its
+       reset later, or doubled when only the encoder's lane is reset.
+     - medium
+     - ``tileN_rst_n`` resets the front end's credit logic too; the front
+       end samples from 16 tclk cycles after it; the encoder's first toggle
+       comes at least 64 cclk cycles after the release.
+     - bench ``lane_reset``
+   * - S4
+     - A table write after disable but while a tile is still coded replaces
+       a Huffman lookup and corrupts the tile.
+     - high
+     - Disable stops new tiles only; STATUS.BUSY; table accesses answer
+       ERROR unless disabled and idle, judged in cclk.
+     - bench ``registers``
+   * - S5
+     - An hclk reset clears the bridge payload while cclk still samples it,
+       so the wrong register is written.
+     - high
+     - Only the request is reset; the payload changes only while no
+       request is up and the synchronized acknowledge is low.
+     - bench ``hclk_reset``; AHB unit test

@@ -1,0 +1,302 @@
+Voghera-ENC interface
+=====================
+
+This is what is seen at the ports and registers of ``voghera_enc``. The
+coding rules and formats behind it are in the specification
+(doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``tclk0``, ``tclk1``
+     - in
+     - 1
+     - own
+     - forwarded lane clock, 400 MHz, 45 to 55% duty
+   * - ``tclk0_rst_n``, ``tclk1_rst_n``
+     - in
+     - 1
+     - async
+     - lane reset, active low, also resets the front end's credit logic
+   * - ``tile0_data``, ``tile1_data``
+     - in
+     - 16
+     - tclkN, both edges
+     - half-words, low half on the rising edge
+   * - ``tile0_ctrl``, ``tile1_ctrl``
+     - in
+     - 2
+     - tclkN, both edges
+     - bit 0 valid half, bit 1 header half
+   * - ``tile0_credit``, ``tile1_credit``
+     - out
+     - 1
+     - async
+     - one toggle for each credit
+   * - ``cclk``
+     - in
+     - 1
+     - own
+     - core clock, 1.11 GHz
+   * - ``cclk_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, at least 8 tclk cycles long
+   * - ``stream_data``
+     - out
+     - 64
+     - cclk
+     - coded tile words
+   * - ``stream_sideband``
+     - out
+     - 8
+     - cclk
+     - first, last, head, tile sequence number
+   * - ``stream_valid``
+     - out
+     - 1
+     - cclk
+     - a word is offered
+   * - ``stream_ready``
+     - in
+     - 1
+     - cclk
+     - the network engine takes the word
+   * - ``hclk``
+     - in
+     - 1
+     - own
+     - AHB clock, 400 MHz
+   * - ``hclk_rst_n``
+     - in
+     - 1
+     - async
+     - HRESETn
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``scan_enable``, ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - shift only
+     - chains 0 to 4 cclk, 5 tclk0, 6 tclk1, 7 hclk
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Timing
+   * - tile data and control
+     - valid from 200 ps before to 200 ps after each tclkN edge at the
+       pins, at every corner
+   * - ``stream_*`` outputs
+     - output delay 405 ps of the cclk period
+   * - ``stream_ready``
+     - input delay 450 ps
+   * - AHB inputs
+     - input delay 1.25 ns of the hclk period
+   * - AHB outputs
+     - output delay 1.125 ns
+   * - ``tileN_credit``
+     - asynchronous, from one flop, bounded to 0.9 ns inside the block
+   * - every input
+     - driven by BUFx4_ASAP7_75t_R; every output loaded with 10 fF
+
+Lane protocol
+-------------
+
+Words, tiles and pixel packing are given in the specification (Lane
+input). The rules that a front end must keep:
+
+* It sends a tile only while it holds a credit. It starts with no credit
+  after ``tileN_rst_n`` and counts one credit for each change of
+  ``tileN_credit``, sampled through two flops on tclkN from 16 tclk cycles
+  after the reset is released.
+* A tile is a header word and exactly 192 pixel words. Idle halves
+  (``ctrl[0]`` = 0) may come anywhere.
+* ``tileN_rst_n`` resets the front end's credit logic as well as the lane.
+
+The encoder returns credits as the specification states (Credits). The
+toggles are at least 8 cclk cycles apart, and the first after a lane reset
+comes at least 64 cclk cycles after the release.
+
+Stream protocol
+---------------
+
+A word moves on a rising cclk edge where ``stream_valid`` and
+``stream_ready`` are both 1. ``stream_valid`` does not fall while a word
+waits, and the word and sideband do not change until it is taken.
+``stream_ready`` may stay low for any time; the lanes are then held by
+their credits and no tile is lost. The header word and sideband are given
+in the specification (Output stream).
+
+AHB-Lite slave
+--------------
+
+A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]``
+set. IDLE and BUSY transfers complete with OKAY and no wait. Every other
+transfer goes through the register bridge into cclk and takes about four
+to eight hclk wait states. Only word transfers are taken: ``hsize`` other
+than 2 or ``haddr[1:0]`` other than 0 ends with ERROR. An ERROR takes two
+cycles as AHB-Lite states (``hresp`` 1 with ``hreadyout`` 0, then
+``hresp`` 1 with ``hreadyout`` 1), and read data is then 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - 0 ENABLE: tiles may start
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - 0 BUSY: a coded tile is between its start and its decision, or a
+       raw read is waiting or running; 7:4 buffer n not free
+   * - 0x008
+     - EDGE
+     - RW
+     - 0x0040_0020
+     - 7:0 LEVEL (channel difference above which a pair is an edge);
+       24:16 COUNT (edge count at or above which a tile of more than 8
+       colors is mixed)
+   * - 0x010
+     - FLAT_TILES
+     - RO
+     - 0
+     - tiles started as flat
+   * - 0x014
+     - TEXT_TILES
+     - RO
+     - 0
+     - tiles started as text
+   * - 0x018
+     - IMAGE_TILES
+     - RO
+     - 0
+     - tiles started as image
+   * - 0x01C
+     - MIXED_TILES
+     - RO
+     - 0
+     - tiles started as mixed
+   * - 0x020
+     - RAW_TILES
+     - RO
+     - 0
+     - tiles whose decision was raw
+   * - 0x024
+     - SENT_TILES
+     - RO
+     - 0
+     - tiles whose last word has been taken at the east port
+   * - 0x400 + 4 i
+     - QUANT[i], i = 0 to 63
+     - RW, table
+     - none
+     - 27:0 the table word (see the specification, Quantization)
+   * - 0x800 + 8 i
+     - HUFF_LO[i], i = 0 to 255
+     - RW, table
+     - none
+     - bits 31:0 of Huffman entry i
+   * - 0x804 + 8 i
+     - HUFF_HI[i]
+     - RW, table
+     - none
+     - bits 63:32 of Huffman entry i
+
+Counters are 32 bits, wrap, and are cleared by the cclk reset only. Writes
+to read-only registers are ignored with OKAY. Addresses not listed read 0,
+ignore writes and answer OKAY. Registers that are not listed bits read 0.
+
+A write of HUFF_LO is held in a write register and does not reach the
+table. A write of HUFF_HI writes the whole entry i, with the held low word
+as bits 31:0. Software therefore writes the low word of an entry first. A
+read of either half reads the entry from the table.
+
+Table accesses (QUANT, HUFF_LO, HUFF_HI) are taken only while
+``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0, both judged in cclk in the
+cycle that performs the access. Otherwise they end with ERROR and change
+nothing. The tables have no reset value, so software loads both before it
+sets ``CTRL.ENABLE``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - both heads have a tile that can start in the same cycle
+     - the head that did not start the previous tile goes first
+   * - a flat tile behind an earlier tile of its head that waits for the
+       coder
+     - the flat tile waits; tiles of one head leave in arrival order
+   * - two buffers of one head released in the same cycle, or a release
+       during the credit spacing
+     - both credits are queued and sent as toggles 8 cclk cycles apart
+   * - a table access while ``CTRL.ENABLE`` is 1 or ``STATUS.BUSY`` is 1
+     - ERROR, the table is unchanged and the coder's lookups are unaffected
+   * - ``CTRL.ENABLE`` cleared while tiles are coded
+     - no new tile starts; started tiles finish and are sent;
+       ``STATUS.BUSY`` falls after the last decision
+   * - an AHB access while ``cclk_rst_n`` is asserted (as seen in hclk)
+     - ERROR, nothing is written
+   * - an AHB access whose handshake is pending when ``cclk_rst_n`` is
+       asserted
+     - ERROR; the access may or may not have been performed before the
+       reset, and the reset clears the registers either way
+   * - an AHB access in the first cycle after ``cclk_rst_n`` is seen
+       released in hclk
+     - performed once, normally
+   * - ``hclk_rst_n`` asserted during an access
+     - the access is abandoned on the AHB side; if the cclk side has taken
+       its request it completes there once, otherwise it never happens
+   * - an AHB access in the first cycle after ``hclk_rst_n`` is released
+     - performed once, after any acknowledge still in flight has been seen
+       low
+   * - a header word while the receive path is held by the cclk reset
+     - the tile is dropped and its credit returned after the reset
+   * - ``tileN_rst_n`` while a tile is written
+     - the partial tile is dropped; ready and coding tiles of that head are
+       sent
+   * - ``stream_ready`` held low
+     - tiles wait in staging and buffers; credits hold the lanes; no tile
+       is lost

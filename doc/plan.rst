@@ -1,0 +1,741 @@
+Voghera-ENC specification
+=========================
+
+Voghera-ENC is the screen-content tile encoder of a dual-head KVM extender
+chip. It takes changed 16x16 tiles of 24-bit RGB from two capture lanes, one
+for each display head, and codes each tile as one color, palette runs,
+baseline DCT or raw, whichever is shortest for its class. The coded tiles
+leave on one 64-bit stream port towards the network engine. Registers and
+the two coding tables sit behind a 32-bit AHB-Lite slave.
+
+The block is one flat ASAP7 level named ``voghera_enc``, closed at 1.11 GHz
+at the SS corner (0.63 V, 100 C). It holds about 48,000 placed cells and
+eight SRAM macros. The top module and the sign-off configuration carry the
+same name.
+
+The ports, the register map and the table formats are in the interface
+document (doc/interface.rst). This document gives the function, the
+arithmetic, the schedule, the units and the physical plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+     - Contents
+   * - cclk
+     - ``cclk``
+     - 0.9009 ns (1.11 GHz)
+     - chip PLL
+     - everything not listed below
+   * - tclk0, tclk1
+     - ``tclk0``, ``tclk1``
+     - 2.5 ns, 45 to 55% duty
+     - forwarded with each lane
+     - DDR capture, word assembly, FIFO write side, dropped-header count
+   * - hclk
+     - ``hclk``
+     - 2.5 ns
+     - fabric
+     - AHB-Lite slave and its half of the register bridge
+
+All four clocks are asynchronous to each other. Setup uncertainty is 2% of
+each period (18 ps on cclk, 50 ps on the others) and hold uncertainty is
+10 ps.
+
+Each domain has its own active-low reset input: ``cclk_rst_n``,
+``tclk0_rst_n``, ``tclk1_rst_n`` and ``hclk_rst_n`` (the AHB HRESETn). Each
+is asserted asynchronously and released through a two-stage reset
+synchronizer in its domain. Functional registers take a synchronous reset
+from that synchronizer, because no ASAP7 scan flop has an asynchronous
+clear. Only the synchronizer flops have one, and they stay off the scan
+chains. Three more synchronized copies are used:
+
+* each lane reset in cclk (``lane_rst`` for lanes 0 and 1),
+* the cclk reset in each tclk domain (``rx_hold``), which holds the lane's
+  receive path while the cclk side is in reset,
+* the cclk reset in hclk, which turns every AHB access into an ERROR.
+
+There are two modes. ``func`` runs the clocks above with ``scan_enable``
+and ``test_mode`` at 0. ``shift`` is scan shift at 100 MHz: every clock port
+runs at 10 ns, and ``scan_enable`` and ``test_mode`` are 1.
+
+Lane input
+----------
+
+Each lane carries 16 data bits and 2 control bits on both edges of its
+forwarded clock. The half on the rising edge comes first in time, then the
+half on the falling edge. ``tileN_ctrl[0]`` marks a valid half and
+``tileN_ctrl[1]`` marks a half of the header word. Invalid halves are
+skipped, so a word can straddle a clock cycle.
+
+Valid halves are paired into 32-bit words in arrival order, the first half
+of each pair being bits 15 to 0. A valid half with ``ctrl[1]`` set whose
+pair is still open restarts the pairing, so a header word always begins on
+its own first half. A word is a header word when its first half had
+``ctrl[1]`` set.
+
+A tile is one header word followed by 192 pixel words. The header word is
+opaque to the encoder and is passed through to the output. The pixel words
+hold the tile's 256 pixels in raster order, each pixel 24 bits
+(R in bits 23 to 16, G in 15 to 8, B in 7 to 0). The pixel words form one
+little-endian bit string, so four pixels fill three words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel of the group
+     - Bits
+   * - p0
+     - w0[23:0]
+   * - p1
+     - {w1[15:0], w0[31:24]}
+   * - p2
+     - {w2[7:0], w1[31:16]}
+   * - p3
+     - w2[31:8]
+
+A header word arriving before a tile's 192 pixel words are complete is
+outside the protocol. The encoder then drops the partial tile and starts a
+new one, but its credits are not corrected.
+
+A lane at full rate moves one word each tclk cycle, so a tile takes 193
+tclk cycles (482.5 ns, or 535.6 cclk cycles). Both lanes together deliver
+2 x 256 / 482.5 ns = 1061 Mpixel/s after header words.
+
+Credits
+~~~~~~~
+
+The lane may only start a tile while it holds a credit, and one tile spends
+one credit. The encoder returns credits by toggling ``tileN_credit``, one
+toggle for each credit.
+
+* After its lane reset the encoder holds the toggle at 0 and returns one
+  credit for each free buffer of that head. The first toggle comes no
+  sooner than 64 cclk cycles (57.7 ns) after the lane reset is released
+  inside the encoder.
+* A buffer of the head that becomes free returns one credit.
+* A tile lost to a cclk reset returns its credit. This covers tiles in a
+  buffer at the reset and tiles whose header arrives while the receive path
+  is held (see the resets below).
+* Toggles are at least 8 cclk cycles (7.2 ns) apart. Credits that are due
+  together are queued.
+
+The front end must reset its credit count and its toggle sampler from the
+same ``tileN_rst_n`` and must sample the toggle from 16 tclk cycles after
+that reset is released. It samples through two flops on tclk and counts
+one credit for each change. Toggles that are 7.2 ns apart are seen
+reliably by such a sampler. The front end starts with no credit after
+reset and holds at most two.
+
+Tile buffers and the schedule
+-----------------------------
+
+Each head has two tile buffers, one 128x64 SRAM each. A buffer word holds
+two horizontally adjacent pixels of one row: bits 23 to 0 the pixel of
+even x, bits 47 to 24 the pixel of odd x, and bits 63 to 48 zero. Word
+address = 8 y + x / 2.
+
+A buffer moves through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - free
+     - no tile
+   * - filling
+     - the tile writer of its head is writing a tile
+   * - ready
+     - the tile and its class are complete and wait to start
+   * - coding
+     - the tile reader is reading it, or it waits for its mixed-tile decision
+   * - raw read
+     - it is read again for raw output
+
+Buffers 0 and 1 belong to head 0, buffers 2 and 3 to head 1. The tile
+writer takes the head's free buffer at a header word. When both are free it
+takes the lower one.
+
+Starting a tile
+~~~~~~~~~~~~~~~
+
+A tile starts when it takes its place in the output order. Tiles of one
+head start in their arrival order, flat tiles included, so a flat tile
+waits behind an earlier tile of its head. When both heads have a tile that
+can start in the same cycle, the head that did not start the previous tile
+goes first. A tile can start only while the encoder is enabled
+(``CTRL.ENABLE``).
+
+* A flat tile can start when ``stream_out`` has a free descriptor entry. It
+  needs no coder. Its buffer is released when it starts.
+* Any other tile can start when the coder can take it: the tile reader is
+  idle or in the last read of its current pass, no raw read is waiting, a
+  staging half is free, and a descriptor entry is free.
+
+Release rules
+~~~~~~~~~~~~~
+
+* A flat tile is released when it starts.
+* A text or image tile is released in the cycle after the last read of
+  its pass. An image tile's raw copy goes into staging SRAM 0 during that
+  pass.
+* A mixed tile is released after its last read when its palette code so
+  far, plus the longest code that its open run can still take, plus 29 bits
+  for each pixel still in the read pipeline, cannot exceed 6144 bits. The
+  longest code of an open run is its index field, its escape color if it
+  has one, and 17 bits of run length. Otherwise the buffer stays in coding
+  until the decision. If the decision is raw, the buffer is read again
+  (raw read) into staging SRAM 0 and released after that pass, otherwise it
+  is released at the decision.
+
+Decision bound
+~~~~~~~~~~~~~~
+
+The coder's first read of a tile comes no later than 5 cclk cycles after
+the buffer write of its last pixel, or 1 cycle after the coder's last read
+of the previous pass when that pass is still running at the last write.
+This is the reading of the requirement's 5-cycle decision that the lane
+budget below needs. The bound holds while the tile is the oldest of its
+head, the encoder is enabled, and a staging half and a descriptor entry are
+free. An assertion in ``buffer_manager`` checks both cases in every
+simulation run.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+From a tile's last pixel at the pins, the lane needs that buffer's credit
+back within one tile period (535.6 cclk cycles), while it sends the next
+tile into the other buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - cclk cycles
+   * - the other head's read pass, when both heads finish together
+     - 256
+   * - this tile's read pass
+     - 256
+   * - input latency, capture to buffer write (FIFO and unpacking)
+     - 10
+   * - decision
+     - 5
+   * - release
+     - 1
+   * - credit toggle through the front end's synchronizer
+     - 8
+   * - total
+     - 536
+
+The total is 0.4 cycles over the tile period. When both heads finish
+together the later lane therefore slips one tclk cycle once, after which
+the phase difference between the lanes holds at full rate. Any further
+cycle in this chain stalls a lane. The goal is at least 1055 Mpixel/s on
+both lanes together against the 1061 that they deliver.
+
+At ``TRANSFORM_WIDTH`` = 1, or for an image tile of more than 256 Huffman
+symbols, the image path takes more than 256 cycles a tile, and image
+content sustains 0.67 pixel a cycle. The tile reader then waits at block
+boundaries and the credits hold the lanes.
+
+Classification
+--------------
+
+The classifier of each head sees the tile's pixels in raster order as they
+are written. It keeps:
+
+* the first eight distinct colors in raster order (the palette, index 0 to
+  7 in order of first appearance),
+* whether a ninth distinct color appeared,
+* the edge count, the number of neighbour pairs whose largest channel
+  difference max(|dR|, |dG|, |dB|) is above ``EDGE.LEVEL``, over all left
+  pairs (x >= 1) and upper pairs (y >= 1). At most 480 pairs exist.
+
+At the last pixel the class is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Rule
+     - Coding
+   * - flat
+     - one color
+     - the color in the header word, no payload
+   * - text
+     - 2 to 8 colors
+     - palette
+   * - image
+     - more than 8 colors and edge count below ``EDGE.COUNT``
+     - DCT, or raw when longer than raw
+   * - mixed
+     - more than 8 colors and edge count at or above ``EDGE.COUNT``
+     - palette with escapes or DCT, whichever is shorter, or raw when both
+       are longer than raw
+
+``EDGE.LEVEL`` and ``EDGE.COUNT`` are sampled at the tile's first pixel
+and hold for that tile. The palette of each buffer is kept
+until the buffer is released.
+
+Scan order
+----------
+
+The tile reader reads a tile once, one pixel a cycle, in this order: the
+four 8x8 blocks in raster order (top left, top right, bottom left, bottom
+right), inside each block its sixteen 2x2 quads in raster order, and inside
+each quad the pixels top left, top right, bottom left, bottom right. For
+scan index s (0 to 255), with b = s / 64, q = (s / 4) mod 16, p = s mod 4:
+
+* x = 8 (b mod 2) + 2 (q mod 4) + (p mod 2)
+* y = 8 (b / 2) + 2 (q / 4) + (p / 2)
+
+Palette runs, the raw payload and the image coder's input all follow the
+scan order.
+
+Palette coding
+--------------
+
+A palette payload is the palette followed by runs.
+
+* Palette: n colors of 24 bits each, index 0 first. For a text tile n is
+  its color count (2 to 8); for a mixed tile n is 8. The header word
+  carries n.
+* Runs: a run is a maximal sequence of pixels in scan order with the same
+  24-bit color. Each run is coded as its index field, then for an escape
+  its 24-bit color, then the Exp-Golomb code of order 0 of its length minus
+  one.
+* Index field: w bits, w = 1 for n = 2, 2 for n = 3 or 4, 3 for n = 5 to 8
+  on text tiles. Mixed tiles use w = 4, where values 0 to 7 are palette
+  indices and 8 is the escape. Values 9 to 15 are never sent.
+* Exp-Golomb order 0 of value v: as many zeros as the bit length of v + 1
+  minus one, then v + 1 in binary. Lengths 1 to 256 take 1 to 17 bits.
+
+Every field is sent most significant bit first. A text tile takes at most
+8 x 24 + 256 x (3 + 1) = 1,216 bits, so it never needs raw. The longest code
+of a single escape pixel is 4 + 24 + 1 = 29 bits.
+
+Image coding
+------------
+
+The image coder follows the baseline sequential DCT coder of "The JPEG
+Still Picture Compression Standard" (Wallace): sections 4.1 (FDCT), 4.2
+(quantization), 4.3 (DC coding and zig-zag sequence), 6.2 (coding order
+and interleaving) and 7.1 to 7.2 (intermediate entropy coding
+representation and variable-length entropy coding). The arithmetic below is
+this design's own and is exact, so the model and the RTL agree bit for
+bit.
+
+Color conversion and 4:2:0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each pixel, with >> an arithmetic shift and clamp to 0 to 255::
+
+    Y  = clamp((  77 R + 150 G +  29 B + 128) >> 8)
+    Cb = clamp(((-43 R -  85 G + 128 B + 128) >> 8) + 128)
+    Cr = clamp(((128 R - 107 G -  21 B + 128) >> 8) + 128)
+
+Each 2x2 quad gives one Cb and one Cr sample,
+(c0 + c1 + c2 + c3 + 2) >> 2 over its four pixels. Samples enter the
+transform level-shifted, as value minus 128 (signed, -128 to 127).
+
+A tile gives six 8x8 blocks, coded in this order: Y0 (top left), Y1 (top
+right), Y2 (bottom left), Y3 (bottom right), Cb, Cr. Chroma sample (cx, cy)
+comes from the quad at tile position (2 cx, 2 cy).
+
+Forward DCT
+~~~~~~~~~~~
+
+The transform is separable, a row pass and then a column pass, with the
+coefficient table C[k][n] = round(4096 x c(k)/2 x cos((2n+1) k pi / 16)),
+c(0) = 1/sqrt(2), c(k) = 1 otherwise, rounded half away from zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - C[k][0..7]
+   * - 0
+     - 1448 1448 1448 1448 1448 1448 1448 1448
+   * - 1
+     - 2009 1703 1138 400 -400 -1138 -1703 -2009
+   * - 2
+     - 1892 784 -784 -1892 -1892 -784 784 1892
+   * - 3
+     - 1703 -400 -2009 -1138 1138 2009 400 -1703
+   * - 4
+     - 1448 -1448 -1448 1448 1448 -1448 -1448 1448
+   * - 5
+     - 1138 -2009 400 1703 -1703 -400 2009 -1138
+   * - 6
+     - 784 -1892 1892 -784 -784 1892 -1892 784
+   * - 7
+     - 400 -1138 1703 -2009 2009 -1703 1138 -400
+
+For block sample s[y][x]::
+
+    R[y][k] = (sum over x of C[k][x] s[y][x] + 512) >> 10        row pass
+    F[v][u] = (sum over y of C[v][y] R[y][u] + 8192) >> 14       column pass
+
+R has two fraction bits and fits 12 signed bits. F is the coefficient at
+the scale of the JPEG definition, F[0][0] being eight times the block mean.
+Against the real-valued DCT the error is measured by the model over the
+test cases and reported in its output. At ``TRANSFORM_WIDTH`` = 2 each
+pass makes two outputs a cycle, 32 cycles a block and 192 a tile. The
+column pass emits column u = 0 to 7 in turn, and in each column the pairs
+(v = 2p, v = 2p + 1) for p = 0 to 3. Emission index e = 4 u + p.
+
+Quantization
+~~~~~~~~~~~~
+
+The quantization table holds reciprocals, two 14-bit fields a word. Word e
+(luma) or 32 + e (chroma) holds in bits 13 to 0 the reciprocal for
+(v = 2p, u) and in bits 27 to 14 the one for (v = 2p + 1, u), so each
+emission cycle reads one word and a tile needs 192 reads. With reciprocal
+r::
+
+    q = sign(F) x min(1023, (|F| x r + 4096) >> 13)
+
+Software writes r = round(8192 / Q) for a step Q of 1 to 255. A zero
+reciprocal codes every coefficient at that position as 0.
+
+Zig-zag, DC prediction and Huffman coding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 quantized coefficients of a block are coded in the zig-zag order of
+the JPEG paper (section 4.3). The DC coefficient is coded as the
+difference from the previous block's DC of the same component, with Y0 to
+Y3 sharing one predictor. All three predictors start at 0 for each tile,
+so each tile decodes alone.
+
+Each coefficient value v is sent as a size and amplitude bits as in the
+JPEG paper (section 7.1): size is the bit length of |v| (0 for v = 0), and
+the amplitude bits are the low size bits of v for v > 0, or of v - 1 for
+v < 0.
+
+* DC: the code of symbol DC size, then the amplitude bits of the
+  difference. Sizes run from 0 to 11.
+* AC: for each nonzero coefficient in zig-zag positions 1 to 63, with run
+  r of zeros before it: while r > 15, send ZRL (symbol 0xF0) and take 16
+  from r; then send symbol 16 r + size and the amplitude bits. If the last
+  nonzero coefficient is before position 63 (or there is none), send EOB
+  (symbol 0x00).
+
+Codes come from the Huffman table, one 64-bit entry per symbol. AC symbol
+RS is at address RS. DC size s is at address 16 (s + 1), an entry that no
+AC symbol uses. An entry holds the luma code in bits 15 to 0 with its
+length (0 to 16) in bits 20 to 16, and the chroma code in bits 47 to 32
+with its length in bits 52 to 48. The code is the low ``length`` bits of
+its field, sent most significant bit first. A length of 0 sends nothing.
+Blocks Y0 to Y3 use the luma codes and Cb and Cr the chroma codes.
+
+The Huffman coder emits one symbol (code and amplitude, at most 27 bits) a
+cycle and skips zero runs by a search over the block's nonzero flags, so a
+block takes one cycle for each symbol.
+
+Raw coding
+----------
+
+A raw payload is the tile's 256 pixels in scan order, 24 bits each (R
+first), 6144 bits in 96 words.
+
+Mode decision
+-------------
+
+Let P be the palette payload's length in bits and I the image payload's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Output
+   * - flat
+     - one color
+   * - text
+     - palette
+   * - image
+     - DCT if I <= 6144, else raw
+   * - mixed
+     - palette if P <= 6144 and P <= I; DCT if I <= 6144 and I < P; raw
+       if both exceed 6144
+
+A coder stops writing a result once it passes 6144 bits, so a result takes
+at most 97 words of staging.
+
+Bit packing and staging
+-----------------------
+
+Each bit packer appends codes of 0 to 48 bits, one a cycle, most
+significant bit first, into 64-bit words whose first bit is bit 63. At the
+end of a tile the last word is padded with zeros. Packer 0 serves the
+palette coder and the raw copy and writes staging SRAM 0; packer 1 serves
+the Huffman coder and writes staging SRAM 1.
+
+Each staging SRAM has two halves of 128 words. A coded tile takes the same
+half in both SRAMs from its start until ``stream_out`` has sent it. Writes
+take the port first, and a read of ``stream_out`` waits for a cycle with no
+write.
+
+Output stream
+-------------
+
+A tile leaves the east port as its header word followed by its payload
+words, ceil(bits / 64) of them. Words move on each cclk edge where
+``stream_valid`` and ``stream_ready`` are both 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the header word
+     - Content
+   * - 31:0
+     - the lane's header word
+   * - 33:32
+     - coding: 0 one color, 1 palette, 2 DCT, 3 raw
+   * - 35:34
+     - class: 0 flat, 1 text, 2 image, 3 mixed
+   * - 36
+     - head
+   * - 39:37
+     - palette size n minus 1 for palette coding, else 0
+   * - 63:40
+     - one color: the color. Otherwise bits 52 to 40 hold the payload
+       length in bits and bits 63 to 53 are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sideband bit
+     - Content
+   * - 0
+     - first word of a tile (the header word)
+   * - 1
+     - last word of a tile
+   * - 2
+     - head
+   * - 7:3
+     - tile sequence number modulo 32, counted over all tiles sent since
+       the cclk reset
+
+Tiles leave in the order in which they started. Within one head that is
+the arrival order. Across heads it follows the start rule above.
+
+Resets of one domain
+--------------------
+
+``tclkN_rst_n`` alone
+  Resets that lane's capture, word assembly, FIFO write side and
+  dropped-header count, and through ``lane_rst`` the FIFO read side, the
+  tile writer, the classifier and the credit logic. A tile being written is
+  dropped and its buffer freed. Ready and coding tiles of that head are
+  coded and sent as usual. The credit toggle restarts from 0 and returns
+  one credit for each free buffer of the head, the first no sooner than 64
+  cclk cycles after the release, then one for each later release.
+
+``cclk_rst_n`` alone
+  Resets the buffer manager, the coders, staging, the stream port, the
+  register file, and the FIFO read sides, tile writers and classifiers. It
+  also holds both lanes' receive paths through ``rx_hold``: a held lane
+  writes no word into its FIFO, and after the hold it takes words again
+  from the next header word on. Headers that arrive during the hold are
+  counted. The credit logic and the toggle flops are not reset. When the
+  reset ends, each lane gets back one credit for each tile that was in a
+  buffer at the reset and one for each header counted during the hold.
+  ``stream_valid`` is 0 throughout. The reset must be held for at least 8
+  tclk cycles.
+
+  While the cclk reset is asserted (as seen in hclk), the AHB slave
+  answers every access with ERROR, and an access whose handshake is pending
+  ends with ERROR and drops its request. A new request is raised only after
+  the acknowledge has been seen low, so the release of the reset cannot
+  repeat an access.
+
+``hclk_rst_n`` alone
+  Resets the AHB slave and the request flop of its half of the bridge. The
+  address, write data and write flag of the bridge are not reset and change
+  only while no request is up and the synchronized acknowledge is low. An
+  access whose request the cclk side has already taken completes there. A
+  new request waits until the acknowledge of any access in flight has been
+  seen low, so the reset can neither start a spurious access nor corrupt
+  one that the cclk side is taking.
+
+Units
+-----
+
+Data flows west to east along the strip. ``TRANSFORM_WIDTH`` (1 or 2
+samples a cycle) sets the transform width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``lane_rx`` x2
+     - tclkN, cclk
+     - DDR capture flops at the pins, word assembly, 8-deep asynchronous
+       FIFO with Gray pointers, receive hold and dropped-header count
+   * - ``tile_writer`` x2
+     - cclk
+     - header capture, unpacking into pixels, pairing into buffer words,
+       write addressing, pixels to the classifier
+   * - ``classifier`` x2
+     - cclk
+     - palette of up to 8 colors, edge count with a 16-pixel line store,
+       class at the last pixel, one result bank for each buffer of its head
+   * - ``buffer_manager``
+     - cclk
+     - buffer states, start order and head alternation, release rules,
+       mixed-tile decision, credit logic, decision-bound assertion
+   * - ``tile_reader``
+     - cclk
+     - read passes in scan order at one pixel a cycle, tile buffer read
+       port, register stage on the read data
+   * - ``palette_coder``
+     - cclk
+     - palette symbols, runs with escapes and Exp-Golomb lengths, raw copy
+       symbols
+   * - ``color_convert``
+     - cclk
+     - RGB to YCbCr, Y blocks in a ping-pong store, 4:2:0 averaging into a
+       chroma store for two tiles
+   * - ``dct_row``, ``dct_column``
+     - cclk
+     - the two passes at ``TRANSFORM_WIDTH`` outputs a cycle
+   * - ``transpose_buffer``, ``zigzag_buffer``
+     - cclk
+     - ping-pong 8x8 stores between the passes and before the Huffman coder
+   * - ``quantizer``
+     - cclk
+     - reciprocal multiply and rounding, table reads
+   * - ``huffman_coder``
+     - cclk
+     - DC prediction, run/size symbols with zero skipping, table lookup
+   * - ``bit_packer`` x2
+     - cclk
+     - codes into 64-bit words, bit count, stop past raw
+   * - ``staging`` x2
+     - cclk
+     - port sharing on each staging SRAM
+   * - ``stream_out``
+     - cclk
+     - descriptor queue, header word, payload reads, east port register
+       stage
+   * - ``ahb_slave``, ``reg_bridge``, ``reg_file``
+     - hclk, cclk
+     - AHB-Lite protocol, four-phase request/acknowledge into cclk,
+       registers, counters, table access
+
+Shared wrappers: ``sync_2ff``, ``reset_sync``, ``clock_gate`` (ICG cell
+with test enable) and one wrapper for each SRAM type (``sram_128x64``,
+``sram_64x28``, ``sram_256x64``). The behavioural models of the three
+macros and of the clock gate cell are our own (rtl/models/), used in
+simulation only.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+   * - tile buffers 0 to 3
+     - fakeram7_128x64
+     - 16.72 x 21.60
+   * - quantization table
+     - fakeram7_64x28
+     - 14.63 x 6.00
+   * - Huffman table
+     - fakeram_256x64
+     - 16.72 x 42.00
+   * - staging 0 and 1
+     - fakeram_256x64
+     - 16.72 x 42.00
+
+The SRAMs have one port and a read latency of one cycle (data after the
+clock edge that takes the address, 218 ps at the typical corner). The
+output holds while the macro is not enabled. Their Liberty view is typical only, so timing through them is an estimate and is
+derated by 10% at sign-off. The model of a read in the cycle of a write
+returns the old word.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - lane FIFO, tclkN to cclk
+     - Gray pointers through ``sync_2ff``, words qualified by the
+       synchronized pointer
+   * - dropped-header count, tclkN to cclk
+     - two-bit Gray count through ``sync_2ff``
+   * - credit, cclk to the front end
+     - toggle flop to the pin, bounded by set_max_delay
+   * - register access, hclk to cclk and back
+     - request and acknowledge levels (four phase) through ``sync_2ff``,
+       payload held stable while the request is up
+   * - resets
+     - ``reset_sync`` in each domain, and the copies listed above
+
+Every crossing path is bounded by set_max_delay of at most 0.9 ns with its
+hold check cut.
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the DRAM controller to the north and the
+fabric switch to the south, at 52% starting utilization. Signals route on
+M1 to M7, and M8 and M9 carry power only. The exact outline comes from the
+first synthesis area.
+
+* West fifth: both lanes' capture flops in a column within a few microns of
+  their pins, lane 0 on the north half of the west edge and lane 1 on the
+  south half. Behind them the tile writers and the four tile buffers in two
+  columns of two (head 0 north, head 1 south), mirrored so that their pin
+  edges face one channel.
+* Just east of the buffers: the classifiers and the buffer manager.
+* Middle: the tile reader, the palette coder in the north band and the
+  image coder in the south band, the quantization table beside the
+  quantizer and the Huffman table beside the Huffman coder. The AHB slave
+  and register file sit on the south edge near the tables.
+* East: both bit packers, the two staging SRAMs facing each other across
+  ``stream_out``, and the east pins.
+
+All SRAMs stay in R0 or MY, since their pins are on one vertical edge on
+M4, and keep five buffer widths free at that edge for hold repair. The grid
+has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
+power only. Each SRAM's M4 supply pins are crossed by M5 straps.
+
+Clock structure
+---------------
+
+* cclk enters at the middle of the south edge and drives a balanced trunk
+  along the strip's mid height, split at x = 150 um, then 75 and 225 um,
+  into 8 taps at equal wire length. Leaf trees grow from the taps, with the
+  SRAM clock pins on the register tree. Targets: skew within 80 ps,
+  insertion at most 350 ps.
+* Each tclk drives a small balanced tree from its pin with the capture
+  flops on the shortest branch. Targets: insertion to the capture flops at
+  most 120 ps, and the spread of pin-to-flop data delay minus clock
+  insertion within 60 ps at SS and FF.
+* hclk drives a small tree near the south pins.
+
+Test
+----
+
+Scan chains are stitched by location after a first global placement, one
+clock domain a chain: chains 0 to 4 cclk, 5 tclk0, 6 tclk1 and 7 hclk.
+Falling-edge capture flops come first in the tclk chains, and no chain
+ends on a synchronizer's first stage. Reset synchronizer flops are left
+off. ASAP7's scan flop has only an inverted output, so the chains invert.
+Clock gates are ICG cells whose test enable is ``scan_enable``.
