@@ -30,7 +30,7 @@ Ports
      - in
      - 16
      - tclkN, both edges
-     - half-words, low half on the rising edge
+     - half-words, a word's low half first
    * - ``tile0_ctrl``, ``tile1_ctrl``
      - in
      - 2

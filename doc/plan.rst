@@ -75,10 +75,12 @@ half on the falling edge. ``tileN_ctrl[0]`` marks a valid half and
 skipped, so a word can straddle a clock cycle.
 
 Valid halves are paired into 32-bit words in arrival order, the first half
-of each pair being bits 15 to 0. A valid half with ``ctrl[1]`` set whose
-pair is still open restarts the pairing, so a header word always begins on
-its own first half. A word is a header word when its first half had
-``ctrl[1]`` set.
+of each pair being bits 15 to 0. The front end sets ``ctrl[1]`` on both
+halves of a header word. A valid half with ``ctrl[1]`` set that arrives
+while a pixel half waits for its pair restarts the pairing, so a header
+word always begins on its own first half. A word is a header word when its
+first half had ``ctrl[1]`` set. With no idle halves, or an even number of
+them, each word's low half comes on a rising edge.
 
 A tile is one header word followed by 192 pixel words. The header word is
 opaque to the encoder and is passed through to the output. The pixel words
@@ -190,10 +192,13 @@ Release rules
   far, plus the longest code that its open run can still take, plus 29 bits
   for each pixel still in the read pipeline, cannot exceed 6144 bits. The
   longest code of an open run is its index field, its escape color if it
-  has one, and 17 bits of run length. Otherwise the buffer stays in coding
+  has one, and 17 bits of run length. The code so far includes the 192-bit
+  palette. Otherwise the buffer stays in coding
   until the decision. If the decision is raw, the buffer is read again
   (raw read) into staging SRAM 0 and released after that pass, otherwise it
-  is released at the decision.
+  is released at the decision. A mixed tile whose palette code passes raw
+  is held this way even when its DCT code is short, so photographs with
+  overlaid text can slow a lane while the image coder finishes.
 
 Decision bound
 ~~~~~~~~~~~~~~
@@ -342,7 +347,7 @@ For each pixel, with >> an arithmetic shift and clamp to 0 to 255::
     Cr = clamp(((128 R - 107 G -  21 B + 128) >> 8) + 128)
 
 Each 2x2 quad gives one Cb and one Cr sample,
-(c0 + c1 + c2 + c3 + 2) >> 2 over its four pixels. Samples enter the
+(c0 + c1 + c2 + c3 + 2) >> 2 over the clamped values of its four pixels. Samples enter the
 transform level-shifted, as value minus 128 (signed, -128 to 127).
 
 A tile gives six 8x8 blocks, coded in this order: Y0 (top left), Y1 (top
@@ -435,8 +440,8 @@ with its length in bits 52 to 48. The code is the low ``length`` bits of
 its field, sent most significant bit first. A length of 0 sends nothing.
 Blocks Y0 to Y3 use the luma codes and Cb and Cr the chroma codes.
 
-The Huffman coder emits one symbol (code and amplitude, at most 27 bits) a
-cycle and skips zero runs by a search over the block's nonzero flags, so a
+A symbol is any DC, AC, ZRL or EOB code with its amplitude bits. The
+Huffman coder emits one symbol (at most 27 bits) a cycle and skips zero runs by a search over the block's nonzero flags, so a
 block takes one cycle for each symbol.
 
 Raw coding
@@ -486,7 +491,8 @@ Output stream
 -------------
 
 A tile leaves the east port as its header word followed by its payload
-words, ceil(bits / 64) of them. Words move on each cclk edge where
+words, ceil(bits / 64) of them. A one-color tile is a single word with
+both the first and the last sideband bit set. Words move on each cclk edge where
 ``stream_valid`` and ``stream_ready`` are both 1.
 
 .. list-table::
@@ -520,8 +526,8 @@ words, ceil(bits / 64) of them. Words move on each cclk edge where
    * - 2
      - head
    * - 7:3
-     - tile sequence number modulo 32, counted over all tiles sent since
-       the cclk reset
+     - tile sequence number modulo 32, 0 for the first tile after the
+       cclk reset
 
 Tiles leave in the order in which they started. Within one head that is
 the arrival order. Across heads it follows the start rule above.
