@@ -1,0 +1,33 @@
+// Wrapper of a 64x28 single-port SRAM with a priority port and a read port.
+module sram_64x28 (
+  input  logic        clk,
+  input  logic        a_en,
+  input  logic        a_we,
+  input  logic [5:0]  a_addr,
+  input  logic [27:0] a_wdata,
+  input  logic        b_en,
+  input  logic [5:0]  b_addr,
+  output logic [27:0] rd_data
+);
+
+  logic        ce_in;
+  logic        we_in;
+  logic [5:0]  addr_in;
+  logic [27:0] wd_in;
+
+  // PORT SELECT
+  assign ce_in = a_en | b_en;
+  assign we_in = a_en & a_we;
+  assign addr_in = a_en ? a_addr : b_addr;
+  assign wd_in = a_wdata;
+
+  fakeram7_64x28 u_macro (
+    .rd_out  (rd_data),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule
