@@ -1,0 +1,2 @@
+rtl/buffer_manager.sv
+tb/unit/buffer_manager_tb.sv

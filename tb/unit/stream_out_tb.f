@@ -1,0 +1,2 @@
+rtl/stream_out.sv
+tb/unit/stream_out_tb.sv
