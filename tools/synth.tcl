@@ -1,0 +1,50 @@
+# SETTINGS
+set top $::env(DESIGN_TOP)
+set report_prefix $::env(REPORT_PREFIX)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+
+# Flops with only a Q output have no scan twin, so every register maps to a QN flop that the scan swap can replace.
+set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4_* DFFLQx4_* SDF* ICG*}]
+
+# REGISTERS
+# Keep every register under its own name and polarity, so the sign-off RTL check can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top $top {*}$::env(RTL_FILES)
+link_design
+
+# Clock gates instantiated by the RTL stay as written, always-enabled ones included.
+set clock_gates [get_cells -hierarchical * -filter "ref_name =~ ICG*" -quiet]
+if {[llength $clock_gates]} {
+  set_dont_touch $clock_gates
+}
+
+# The low-threshold cells leak most and may make up at most a quarter of the cells. A higher
+# price on leakage than the default keeps their share well under that.
+set_layout_estimate -figures {leak_price 0.15}
+
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# The scan swap after synthesis gives every flop about 20 ps more setup time, so synthesis
+# aims at a core clock 20 ps shorter than the constraints.
+set_clock_uncertainty -setup 38 [get_clocks cclk]
+
+# SYNTHESIS
+synthesize
+report_results > ${report_prefix}results.rpt
+report_cell_usage > ${report_prefix}cells.rpt
+report_design_area > ${report_prefix}area.rpt
+report_checks -path_count 20 > ${report_prefix}paths.rpt
+write_register_record ${report_prefix}registers.tsv
+write_netlist $::env(NETLIST)
