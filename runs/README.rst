@@ -1,0 +1,36 @@
+Runs
+====
+
+These are the runs of the flow that decided something, with one record each beside this file.
+Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode, after placement, with
+ideal clocks, the scan flops and clock gates in, 5% OCV and the clock uncertainty. Paths
+through the SRAMs rest on their typical-only view with a 10% derate, so those figures are
+estimates. Nothing has been routed yet, so there is no DRC count.
+
+The table gives the state after each run's fix, where it was recorded (n/a where it was not,
+or where the run stopped before placement). Overflow is the global placer's final density
+overflow, and the area is that of the standard cells after repair, taps left out.
+
+======================= ======================= ======== ======== ========= ======== ==== =========
+Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Overflow DRC  Area (um2)
+======================= ======================= ======== ======== ========= ======== ==== =========
+`grid_stacks`_          floorplan               n/a      n/a      n/a       n/a      n/a  n/a
+`shift_constraints`_    placement, shift mode   +2047    0        -6.0      0.099    n/a  7,796
+`synthesis_margin`_     placement               +8.0     0        +14.4     n/a      n/a  n/a
+`outline_aspect`_       placement               -8.5     -19.6    +21.4     n/a      n/a  n/a
+`early_signoff`_        placement               -19.5    -44.3    +20.8     0.099    n/a  7,796
+`flow_faults`_          placement (fails)       n/a      n/a      n/a       n/a      n/a  n/a
+`placed`_               placement               -19.5    -44.3    +20.8     0.099    n/a  7,796
+======================= ======================= ======== ======== ========= ======== ==== =========
+
+.. _grid_stacks: grid_stacks.rst
+.. _shift_constraints: shift_constraints.rst
+.. _synthesis_margin: synthesis_margin.rst
+.. _outline_aspect: outline_aspect.rst
+.. _early_signoff: early_signoff.rst
+.. _flow_faults: flow_faults.rst
+.. _placed: placed.rst
+
+The RTL was still being edited during these runs, so the synthesized netlist differs a little
+from row to row (41,500 to 42,100 cells). ``voghera_enc_placed.png`` is written by ``make
+picture`` from the placed DEF of the last row.
