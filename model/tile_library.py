@@ -1,7 +1,7 @@
 import random
 import zlib
 
-from voghera_model import SCAN_RASTER, TILE_PIXELS
+from voghera_model import SCAN_RASTER, TILE_PIXELS, dct_table_from_formula
 
 EDGE_LEVEL = 160
 EDGE_COUNT = 64
@@ -227,6 +227,18 @@ def image_ac_swing():
     return from_function(pixel)
 
 
+def image_high_frequency():
+    """One high-frequency cosine pair per luma block, so long zero runs need ZRL symbols."""
+    table = dct_table_from_formula()
+    pairs = [(7, 7), (6, 7), (7, 2), (5, 6)]
+
+    def pixel(x, y):
+        v, u = pairs[2 * (y // 8) + x // 8]
+        level = 128 + (80 * table[u][x % 8] * table[v][y % 8]) // (2048 * 2048)
+        return rgb(level, level, level)
+    return from_function(pixel)
+
+
 def edge_pattern(name, edge_pairs):
     """Smooth field with raised pixels, edge_pairs pairs at LEVEL + 1 and others at exactly LEVEL."""
     generator = seeded(name)
@@ -425,5 +437,6 @@ def library():
         ("mixed_release_early", mixed_release("mixed_release_early", 5888)),
         ("mixed_release_under", mixed_release("mixed_release_under", 6144)),
         ("mixed_release_over", mixed_release("mixed_release_over", 6145)),
+        ("image_high_frequency", image_high_frequency()),
     ]
     return tiles
