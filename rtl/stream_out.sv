@@ -217,6 +217,7 @@ module stream_out (
       skid_write_q <= 1'b0;
       skid_read_q <= 1'b0;
       stream_valid_q <= 1'b0;
+      stream_sideband_q <= '0;
       tile_sent_q <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
@@ -229,6 +230,10 @@ module stream_out (
       skid_read_q <= skid_read_q ^ skid_pop;
       if (out_load)
         stream_valid_q <= skid_any | in_valid;
+      if (out_load & skid_any)
+        stream_sideband_q <= skid_sideband_q[skid_read_q];
+      else if (out_load & in_valid)
+        stream_sideband_q <= in_sideband;
       tile_sent_q <= stream_valid_q & stream_ready & stream_sideband_q[1];
     end
   end
@@ -240,13 +245,10 @@ module stream_out (
         skid_sideband_q[i] <= in_sideband;
       end
     end
-    if (out_load & skid_any) begin
+    if (out_load & skid_any)
       stream_data_q <= skid_data_q[skid_read_q];
-      stream_sideband_q <= skid_sideband_q[skid_read_q];
-    end else if (out_load & in_valid) begin
+    else if (out_load & in_valid)
       stream_data_q <= in_data;
-      stream_sideband_q <= in_sideband;
-    end
   end
 
   assign stream_valid = stream_valid_q;
