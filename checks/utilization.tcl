@@ -69,11 +69,14 @@ puts [format "%s utilization core   %5.1f%%, from %.0f%% at the floorplan, at mo
   [expr {100 * $max_placed_utilization}] [expr {$width / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 if {!$passed} { incr failures }
 
+# A region may run 10 points above the core, macros included. The plan's first outline put the
+# west fifth 29 points above the core, which is the case this bound catches.
+set region_limit [expr {$total + 0.10}]
 foreach {name left right} $regions {
   set share [expr {[dict get $used $name] / (double($right - $left) * [$core dy])}]
-  set passed [expr {$share <= $max_placed_utilization}]
-  puts [format "%s utilization %-6s %5.1f%%, at most %.0f%% (x %.1f to %.1f um)" \
-    [expr {$passed ? "PASS" : "FAIL"}] $name [expr {100 * $share}] [expr {100 * $max_placed_utilization}] \
+  set passed [expr {$share <= $region_limit}]
+  puts [format "%s utilization %-6s %5.1f%%, at most %.1f%% (x %.1f to %.1f um)" \
+    [expr {$passed ? "PASS" : "FAIL"}] $name [expr {100 * $share}] [expr {100 * $region_limit}] \
     [expr {$left / double($dbu)}] [expr {$right / double($dbu)}]]
   if {!$passed} { incr failures }
 }
