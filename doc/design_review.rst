@@ -45,7 +45,7 @@ First review
      - high
      - Credit logic and toggle flop take the lane reset only; after a cclk
        reset only the credits of lost tiles come back.
-     - bench ``cclk_reset``
+     - bench ``core_reset``
    * - R4
      - A cclk reset cleared the bridge acknowledge before hclk saw it; the
        slave hung and the write ran again at the release.
@@ -53,7 +53,7 @@ First review
      - The cclk reset is synchronized into hclk; accesses during it and a
        pending handshake end with ERROR; a new request waits for the
        acknowledge to be seen low.
-     - bench ``cclk_reset``; AHB unit test
+     - bench ``core_reset``; AHB unit test
    * - R5
      - With the east port stalled, flat tiles were credited at their
        decision and about 21 descriptors piled up; any finite queue
@@ -74,7 +74,9 @@ First review
      - high
      - The bound is the decision latency: 5 cycles after the last write,
        or 1 cycle after the previous pass's last read.
-     - assertion in ``buffer_manager``, live in every bench run
+     - assertion in ``buffer_manager``, live in every bench run; the
+       decision latency check on ``workload`` (worst 4 cycles from the last
+       write, 1 from the previous pass's last read)
    * - R8
      - No store for 4:2:0 chroma, whose last row comes from the tile's last
        quad.
@@ -115,7 +117,7 @@ Second review
      - The lane counts headers that arrive while it is held, in tclk and
        reset by the lane reset only; each returns its credit after the
        reset.
-     - bench ``cclk_reset`` (tiles sent during the reset)
+     - bench ``core_reset`` (tiles sent during the reset)
    * - S2
      - A flat tile released at its decision takes a descriptor before an
        earlier image tile of its head that waits for the coder, so the
@@ -146,4 +148,4 @@ Second review
      - high
      - Only the request is reset; the payload changes only while no
        request is up and the synchronized acknowledge is low.
-     - bench ``hclk_reset``; AHB unit test
+     - bench ``bus_reset``; AHB unit test
