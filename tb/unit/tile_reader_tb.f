@@ -1,0 +1,4 @@
+rtl/models/fakeram7_128x64.sv
+rtl/sram_128x64.sv
+rtl/tile_reader.sv
+tb/unit/tile_reader_tb.sv
