@@ -114,9 +114,11 @@ Second review
        path. Nobody sees the headers, no credit returns, and the lane stops
        for good.
      - high
-     - The lane counts headers that arrive while it is held, in tclk and
-       reset by the lane reset only; each returns its credit after the
-       reset.
+     - The lane counts, in tclk and on the lane reset only, the headers
+       that arrive while it is held and the headers written into its FIFO.
+       Each dropped header returns its credit as it is counted, and each
+       header that the reset flushed from the FIFO returns its credit in
+       the first cycle after the reset.
      - bench ``core_reset`` (tiles sent during the reset)
    * - S2
      - A flat tile released at its decision takes a descriptor before an

@@ -3,7 +3,7 @@ Voghera-ENC interface
 
 This is what is seen at the ports and registers of ``voghera_enc``. The
 coding rules and formats behind it are in the specification
-(doc/plan.rst).
+(Voghera-ENC specification).
 
 Ports
 -----
@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      - async
-     - lane reset, active low, also resets the front end's credit logic
+     - lane reset, active low, at least two tclk cycles long, also resets
+       the front end's credit logic
    * - ``tile0_data``, ``tile1_data``
      - in
      - 16
@@ -160,11 +161,12 @@ AHB-Lite slave
 
 A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]``
 set. IDLE and BUSY transfers complete with OKAY and no wait. Every other
-transfer goes through the register bridge into cclk and takes about four
-to eight hclk wait states. Only word transfers are taken: ``hsize`` other
-than 2 or ``haddr[1:0]`` other than 0 ends with ERROR. An ERROR takes two
-cycles as AHB-Lite states (``hresp`` 1 with ``hreadyout`` 0, then
-``hresp`` 1 with ``hreadyout`` 1), and read data is then 0.
+transfer goes through the register bridge into cclk and takes 5 to 8 hclk
+wait states. Only word transfers are taken: ``hsize`` other than 2 or
+``haddr[1:0]`` other than 0 ends with ERROR. An ERROR takes two cycles as
+AHB-Lite states (``hresp`` 1 with ``hreadyout`` 0, then ``hresp`` 1 with
+``hreadyout`` 1). ``hrdata`` is 0 except in the cycle that completes an
+OKAY read.
 
 Registers
 ~~~~~~~~~
@@ -186,8 +188,9 @@ Registers
      - STATUS
      - RO
      - 0
-     - 0 BUSY: a coded tile is between its start and its decision, or a
-       raw read is waiting or running; 7:4 buffer n not free
+     - 0 BUSY: a coded tile is between its start and its decision, and
+       after a raw decision until the raw read's result is in; 7:4 buffer n
+       not free
    * - 0x008
      - EDGE
      - RW
@@ -243,7 +246,8 @@ Registers
 
 Counters are 32 bits, wrap, and are cleared by the cclk reset only. Writes
 to read-only registers are ignored with OKAY. Addresses not listed read 0,
-ignore writes and answer OKAY. Registers that are not listed bits read 0.
+ignore writes and answer OKAY whatever ``CTRL.ENABLE`` is (0x500 to 0x7FC
+among them). Bits that are not listed read 0.
 
 A write of HUFF_LO is held in a write register and does not reach the
 table. A write of HUFF_HI writes the whole entry i, with the held low word
@@ -253,8 +257,10 @@ read of either half reads the entry from the table.
 Table accesses (QUANT, HUFF_LO, HUFF_HI) are taken only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0, both judged in cclk in the
 cycle that performs the access. Otherwise they end with ERROR and change
-nothing. The tables have no reset value, so software loads both before it
-sets ``CTRL.ENABLE``.
+nothing, the low word held for HUFF_HI included. The tables have no reset
+value and keep their contents through a cclk reset, so software loads both
+before it sets ``CTRL.ENABLE``. Software also writes EDGE before the lanes
+send, because each tile samples it at its first pixel.
 
 Where requests meet
 -------------------
@@ -278,25 +284,28 @@ Where requests meet
      - no new tile starts; started tiles finish and are sent;
        ``STATUS.BUSY`` falls after the last decision
    * - an AHB access while ``cclk_rst_n`` is asserted (as seen in hclk)
-     - ERROR, nothing is written
+     - one wait state, then ERROR, and nothing is written
    * - an AHB access whose handshake is pending when ``cclk_rst_n`` is
        asserted
-     - ERROR; the access may or may not have been performed before the
+     - ERROR, also when the access completes in the cycle the reset is
+       seen; the access may or may not have been performed before the
        reset, and the reset clears the registers either way
    * - an AHB access in the first cycle after ``cclk_rst_n`` is seen
        released in hclk
      - performed once, normally
    * - ``hclk_rst_n`` asserted during an access
      - the access is abandoned on the AHB side; if the cclk side has taken
-       its request it completes there once, otherwise it never happens
+       its request it completes there once, without an acknowledge,
+       otherwise it never happens
    * - an AHB access in the first cycle after ``hclk_rst_n`` is released
      - performed once, after any acknowledge still in flight has been seen
-       low
+       low, provided the master drives IDLE while ``hclk_rst_n`` is low
    * - a header word while the receive path is held by the cclk reset
-     - the tile is dropped and its credit returned after the reset
+     - the tile is dropped and its credit returned once the drop is counted,
+       which can be before the reset ends
    * - ``tileN_rst_n`` while a tile is written
-     - the partial tile is dropped; ready and coding tiles of that head are
-       sent
+     - the partial tile, and a written tile not yet classified, are
+       dropped; ready and coding tiles of that head are sent
    * - ``stream_ready`` held low
      - tiles wait in staging and buffers; credits hold the lanes; no tile
        is lost

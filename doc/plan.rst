@@ -14,7 +14,7 @@ eight SRAM macros. The top module and the sign-off configuration carry the
 same name.
 
 The ports, the register map and the table formats are in the interface
-document (doc/interface.rst). This document gives the function, the
+document (Voghera-ENC interface). This document gives the function, the
 arithmetic, the schedule, the units and the physical plan.
 
 Clocks, resets and modes
@@ -37,7 +37,8 @@ Clocks, resets and modes
      - ``tclk0``, ``tclk1``
      - 2.5 ns, 45 to 55% duty
      - forwarded with each lane
-     - DDR capture, word assembly, FIFO write side, dropped-header count
+     - DDR capture, word assembly, FIFO write side, dropped-header and
+       written-header counts
    * - hclk
      - ``hclk``
      - 2.5 ns
@@ -76,11 +77,12 @@ skipped, so a word can straddle a clock cycle.
 
 Valid halves are paired into 32-bit words in arrival order, the first half
 of each pair being bits 15 to 0. The front end sets ``ctrl[1]`` on both
-halves of a header word. A valid half with ``ctrl[1]`` set that arrives
-while a pixel half waits for its pair restarts the pairing, so a header
-word always begins on its own first half. A word is a header word when its
-first half had ``ctrl[1]`` set. With no idle halves, or an even number of
-them, each word's low half comes on a rising edge.
+halves of a header word. A valid half with ``ctrl[1]`` set restarts the
+pairing only while a pixel half waits for its pair, and that pixel half is
+discarded. A header word therefore always begins on its own first half. A
+word is a header word when its first half had ``ctrl[1]`` set, whatever its
+second half carries. With no idle halves, or an even number of them, each
+word's low half comes on a rising edge.
 
 A tile is one header word followed by 192 pixel words. The header word is
 opaque to the encoder and is passed through to the output. The pixel words
@@ -103,12 +105,17 @@ little-endian bit string, so four pixels fill three words:
      - w2[31:8]
 
 A header word arriving before a tile's 192 pixel words are complete is
-outside the protocol. The encoder then drops the partial tile and starts a
-new one, but its credits are not corrected.
+outside the protocol. The encoder then drops the partial tile and starts
+the new one in the same buffer, but its credits are not corrected.
 
 A lane at full rate moves one word each tclk cycle, so a tile takes 193
 tclk cycles (482.5 ns, or 535.6 cclk cycles). Both lanes together deliver
 2 x 256 / 482.5 ns = 1061 Mpixel/s after header words.
+
+The lane FIFO has no full check. The credits and the tile writer's drain
+rate keep it from filling, because the writer takes at least three words
+in four cclk cycles and a lane brings at most one word in 2.77 cycles. An
+assertion checks the fill level in simulation.
 
 Credits
 ~~~~~~~
@@ -123,10 +130,15 @@ toggle for each credit.
   inside the encoder.
 * A buffer of the head that becomes free returns one credit.
 * A tile lost to a cclk reset returns its credit. This covers tiles in a
-  buffer at the reset and tiles whose header arrives while the receive path
-  is held (see the resets below).
+  buffer at the reset, headers still in the lane FIFO, and headers that
+  arrive while the receive path is held (see the resets below).
 * Toggles are at least 8 cclk cycles (7.2 ns) apart. Credits that are due
   together are queued.
+* With no other toggle queued or in its spacing, a release at the last
+  read of a pass toggles ``tileN_credit`` in the next cycle. The release of
+  a flat tile at its start, or of a mixed tile held for its decision, goes
+  through the queue and toggles the pin three cycles after the start or the
+  decision.
 
 The front end must reset its credit count and its toggle sampler from the
 same ``tileN_rst_n`` and must sample the toggle from 16 tclk cycles after
@@ -172,8 +184,8 @@ A tile starts when it takes its place in the output order. Tiles of one
 head start in their arrival order, flat tiles included, so a flat tile
 waits behind an earlier tile of its head. When both heads have a tile that
 can start in the same cycle, the head that did not start the previous tile
-goes first. A tile can start only while the encoder is enabled
-(``CTRL.ENABLE``).
+goes first, and the first tie after a cclk reset goes to head 0. A tile
+can start only while the encoder is enabled (``CTRL.ENABLE``).
 
 * A flat tile can start when ``stream_out`` has a free descriptor entry. It
   needs no coder. Its buffer is released when it starts.
@@ -193,11 +205,11 @@ Release rules
   for each pixel still in the read pipeline, cannot exceed 6144 bits. The
   longest code of an open run is its index field, its escape color if it
   has one, and 17 bits of run length. The code so far includes the 192-bit
-  palette. Otherwise the buffer stays in coding
-  until the decision. If the decision is raw, the buffer is read again
-  (raw read) into staging SRAM 0 and released after that pass, otherwise it
-  is released at the decision. A mixed tile whose palette code passes raw
-  is held this way even when its DCT code is short, so photographs with
+  palette. Otherwise the buffer stays in coding until the decision. If the
+  decision is raw, the buffer is read again (raw read) into the tile's own
+  half of staging SRAM 0 and released after that pass, otherwise it is
+  released at the decision. A mixed tile whose palette code passes raw is
+  held this way even when its DCT code is short, so photographs with
   overlaid text can slow a lane while the image coder finishes.
 
 Decision bound
@@ -208,9 +220,12 @@ the buffer write of its last pixel, or 1 cycle after the coder's last read
 of the previous pass when that pass is still running at the last write.
 This is the reading of the requirement's 5-cycle decision that the lane
 budget below needs. The bound holds while the tile is the oldest of its
-head, the encoder is enabled, and a staging half and a descriptor entry are
-free. An assertion in ``buffer_manager`` checks both cases in every
-simulation run.
+head, the encoder is enabled, a descriptor entry is free and, unless the
+tile is flat, a staging half is free. Cycles in which another tile or a raw
+read takes the start are exempt. An assertion in ``buffer_manager`` checks
+both cases in every simulation run. The tile must start within 4 cycles of
+its last write, or in the last read cycle of the running pass, and its
+first read follows one cycle later.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -229,7 +244,7 @@ tile into the other buffer.
    * - this tile's read pass
      - 256
    * - input latency, capture to buffer write (FIFO and unpacking)
-     - 10
+     - 8
    * - decision
      - 5
    * - release
@@ -237,18 +252,23 @@ tile into the other buffer.
    * - credit toggle through the front end's synchronizer
      - 8
    * - total
-     - 536
+     - 534
 
-The total is 0.4 cycles over the tile period. When both heads finish
-together the later lane therefore slips one tclk cycle once, after which
-the phase difference between the lanes holds at full rate. Any further
-cycle in this chain stalls a lane. The goal is at least 1055 Mpixel/s on
-both lanes together against the 1061 that they deliver.
+The input latency runs from the capture of the last half to the cycle of
+the last buffer write and takes 7 to 8 cycles, depending on the phase of
+tclk against cclk. The total is 1.6 cycles under the tile period, so both
+lanes keep full rate even when both heads finish together, and two more
+cycles in this chain would stall a lane. The goal is at least 1055
+Mpixel/s on both lanes together against the 1061 that they deliver.
 
 At ``TRANSFORM_WIDTH`` = 1, or for an image tile of more than 256 Huffman
 symbols, the image path takes more than 256 cycles a tile, and image
 content sustains 0.67 pixel a cycle. The tile reader then waits at block
-boundaries and the credits hold the lanes.
+boundaries and the credits hold the lanes. The reader is held only while
+both luma halves of the color converter are busy. The zig-zag store holds
+two blocks, though, so a tile of close to 256 symbols that has them bunched
+in a few blocks, or a tile right after one of more than 256 symbols, can
+hold the reader as well.
 
 Classification
 --------------
@@ -260,7 +280,7 @@ are written. It keeps:
   7 in order of first appearance),
 * whether a ninth distinct color appeared,
 * the edge count, the number of neighbour pairs whose largest channel
-  difference max(|dR|, |dG|, |dB|) is above ``EDGE.LEVEL``, over all left
+  difference ``max(|dR|, |dG|, |dB|)`` is above ``EDGE.LEVEL``, over all left
   pairs (x >= 1) and upper pairs (y >= 1). At most 480 pairs exist.
 
 At the last pixel the class is:
@@ -286,8 +306,11 @@ At the last pixel the class is:
        are longer than raw
 
 ``EDGE.LEVEL`` and ``EDGE.COUNT`` are sampled at the tile's first pixel
-and hold for that tile. The palette of each buffer is kept
-until the buffer is released.
+and hold for that tile. The palette of each buffer is kept until the
+buffer is released, and its entries above the tile's color count keep older
+values that are never used. The class is ready two cycles after the tile's
+last pixel, and the tile writer marks the tile written in the cycle of that
+pixel.
 
 Scan order
 ----------
@@ -346,9 +369,9 @@ For each pixel, with >> an arithmetic shift and clamp to 0 to 255::
     Cb = clamp(((-43 R -  85 G + 128 B + 128) >> 8) + 128)
     Cr = clamp(((128 R - 107 G -  21 B + 128) >> 8) + 128)
 
-Each 2x2 quad gives one Cb and one Cr sample,
-(c0 + c1 + c2 + c3 + 2) >> 2 over the clamped values of its four pixels. Samples enter the
-transform level-shifted, as value minus 128 (signed, -128 to 127).
+Each 2x2 quad gives one Cb and one Cr sample, (c0 + c1 + c2 + c3 + 2) >> 2
+over the clamped values of its four pixels. Samples enter the transform
+level-shifted, as value minus 128 (signed, -128 to 127).
 
 A tile gives six 8x8 blocks, coded in this order: Y0 (top left), Y1 (top
 right), Y2 (bottom left), Y3 (bottom right), Cb, Cr. Chroma sample (cx, cy)
@@ -394,7 +417,9 @@ Against the real-valued DCT the error is measured by the model over the
 test cases and reported in its output. At ``TRANSFORM_WIDTH`` = 2 each
 pass makes two outputs a cycle, 32 cycles a block and 192 a tile. The
 column pass emits column u = 0 to 7 in turn, and in each column the pairs
-(v = 2p, v = 2p + 1) for p = 0 to 3. Emission index e = 4 u + p.
+(v = 2p, v = 2p + 1) for p = 0 to 3. Emission index e = 4 u + p. At
+``TRANSFORM_WIDTH`` = 1 the column pass emits v = 0 to 7 of each column,
+one a cycle, in 64 cycles a block.
 
 Quantization
 ~~~~~~~~~~~~
@@ -402,8 +427,9 @@ Quantization
 The quantization table holds reciprocals, two 14-bit fields a word. Word e
 (luma) or 32 + e (chroma) holds in bits 13 to 0 the reciprocal for
 (v = 2p, u) and in bits 27 to 14 the one for (v = 2p + 1, u), so each
-emission cycle reads one word and a tile needs 192 reads. With reciprocal
-r::
+emission cycle reads one word and a tile needs 192 reads. At
+``TRANSFORM_WIDTH`` = 1 the word is read for every coefficient and the
+field of v's parity is used, 384 reads a tile. With reciprocal r::
 
     q = sign(F) x min(1023, (|F| x r + 4096) >> 13)
 
@@ -417,10 +443,11 @@ The 64 quantized coefficients of a block are coded in the zig-zag order of
 the JPEG paper (section 4.3). The DC coefficient is coded as the
 difference from the previous block's DC of the same component, with Y0 to
 Y3 sharing one predictor. All three predictors start at 0 for each tile,
-so each tile decodes alone.
+so each tile decodes alone, and the DC difference of Y0, Cb and Cr is the
+coefficient itself.
 
 Each coefficient value v is sent as a size and amplitude bits as in the
-JPEG paper (section 7.1): size is the bit length of |v| (0 for v = 0), and
+JPEG paper (section 7.1): size is the bit length of ``|v|`` (0 for v = 0), and
 the amplitude bits are the low size bits of v for v > 0, or of v - 1 for
 v < 0.
 
@@ -437,11 +464,14 @@ RS is at address RS. DC size s is at address 16 (s + 1), an entry that no
 AC symbol uses. An entry holds the luma code in bits 15 to 0 with its
 length (0 to 16) in bits 20 to 16, and the chroma code in bits 47 to 32
 with its length in bits 52 to 48. The code is the low ``length`` bits of
-its field, sent most significant bit first. A length of 0 sends nothing.
-Blocks Y0 to Y3 use the luma codes and Cb and Cr the chroma codes.
+its field, sent most significant bit first, and the bits above it are
+ignored. A length of 0 sends nothing. Lengths of 17 to 31 are outside the
+format, and the coder then sends the 16-bit code after length minus 16
+zeros. Blocks Y0 to Y3 use the luma codes and Cb and Cr the chroma codes.
 
-A symbol is any DC, AC, ZRL or EOB code with its amplitude bits. The
-Huffman coder emits one symbol (at most 27 bits) a cycle and skips zero runs by a search over the block's nonzero flags, so a
+A symbol is any DC, AC, ZRL or EOB code with its amplitude bits, at most
+27 bits with codes of up to 16 bits. The Huffman coder emits one symbol a
+cycle and skips zero runs by a search over the block's nonzero flags, so a
 block takes one cycle for each symbol.
 
 Raw coding
@@ -483,17 +513,17 @@ palette coder and the raw copy and writes staging SRAM 0; packer 1 serves
 the Huffman coder and writes staging SRAM 1.
 
 Each staging SRAM has two halves of 128 words. A coded tile takes the same
-half in both SRAMs from its start until ``stream_out`` has sent it. Writes
-take the port first, and a read of ``stream_out`` waits for a cycle with no
-write.
+half in both SRAMs from its start until ``stream_out``'s last read of it
+is granted. Writes take the port first, and a read of ``stream_out`` waits
+for a cycle with no write.
 
 Output stream
 -------------
 
 A tile leaves the east port as its header word followed by its payload
 words, ceil(bits / 64) of them. A one-color tile is a single word with
-both the first and the last sideband bit set. Words move on each cclk edge where
-``stream_valid`` and ``stream_ready`` are both 1.
+both the first and the last sideband bit set. Words move on each cclk edge
+where ``stream_valid`` and ``stream_ready`` are both 1.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +539,8 @@ both the first and the last sideband bit set. Words move on each cclk edge where
    * - 36
      - head
    * - 39:37
-     - palette size n minus 1 for palette coding, else 0
+     - palette size n minus 1 for palette coding (7 for a mixed tile),
+       else 0
    * - 63:40
      - one color: the color. Otherwise bits 52 to 40 hold the payload
        length in bits and bits 63 to 53 are 0.
@@ -526,8 +557,8 @@ both the first and the last sideband bit set. Words move on each cclk edge where
    * - 2
      - head
    * - 7:3
-     - tile sequence number modulo 32, 0 for the first tile after the
-       cclk reset
+     - tile sequence number modulo 32, counting tiles in start order from 0
+       after the cclk reset
 
 Tiles leave in the order in which they started. Within one head that is
 the arrival order. Across heads it follows the start rule above.
@@ -536,25 +567,30 @@ Resets of one domain
 --------------------
 
 ``tclkN_rst_n`` alone
-  Resets that lane's capture, word assembly, FIFO write side and
-  dropped-header count, and through ``lane_rst`` the FIFO read side, the
-  tile writer, the classifier and the credit logic. A tile being written is
-  dropped and its buffer freed. Ready and coding tiles of that head are
-  coded and sent as usual. The credit toggle restarts from 0 and returns
-  one credit for each free buffer of the head, the first no sooner than 64
-  cclk cycles after the release, then one for each later release.
+  Resets that lane's capture, word assembly, FIFO write side,
+  dropped-header and written-header counts, and through ``lane_rst`` the
+  FIFO read side, the tile writer, the classifier and the credit logic. A
+  tile being written, or written but not yet classified, is dropped and its
+  buffer freed. The FIFO write side then discards words up to the next
+  header word. Ready and coding tiles of that head are coded and sent as
+  usual. The credit toggle restarts from 0 and returns one credit for each
+  free buffer of the head, the first no sooner than 64 cclk cycles after
+  the release, then one for each later release. The reset must be held for
+  at least two tclk cycles.
 
 ``cclk_rst_n`` alone
   Resets the buffer manager, the coders, staging, the stream port, the
   register file, and the FIFO read sides, tile writers and classifiers. It
   also holds both lanes' receive paths through ``rx_hold``: a held lane
   writes no word into its FIFO, and after the hold it takes words again
-  from the next header word on. Headers that arrive during the hold are
-  counted. The credit logic and the toggle flops are not reset. When the
-  reset ends, each lane gets back one credit for each tile that was in a
-  buffer at the reset and one for each header counted during the hold.
-  ``stream_valid`` is 0 throughout. The reset must be held for at least 8
-  tclk cycles.
+  from the next header word on. A header whose word completes during the
+  hold is counted as dropped. The credit logic and the toggle flops are not
+  reset, and each lost tile returns its credit through the queue: a tile in
+  a buffer in the first cycle of the reset, a dropped header as it is
+  counted, and a header that was still in the FIFO in the first cycle after
+  the reset. The toggles of the first two kinds can come while the reset is
+  still asserted. The tables keep their contents. ``stream_valid`` is 0
+  throughout. The reset must be held for at least 8 tclk cycles.
 
   While the cclk reset is asserted (as seen in hclk), the AHB slave
   answers every access with ERROR, and an access whose handshake is pending
@@ -566,10 +602,20 @@ Resets of one domain
   Resets the AHB slave and the request flop of its half of the bridge. The
   address, write data and write flag of the bridge are not reset and change
   only while no request is up and the synchronized acknowledge is low. An
-  access whose request the cclk side has already taken completes there. A
-  new request waits until the acknowledge of any access in flight has been
-  seen low, so the reset can neither start a spurious access nor corrupt
-  one that the cclk side is taking.
+  access whose request the cclk side has already taken completes there,
+  without an acknowledge. A new request waits until the acknowledge of any
+  access in flight has been seen low, so the reset can neither start a
+  spurious access nor corrupt one that the cclk side is taking.
+
+  A request dropped by the reset stays low for at least two hclk periods,
+  which must be longer than the register file's access of three cclk
+  cycles. The scheme therefore needs cclk above 1.5 times the hclk
+  frequency (2.8 times at the nominal clocks).
+
+  A transfer in the first hclk cycle after ``hclk_rst_n`` is released,
+  while the reset synchronizer still holds the slave, is taken and
+  performed. This relies on the AHB rule that the master drives IDLE while
+  HRESETn is low.
 
 Units
 -----
@@ -586,7 +632,8 @@ samples a cycle) sets the transform width.
    * - ``lane_rx`` x2
      - tclkN, cclk
      - DDR capture flops at the pins, word assembly, 8-deep asynchronous
-       FIFO with Gray pointers, receive hold and dropped-header count
+       FIFO with Gray pointers, receive hold, dropped-header and
+       written-header counts
    * - ``tile_writer`` x2
      - cclk
      - header capture, unpacking into pixels, pairing into buffer words,
@@ -632,7 +679,7 @@ samples a cycle) sets the transform width.
    * - ``stream_out``
      - cclk
      - descriptor queue, header word, payload reads, east port register
-       stage
+       with a two-entry skid register
    * - ``ahb_slave``, ``reg_bridge``, ``reg_file``
      - hclk, cclk
      - AHB-Lite protocol, four-phase request/acknowledge into cclk,
@@ -668,9 +715,10 @@ Memories
 
 The SRAMs have one port and a read latency of one cycle (data after the
 clock edge that takes the address, 218 ps at the typical corner). The
-output holds while the macro is not enabled. Their Liberty view is typical only, so timing through them is an estimate and is
-derated by 10% at sign-off. The model of a read in the cycle of a write
-returns the old word.
+output holds while the macro is not enabled. Their Liberty view is typical
+only, so timing through them is an estimate and is derated by 10% at
+sign-off. The model of a read in the cycle of a write returns the old
+word.
 
 Crossings
 ---------
@@ -683,8 +731,8 @@ Crossings
    * - lane FIFO, tclkN to cclk
      - Gray pointers through ``sync_2ff``, words qualified by the
        synchronized pointer
-   * - dropped-header count, tclkN to cclk
-     - two-bit Gray count through ``sync_2ff``
+   * - dropped-header and written-header counts, tclkN to cclk
+     - two-bit Gray counts through ``sync_2ff``
    * - credit, cclk to the front end
      - toggle flop to the pin, bounded by set_max_delay
    * - register access, hclk to cclk and back
