@@ -24,11 +24,16 @@ module bit_packer (
   localparam logic [13:0] RAW_BITS = 14'd6144;
   localparam logic [12:0] OVER_BITS = 13'd6145;
 
-  // Only the fill level and word index loop back in the first stage. The
-  // code is aligned to the top of a 48-bit field there, and placed into the
-  // word by the second stage from registered positions.
-  logic [5:0]   length;
-  logic         first;
+  // The bus is registered on arrival, so the fill level loop is a 6-bit
+  // add from flops. The code is aligned to the top of a 48-bit field in the
+  // same stage, and placed into the word by the next stage from registered
+  // positions.
+  logic         symbol_first_q;
+  logic         symbol_last_q;
+  logic         symbol_half_q;
+  logic [5:0]   symbol_len_q;          // 0 in a cycle without a code
+  logic [47:0]  symbol_bits_q;
+
   logic [5:0]   start_fill;
   logic [7:0]   start_word;
   logic [6:0]   end_fill;
@@ -66,13 +71,29 @@ module bit_packer (
   logic [12:0]  report_bits_q;
   logic         report_over_q;
 
+  // BUS REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbol_first_q <= 1'b0;
+      symbol_last_q <= 1'b0;
+      symbol_len_q <= 6'd0;
+    end else begin
+      symbol_first_q <= sym_valid & sym_first;
+      symbol_last_q <= sym_valid & sym_last;
+      symbol_len_q <= sym_valid ? sym_len : 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    symbol_bits_q <= sym_bits;
+    symbol_half_q <= sym_half;
+  end
+
   // FILL LEVEL
-  assign length = sym_valid ? sym_len : 6'd0;
-  assign first = sym_valid & sym_first;
-  assign start_fill = first ? 6'd0 : fill_q;
-  assign start_word = first ? 8'd0 : word_q;
-  assign end_fill = {1'b0, start_fill} + {1'b0, length};
-  assign aligned = 48'({sym_bits, 48'd0} >> length);
+  assign start_fill = symbol_first_q ? 6'd0 : fill_q;
+  assign start_word = symbol_first_q ? 8'd0 : word_q;
+  assign end_fill = {1'b0, start_fill} + {1'b0, symbol_len_q};
+  assign aligned = 48'({symbol_bits_q, 48'd0} >> symbol_len_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,8 +104,8 @@ module bit_packer (
     end else begin
       fill_q <= end_fill[5:0];
       code_end_q <= end_fill;
-      code_first_q <= first;
-      code_last_q <= sym_valid & sym_last;
+      code_first_q <= symbol_first_q;
+      code_last_q <= symbol_last_q;
     end
   end
 
@@ -93,8 +114,8 @@ module bit_packer (
     code_q <= aligned;
     code_start_q <= start_fill;
     code_word_q <= start_word;
-    if (first)
-      tile_half_q <= sym_half;
+    if (symbol_first_q)
+      tile_half_q <= symbol_half_q;
   end
 
   // WORD ASSEMBLY

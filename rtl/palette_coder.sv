@@ -37,7 +37,7 @@ module palette_coder (
   localparam logic [12:0] PIXEL_RESERVE = 13'd29;     // longest code of one escape pixel
 
   typedef struct packed {
-    logic [47:0] bits;
+    logic [44:0] bits;                     // the longest item is an escape run
     logic [5:0]  len;
     logic        last;                     // last symbol of its tile
     logic        open;                     // first symbol of a raw tile
@@ -153,8 +153,14 @@ module palette_coder (
       tile_mixed_q <= pix_class == CLASS_MIXED;
       tile_colors_q <= pix_colors;
       tile_half_q <= pix_half;
-      tile_buffer_q <= pix_buffer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tile_buffer_q <= 2'd0;
+    else if (pix_valid & pix_first)
+      tile_buffer_q <= pix_buffer;
   end
 
   // INDEX LOOKUP
@@ -265,7 +271,7 @@ module palette_coder (
   assign palette_bits = tile_raw_q ? 13'd0 : {5'd0, tile_colors_q, 4'd0} + {6'd0, tile_colors_q, 3'd0};
 
   always_comb begin
-    item.bits = over ? 48'd0 : item_raw_q ? {24'd0, item_color_q} : {3'd0, run_code};
+    item.bits = over ? 45'd0 : item_raw_q ? {21'd0, item_color_q} : run_code;
     item.len = over ? 6'd0 : item_len_q;
     item.last = item_last_q;
     item.open = item_first_q & item_raw_q;
@@ -307,7 +313,7 @@ module palette_coder (
   assign pair_fits = {1'b0, entry_q[0].len} + {1'b0, entry_q[1].len} <= 7'd48;
   assign merge = ~serve_palette & (count_q >= 3'd2) & ~entry_q[0].last & pair_fits;
   assign take_one = ~serve_palette & (count_q != 3'd0) & ~merge;
-  assign merged_bits = (entry_q[0].bits << entry_q[1].len) | entry_q[1].bits;
+  assign merged_bits = ({3'd0, entry_q[0].bits} << entry_q[1].len) | {3'd0, entry_q[1].bits};
   assign tail = count_q - (merge ? 3'd2 : {2'd0, take_one});
 
   always_ff @(posedge clk) begin
@@ -350,7 +356,7 @@ module palette_coder (
       sym_bits <= merged_bits;
       sym_len <= entry_q[0].len + entry_q[1].len;
     end else begin
-      sym_bits <= entry_q[0].bits;
+      sym_bits <= {3'd0, entry_q[0].bits};
       sym_len <= entry_q[0].len;
     end
   end

@@ -40,17 +40,17 @@ module tile_reader (
 
   localparam logic [1:0] CLASS_IMAGE = 2'd2;
 
-  // A pass is four blocks of 64 cycles. Block cycle 0 reads the block's
-  // first word, and odd cycles 3 to 63 read words 1 to 31, so every pass
-  // takes 256 cycles and the next pass can read in the cycle after the last
-  // read. Position = {block, word slot, phase}; the word address is a bit
-  // permutation of block and slot, so rd_addr holds those bits.
+  // A block takes 64 cycles: cycle 0 reads its first word and odd cycles 3
+  // to 63 read the other 31, so a pass of 256 cycles can follow the last
+  // read of the one before at once. The word address is a permutation of
+  // {block, slot}, so rd_addr holds those bits of position {block, slot, phase}.
   logic        running_q;              // the block counter advances
   logic        phase_q;
   logic [7:0]  position;
   logic [7:0]  position_next;
   logic        running_next;
   logic        read_next;
+  logic        last_next;
   logic        active;
   logic        accept;
   logic        block_end;
@@ -90,6 +90,7 @@ module tile_reader (
 
   assign position_next = position + {7'd0, running_q};
   assign read_next = running_next & (position_next[0] ? (position_next[5:1] != 5'd0) : (position_next[5:1] == 5'd0));
+  assign last_next = running_q & (position == 8'd254);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,14 +105,20 @@ module tile_reader (
       phase_q <= position_next[0];
       rd_addr <= {position_next[7], position_next[5], position_next[4], position_next[1], position_next[6], position_next[3], position_next[2]};
       rd_en <= read_next;
-      read_idle <= ~(accept | (active & ~read_last)) | (running_q & (position == 8'd254));
-      read_last <= running_q & (position == 8'd254);
+      read_idle <= ~(accept | (active & ~read_last)) | last_next;
+      read_last <= last_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!rst_n)
+      rd_id <= 2'd0;
+    else if (accept)
       rd_id <= read_buffer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
       pass_class_q <= read_class;
       pass_colors_q <= read_colors;
       pass_half_q <= read_half;

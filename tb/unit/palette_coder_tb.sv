@@ -302,13 +302,18 @@ module palette_coder_tb;
   endfunction
 
   // The raster of the tuned tile whose payload is nearest to the target.
+  // Search bounds are variables so that the simulator does not unroll.
+  int search_escapes [2];
+  int search_pairs;
+  int search_triples;
+
   function automatic void mixed_near(int target);
     logic [23:0] best [16][16];
     int best_distance = 1 << 20;
     make_distinct_colors(8, tuned_colors);
-    for (int escapes = 185; escapes <= 200; escapes++)
-      for (int pairs = 0; pairs <= 12; pairs++)
-        for (int triples = 0; triples <= 2; triples++) begin
+    for (int escapes = search_escapes[0]; escapes <= search_escapes[1]; escapes++)
+      for (int pairs = 0; pairs <= search_pairs; pairs++)
+        for (int triples = 0; triples <= search_triples; triples++) begin
           int distance;
           mixed_tuned(escapes, pairs, triples);
           distance = tuned_total() - target;
@@ -374,11 +379,11 @@ module palette_coder_tb;
         int index = palette_index(t, tile_pixel[t][s]);
         while (s + length < 256 && tile_pixel[t][s + length] == tile_pixel[t][s])
           length++;
-        push_field(index, index_width(t));
+        push_field(64'(index), index_width(t));
         if (index == 8)
           push_field(64'(tile_pixel[t][s]), 24);
         push_field(0, bit_length(length) - 1);
-        push_field(length, bit_length(length));
+        push_field(64'(length), bit_length(length));
         s += length;
       end
     end
@@ -532,7 +537,7 @@ module palette_coder_tb;
       bits = done_queue_bits.pop_front();
       over = done_queue_over.pop_front();
       build_payload(done_tile);
-      if (half != done_tile % 2 || bits != (expect_total > 6144 ? 6145 : expect_total) || over != (expect_total > 6144)) begin
+      if (half != done_tile % 2 || bits != (expect_total > 6144 ? 6145 : expect_total) || over != int'(expect_total > 6144)) begin
         errors++;
         $display("ERROR tile %s: done half %0d bits %0d over %0d, expected bits %0d", tile_name[done_tile], half, bits, over, expect_total);
       end
@@ -602,7 +607,8 @@ module palette_coder_tb;
     0, 3, 0, 3, 0, 3,
     30, 0, 20, 0, 0, 50};
 
-  // The count comes in as an argument so that the loop is not unrolled.
+  int library_size;
+
   function automatic void build_library(int count);
     for (int i = 0; i < count; i++) begin
       unique case (SPEC_SHAPE[i])
@@ -623,7 +629,11 @@ module palette_coder_tb;
     palette_bank[2] = '0;
     palette_bank[3] = '0;
 
-    build_library(SPEC_COUNT);
+    search_escapes = '{185, 200};
+    search_pairs = 12;
+    search_triples = 2;
+    library_size = SPEC_COUNT;
+    build_library(library_size);
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;

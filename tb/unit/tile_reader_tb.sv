@@ -134,6 +134,8 @@ module tile_reader_tb;
   int pixel_scan [$];
   int output_pass = -1;
   int idle_cycles = 0;
+  int gate_stalls = 0;
+  int quick_starts = 0;
 
   task automatic check_outputs();
     bit read_now = read_pass >= 0 && cycle == expect_read;
@@ -233,6 +235,8 @@ module tile_reader_tb;
         pass_words[started][a] = memory[pass_buffer[started]][a];
       gate_wait = is_image(started) && !image_ready;
       expect_read = gate_wait ? -1 : cycle + 1;
+      if (read_last && !gate_wait)
+        quick_starts++;
       started++;
     end else if (gate_wait) begin
       if (image_ready) begin
@@ -245,6 +249,8 @@ module tile_reader_tb;
       expect_read = cycle + 2;
     end else if (read_slot == 31 && reads_done < 128) begin
       gate_wait = is_image(read_pass) && !image_ready;
+      if (gate_wait)
+        gate_stalls++;
       expect_read = gate_wait ? -1 : cycle + 1;
     end
   endtask
@@ -259,7 +265,6 @@ module tile_reader_tb;
   endtask
 
   initial begin
-    automatic int chained = 0;
     automatic int image_passes = 0;
 
     for (int p = 0; p < PASSES; p++) begin
@@ -270,8 +275,6 @@ module tile_reader_tb;
       pass_half[p] = 1'($urandom);
       pass_chained[p] = p > 0 && $urandom_range(1) == 1;
       pass_wait[p] = $urandom_range(6);
-      if (pass_chained[p])
-        chained++;
       if (is_image(p))
         image_passes++;
     end
@@ -293,8 +296,9 @@ module tile_reader_tb;
     repeat (8)
       step();
 
-    $display("passes %0d, chained %0d, image %0d, last pixel pass %0d", started, chained, image_passes, output_pass);
-    if (errors == 0 && output_pass == PASSES - 1)
+    $display("passes %0d, image %0d, first read in the cycle after the last read %0d, block stalls %0d",
+             started, image_passes, quick_starts, gate_stalls);
+    if (errors == 0 && output_pass == PASSES - 1 && quick_starts > 0 && gate_stalls > 0)
       $display("UNIT PASS");
     else
       $display("UNIT FAIL (%0d errors)", errors);
