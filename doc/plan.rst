@@ -203,6 +203,8 @@ Release rules
 * A mixed tile is released after its last read when its palette code so
   far, plus the longest code that its open run can still take, plus 29 bits
   for each pixel still in the read pipeline, cannot exceed 6144 bits. The
+  bound is sampled in the cycle of the last read, when the palette coder
+  has seen pixels 0 to 247, so 8 pixels are counted at 29 bits. The
   longest code of an open run is its index field, its escape color if it
   has one, and 17 bits of run length. The code so far includes the 192-bit
   palette. Otherwise the buffer stays in coding until the decision. If the
@@ -327,6 +329,12 @@ scan index s (0 to 255), with b = s / 64, q = (s / 4) mod 16, p = s mod 4:
 Palette runs, the raw payload and the image coder's input all follow the
 scan order.
 
+A pass reads each block's words in cycles 0, 3, 5 and so on to 63 of the
+block, so a pass takes exactly 256 cycles. A start in cycle t gives the
+first read in cycle t + 1 and pixel 0 at the coders in cycle t + 5. For a
+tile that goes to the image coder, ``image_ready`` is sampled in the cycle
+before each block's first read.
+
 Palette coding
 --------------
 
@@ -348,6 +356,14 @@ A palette payload is the palette followed by runs.
 Every field is sent most significant bit first. A text tile takes at most
 8 x 24 + 256 x (3 + 1) = 1,216 bits, so it never needs raw. The longest code
 of a single escape pixel is 4 + 24 + 1 = 29 bits.
+
+The palette coder sends two colors in each 48-bit code, lower index first,
+and an odd count ends with a 24-bit code. A tile of 256 runs makes 260
+codes in 256 cycles, so back-to-back passes would grow any queue. Two
+queued codes of one tile therefore leave as one when they fit in 48 bits,
+and the queue of six entries has an overflow assertion. Once a tile's code
+passes 6144 bits, the codes after the one that crossed are sent with
+length 0.
 
 Image coding
 ------------
@@ -508,7 +524,10 @@ Bit packing and staging
 
 Each bit packer appends codes of 0 to 48 bits, one a cycle, most
 significant bit first, into 64-bit words whose first bit is bit 63. At the
-end of a tile the last word is padded with zeros. Packer 0 serves the
+end of a tile the last word is padded with zeros. The packer registers
+each code on arrival and reports its result 5 cycles after the tile's last
+code, one cycle after its last staging write. Words above index 96 are
+never written, and a result past raw reports 6145 bits. Packer 0 serves the
 palette coder and the raw copy and writes staging SRAM 0; packer 1 serves
 the Huffman coder and writes staging SRAM 1.
 
