@@ -8,6 +8,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # KIT
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 CORNER := SS
@@ -19,7 +20,10 @@ CELL_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(CORNER)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(CORNER)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(CORNER)_nldm_220123.lib)
-LIB_FILES := $(CELL_LIBS) $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
+SLOW_LIB_FILES := $(LIB_FILES)
+FAST_LIB_FILES := $(subst _$(CORNER)_,_FF_,$(CELL_LIBS)) $(MACRO_LIBS)
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -36,7 +40,7 @@ PLACED := $(BUILD)/3_2_detail_place
 PICTURE := runs/$(TOP)_placed.png
 
 export DESIGN_TOP := $(TOP)
-export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS THREADS NETLIST
+export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS THREADS NETLIST SLOW_LIB_FILES FAST_LIB_FILES
 export SDC_FILE := $(FUNC_SDC)
 
 include tools/tools.mk
@@ -105,9 +109,88 @@ $(PLACED).odb: $(STAMPS)/3_2_detail_place
 	$(call run_stage,3_2_detail_place,$(BUILD)/3_1_global_place.odb,$(PNR_RUN) flow/detail_place.tcl)
 	@cat $(REPORTS)/3_2_detail_place_timing_summary.rpt
 
-# CHECKS
-ci: ci-flow early
+# CLOCK TREES AND REPAIR
+BACK_END := flow/config.tcl flow/route_config.tcl flow/checks.tcl flow/back_end_checks.tcl flow/open_corners.tcl $(FUNC_SDC) tools/tools.mk
+CLOCKED := $(BUILD)/4_cts
+GLOBAL_ROUTED := $(BUILD)/5_1_global_route
+ROUTED := $(BUILD)/5_2_route
+ECO := $(BUILD)/5_3_eco
+FINAL := $(BUILD)/6_final
 
+.PHONY: cts global-route route eco final gds signoff timing-signoff routed-picture
+cts: $(CLOCKED).odb
+global-route: $(GLOBAL_ROUTED).odb
+route: $(ROUTED).odb
+eco: $(ECO).odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
+
+$(STAMPS)/4_cts: FORCE $(PLACED).odb $(BACK_END) flow/cts.tcl flow/report_clocks.tcl flow/report_corners.tcl flow/report_timing.tcl
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(FAST_LIB_FILES)
+
+$(CLOCKED).odb: $(STAMPS)/4_cts
+	$(call run_stage,4_cts,$(PLACED).odb,$(PNR_RUN) flow/cts.tcl)
+	@cat $(REPORTS)/4_cts_timing_summary.rpt $(REPORTS)/4_cts_clocks.rpt
+
+# GLOBAL ROUTE
+$(STAMPS)/5_1_global_route: FORCE $(CLOCKED).odb $(BACK_END) flow/global_route.tcl flow/report_corners.tcl flow/report_timing.tcl
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(GLOBAL_ROUTED).odb: $(STAMPS)/5_1_global_route
+	$(call run_stage,5_1_global_route,$(CLOCKED).odb,$(PNR_RUN) flow/global_route.tcl)
+	@cat $(REPORTS)/5_1_global_route_timing_summary.rpt
+
+# DETAILED ROUTE
+$(STAMPS)/5_2_route: FORCE $(GLOBAL_ROUTED).odb $(BACK_END) flow/detail_route.tcl
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ROUTED).odb: $(STAMPS)/5_2_route
+	$(call run_stage,5_2_route,$(GLOBAL_ROUTED).odb,$(PNR_RUN) flow/detail_route.tcl)
+
+# ROUTED ECO
+# Edits on the routed database that the sign-off timing asked for, routed incrementally.
+$(STAMPS)/5_3_eco: FORCE $(ROUTED).odb $(BACK_END) flow/eco.tcl
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO).odb: $(STAMPS)/5_3_eco
+	$(call run_stage,5_3_eco,$(ROUTED).odb,$(PNR_RUN) flow/eco.tcl)
+
+# FILL AND FINAL DATABASE
+$(STAMPS)/6_final: FORCE $(ECO).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(FINAL).odb: $(STAMPS)/6_final
+	$(call run_stage,6_final,$(ECO).odb,$(PNR_RUN) flow/final.tcl)
+	@cat $(REPORTS)/6_final_timing_summary.rpt $(REPORTS)/6_final_clocks.rpt
+
+# GDS
+# The cells' layouts are merged in as instances, with the platform's layer map.
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL).gds: $(FINAL).odb flow/merge_gds.py
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -5 $(LOGS)/6_gds.log; echo "gds: FAILED, see $(LOGS)/6_gds.log"; exit 1; }
+	@tail -1 $(LOGS)/6_gds.log
+
+# SIGN-OFF
+SIGNOFF := build/signoff
+
+signoff: $(FINAL).gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF)/full
+
+timing-signoff: $(FINAL).gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF)/timing_only
+
+routed-picture: runs/$(TOP)_routed.png
+
+runs/$(TOP)_routed.png: $(FINAL).odb flow/picture_routed.tcl
+	@DEF=$(FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_routed.tcl \
+	  > $(LOGS)/picture_routed.log 2>&1 || { tail -5 $(LOGS)/picture_routed.log; exit 1; }
+	@echo "picture: $@"
+
+# CHECKS
 # The flow through placement stops on its own checks (constraints, macros, supplies and legal
 # placement). These read the shift constraints on the placed design and hold it to the
 # floorplan and scan targets.
@@ -137,3 +220,163 @@ $(PICTURE): $(PLACED).odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after one has failed, so that a run reports all of them.
+CI := build/ci
+CI_STEPS := model unit function ci-flow equiv early
+comma := ,
+
+.PHONY: model unit function equiv
+
+ci:
+	@begin=$$(date +%s); failed=""; passed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed="$$failed $$step"; verdict=FAILED; fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: all steps took $$(( $$(date +%s) - begin )) s"; \
+	test -z "$$failed" || echo "ci: failed:$$failed"; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+# Reference model self-check, and the test cases against what it generates
+model:
+	python3 model/voghera_model.py check
+
+# UNIT BENCHES
+# A bench passes when the simulator exits with 0 and its last verdict line is UNIT PASS.
+UNIT := $(CI)/unit
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+
+unit:
+	@test -n "$(UNIT_BENCHES)" || { echo "unit: no benches in tb/unit"; exit 1; }
+	@mkdir -p $(UNIT)
+	@failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  log=$(UNIT)/$$bench.log; \
+	  if [ ! -f tb/unit/$$bench.f ]; then \
+	    echo "$$bench: FAILED, no file list tb/unit/$$bench.f"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  status=0; \
+	  timeout 600 $(SIM_RUN) -f tb/unit/$$bench.f --top $$bench > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && ! grep -q '^UNIT FAIL' $$log \
+	     && grep -E '^UNIT (PASS|FAIL)' $$log | tail -1 | grep -q '^UNIT PASS'; then \
+	    echo "$$bench: $$(grep '^UNIT PASS' $$log | tail -1)"; \
+	  else \
+	    tail -5 $$log; echo "$$bench: FAILED (exit $$status), see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit: $$(( $(words $(UNIT_BENCHES)) - failed )) of $(words $(UNIT_BENCHES)) benches passed"; \
+	test $$failed -eq 0
+
+# FUNCTION
+# MUTANTS=0 leaves the mutants out, for a quick run while the bench is being changed.
+MUTANTS ?= 1
+FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci
+
+# EQUIVALENCE
+# The placed, scan-stitched netlist against the RTL, with the SRAMs compared at their pins.
+# Scan inputs are held at their functional values and the scan outputs, which only the chains
+# drive, are left out of both sides. Tap cells carry no logic.
+EQUIV_DIR := $(CI)/equiv
+EQUIV_NETLIST := $(PLACED).v
+EQUIV_CLOCKS := $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON) 2>/dev/null)
+EQUIV_HELD := scan_enable=0 test_mode=0
+EQUIV_REMOVED := scan_out
+EQUIV_IGNORED := TAPCELL_ASAP7_75t_R
+EQUIV_BUDGET := 1800
+
+equiv: $(PLACED).odb
+	@test -n "$(EQUIV_CLOCKS)" || { echo "equiv: no clocks, $(DESIGN_JSON) is missing or empty"; exit 1; }
+	@RTL_FILES="$(RTL_FILES)" EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) \
+	  EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HELD="$(EQUIV_HELD)" EQUIV_REMOVED="$(EQUIV_REMOVED)" \
+	  EQUIV_IGNORED="$(EQUIV_IGNORED)" EQUIV_BUDGET=$(EQUIV_BUDGET) $(EQUIV_RUN)
+
+# OWN CHECKS
+# Targets that sign-off does not measure. Each check prints PASS or FAIL lines with its figures
+# and a verdict, and fails when it cannot run. The layout checks read the latest stage; until a
+# clock tree is built, the timing checks see the placed clock nets, propagated. SPEF_SS and
+# SPEF_FF put extracted parasitics in place of the placement estimate.
+CHECKS := build/checks
+CHECK_TIMEOUT := 1800
+CHECK_STAGE = $(basename $(lastword $(PLACED).odb $(wildcard $(CLOCKED).odb $(GLOBAL_ROUTED).odb $(ROUTED).odb $(FINAL).odb)))
+CHECK_NETLIST = $(lastword $(PLACED).v $(wildcard $(CLOCKED).v $(GLOBAL_ROUTED).v $(ROUTED).v $(FINAL).v))
+SCAN_CHAINS := $(BUILD)/3_1_global_place_scan_chains.txt
+SPEF_SS ?=
+SPEF_FF ?=
+CHECK_TARGETS := check-window check-skew check-slvt check-utilization check-latency check-x check-scan
+
+.PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
+
+# Every check runs even after one has failed.
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }; \
+	echo "checks: all $(words $(CHECK_TARGETS)) passed"
+
+$(CHECKS):
+	@mkdir -p $@
+
+# $(call timing_check,SCRIPT) runs the script at SS and at FF, each corner in a session of its own.
+define timing_check
+	@failed=0; \
+	for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs="$(SLOW_LIB_FILES)"; spef="$(SPEF_SS)" ;; \
+	    FF) libs="$(FAST_LIB_FILES)"; spef="$(SPEF_FF)" ;; \
+	  esac; \
+	  log=$(CHECKS)/$(1)_$$corner.log; status=0; \
+	  DESIGN=$(CHECK_STAGE).odb SDC_FILE=$(FUNC_SDC) CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE="$$spef" \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/$(1).tcl > $$log 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL) |: (PASS|FAIL)" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q ": PASS$$" $$log || grep -q "^FAIL" $$log; then \
+	    echo "$(1) $$corner: failed with exit status $$status, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+check-window: | $(CHECKS)
+	$(call timing_check,lane_window)
+
+check-skew: | $(CHECKS)
+	$(call timing_check,clock_skew)
+
+check-slvt:
+	@python3 checks/slvt_share.py $(CHECK_STAGE).def
+
+# The floorplan is held to the starting utilization, the latest stage to the limits by region.
+check-utilization: | $(CHECKS)
+	@failed=0; \
+	for stage in $(BUILD)/2_1_floorplan $(CHECK_STAGE); do \
+	  log=$(CHECKS)/utilization_$$(basename $$stage).log; status=0; \
+	  DESIGN=$$stage.odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/utilization.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL) |: (PASS|FAIL)" $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q ": PASS$$" $$log; then \
+	    echo "utilization: failed with exit status $$status, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+check-latency:
+	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" checks/decision_latency.sh
+
+check-x:
+	@SIMULATE="$(SIM_CHECK) reset_x_tb" SIM_NETLIST="$(SIM_NETLIST)" NETLIST=$(NETLIST) checks/reset_x.sh
+
+check-scan:
+	@SIMULATE="$(SIM_CHECK) scan_shift_tb $(SIM_NETLIST)" checks/scan_shift.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
+
+# Each check must fail on a damaged copy of its input, made in $(CHECKS)/bad.
+checks-bad-inputs:
+	@STAGE=$(CHECK_STAGE) SCAN_NETLIST=$(CHECK_NETLIST) PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" \
+	  SIM_NETLIST="$(SIM_NETLIST)" checks/bad_inputs.sh

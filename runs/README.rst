@@ -5,7 +5,13 @@ These are the runs of the flow that decided something, with one record each besi
 Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode, after placement, with
 ideal clocks, the scan flops and clock gates in, 5% OCV and the clock uncertainty. Paths
 through the SRAMs rest on their typical-only view with a 10% derate, so those figures are
-estimates. Nothing has been routed yet, so there is no DRC count.
+estimates.
+
+From the clock tree on, the trees are built and propagated, WNS and TNS are setup at SS and
+hold is read at FF, each the worst of the flow's two corners. Overflow is then that of global
+routing and DRC the count of the router's markers, except in the whole sign-off run, where it
+is that of the kit's deck (all in the power grid's via stacks). The sign-off rows give the
+sign-off command's own figures.
 
 The table gives the state after each run's fix, where it was recorded (n/a where it was not,
 or where the run stopped before placement). Overflow is the global placer's final density
@@ -21,6 +27,10 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `early_signoff`_        placement               -19.5    -44.3    +20.8     0.099    n/a  7,796
 `flow_faults`_          placement (fails)       n/a      n/a      n/a       n/a      n/a  n/a
 `placed`_               placement               -19.5    -44.3    +20.8     0.099    n/a  7,796
+`clock_trees`_          clock tree              +20.9    0        +15.0     n/a      n/a  8,353
+`routed`_               routed, extracted       +18.3    0        +11.5     0        0    8,440
+`timing_signoff`_       sign-off, timing only   +23.0    0        -44.6     0        0    8,440
+`signoff_full`_         sign-off, whole run     +10.8    0        +2.6      0        1110 8,442
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -30,7 +40,12 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _early_signoff: early_signoff.rst
 .. _flow_faults: flow_faults.rst
 .. _placed: placed.rst
+.. _clock_trees: clock_trees.rst
+.. _routed: routed.rst
+.. _timing_signoff: timing_signoff.rst
+.. _signoff_full: signoff_full.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_placed.png`` is written by ``make
-picture`` from the placed DEF of the last row.
+picture`` from the placed DEF of the placement rows, and ``voghera_enc_routed.png`` by ``make
+routed-picture`` from the final DEF.

@@ -1,0 +1,30 @@
+# CLOCK TREES
+set clock_estimate_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 60              ;# ps, the tree's own, under the 80 ps target
+set core_clock_port cclk
+set lane_clock_ports {0 tclk0 1 tclk1}
+set bus_clock_port hclk
+set delay_buffer BUFx4f_ASAP7_75t_L
+set delay_buffer_step 20           ;# ps, one delay buffer at the slow corner
+set tap_balance_rounds 3
+
+# REPAIR
+set setup_margin 5                 ;# ps
+set hold_margin 15                 ;# ps, for the extraction after routing
+
+# ROUTED ECO
+set reset_delay_buffer BUFx2_ASAP7_75t_R
+set reset_delays {
+  cclk_rst_n u_rst_cclk.* 4
+  hclk_rst_n u_rst_hclk.* 3
+}
+
+# ROUTING
+set route_signal_layers M2-M7      ;# M1 is left to the cells' pins
+set route_clock_layers M4-M7
+set layer_adjustments {M2 0.40 M3 0.35 M4 0.25 M5 0.2 M6 0.0 M7 0.2}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
