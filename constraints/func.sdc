@@ -64,13 +64,15 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # TEST PORTS
 # Scan ports carry the clock of their chain (0 to 4 cclk, 5 tclk0, 6 tclk1, 7 hclk).
+# Their budgets count from the mean arrival at the chain's registers, as the other ports'.
 foreach {bits clock} {{0 1 2 3 4} cclk {5} tclk0 {6} tclk1 {7} hclk} {
+  set scan_outside [at_mean_arrival $clock]
   set scan_inputs [get_ports [lmap bit $bits { format {scan_in[%d]} $bit }]]
   set scan_outputs [get_ports [lmap bit $bits { format {scan_out[%d]} $bit }]]
-  set_input_delay -clock $clock -max 450 $scan_inputs
-  set_input_delay -clock $clock -min 0 $scan_inputs
-  set_output_delay -clock $clock -max 450 $scan_outputs
-  set_output_delay -clock $clock -min 0 $scan_outputs
+  set_input_delay {*}$scan_outside -max 450 $scan_inputs
+  set_input_delay {*}$scan_outside -min 0 $scan_inputs
+  set_output_delay {*}$scan_outside -max 450 $scan_outputs
+  set_output_delay {*}$scan_outside -min 0 $scan_outputs
 }
 
 # Scan outputs carry nothing in functional mode and are timed in shift only
