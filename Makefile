@@ -48,7 +48,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
-all: place
+all: gds handoff
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_2_scan.odb
@@ -177,8 +177,13 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 # SIGN-OFF
 SIGNOFF := build/signoff
 
+# The whole sign-off run, then the project's own checks on the same layout; either failing
+# fails the target.
 signoff: $(FINAL).gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF)/full
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF)/full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 timing-signoff: $(FINAL).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF)/timing_only
@@ -380,3 +385,104 @@ check-scan:
 checks-bad-inputs:
 	@STAGE=$(CHECK_STAGE) SCAN_NETLIST=$(CHECK_NETLIST) PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" \
 	  SIM_NETLIST="$(SIM_NETLIST)" checks/bad_inputs.sh
+
+# HAND-OFF
+# Views of the final block for the level above. The Liberty and SPEF of a corner come from a
+# session of their own, with only that corner's libraries loaded.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LIBS_SS := $(SLOW_LIB_FILES)
+HANDOFF_LIBS_TT := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
+HANDOFF_SDC := $(HANDOFF)/$(TOP)_views.sdc
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_TIMING) $(HANDOFF)/$(TOP).v \
+  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_pins.txt \
+  $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl
+
+.PHONY: handoff
+
+$(HANDOFF):
+	@mkdir -p $@
+
+# Layout, netlist and constraints
+$(HANDOFF)/$(TOP).gds: $(FINAL).gds | $(HANDOFF)
+	@cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FINAL).odb | $(HANDOFF)
+	@cp $(FINAL).v $@
+
+$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC) | $(HANDOFF)
+	@cp $< $@
+
+$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC) | $(HANDOFF)
+	@cp $< $@
+
+# The lane check sources its helper from its own folder.
+$(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl: $(HANDOFF)/%.tcl: checks/%.tcl | $(HANDOFF)
+	@cp $< $@
+
+# Abstract
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_lef,$(FINAL).odb,HANDOFF_VIEW=lef $(PNR_RUN) flow/handoff.tcl)
+
+# Timing views
+# The timing model counts a port's driving cell into every arc, and the level above adds its own
+# driver again, so the views are written from a copy of the constraints without it.
+$(HANDOFF_SDC): $(FUNC_SDC) | $(HANDOFF)
+	@grep -v -w set_driving_cell $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_$*,$(FINAL).odb,HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl)
+
+# Pin order
+# One line a signal pin, with its edge and its place along it in um, each edge read from its
+# south or west end.
+$(HANDOFF)/$(TOP)_pins.txt: $(FINAL).odb | $(HANDOFF) $(LOGS)
+	@awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
+	    /^DIEAREA/ { x0 = $$3; y0 = $$4; x1 = $$7; y1 = $$8 } \
+	    /^PINS/ { inside = 1; next } /^END PINS/ { inside = 0 } \
+	    inside && $$1 == "-" { name = $$2; supply = 0 } \
+	    inside && /USE (POWER|GROUND)/ { supply = 1 } \
+	    inside && !supply && /(PLACED|FIXED) \(/ { \
+	      for (i = 1; i < NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2); break } \
+	      edge = "west"; gap = x - x0; \
+	      if (x1 - x < gap) { edge = "east"; gap = x1 - x } \
+	      if (y - y0 < gap) { edge = "south"; gap = y - y0 } \
+	      if (y1 - y < gap) { edge = "north"; gap = y1 - y } \
+	      position = (edge == "west" || edge == "east") ? y - y0 : x - x0; \
+	      printf "%s %s %.3f\n", name, edge, position / dbu }' $(FINAL).def > $@.tmp 2> $(LOGS)/handoff_pins.log \
+	  && { echo "# pin edge position_um, from $(notdir $(FINAL)).def"; sort -k2,2 -k3,3n $@.tmp; } > $@ && rm $@.tmp \
+	  || { rm -f $@ $@.tmp; echo "handoff: pin order FAILED, see $(LOGS)/handoff_pins.log"; exit 1; }
+
+# HAND-OFF CHECKS
+# Every view must be there and not empty. The abstract must hold exactly the layout's ports, and
+# the pin order and each Liberty every signal port (in Liberty a pin group, bus bits included).
+HANDOFF_PORTS := FILENAME == ARGV[1] && /^PINS/ { inside = 1; next } FILENAME == ARGV[1] && /^END PINS/ { inside = 0 } \
+  FILENAME == ARGV[1] && inside && $$1 == "-" { port[$$2] = 1; if (/USE (POWER|GROUND)/) supply[$$2] = 1 }
+HANDOFF_COMPARE := for (name in port) if (!(name in seen) && !(name in skip)) { print "FAIL " view " lacks " name; bad++ } \
+  for (name in seen) if (!(name in port)) { print "FAIL " view " has " name ", no port of the layout"; bad++ } \
+  if (length(port) == 0 || length(seen) == 0) { print "FAIL no ports read"; bad++ } \
+  if (!bad) print "PASS " view " holds the " length(seen) " ports"; exit (bad > 0)
+
+handoff: $(HANDOFF_VIEWS) | $(LOGS)
+	@( failed=0; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    if [ -s $$view ]; then echo "PASS $$view $$(stat -c %s $$view) bytes"; \
+	    else echo "FAIL $$view is missing or empty"; failed=1; fi; \
+	  done; \
+	  awk -v view=$(HANDOFF)/$(TOP).lef '$(HANDOFF_PORTS) \
+	    FILENAME != ARGV[1] && $$1 == "PIN" { seen[$$2] = 1 } \
+	    END { $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP).lef || failed=1; \
+	  awk -v view=$(HANDOFF)/$(TOP)_pins.txt '$(HANDOFF_PORTS) \
+	    FILENAME != ARGV[1] && !/^#/ { seen[$$1] = 1 } \
+	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    awk -v view=$(HANDOFF)/$(TOP)_$$corner.lib '$(HANDOFF_PORTS) \
+	      FILENAME != ARGV[1] && /^ *pin *\(/ { name = $$0; sub(/^ *pin *\( *"?/, "", name); sub(/"? *\).*/, "", name); seen[name] = 1 } \
+	      END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_$$corner.lib || failed=1; \
+	  done; \
+	  exit $$failed ) > $(LOGS)/handoff_check.log 2>&1; status=$$?; \
+	  grep "^FAIL" $(LOGS)/handoff_check.log; grep "holds the" $(LOGS)/handoff_check.log; \
+	  test $$status -eq 0 || { echo "handoff: FAILED, see $(LOGS)/handoff_check.log"; exit 1; }; \
+	  echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"

@@ -21,40 +21,48 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - Where
-     - State
+     - File in ``build/handoff`` (``make handoff``)
    * - GDS
-     - ``make gds`` writes ``build/flow/6_final.gds``, the final layout
-       with the kit's cell layouts merged in
-     - written by the flow, DRC and LVS not yet recorded
+     - ``voghera_enc.gds``, the final layout with the kit's cell layouts
+       merged in
    * - LEF abstract
-     - none yet
-     - not written, the pin positions being fixed (see Pins) and in the
-       final DEF until then
+     - ``voghera_enc.lef``, 321.84 x 66.96 um
    * - Liberty timing model
-     - one file for each of SS (0.63 V, 100 C), TT and FF
-     - not written
+     - ``voghera_enc_SS.lib``, ``_TT.lib`` and ``_FF.lib``
    * - Netlist
-     - ``build/flow/6_final.v``, scan flops and chains included
-     - written by the flow
+     - ``voghera_enc.v``, scan flops and chains included
    * - SPEF
-     - the sign-off run's extraction, one file for each corner
-     - not yet recorded
+     - ``voghera_enc_SS.spef``, ``_TT.spef`` and ``_FF.spef``
    * - SDC
-     - ``constraints/func.sdc`` (functional) and ``constraints/shift.sdc``
-       (scan shift)
-     - committed
+     - ``voghera_enc_func.sdc`` and ``voghera_enc_shift.sdc``
    * - Pin order
-     - the pin groups of ``flow/config.tcl``
-     - committed, listed below
-   * - Scan chain order
-     - ``build/flow/3_1_global_place_scan_chains.txt``
-     - written by the flow at global placement
+     - ``voghera_enc_pins.txt``, one line a pin with its edge and position
+       from the die's south-west corner
+   * - Per-lane skew script
+     - ``lane_window.tcl`` with ``open_timing.tcl``
 
-We will write the Liberty models one corner per session, because with
-several corners loaded every model gets the slow corner's clock-to-output
-delays. They will come from constraints with no driving cell on the clock
-ports, since that cell's delay would otherwise enter every arc.
+Each Liberty model is written in a session of its own with only its corner
+loaded, because with several corners loaded every model gets the slow
+corner's clock-to-output delays. The models come from a copy of the
+functional constraints without the driving cell, whose delay would
+otherwise enter every arc. The target checks that the LEF's pins equal the
+DEF's ports and that each model lists every port.
+
+The views have these limits, which the chip flow must allow for:
+
+* The model writer leaves out exceptions written with ``-to`` or
+  ``-through``. The models therefore time ``tile0_credit`` and
+  ``tile1_credit`` as ordinary cclk outputs, which is tighter than their
+  0.9 ns bound, and time ``scan_out`` in the functional mode.
+* The models are functional mode only (``scan_enable`` and ``test_mode``
+  at 0) and carry the block's 5% derates (10% on the SRAMs), so the chip
+  should not derate the block again. This was not checked arc by arc.
+* The kit has one set of extraction rules, so the three SPEF files carry
+  the same parasitics. Only the Liberty models change with the corner.
+* The SRAM macros have no layout in the kit, so the GDS holds them as
+  empty cells of their names. The chip's GDS merge must supply them.
+* The LEF abstract blocks every layer over the whole block, M8 and M9
+  included, so nothing routes over it.
 
 Both SDC files source the sign-off helper that places the port budgets at
 the mean arrival of the clock at the block's registers (``at_mean_arrival``).
