@@ -7,47 +7,86 @@ baseline DCT (4:2:0, exact 8x8 transform, reciprocal quantization,
 run/size Huffman) or raw, whichever is shortest for its class. Coded tiles
 leave on a 64-bit valid/ready stream; registers and the coding tables sit
 behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
-closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros.
+closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
+`TRANSFORM_WIDTH` = 2.
 
-![Placed layout](runs/voghera_enc_placed.png)
+![Routed layout](runs/voghera_enc_routed.png)
 
-The block is **not signed off**. The figures below and the open items in
-`signoff/pending` give its state.
+The block is **not signed off**: the whole sign-off run ends in FAIL on
+the items of `signoff/pending`. The block is flat, so the sign-off
+command's own timing is its flat timing.
 
 ## Targets
 
+Figures come from the runs named, all at commit SIGNOFF_COMMIT (RTL
+frozen at c1d20e5) unless the row says otherwise. "Sign-off" is the whole
+run `signoff run signoff/voghera_enc.toml -j 4 --record` (runs/signoff_full.rst);
+"checks" is `make checks` with the sign-off run's extracted parasitics.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | bench `+test=workload`, sign-off `--only lock,design,bench` at commit 5f05297 |
-| Bench runs | all pass | 12 of 12 | same run |
-| Cells at synthesis | at most 96,000 (plan 48,000) | 41,842 | `make synth`, runs/placed.rst |
-| Placed cells | about 48,000 | 44,380 | `make place`, runs/placed.rst |
-| Setup WNS at placement, SS | within about 45 ps | -19.5 ps | runs/placed.rst |
+| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | sign-off, bench `+test=workload` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | sign-off |
+| Cells | at most 96,000 (plan 48,000) | 41,919 synthesized, 49,897 placed | sign-off size; checks |
+| Setup slack, SS / hold slack, FF | not negative | SETUP_FIGURE / HOLD_FIGURE | sign-off |
+| Per-lane window spread, SS and FF | within 60 ps | 3.5 ps worst (SS) | checks `check-window` |
+| tclk insertion to capture flops | at most 120 ps | 45.3 ps (SS) | checks `check-window` |
+| cclk skew | within 80 ps | 43.3 ps SS, 29.1 ps FF | checks `check-skew` |
+| cclk insertion | at most 350 ps | 314.3 ps SS, 185.7 ps FF | checks `check-skew` |
+| SLVT share | at most 25% of cells | 4.1% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | IR_FIGURE | sign-off |
+| Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | checks `check-latency` |
+| DRC | no marker | DRC_FIGURE | sign-off |
+| LVS, routing | clean | LVS_FIGURE | sign-off |
+| Scan shift through every chain | passes | 8 of 8 chains | checks `check-scan` |
+| Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | checks `check-x` |
+| Starting utilization | 52% | 52.3% (core 317.52 x 62.64 um, 19,889 um2; die 321.84 x 66.96 um, 21,550 um2) | checks `check-utilization` |
+
+`TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
+width 2 against 40,754 at width 1, and 44,456 cells at placement, the
+nearest to the planned 48,000 with the throughput goal met.
+
+## RTL freeze
+
+The RTL is frozen at commit c1d20e5. From there it changes only for a
+reason from a report, a review or a failing test, named in the commit.
 
 ## Using it
 
-The test command is `make ci`, which CI runs through `.ci/run`. Other
-targets: `make synth`, `make place`, `make checks` (the project's own
-checks), `make picture`. Results go to `build/`, which is best made a link
-to a scratch disk.
+The test command is `make ci`, which CI runs through `.ci/run`: the
+model's self-check, the unit benches, the sign-off command's lock, design,
+bench and mutant checks, the flow through placement with the floorplan and
+scan check, equivalence of the placed netlist with the RTL, and the
+sign-off command's early run on the placed design (about 15 to 20 minutes).
+
+| Target | Result |
+|---|---|
+| `make` | the GDS and the hand-off views (`make gds`, `make handoff`) |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order and the per-lane skew script, into `build/handoff` |
+| `make signoff` | the whole sign-off run, then the project's own checks |
+| `make checks` | the project's own checks |
+
+Results go to `build/`, which is best made a link to a scratch disk.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off),
 the synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, Verilator, OpenROAD, KLayout with its Python module,
 Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`.
+under `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface, design review |
-| `rtl/` | SystemVerilog, one module per file; `rtl/models/` simulation models of the macros |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` simulation models of the macros and clock gate |
 | `tb/` | top-level testbench and unit benches |
 | `model/` | bit-exact reference model and the test case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages |
 | `checks/` | the project's own checks |
 | `tools/` | everything that names a tool: make include, synthesis script, notes |
 | `signoff/` | sign-off configuration, locked limits, pending items |
