@@ -18,8 +18,8 @@ command's own timing is its flat timing.
 
 ## Targets
 
-Figures come from the runs named, all at commit SIGNOFF_COMMIT (RTL
-frozen at c1d20e5) unless the row says otherwise. "Sign-off" is the whole
+Figures come from the runs named, all on the layout built from commit
+ff4b513 (RTL frozen at c1d20e5). "Sign-off" is the whole
 run `signoff run signoff/voghera_enc.toml -j 4 --record` (runs/signoff_full.rst);
 "checks" is `make checks` with the sign-off run's extracted parasitics.
 
@@ -27,21 +27,32 @@ run `signoff run signoff/voghera_enc.toml -j 4 --record` (runs/signoff_full.rst)
 |---|---|---|---|
 | Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | sign-off, bench `+test=workload` |
 | Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS_FIGURE | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | pass (4 survivors, runs/signoff_frozen.rst) | sign-off |
 | Cells | at most 96,000 (plan 48,000) | 41,919 synthesized, 49,897 placed | sign-off size; checks |
-| Setup slack, SS / hold slack, FF | not negative | SETUP_FIGURE / HOLD_FIGURE | sign-off |
+| Setup slack, SS / hold slack, FF | not negative | +5.0 ps / +4.4 ps (worst mode and corner) | sign-off |
 | Per-lane window spread, SS and FF | within 60 ps | 3.5 ps worst (SS) | checks `check-window` |
 | tclk insertion to capture flops | at most 120 ps | 45.3 ps (SS) | checks `check-window` |
 | cclk skew | within 80 ps | 43.3 ps SS, 29.1 ps FF | checks `check-skew` |
 | cclk insertion | at most 350 ps | 314.3 ps SS, 185.7 ps FF | checks `check-skew` |
 | SLVT share | at most 25% of cells | 4.1% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | IR_FIGURE | sign-off |
+| Static IR drop per rail | at most 2% | **2.79% VDD, 2.61% VSS (pending)** | sign-off |
 | Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | checks `check-latency` |
-| DRC | no marker | DRC_FIGURE | sign-off |
-| LVS, routing | clean | LVS_FIGURE | sign-off |
+| DRC | no marker | **1,197 markers in 3 rules, all in the grid's upper via stacks (pending)** | sign-off |
+| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | sign-off |
 | Scan shift through every chain | passes | 8 of 8 chains | checks `check-scan` |
 | Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | checks `check-x` |
 | Starting utilization | 52% | 52.3% (core 317.52 x 62.64 um, 19,889 um2; die 321.84 x 66.96 um, 21,550 um2) | checks `check-utilization` |
+
+Timing through the SRAMs rests on their typical-only views with a 10%
+derate, and SRAM power and the IR drop on the powers that the
+specification states, so those figures are estimates. The sign-off rtl
+check proves all but 315 of 39,298 compare points; those rest on 20,000
+random cycles.
+
+Known gaps, each in the run records: no bench run flushes a header from a
+lane FIFO at a cclk reset (a mutant there survives, runs/signoff_frozen.rst);
+three more surviving mutants are not yet analysed; the DRC deck runs on
+47 of the die's 231 windows, as the sign-off command draws them.
 
 `TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
 width 2 against 40,754 at width 1, and 44,456 cells at placement, the
