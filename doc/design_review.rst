@@ -89,13 +89,15 @@ First review
      - medium
      - Balanced trunk to 8 taps at equal wire length, leaf trees from the
        taps.
-     - clock skew script after the clock tree (not yet run)
+     - clock skew check on the routed layout with extracted parasitics:
+       skew 43.3 ps at SS and 29.1 ps at FF, insertion 314.3 ps at SS
    * - R10
      - The west fifth came to about 81% utilization against 52% overall.
      - medium
      - Classifiers move east of the buffer columns, beside the buffer
        manager.
-     - utilization by region at placement (floorplan check)
+     - utilization check by region on the routed layout: west fifth
+       67.0% against a core of 61.1%
 
 Second review
 -------------

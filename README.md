@@ -28,7 +28,8 @@ run `signoff run signoff/voghera_enc.toml -j 4 --record` (runs/signoff_full.rst)
 | Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | sign-off, bench `+test=workload` |
 | Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | pass (4 survivors, runs/signoff_frozen.rst) | sign-off |
-| Cells | at most 96,000 (plan 48,000) | 41,919 synthesized, 49,897 placed | sign-off size; checks |
+| Cells | at most 96,000 (plan 48,000) | 41,919 synthesized, 44,456 at placement, 49,897 routed | sign-off size; flow; checks |
+| Setup WNS at placement, SS | within about 45 ps | -34.3 ps | flow `make place` (runs/placed.rst has the first, -19.5 ps) |
 | Setup slack, SS / hold slack, FF | not negative | +5.0 ps / +4.4 ps (worst mode and corner) | sign-off |
 | Per-lane window spread, SS and FF | within 60 ps | 3.5 ps worst (SS) | checks `check-window` |
 | tclk insertion to capture flops | at most 120 ps | 45.3 ps (SS) | checks `check-window` |
