@@ -32,6 +32,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `timing_signoff`_       sign-off, timing only   +23.0    0        -44.6     0        0    8,440
 `signoff_full`_         sign-off, whole run     +10.8    0        +2.6      0        1110 8,442
 `signoff_frozen`_       sign-off, whole run     +5.0     0        +4.4      0        1197 8,418
+`grid_signoff`_         sign-off, grid checks   n/a      n/a      n/a       0        n/a  n/a
+`signoff_grid`_         sign-off, whole run     +9.7     0        +2.6      0        0    8,412
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -46,6 +48,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _timing_signoff: timing_signoff.rst
 .. _signoff_full: signoff_full.rst
 .. _signoff_frozen: signoff_frozen.rst
+.. _grid_signoff: grid_signoff.rst
+.. _signoff_grid: signoff_grid.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_placed.png`` is written by ``make
