@@ -130,8 +130,9 @@ toggle for each credit.
   inside the encoder.
 * A buffer of the head that becomes free returns one credit.
 * A tile lost to a cclk reset returns its credit. This covers tiles in a
-  buffer at the reset, headers still in the lane FIFO, and headers that
-  arrive while the receive path is held (see the resets below).
+  buffer at the reset, headers in the lane FIFO or the tile writer whose
+  tile has not taken a buffer, and headers that arrive while the receive
+  path is held (see the resets below).
 * Toggles are at least 8 cclk cycles (7.2 ns) apart. Credits that are due
   together are queued.
 * With no other toggle queued or in its spacing, a release at the last
@@ -606,8 +607,9 @@ Resets of one domain
   hold is counted as dropped. The credit logic and the toggle flops are not
   reset, and each lost tile returns its credit through the queue: a tile in
   a buffer in the first cycle of the reset, a dropped header as it is
-  counted, and a header that was still in the FIFO in the first cycle after
-  the reset. The toggles of the first two kinds can come while the reset is
+  counted, and a header written into the FIFO whose tile had not taken a
+  buffer before the reset (a tile start in the reset's first cycle takes
+  none) in the first cycle after the reset. The toggles of the first two kinds can come while the reset is
   still asserted. The tables keep their contents. ``stream_valid`` is 0
   throughout. The reset must be held for at least 8 tclk cycles.
 

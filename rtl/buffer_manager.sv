@@ -547,7 +547,8 @@ module buffer_manager (
   // A header that had entered the lane FIFO but had not started a tile when the cclk reset came is lost
   // with the FIFO. Its credit is returned in the first cycle after the reset, from the difference between
   // the lane's count of written headers and the tiles started. The write side is held from the start of
-  // the reset, so that count is settled by then.
+  // the reset, so that count is settled by then. A tile start in a reset cycle takes no buffer, so it is
+  // not counted and its header comes back as flushed.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
       if (!lane_rst_n[h]) begin
@@ -557,7 +558,7 @@ module buffer_manager (
         core_reset_q[h] <= !rst_n;
         if (settle[h])
           started_q[h] <= header_count[h];
-        else if (tile_start[h])
+        else if (tile_start[h] & rst_n)
           started_q[h] <= started_q[h] + 2'd1;
       end
     end

@@ -1212,11 +1212,65 @@ module voghera_enc_tb;
     lane_pause[0] = 0;
     lane_pause[1] = 0;
     #3000;
+
+    // HEADER IN THE LANE FIFO AT THE RESET
+    lane_pause[0] = 1;
+    lane_pause[1] = 1;
+    wait_lanes_idle(2000.0);
+    drain(20000.0);
+    for (int step = 0; step < 14; step++)
+      header_before_reset(step % 2, 1.0 + 0.5 * real'(step));
   endtask
 
   task automatic wait_lanes_idle_one(input int lane);
     while (!lane_idle(lane))
       #10;
+  endtask
+
+  task automatic lane_edge(input int lane);
+    if (lane == 0)
+      @(tclk0);
+    else
+      @(tclk1);
+  endtask
+
+  // The reset comes between the capture of the header word and the start of its tile, so the header is lost
+  // in the receive hold or with the lane FIFO, and its credit must come back.
+  task automatic header_before_reset(input int lane, input real delay);
+    int  started;
+    int  tiles_out;
+    real released;
+
+    wait_credits(4000.0);
+    lane_queue[lane].push_front(TILE_FLAT_BLACK);
+    started = lane_tiles_started[lane];
+    lane_pause[lane] = 0;
+    while (lane_tiles_started[lane] == started)
+      lane_edge(lane);
+    lane_pause[lane] = 1;
+    while (lane_half[lane] < 2)
+      lane_edge(lane);
+    #(delay);
+    core_reset_assert();
+    #(8.0 * 2.51 + 0.17);
+    core_reset_release();
+    released = $realtime;
+    tiles_out = out_total;
+    wait_lanes_idle_one(lane);
+    enable_coding();
+
+    while (lane_credits[lane] != 2) begin
+      #10;
+      if ($realtime - released > 2000.0) begin
+        error($sformatf("lane %0d front end holds %0d credits 2 us after a cclk reset %0.1f ns after a header",
+                        lane, lane_credits[lane], delay));
+        return;
+      end
+    end
+    #500;
+    if (out_total != tiles_out)
+      error($sformatf("%0d tiles came out after a cclk reset %0.1f ns after a lane %0d header",
+                      out_total - tiles_out, delay, lane));
   endtask
 
   // Assert hclk_rst_n some cycles into the data phase, hold it, and release it just after an edge.
