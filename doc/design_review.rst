@@ -121,7 +121,9 @@ Second review
        Each dropped header returns its credit as it is counted, and each
        header that the reset flushed from the FIFO returns its credit in
        the first cycle after the reset.
-     - bench ``core_reset`` (tiles sent during the reset)
+     - bench ``core_reset`` (tiles sent during the reset, and headers
+       caught in the lane FIFO or the tile writer by a reset 1.0 to 7.5 ns
+       after them; this case found a lost credit at 6.0 ns, now fixed)
    * - S2
      - A flat tile released at its decision takes a descriptor before an
        earlier image tile of its head that waits for the coder, so the
