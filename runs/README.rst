@@ -34,6 +34,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `signoff_frozen`_       sign-off, whole run     +5.0     0        +4.4      0        1197 8,418
 `grid_signoff`_         sign-off, grid checks   n/a      n/a      n/a       0        n/a  n/a
 `signoff_grid`_         sign-off, whole run     +9.7     0        +2.6      0        0    8,412
+`signoff_final`_        sign-off, whole, PASS   +28.5    0        +4.0      0        0    8,437
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -50,6 +51,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _signoff_frozen: signoff_frozen.rst
 .. _grid_signoff: grid_signoff.rst
 .. _signoff_grid: signoff_grid.rst
+.. _signoff_final: signoff_final.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_placed.png`` is written by ``make

@@ -12,45 +12,39 @@ closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
 
 ![Routed layout](runs/voghera_enc_routed.png)
 
-The block is **not signed off**. The last whole sign-off run
-(runs/signoff_grid.rst, layout of commit 0853ecf) passed every check on
-the design and failed only on two pending rows that it no longer needed,
-which are now removed; `signoff/pending` is empty. Since that run the RTL
-has one fix, a credit lost when a tile starts in the first cycle of a cclk
-reset (commit 86579f2), checked by the bench and the unit benches but not
-yet by a whole run. The block is flat, so the sign-off command's own
-timing is its flat timing.
+The block is **signed off**: the whole sign-off run on the layout of
+commit 86579f2 ended in SIGNOFF PASS (runs/signoff_final.rst), and the
+project's own checks passed on the same layout with its extracted
+parasitics. `signoff/pending` is empty. The block is flat, so the sign-off
+command's own timing is its flat timing.
 
 ## Targets
 
 "Sign-off" is the whole run `signoff run signoff/voghera_enc.toml -j 6
---record` on the layout of commit 0853ecf (RTL frozen at c1d20e5),
-runs/signoff_grid.rst. "Checks" is `make checks` with the extracted
-parasitics of the whole run on the layout of ff4b513 (runs/signoff_frozen.rst),
-whose grid differs; `make checks` passed again on the layout of 0853ecf
-with the flow's own parasitics (skew 44.4 ps, insertion 327.9 ps at SS).
-The bench rows hold at 86579f2 as well.
+--record` on the layout of commit 86579f2, runs/signoff_final.rst.
+"Checks" is `make checks` on the same layout with that run's extracted
+parasitics. Later commits change only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | sign-off, bench `+test=workload` |
 | Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | pass (4 survivors, runs/signoff_frozen.rst; one now killed by the core_reset case) | sign-off |
-| Cells | at most 96,000 (plan 48,000) | 41,919 synthesized, 44,456 at placement, 49,897 routed | sign-off size; flow; checks |
-| Setup WNS at placement, SS | within about 45 ps | -34.3 ps | flow `make place` (runs/placed.rst has the first, -19.5 ps) |
-| Setup slack / hold slack, every mode and corner | not negative | +9.7 ps / +2.6 ps | sign-off |
-| Per-lane window spread, SS and FF | within 60 ps | 3.5 ps worst (SS) | checks `check-window` |
-| tclk insertion to capture flops | at most 120 ps | 45.3 ps (SS) | checks `check-window` |
-| cclk skew | within 80 ps | 43.3 ps SS, 29.1 ps FF | checks `check-skew` |
-| cclk insertion | at most 350 ps | 314.3 ps SS, 185.7 ps FF | checks `check-skew` |
-| SLVT share | at most 25% of cells | 4.1% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 1.78% VDD, 1.41% VSS | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | pass, 3 survivors | sign-off |
+| Cells | at most 96,000 (plan 48,000) | 41,754 synthesized, 49,727 routed | sign-off size; checks |
+| Setup WNS at placement, SS | within about 45 ps | -28.4 ps (44,300 cells placed) | flow `make place` (runs/placed.rst has the first, -19.5 ps) |
+| Setup slack / hold slack, every mode and corner | not negative | +28.5 ps / +4.0 ps | sign-off |
+| Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | checks `check-window` |
+| tclk insertion to capture flops | at most 120 ps | 43.8 ps (SS) | checks `check-window` |
+| cclk skew | within 80 ps | 34.5 ps SS, 21.8 ps FF | checks `check-skew` |
+| cclk insertion | at most 350 ps | 311.2 ps SS, 186.2 ps FF | checks `check-skew` |
+| SLVT share | at most 25% of cells | 5.9% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 1.76% VDD, 1.40% VSS | sign-off |
 | Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | checks `check-latency` |
 | DRC | no marker beyond a stock block's | 0 in the judged rules, on 47 of 231 windows | sign-off |
 | LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | sign-off |
 | Scan shift through every chain | passes | 8 of 8 chains | checks `check-scan` |
 | Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | checks `check-x` |
-| Starting utilization | 52% | 52.3% (core 317.52 x 62.64 um, 19,889 um2; die 321.84 x 66.96 um, 21,550 um2) | checks `check-utilization` |
+| Starting utilization | 52% | 52.2% (core 317.52 x 62.64 um, 19,889 um2; die 321.84 x 66.96 um, 21,550 um2) | checks `check-utilization` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
@@ -59,8 +53,10 @@ check proves all but 315 of 39,298 compare points; those rest on 20,000
 random cycles.
 
 Known gaps, each in the run records: three surviving mutants are not yet
-analysed (runs/signoff_frozen.rst), and the DRC deck ran on 47 of the
-die's 231 windows, as the sign-off command draws them.
+analysed (runs/signoff_final.rst), and the DRC deck ran on 47 of the
+die's 231 windows, as the sign-off command draws them. The RTL changed
+once after the freeze (86579f2, a lost credit found by a directed case of
+the core_reset run).
 
 `TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
 width 2 against 40,754 at width 1, and 44,456 cells at placement, the
