@@ -54,7 +54,7 @@ final, extracted   +18.3            +34.8            +138.3           +11.5
 ================== ================ ================ ================ ================
 
 TNS is zero in every row after placement. Placement reads one corner with ideal clocks; the
-later rows read both corners with the built trees. The final row is the laypnr extraction of
+later rows read both corners with the built trees. The final row is the router's own extraction of
 the routed layout before the ECO.
 
 =================== ========= =========== ==============

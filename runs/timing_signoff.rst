@@ -55,7 +55,7 @@ No constraint was changed. The flow's own figures on the extracted layout, befor
 the ECO:
 
 ================================== ============= =============
-laypnr, extracted                  before        after
+flow, extracted                    before        after
 ================================== ============= =============
 cclk insertion, SS (ps)            284.9 to 336.3 284.9 to 311.4
 cclk spread, SS / FF (ps)          51.4 / 27.5   26.5 / 22.6
