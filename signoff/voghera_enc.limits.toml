@@ -91,3 +91,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 1055
+
+# OUTLINE
+# Fixed at RTL freeze: die 321.84 x 66.96 um (core 317.52 x 62.64 um) from 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 21551
