@@ -770,8 +770,34 @@ Floorplan
 
 The block is a 5:1 strip between the DRAM controller to the north and the
 fabric switch to the south, at 52% starting utilization. Signals route on
-M1 to M7, and M8 and M9 carry power only. The exact outline comes from the
-first synthesis area.
+M1 to M7, and M8 and M9 carry power only.
+
+The outline is fixed since RTL freeze, so the block's edges and pins stay
+where the chip floorplan has them. It was derived from the synthesized
+netlist of commit 86579f2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells at synthesis
+     - 6,651.8 um2
+   * - eight SRAM macros
+     - 3,639.1 um2
+   * - core area at 52%
+     - 19,790 um2
+   * - core height at aspect 5, in steps of 2.16 um (8 rows)
+     - 29 steps, 62.64 um
+   * - core width, rounded up to whole steps
+     - 147 steps, 317.52 um
+   * - core
+     - 317.52 x 62.64 um, 19,889 um2 (51.7%)
+   * - die, with 2.16 um round the core for the pins
+     - 321.84 x 66.96 um, 21,550 um2
+
+The floorplan stage prints the starting utilization that the netlist gives
+in this outline and stops when it is above the placed ceiling of 65%.
 
 * West fifth: both lanes' capture flops in a column within a few microns of
   their pins, lane 0 on the north half of the west edge and lane 1 on the

@@ -1,8 +1,12 @@
 # OUTLINE
+# Fixed at RTL freeze, so that the block's edges and pins stay where the chip floorplan has them.
+# The plan derives it from the starting utilization and aspect below.
+set core_width 317.52              ;# um, 147 outline steps
+set core_height 62.64              ;# um, 29 outline steps
+set core_margin 2.16               ;# die edge to core, for the pins
 set core_utilization 0.52          ;# cells and macros of the synthesized netlist over the core
 set max_placed_utilization 0.65    ;# after scan, taps, port buffers and repair
 set core_aspect 5.0                ;# core width over height
-set core_margin 2.16               ;# die edge to core, for the pins
 set outline_step 2.16              ;# 8 rows and 45 M4 tracks, so macro pins stay on track
 
 # ROWS AND TAPS

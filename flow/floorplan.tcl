@@ -8,8 +8,8 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the target utilization, on a strip
-# of the target aspect. Height and width are whole outline steps.
+# The core and die are fixed. The synthesized cells and macros must fit under the placed
+# utilization ceiling, since scan, taps, port buffers and repair only add to them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,13 +21,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $outline_step) * $outline_step}]
-set core_width [snap_up [expr {$core_area / $core_height}] $outline_step]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $max_placed_utilization} {
+  error [format "outline: utilization %.1f%% is over the placed ceiling of %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $max_placed_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
