@@ -110,7 +110,7 @@ $(PLACED).odb: $(STAMPS)/3_2_detail_place
 	@cat $(REPORTS)/3_2_detail_place_timing_summary.rpt
 
 # CLOCK TREES AND REPAIR
-BACK_END := flow/config.tcl flow/route_config.tcl flow/checks.tcl flow/back_end_checks.tcl flow/open_corners.tcl $(FUNC_SDC) tools/tools.mk
+BACK_END := flow/config.tcl flow/route_config.tcl flow/checks.tcl flow/back_end_checks.tcl flow/open_corners.tcl flow/hold_repair.tcl $(FUNC_SDC) tools/tools.mk
 CLOCKED := $(BUILD)/4_cts
 GLOBAL_ROUTED := $(BUILD)/5_1_global_route
 ROUTED := $(BUILD)/5_2_route
@@ -148,7 +148,8 @@ $(ROUTED).odb: $(STAMPS)/5_2_route
 	$(call run_stage,5_2_route,$(GLOBAL_ROUTED).odb,$(PNR_RUN) flow/detail_route.tcl)
 
 # ROUTED ECO
-# Edits on the routed database that the sign-off timing asked for, routed incrementally.
+# The routed wires are extracted and only what still misses is repaired, routed incrementally.
+# With nothing missing the routed database passes on unchanged.
 $(STAMPS)/5_3_eco: FORCE $(ROUTED).odb $(BACK_END) flow/eco.tcl
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 

@@ -741,6 +741,16 @@ only, so timing through them is an estimate and is derated by 10% at
 sign-off. The model of a read in the cycle of a write returns the old
 word.
 
+Hold repair aims at 15 ps of hold slack everywhere, for the change from
+placement estimates to extracted wires, and at 15 ps more at the SRAM
+inputs. The SRAM views give one flat hold time of 50 ps for every slew, at
+the typical corner only, and the derate acts on delays, not on that check,
+so the requirement at FF is an estimate. 15 ps is 30% of the stated hold
+time, two or three of the delay cells that hold repair puts at an SRAM
+input, which the five buffer widths kept free at each pin edge can hold. The
+flow applies it as extra hold uncertainty on the SRAM clock pins while hold
+repair runs, and removes it after.
+
 Crossings
 ---------
 
@@ -822,9 +832,24 @@ Clock structure
 
 * cclk enters at the middle of the south edge and drives a balanced trunk
   along the strip's mid height, split at x = 150 um, then 75 and 225 um,
-  into 8 taps at equal wire length. Leaf trees grow from the taps, with the
-  SRAM clock pins on the register tree. Targets: skew within 80 ps,
-  insertion at most 350 ps.
+  into 8 taps at equal wire length. Leaf trees grow from the taps. Targets:
+  skew within 80 ps, insertion at most 350 ps.
+* The SRAM clock pins are kept off the tree builder, which would give them
+  a tree of their own clocked well before the registers. Each gets a buffer
+  of its own beside its pin instead, a copy of the driver of a register
+  leaf, fed from that driver's input. Of the six leaves whose drivers are
+  nearest the pin, we copy the one whose registers arrive nearest the mean
+  arrival of the SRAM's data partners (the registers that launch into its
+  inputs and those that capture its read data). The pin and its wire then
+  load no register leaf, which had slowed the clock edge at the typical
+  corner past the 60 ps limit.
+* In shift every port is timed from the mean clock arrival, and a reset
+  reaches its own domain's synchronizer ahead of the clock, so removal
+  fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n`` and three
+  on ``hclk_rst_n`` ahead of their synchronizers add the delay. The
+  functional bound of 0.9 ns on the reset inputs has room for it.
+
+Both are built in the clock-tree stage, ahead of timing repair and routing.
 * Each tclk drives a small balanced tree from its pin with the capture
   flops on the shortest branch. Targets: insertion to the capture flops at
   most 120 ps, and the spread of pin-to-flop data delay minus clock

@@ -4,6 +4,7 @@ source flow/checks.tcl
 source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 source flow/open_corners.tcl
+source flow/hold_repair.tcl
 set stage_output $::env(STAGE_OUTPUT)
 set report_prefix $::env(REPORT_PREFIX)
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -151,50 +152,6 @@ clock_tree_synthesis -clk_nets [lmap net $first_nets { $net getName }] \
 clock_tree_synthesis -clk_nets [lmap net [dict values $taps] { $net getName }] \
   -root_buf $clock_buffer -tree_buf $clock_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM takes the ungated leaf whose driver is nearest its clock pin.
-proc leaf_nets {net} {
-  set leaves {}
-  set drives_registers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      set drives_registers 1
-    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$output getNet]]
-        }
-      }
-    }
-  }
-  if {$drives_registers} { lappend leaves $net }
-  return $leaves
-}
-set register_leaves {}
-foreach net [dict values $taps] {
-  lappend register_leaves {*}[leaf_nets $net]
-}
-foreach pin $sram_clock_pins {
-  lassign [centre $pin] pin_x pin_y
-  set best ""
-  foreach net $register_leaves {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      lassign [centre [$iterm getInst]] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  $pin connect $best
-  puts [format "clock: %s on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-}
-
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -261,13 +218,182 @@ for {set round 0} {$round < $tap_balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 set_dont_touch [get_nets [lmap name $trunk_cells { expr {[regexp {_tap_\d+$} $name] ? [continue] : $name} }]]
+
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own beside its clock pin, so the pin's 25 fF and its wire
+# load no register leaf. Its latency is planned against its data partners (the registers that
+# launch into its inputs and capture its read data): the buffer is first fed from the input of
+# the nearest leaf's driver, and then moved to the tree net, at that level or one above it
+# among the nearest leaves, that brings the SRAM nearest the partners' mean arrival at the slow
+# corner.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      set drives_registers 1
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$drives_registers} { lappend leaves $net }
+  return $leaves
+}
+set register_leaves {}
+foreach net [dict values $taps] {
+  lappend register_leaves {*}[leaf_nets $net]
+}
+
+set latency {}
+foreach entry [dict get [clock_latencies slow] $core_clock_port] {
+  dict set latency [lindex $entry 1] [lindex $entry 2]
+}
+proc mean_arrival {pins} {
+  set times {}
+  foreach pin $pins {
+    if {[dict exists $::latency $pin]} { lappend times [dict get $::latency $pin] }
+  }
+  if {![llength $times]} { return "" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc partner_arrival {inst} {
+  set cell [get_cells [string map {\\ {}} [$inst getName]]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -glob [lmap pin $inputs { get_full_name $pin }] */clk]
+  set outputs [lmap pin [get_pins -of_objects $cell -filter "direction == output"] { get_full_name $pin }]
+  set pins {}
+  foreach partner [concat [get_fanin -to [get_pins $inputs] -startpoints_only -only_cells -flat] \
+                          [get_fanout -from [get_pins $outputs] -endpoints_only -only_cells -flat]] {
+    set pin "[get_full_name $partner]/CLK"
+    if {[dict exists $::latency $pin]} { lappend pins $pin }
+  }
+  set pins [lsort -unique $pins]
+  list [mean_arrival $pins] [llength $pins]
+}
+
+proc pin_arrival {pin} {
+  set times [dict get [edge_arrivals slow [get_pins $pin] "^"] $::core_clock_port]
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc inst_name {inst} { string map {\\ {}} [$inst getName] }
+
+set sram_clock_buffers {}
+set sram_plan {}
+foreach pin $sram_clock_pins {
+  set inst [$pin getInst]
+  lassign [partner_arrival $inst] target partners
+  if {$target eq ""} {
+    error "clock: no register exchanges data with [$inst getName]"
+  }
+  lassign [centre $pin] pin_x pin_y
+  set nearest {}
+  foreach net $register_leaves {
+    set driver [driver_of $net]
+    lassign [centre $driver] x y
+    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
+  }
+  set nearest [lmap entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$sram_leaf_choices - 1}]] { lindex $entry 1 }]
+  set name [string map {. _} [$inst getName]]_clock
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set copy [odb::dbInst_create $block $master ${name}_buffer]
+  set offset [expr {[$inst getOrient] eq "R0" ? -2 * [$master getWidth] : [$master getWidth]}]
+  $copy setLocation [expr {$pin_x + $offset}] $pin_y
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[[lindex $nearest 0] findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  lappend sram_clock_buffers ${name}_buffer
+  lappend sram_plan [list $inst $copy $target $partners $nearest]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The buffer's own stage, to the SRAM's pin, is measured once it is in place; each candidate
+# net's arrival is that at the input of the buffer that it feeds. A move changes the wire to
+# the buffer, so the choice is made a second time on the new stage.
+foreach round {0 1} {
+  foreach entry $sram_plan {
+    lassign $entry inst copy target partners nearest
+    set copy_name [inst_name $copy]
+    set stage [expr {[pin_arrival "[inst_name $inst]/clk"] - [pin_arrival $copy_name/A]}]
+    set best ""
+    foreach driver $nearest {
+      set parent [driver_of [[$driver findITerm A] getNet]]
+      foreach feed [list $driver $parent] {
+        if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} continue
+        set arrival [expr {[pin_arrival "[inst_name $feed]/A"] + $stage}]
+        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+          set best $feed
+          set best_arrival $arrival
+        }
+      }
+    }
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    puts [format "clock: round %d, %s fed beside %s, planned at %.1f ps; its %d partners at %.1f ps" \
+      $round [$inst getName] [$best getName] $best_arrival $partners $target]
+  }
+  estimate_parasitics -placement
+}
+
+# RESET DELAYS
+# In shift every port is timed from the mean clock arrival, and a reset reaches its own
+# domain's synchronizer well before the clock does, so removal fails there. Buffers on the
+# reset ahead of those flops add the delay; the functional bound of 0.9 ns has room for it.
+proc reset_pins {net pattern} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[reset_pins [[$inst findITerm Y] getNet] $pattern]
+    } elseif {[[$iterm getMTerm] getName] eq "RESETN" && [string match $pattern [$inst getName]]} {
+      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/RESETN"]
+    }
+  }
+  return $pins
+}
+set reset_delay_cells {}
+foreach {port pattern count} $reset_delays {
+  set pins [reset_pins [[$block findBTerm $port] getNet] $pattern]
+  if {![llength $pins]} {
+    error "reset: $port reaches no synchronizer named $pattern"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lappend reset_delay_cells [insert_buffer -buffer_cell $reset_delay_buffer -load_pins $pins \
+      -buffer_name ${port}_delay -net_name ${port}_delay]
+  }
+  puts "reset: $count delay buffers from $port to [llength $pins] synchronizer flops"
+}
+
+detailed_placement
+set_dont_touch [get_cells [concat $sram_clock_buffers [lmap cell $reset_delay_cells { get_full_name $cell }]]]
+estimate_parasitics -placement
+foreach entry [lsearch -all -inline -index 0 [dict get [clock_latencies slow] $core_clock_port] sram] {
+  puts [format "clock: %s arrives at %.1f ps at the slow corner" [lindex $entry 1] [lindex $entry 2]]
+}
 source flow/report_clocks.tcl
 file rename -force ${report_prefix}clocks.rpt ${report_prefix}clocks_built.rpt
 
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 

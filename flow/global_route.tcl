@@ -5,6 +5,7 @@ source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 set clock_tree_built 1
 source flow/open_corners.tcl
+source flow/hold_repair.tcl
 set stage_output $::env(STAGE_OUTPUT)
 set report_prefix $::env(REPORT_PREFIX)
 
@@ -26,7 +27,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental

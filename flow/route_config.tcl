@@ -9,17 +9,22 @@ set bus_clock_port hclk
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_buffer_step 20           ;# ps, one delay buffer at the slow corner
 set tap_balance_rounds 3
+set sram_leaf_choices 6            ;# nearest register leaves an SRAM clock may copy
 
-# REPAIR
-set setup_margin 5                 ;# ps
-set hold_margin 15                 ;# ps, for the extraction after routing
-
-# ROUTED ECO
+# RESET DELAYS
+# Shift removal at the reset synchronizers missed by up to 45 ps at SS without them, and one
+# BUFx2 adds about 15 ps there.
 set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delays {
   cclk_rst_n u_rst_cclk.* 4
   hclk_rst_n u_rst_hclk.* 3
 }
+
+# REPAIR
+set setup_margin 5                 ;# ps
+set hold_margin 15                 ;# ps, for the extraction after routing
+set hold_uncertainty 10            ;# ps, the specification's, as in the constraints
+set sram_hold_margin 15            ;# ps more at SRAM inputs, whose view has one flat hold time
 
 # ROUTING
 set route_signal_layers M2-M7      ;# M1 is left to the cells' pins
