@@ -279,9 +279,10 @@ unit:
 	test $$failed -eq 0
 
 # FUNCTION
-# MUTANTS=0 leaves the mutants out, for a quick run while the bench is being changed.
+# Coverage counts from RTL freeze on. MUTANTS=0 leaves the mutants out, for a quick run while
+# the bench is being changed.
 MUTANTS ?= 1
-FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/ci
