@@ -37,7 +37,7 @@ STAMPS := $(BUILD)/stamps
 THREADS ?= 4
 NETLIST := $(BUILD)/1_synth.v
 PLACED := $(BUILD)/3_2_detail_place
-PICTURE := runs/$(TOP)_placed.png
+PICTURE := runs/$(TOP)_layout.png
 
 export DESIGN_TOP := $(TOP)
 export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS THREADS NETLIST SLOW_LIB_FILES FAST_LIB_FILES
@@ -219,8 +219,8 @@ early: $(PLACED).odb
 # PICTURE
 picture: $(PICTURE)
 
-$(PICTURE): $(PLACED).odb flow/picture.tcl
-	@DEF=$(PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+$(PICTURE): $(FINAL).odb flow/picture.tcl
+	@DEF=$(FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 

@@ -30,9 +30,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
-# The SRAM supply pins are M4 bars across the whole macro, and each macro draws about 4 mW. A
-# denser M5 mesh over the macro ties every bar down at 1.08 um steps, so the current does
-# not run along the thin bars and the core's narrow M5 straps to the nearest M6 strap.
+# The SRAM supply pins are M4 bars across the whole macro. The specification puts an SRAM's
+# draw at 1.0 mW (128x64), 1.5 mW (256x64) and 0.4 mW (64x28), 8.9 mW for the eight. A denser
+# M5 mesh over each macro ties every bar down at 1.08 um steps, so the current does not run
+# along the thin bars and the core's narrow M5 straps to the nearest M6 strap.
 set sram_masters [lsort -unique [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : ""}
 }]]

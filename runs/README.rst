@@ -54,6 +54,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _signoff_final: signoff_final.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
-from row to row (41,500 to 42,100 cells). ``voghera_enc_placed.png`` is written by ``make
-picture`` from the placed DEF of the placement rows, and ``voghera_enc_routed.png`` by ``make
-routed-picture`` from the final DEF.
+from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
+trunk, with the power grid and signal wiring hidden) is written by ``make picture`` and
+``voghera_enc_routed.png`` (all signal and clock wiring) by ``make routed-picture``, both from
+the final DEF of the latest row.

@@ -10,7 +10,7 @@ behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
 closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
 `TRANSFORM_WIDTH` = 2.
 
-![Routed layout](runs/voghera_enc_routed.png)
+![Layout: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden](runs/voghera_enc_layout.png)
 
 The block is **signed off**: the whole sign-off run on the layout of
 commit 86579f2 ended in SIGNOFF PASS (runs/signoff_final.rst), and the
