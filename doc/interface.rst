@@ -262,6 +262,24 @@ value and keep their contents through a cclk reset, so software loads both
 before it sets ``CTRL.ENABLE``. Software also writes EDGE before the lanes
 send, because each tile samples it at its first pixel.
 
+Resets
+------
+
+Every reset input is asserted asynchronously and released through a
+two-flop synchronizer in each clock domain that it resets. A domain
+therefore leaves reset on the second rising edge of its own clock after
+the input rises. A release within a flop's recovery time of an edge can be
+seen one edge later.
+
+For a lane this sets the first half that is taken. The lane ignores every
+half that comes while ``tileN_rst_n`` is low, the half on the first rising
+edge of tclkN after the release and the falling-edge half after it. The
+half on the second rising edge is the first that the lane takes. The front
+end holds no credit then, so valid halves before that edge are outside the
+protocol, but they change nothing. The rules for tiles, credits and AHB
+accesses around a reset are in the table below and in the specification
+(Resets of one domain).
+
 Where requests meet
 -------------------
 

@@ -329,6 +329,7 @@ module voghera_enc_tb;
   int          lane_gap_percent [2];
   bit          lane_idle_noise [2];
   real         lane_release_time [2];
+  bit          lane_rose [2];         // a rising edge of tclkN since the lane reset was released
   real         lane_last_toggle [2];
   bit          lane_released [2];
   bit          lane_toggled [2];
@@ -394,7 +395,7 @@ module voghera_enc_tb;
   endfunction
 
   // One half for the next edge, driven a quarter period ahead of it.
-  task automatic lane_drive(input int lane);
+  task automatic lane_drive(input int lane, input bit rising);
     logic [15:0] data;
     logic [1:0]  control;
     logic [31:0] word;
@@ -404,6 +405,11 @@ module voghera_enc_tb;
     noise = lane_random_next(lane);
     data = noise[15:0];
     control = {lane_idle_noise[lane] & noise[16], 1'b0};
+
+    // The lane ignores every half before the second rising edge of tclkN after its reset is released, so a
+    // lone header half goes on each rising edge before that. Taken early, it would pair with the next header.
+    if (rising && !(lane_reset_n[lane] && lane_rose[lane]))
+      control = 2'b11;
     if (lane_reset_n[lane] && lane_tile[lane] < 0 && !lane_pause[lane]
         && lane_queue[lane].size() > 0 && lane_credits[lane] > 0
         && !lane_chance(lane, lane_gap_percent[lane]))
@@ -434,15 +440,17 @@ module voghera_enc_tb;
       quarter = lane_period[lane] / 4.0;
       #(edge_time - $realtime);
       lane_clock[lane] = 1'b1;
+      if (lane_reset_n[lane])
+        lane_rose[lane] = 1;
       edge_time += quarter;
       #(edge_time - $realtime);
-      lane_drive(lane);
+      lane_drive(lane, 0);
       edge_time += quarter;
       #(edge_time - $realtime);
       lane_clock[lane] = 1'b0;
       edge_time += quarter;
       #(edge_time - $realtime);
-      lane_drive(lane);
+      lane_drive(lane, 1);
       edge_time += quarter;
     end
   endtask
@@ -517,6 +525,7 @@ module voghera_enc_tb;
     lane_reset_n[lane] = 1'b1;
     lane_released[lane] = 1;
     lane_release_time[lane] = $realtime;
+    lane_rose[lane] = 0;
   endtask
 
   int core_reset_edges;
@@ -1718,6 +1727,7 @@ module voghera_enc_tb;
       lane_gap_percent[lane] = 0;
       lane_idle_noise[lane] = 0;
       lane_release_time[lane] = 0.0;
+      lane_rose[lane] = 0;
       lane_last_toggle[lane] = 0.0;
       lane_released[lane] = 0;
       lane_toggled[lane] = 0;
