@@ -178,12 +178,21 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 # SIGN-OFF
 SIGNOFF := build/signoff
 
-# The whole sign-off run, then the project's own checks on the same layout; either failing
-# fails the target.
+# The whole sign-off run, the hand-off views with their checks (the context check against that
+# run, and the lane check from the hand-off folder), then the project's own checks on the same
+# layout with that run's extracted parasitics. Each step runs even after one has failed, and any
+# failure fails the target. SIGNOFF_FLAGS takes --release or --record.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL).gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF)/full || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/full || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-context SIGNOFF_RUN=$(SIGNOFF)/full || status=1; \
+	$(MAKE) --no-print-directory handoff-skew || status=1; \
+	$(MAKE) --no-print-directory checks SPEF_SS=$(SIGNOFF)/full/parasitics/SS.spef \
+	  SPEF_FF=$(SIGNOFF)/full/parasitics/FF.spef || status=1; \
 	exit $$status
 
 timing-signoff: $(FINAL).gds
@@ -414,19 +423,23 @@ $(HANDOFF)/$(TOP).gds: $(FINAL).gds | $(HANDOFF)
 $(HANDOFF)/$(TOP).v: $(FINAL).odb | $(HANDOFF)
 	@cp $(FINAL).v $@
 
-$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC) | $(HANDOFF)
-	@cp $< $@
+# Each mode's constraints are written out again with the sign-off helper's words resolved on the
+# final layout, with every hand-off corner loaded at once, so that they read without it.
+HANDOFF_MODES := func shift
+HANDOFF_CORNER_ENV = VIEW_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
+  VIEW_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" VIEW_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef)
 
-$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC) | $(HANDOFF)
-	@cp $< $@
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL).odb \
+  flow/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_sdc_$*,$(FINAL).odb,SDC_FILE=$< $(HANDOFF_CORNER_ENV) $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The lane check sources its helper from its own folder.
 $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl: $(HANDOFF)/%.tcl: checks/%.tcl | $(HANDOFF)
 	@cp $< $@
 
 # Abstract
-$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff.tcl | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_lef,$(FINAL).odb,HANDOFF_VIEW=lef $(PNR_RUN) flow/handoff.tcl)
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_abstract.tcl flow/config.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_lef,$(FINAL).odb,$(PNR_RUN) flow/handoff_abstract.tcl)
 
 # Timing views
 # The timing model counts a port's driving cell into every arc, and the level above adds its own
@@ -458,8 +471,12 @@ $(HANDOFF)/$(TOP)_pins.txt: $(FINAL).odb | $(HANDOFF) $(LOGS)
 	  || { rm -f $@ $@.tmp; echo "handoff: pin order FAILED, see $(LOGS)/handoff_pins.log"; exit 1; }
 
 # HAND-OFF CHECKS
-# Every view must be there and not empty. The abstract must hold exactly the layout's ports, and
-# the pin order and each Liberty every signal port (in Liberty a pin group, bus bits included).
+# Every view must be there and not empty. The abstract must hold exactly the layout's ports, each
+# shape at its layer and rectangle, supplies included, with the blocked layers covered, the feed
+# points of the IR analysis on its supply pins and the signal pins where the pin order puts them.
+# The pin order and each Liberty must hold every signal port (in Liberty a pin group, bus bits
+# included).
+HANDOFF_BLOCKED := M1,M2,M3,M4,M5,M6,M7,M8
 HANDOFF_PORTS := FILENAME == ARGV[1] && /^PINS/ { inside = 1; next } FILENAME == ARGV[1] && /^END PINS/ { inside = 0 } \
   FILENAME == ARGV[1] && inside && $$1 == "-" { port[$$2] = 1; if (/USE (POWER|GROUND)/) supply[$$2] = 1 }
 HANDOFF_COMPARE := for (name in port) if (!(name in seen) && !(name in skip)) { print "FAIL " view " lacks " name; bad++ } \
@@ -473,9 +490,8 @@ handoff: $(HANDOFF_VIEWS) | $(LOGS)
 	    if [ -s $$view ]; then echo "PASS $$view $$(stat -c %s $$view) bytes"; \
 	    else echo "FAIL $$view is missing or empty"; failed=1; fi; \
 	  done; \
-	  awk -v view=$(HANDOFF)/$(TOP).lef '$(HANDOFF_PORTS) \
-	    FILENAME != ARGV[1] && $$1 == "PIN" { seen[$$2] = 1 } \
-	    END { $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP).lef || failed=1; \
+	  python3 checks/handoff_lef.py --def $(FINAL).def --lef $(HANDOFF)/$(TOP).lef --macro $(TOP) \
+	    --blocked $(HANDOFF_BLOCKED) --feeds signoff/$(TOP).toml --pins $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
 	  awk -v view=$(HANDOFF)/$(TOP)_pins.txt '$(HANDOFF_PORTS) \
 	    FILENAME != ARGV[1] && !/^#/ { seen[$$1] = 1 } \
 	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
@@ -488,3 +504,127 @@ handoff: $(HANDOFF_VIEWS) | $(LOGS)
 	  grep "^FAIL" $(LOGS)/handoff_check.log; grep "holds the" $(LOGS)/handoff_check.log; \
 	  test $$status -eq 0 || { echo "handoff: FAILED, see $(LOGS)/handoff_check.log"; exit 1; }; \
 	  echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	@$(MAKE) --no-print-directory handoff-timing
+
+# HAND-OFF SKEW
+# The lane check runs in the hand-off folder on the netlist and SPEF alone, at SS and at FF:
+# once on the block under its own names, and once under a chip wrapper whose lane ports and
+# clocks carry other names. The wrapper's own SPEF joins its nets to the block's port nets, and
+# the block's SPEF is read for the instance. Either run failing, or a figure of the wrapper run
+# more than 1 ps away from the block's, fails the target.
+SKEW_WRAPPER := tests/cases/chip_wrapper
+SKEW_WRAPPER_SPEF := $(HANDOFF)/chip_wrapper.spef
+SKEW_INSTANCE := u_enc
+SKEW_LANES := LANE_PORTS="chip_lane%d_data* chip_lane%d_ctrl*" LANE_CLOCK="fwd_clk%d"
+
+.PHONY: handoff-skew
+
+# The wrapper's own parasitics: a 1 mohm resistor from each wrapper port to the block pin that
+# it feeds, so that every net reaching the instance is annotated.
+$(SKEW_WRAPPER_SPEF): $(SKEW_WRAPPER).v $(SKEW_WRAPPER)_spef.py $(HANDOFF)/$(TOP)_pins.txt
+	@python3 $(SKEW_WRAPPER)_spef.py $(SKEW_WRAPPER).v $(HANDOFF)/$(TOP)_pins.txt > $@ || { rm -f $@; exit 1; }
+
+handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef $(HANDOFF)/$(TOP)_func.sdc \
+  $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl $(SKEW_WRAPPER).v $(SKEW_WRAPPER).sdc $(SKEW_WRAPPER_SPEF) | $(LOGS)
+	@failed=0; \
+	for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs="$(SLOW_LIB_FILES)" ;; \
+	    FF) libs="$(FAST_LIB_FILES)" ;; \
+	  esac; \
+	  block=$(abspath $(LOGS))/handoff_skew_block_$$corner.log; chip=$(abspath $(LOGS))/handoff_skew_chip_$$corner.log; \
+	  ( cd $(HANDOFF) && DESIGN=$(TOP).v DESIGN_TOP=$(TOP) SDC_FILE=$(TOP)_func.sdc SPEF_FILE=$(TOP)_$$corner.spef \
+	      CORNER=$$corner LIB_FILES="$$libs" timeout $(CHECK_TIMEOUT) $(PNR_RUN) lane_window.tcl ) > $$block 2>&1 || failed=1; \
+	  ( cd $(HANDOFF) && DESIGN="$(abspath $(SKEW_WRAPPER).v) $(TOP).v" DESIGN_TOP=$(notdir $(SKEW_WRAPPER)) \
+	      SDC_FILE=$(abspath $(SKEW_WRAPPER).sdc) SPEF_FILE=$(abspath $(SKEW_WRAPPER_SPEF)) \
+	      SPEF_BLOCKS="$(SKEW_INSTANCE) $(TOP)_$$corner.spef" $(SKEW_LANES) \
+	      CORNER=$$corner LIB_FILES="$$libs" timeout $(CHECK_TIMEOUT) $(PNR_RUN) lane_window.tcl ) > $$chip 2>&1 || failed=1; \
+	  for run in block chip; do \
+	    grep -E "^(PASS|FAIL) |^lane window" $(abspath $(LOGS))/handoff_skew_$${run}_$$corner.log | sed "s/^/$$run: /"; \
+	  done; \
+	  python3 checks/handoff_skew.py $$block $$chip || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# HAND-OFF TIMING
+# Each hand-off SDC is read alone on the final layout and the hand-off SPEF, every corner in one
+# session as when it was written, and must give the clocks and the worst slacks (by check and
+# clock, and at every port) of the committed constraints within 0.5 ps. Each model must have
+# setup and hold from every tile port to both edges of its own clock, within the tile port
+# window. The context check, which needs a whole sign-off run of the same layout (SIGNOFF_RUN)
+# and so runs in make signoff, puts the SS and FF models under a wrapper with the hand-off SDC
+# and holds their port slacks to that block-level run.
+# sta repeats that run from its own constraints and parasitics, because the router's timer
+# counts an output budget's reference register early for setup where sign-off's counts it late.
+SIGNOFF_RUN ?= $(SIGNOFF)/full
+CONTEXT_WRAPPER := tests/cases/handoff_context
+HANDOFF_TIMING_CHECKS := handoff-sdc-check handoff-window
+
+.PHONY: handoff-timing handoff-bad-inputs $(HANDOFF_TIMING_CHECKS)
+
+# Every check runs even after one has failed.
+handoff-timing:
+	@failed=""; \
+	for check in $(HANDOFF_TIMING_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "handoff timing: failed:$$failed"; exit 1; }; \
+	echo "handoff timing: all $(words $(HANDOFF_TIMING_CHECKS)) checks passed"
+
+handoff-sdc-check: | $(LOGS) $(REPORTS)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  block=$(REPORTS)/handoff_sdc_$${mode}_block; own=$(REPORTS)/handoff_sdc_$$mode; status=0; \
+	  DESIGN=$(FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv $(HANDOFF_CORNER_ENV) \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "handoff sdc $$mode: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
+	  fi; \
+	  DESIGN=$(FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$$mode.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv $(HANDOFF_CORNER_ENV) \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
+	  grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
+	  if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
+	    echo "handoff sdc $$mode: failed with exit status $$status, see $$own.log"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+handoff-window:
+	@python3 checks/handoff_window.py $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(TOP)_$(corner).lib)
+
+handoff-context: | $(LOGS) $(REPORTS)
+	@failed=0; \
+	for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs="$(HANDOFF_LIBS_SS)" ;; \
+	    FF) libs="$(HANDOFF_LIBS_FF)" ;; \
+	  esac; \
+	  block=$(REPORTS)/handoff_context_block_$$corner; chip=$(REPORTS)/handoff_context_$$corner; status=0; \
+	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) NETLIST=$(FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/handoff_block.tcl > $$block.log 2>&1 || status=$$?; \
+	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$(TOP)_$$corner.lib SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
+	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block FIGURES=$$chip.tsv \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl > $$chip.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -3 $$block.log $$chip.log; echo "handoff context $$corner: a run failed, see $$block.log and $$chip.log"; \
+	    failed=1; continue; \
+	  fi; \
+	  python3 checks/handoff_context.py --corner $$corner --signoff $(SIGNOFF_RUN)/timing/func/$$corner/sta.tsv \
+	    --block $$block.tsv --context $$chip.tsv || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Each check must fail on a damaged copy of its input, made in $(REPORTS)/handoff_bad: an SDC
+# without a clock, with a budget changed or still calling the helper, a model without a tile
+# arc or with a setup outside the window, and a model with the old underated output arcs.
+handoff-bad-inputs: | $(REPORTS)
+	@$(HANDOFF_CORNER_ENV) python3 checks/handoff_bad_inputs.py --handoff $(HANDOFF) --top $(TOP) \
+	  --work $(REPORTS)/handoff_bad --reference $(REPORTS)/handoff_sdc_func_block.tsv \
+	  --requires $(REPORTS)/handoff_context_block_SS.tsv \
+	  --sdc-check "DESIGN=$(FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
+	  --window-check "python3 checks/handoff_window.py" \
+	  --context-run "CORNER=SS LIB_FILES='$(HANDOFF_LIBS_SS)' SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
+	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl" \
+	  --context-compare "python3 checks/handoff_context.py --corner SS --signoff $(SIGNOFF_RUN)/timing/func/SS/sta.tsv \
+	    --block $(REPORTS)/handoff_context_block_SS.tsv --context \$$FIGURES"

@@ -43,6 +43,11 @@ set insertion_limit 120.0
 set spread_limit 60.0
 set failures 0
 foreach lane {0 1} {
+  if {![llength [lane_ports $lane]]} {
+    puts "FAIL lane $lane has no ports that match [string map [list %d $lane] $lane_ports]"
+    incr failures 2
+    continue
+  }
   set late [capture_paths $lane max]
   set early [capture_paths $lane min]
   set faults {}
@@ -100,5 +105,5 @@ foreach lane {0 1} {
   if {!$passed} { incr failures }
 }
 
-puts "lane window $corner on [file tail $design] ($parasitics): [expr {$failures ? "FAIL, $failures of 4 items" : "PASS"}]"
+puts "lane window $corner on [lmap file $design {file tail $file}] ($parasitics): [expr {$failures ? "FAIL, $failures of 4 items" : "PASS"}]"
 if {$failures} { exit 1 }

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+
+def run(command, log, extra=None):
+    environment = dict(os.environ)
+    environment.update(extra or {})
+    with open(log, "w") as handle:
+        status = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT, env=environment).returncode
+    with open(log) as handle:
+        return status, handle.read()
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+# LIBERTY SPANS
+def closing(text, open_at):
+    depth = 0
+    for index in range(text.index("{", open_at), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise ValueError("unbalanced braces")
+
+
+def timing_groups(lib, pin):
+    """Spans of the timing groups of one pin."""
+    start = lib.index(f'pin("{pin}")')
+    end = closing(lib, start)
+    spans = []
+    at = lib.find("timing()", start, end)
+    while at >= 0:
+        spans.append((at, closing(lib, at)))
+        at = lib.find("timing()", spans[-1][1], end)
+    return spans
+
+
+def edit_group(lib, pin, test, change):
+    for begin, end in timing_groups(lib, pin):
+        group = lib[begin:end]
+        if test(group):
+            return lib[:begin] + change(group) + lib[end:]
+    raise SystemExit(f"FAIL bad inputs: no such timing group at {pin}")
+
+
+def scaled_values(group, tables, change):
+    def table(match):
+        values = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{change(float(number.group(0))):.2f}", match.group(2))
+        return match.group(1) + values + match.group(3)
+    return re.sub(r"(\b(?:%s)\(\w+\) \{\s*values\()([^;]*)(\);)" % "|".join(tables), table, group)
+
+
+# BAD INPUTS
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", required=True, help="the hand-off folder")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True, help="folder for the damaged copies and their logs")
+    parser.add_argument("--sdc-check", required=True, help="command that checks a hand-off SDC (SDC_FILE, REFERENCE)")
+    parser.add_argument("--reference", required=True, help="figures of the committed functional constraints")
+    parser.add_argument("--window-check", required=True, help="command that checks the tile port window of one model")
+    parser.add_argument("--context-run", required=True, help="command that times one model in context (MODEL, FIGURES)")
+    parser.add_argument("--context-compare", required=True, help="command that compares context figures (FIGURES)")
+    parser.add_argument("--requires", nargs="*", default=[], help="results of the checks' own runs")
+    options = parser.parse_args()
+    for path in [options.reference] + options.requires:
+        if not os.path.isfile(path) or not os.path.getsize(path):
+            print(f"FAIL {path} is missing: run make handoff-timing first")
+            return 1
+    os.makedirs(options.work, exist_ok=True)
+    func_sdc = read(f"{options.handoff}/{options.top}_func.sdc")
+    model = read(f"{options.handoff}/{options.top}_SS.lib")
+
+    cases = []
+
+    # A hand-off SDC without one clock, with one budget changed, and one that still needs the helper
+    lines = func_sdc.splitlines(keepends=True)
+    kept = [line for line in lines if not line.startswith("create_clock -name tclk1 ")]
+    if len(kept) != len(lines) - 1:
+        raise SystemExit("FAIL bad inputs: no single create_clock of tclk1 in the hand-off SDC")
+    write(f"{options.work}/no_clock.sdc", "".join(kept))
+    cases.append(("SDC without tclk1", r"tclk1", options.sdc_check,
+                  {"SDC_FILE": f"{options.work}/no_clock.sdc", "REFERENCE": options.reference,
+                   "FIGURES": f"{options.work}/no_clock.tsv"}))
+    if "-max 405 [get_ports" not in func_sdc:
+        raise SystemExit("FAIL bad inputs: no stream output budget of 405 in the hand-off SDC")
+    write(f"{options.work}/budget.sdc", func_sdc.replace("-max 405 [get_ports", "-max 415 [get_ports", 1))
+    cases.append(("SDC with a stream budget 10 ps wider", r"FAIL port \w+ max stream_", options.sdc_check,
+                  {"SDC_FILE": f"{options.work}/budget.sdc", "REFERENCE": options.reference,
+                   "FIGURES": f"{options.work}/budget.tsv"}))
+    cases.append(("committed SDC, which sources the helper", r"reaches outside itself with source", options.sdc_check,
+                  {"SDC_FILE": "constraints/func.sdc", "REFERENCE": options.reference,
+                   "FIGURES": f"{options.work}/helper.tsv"}))
+
+    # A model without one hold arc, and one whose setup no longer fits the window
+    write(f"{options.work}/no_arc.lib",
+          edit_group(model, "tile1_data[3]", lambda group: "timing_type : hold_falling;" in group, lambda group: ""))
+    cases.append(("model without the falling hold arc of tile1_data[3]", r"tile1_data\[3\] lacks hold_falling",
+                  f"{options.window_check} SS={options.work}/no_arc.lib", {}))
+    write(f"{options.work}/wide_setup.lib",
+          edit_group(model, "tile0_data[7]", lambda group: "timing_type : setup_falling;" in group,
+                     lambda group: scaled_values(group, ["rise_constraint", "fall_constraint"], lambda value: value + 150)))
+    cases.append(("model with the falling setup of tile0_data[7] 150 ps longer", r"FAIL SS lane 0 setup .*tile0_data\[7\]",
+                  f"{options.window_check} SS={options.work}/wide_setup.lib", {}))
+
+    # A model whose late clock-to-output arcs of stream_valid lack the derate, as written before
+    late = lambda group: "timing_type : rising_edge;" in group and "sdf_cond" not in group
+    write(f"{options.work}/underated.lib",
+          edit_group(model, "stream_valid", late,
+                     lambda group: scaled_values(group, ["cell_rise", "cell_fall"], lambda value: value / 1.05)))
+    cases.append(("model with the late stream_valid arcs not derated", r"FAIL SS stream_valid max",
+                  f"{options.context_run} && {options.context_compare}",
+                  {"MODEL": f"{options.work}/underated.lib", "FIGURES": f"{options.work}/underated.tsv"}))
+
+    failures = 0
+    for index, (name, reason, command, extra) in enumerate(cases):
+        log = f"{options.work}/case_{index}.log"
+        status, text = run(command, log, extra)
+        verdicts = [line for line in text.splitlines()
+                    if line.startswith("FAIL ") or re.search(r": (PASS|FAIL)\b", line)]
+        failed = status != 0 and not any(re.search(r": PASS\b", line) for line in verdicts[-1:])
+        explained = [line for line in text.splitlines() if re.search(reason, line)]
+        if failed and explained:
+            print(f"PASS bad input, {name}: the check failed ({explained[0].strip()})")
+        elif failed:
+            print(f"FAIL bad input, {name}: the check failed, but not on the damage, see {log}")
+            failures += 1
+        else:
+            print(f"FAIL bad input, {name}: the check passed, see {log}")
+            failures += 1
+    print(f"handoff bad inputs: {'PASS' if not failures else 'FAIL'}, {len(cases) - failures} of {len(cases)} "
+          f"damaged inputs failed their check")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
