@@ -35,6 +35,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `grid_signoff`_         sign-off, grid checks   n/a      n/a      n/a       0        n/a  n/a
 `signoff_grid`_         sign-off, whole run     +9.7     0        +2.6      0        0    8,412
 `signoff_final`_        sign-off, whole, PASS   +28.5    0        +4.0      0        0    8,437
+`mutant_survivors`_     sign-off, function      n/a      n/a      n/a       n/a      n/a  n/a
+`clock_structure`_      sign-off, whole, PASS   +22.2    0        +9.4      0        0    8,458
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -52,6 +54,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _grid_signoff: grid_signoff.rst
 .. _signoff_grid: signoff_grid.rst
 .. _signoff_final: signoff_final.rst
+.. _mutant_survivors: mutant_survivors.rst
+.. _clock_structure: clock_structure.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
