@@ -37,6 +37,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `signoff_final`_        sign-off, whole, PASS   +28.5    0        +4.0      0        0    8,437
 `mutant_survivors`_     sign-off, function      n/a      n/a      n/a       n/a      n/a  n/a
 `clock_structure`_      sign-off, whole, PASS   +22.2    0        +9.4      0        0    8,458
+`drc_draws`_            sign-off, drc, 3 draws  n/a      n/a      n/a       n/a      0    n/a
+`handoff`_              hand-off checks         n/a      n/a      n/a       n/a      n/a  n/a
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -56,6 +58,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _signoff_final: signoff_final.rst
 .. _mutant_survivors: mutant_survivors.rst
 .. _clock_structure: clock_structure.rst
+.. _drc_draws: drc_draws.rst
+.. _handoff: handoff.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk

@@ -1,15 +1,15 @@
 name,figure,value
 voghera_enc,bench_mpixels_per_s,1061.2
-voghera_enc,cell_area_um2,8436.5
+voghera_enc,cell_area_um2,8457.68
 voghera_enc,core_area_um2,19889.5
 voghera_enc,die_area_um2,21550.4
 voghera_enc,excepted_endpoints,909
 voghera_enc,exceptions,21
-voghera_enc,hold_slack_ns,0.004024
+voghera_enc,hold_slack_ns,0.00939
 voghera_enc,max_delays_ns,0.9
 voghera_enc,period_ns,0.9009
-voghera_enc,power_mw,46.3776
-voghera_enc,setup_slack_ns,0.028543
+voghera_enc,power_mw,46.3964
+voghera_enc,setup_slack_ns,0.02221
 voghera_enc,synth_cells,41754
 voghera_enc,timed_endpoints,52724
-voghera_enc,wire_length_um,277356
+voghera_enc,wire_length_um,278132
