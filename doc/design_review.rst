@@ -5,7 +5,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and a second time later from the plan
 and the requirements alone. Each finding below came with a failing case.
 The fix is in the specification, and the last column names the test or run
-that covers it. Bench runs are named by their ``+test`` plusarg.
+that covers it. Bench runs are named by their ``+test`` plusarg, and the
+figures in that column are those of the release run (run record Release
+1.0).
 
 First review
 ------------
@@ -89,15 +91,15 @@ First review
      - medium
      - Balanced trunk to 8 taps at equal wire length, leaf trees from the
        taps.
-     - clock skew check on the routed layout with extracted parasitics:
-       skew 43.3 ps at SS and 29.1 ps at FF, insertion 314.3 ps at SS
+     - clock skew check on the release layout with extracted parasitics:
+       skew 30.7 ps at SS and 22.0 ps at FF, insertion 307.0 ps at SS
    * - R10
      - The west fifth came to about 81% utilization against 52% overall.
      - medium
      - Classifiers move east of the buffer columns, beside the buffer
        manager.
-     - utilization check by region on the routed layout: west fifth
-       67.0% against a core of 61.1%
+     - utilization check by region on the release layout: west fifth
+       67.1% against a core of 61.3%
 
 Second review
 -------------

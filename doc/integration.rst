@@ -7,12 +7,15 @@ that sits between the DRAM controller to the north and the fabric switch to
 the south. The two lanes enter on the west edge, the coded stream leaves on
 the east edge, and the core clock and reset, the test pins and the AHB pins
 are on the south edge. Signals route on M1 to M7 and the block's power grid
-takes M8 and M9, so the chip cannot route signals across the block.
+takes M8 and M9, so the chip cannot route signals across the block. The
+outline and the pins are fixed since RTL freeze.
 
-The block is not signed off yet. The figures below come from the run
-records and the constraints, and a figure that has not been measured is
-marked so. The port budgets, the lane and stream protocols and
-the registers are in the interface document (Voghera-ENC interface).
+The block is signed off. The whole sign-off run on the layout of release
+1.0 ended in SIGNOFF PASS, and the project's own checks passed on the same
+layout with that run's extracted parasitics. The README names the commit
+and the run, and the run records in ``runs/`` hold the report lines. The
+port budgets, the lane and stream protocols and the registers are in the
+interface document (Voghera-ENC interface).
 
 Hand-off views
 --------------
@@ -41,34 +44,98 @@ Hand-off views
    * - Per-lane skew script
      - ``lane_window.tcl`` with ``open_timing.tcl``
 
+``make handoff`` writes the views and checks each one. ``make signoff``
+adds the two checks that need the whole sign-off run or the views in place:
+the timing model in a chip context, and the skew script run from the
+hand-off folder.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints place the stream, AHB and scan budgets at the
+mean arrival of the clock at the block's registers, through a helper of the
+sign-off installation. The hand-off SDC files are written again from them on
+the final layout and read with no other file. Every loop and variable is
+written out, and each budget names its clock and a reference pin: the clock
+pin of the register whose arrival is nearest its clock's mean at SS, TT and
+FF together. A reference pin follows the corner, where a number would be
+right at one corner only. The head of each file lists these registers with
+their early and late arrival at each corner.
+
+The hand-off check reads each file alone on the final netlist and SPEF, with
+SS, TT and FF loaded, and compares the clocks and the worst slack by check
+and clock and at every port with a session that reads the committed
+constraints. It fails on an object that matches nothing, a missing clock or
+a difference over 0.5 ps. The sign-off command times one corner a session
+and picks its reference register for that corner alone, so port slacks from
+the hand-off files can differ from the sign-off's by some ps. The worst
+slack by check and clock does not move.
+
+Timing model
+~~~~~~~~~~~~
+
 Each Liberty model is written in a session of its own with only its corner
 loaded, because with several corners loaded every model gets the slow
 corner's clock-to-output delays. The models come from a copy of the
-functional constraints without the driving cell, whose delay would
-otherwise enter every arc. The target checks that the LEF's pins equal the
-DEF's ports and that each model lists every port.
+functional constraints without the driving cell, whose delay would otherwise
+enter every arc, and carry the block's 5% derates (10% on the SRAMs). The
+model writer leaves the derates out of the clock-to-output tables while its
+setup and hold tables keep them, so the flow scales each output's tables by
+that output's ratio of derated to plain arrival (1.05 late, 0.95 early). The
+chip must not derate the block again.
 
-The views have these limits, which the chip flow must allow for:
+Every ``tile*_data*`` and ``tile*_ctrl*`` port has setup and hold to both
+edges of its own ``tclkN``. The hand-off check reads them at the worst point
+of every table and fails when an arc is missing or setup plus hold does not
+fit in the 400 ps window.
+
+The context check puts the SS and FF models under a wrapper with the
+hand-off SDC's budgets, as a chip would read them, and compares the port
+slacks with the block-level sign-off run of the same layout. Tile ports
+agree within 1 ps. Stream and AHB ports agree within a few ps, with two
+known differences. The stream outputs read up to 10 ps tighter at SS,
+because the model's reference register arrives 4 ps before the one that the
+sign-off picks at SS alone and the hand-off extraction differs a little
+from the sign-off's. The hold of ``haddr[1:0]`` and ``hsize`` reads up to
+16 ps tighter at SS (8 ps at FF), because the timer that writes the model
+gives one cell a shorter earliest delay than the sign-off's timer does.
+Both err on the safe side.
+
+The models have these limits:
 
 * The model writer leaves out exceptions written with ``-to`` or
   ``-through``. The models therefore time ``tile0_credit`` and
-  ``tile1_credit`` as ordinary cclk outputs, which is tighter than their
-  0.9 ns bound, and time ``scan_out`` in the functional mode.
+  ``tile1_credit`` as ordinary cclk outputs, 170 to 290 ps tighter than
+  their 0.9 ns bound, and time ``scan_out`` in the functional mode.
+* The recovery arcs of the reset inputs already subtract the block's clock
+  insertion, so the model is optimistic there and must not be used to judge
+  the 0.9 ns reset bound. The context check lists the resets without judging
+  them.
 * The models are functional mode only (``scan_enable`` and ``test_mode``
-  at 0) and carry the block's 5% derates (10% on the SRAMs), so the chip
-  should not derate the block again. This was not checked arc by arc.
+  at 0).
 * The kit has one set of extraction rules, so the three SPEF files carry
   the same parasitics. Only the Liberty models change with the corner.
-* The SRAM macros have no layout in the kit, so the GDS holds them as
-  empty cells of their names. The chip's GDS merge must supply them.
-* The LEF abstract blocks every layer over the whole block, M8 and M9
-  included, so nothing routes over it.
+* Paths through the SRAMs rest on their typical-only views and are
+  estimates at every corner.
 
-Both SDC files source the sign-off helper that places the port budgets at
-the mean arrival of the clock at the block's registers (``at_mean_arrival``).
-Before the clock tree this is ``-clock`` alone, and after it a reference pin
-is added at every corner. A chip flow that reads these files without the
-helper must define it or replace its calls.
+Abstract and layout
+~~~~~~~~~~~~~~~~~~~
+
+The LEF has every signal pin at the position and layer of the pin order
+(M4 on the west and east edges, M5 on the south edge), and VDD and VSS pins
+on M9: each of the block's M9 straps over its full length, 28 for VDD and
+30 for VSS, which hold the feed points of the IR analysis below. M1 to M8
+are blocked over the whole die, not only the core, because the block's own
+wires cross the 2.16 um margin (the pin routes, the cclk route from the
+south edge, and M7 straps). M8 holds the block's east-west straps at a
+5.4 um pitch, which a chip strap on M8 would short. The chip's grid
+therefore reaches the block on M9 alone. The hand-off check compares every
+LEF pin shape with the DEF's ports, supplies included, and checks the
+blockages, the feed points and the pin order.
+
+The SRAM macros have no layout in the kit, so the GDS holds them as empty
+cells of their names. The chip's GDS merge must supply the layouts of
+``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeram7_64x28``.
 
 Pins
 ----
@@ -154,8 +221,28 @@ The four clocks are asynchronous to each other, and every crossing between
 them is inside the block. The stream and AHB budgets count from the mean
 arrival of ``cclk`` or ``hclk`` at the block's registers. The chip's clock
 at those pins must therefore lead the clock of the network engine and of
-the fabric by the block's insertion delay, which the Liberty model will
-carry. No insertion or skew figure of the built tree is recorded yet.
+the fabric by the block's insertion delay, which the Liberty model
+carries. The built trees, from the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, SS
+     - Spread, SS
+     - Target
+   * - ``cclk``, registers
+     - 307.0 ps
+     - 30.7 ps
+     - insertion at most 350 ps, skew within 80 ps
+   * - ``tclk0``, ``tclk1``, capture flops
+     - at most 43.8 ps
+     - window spread at most 3.7 ps
+     - insertion at most 120 ps, spread within 60 ps
+   * - ``hclk``
+     - about 61 ps
+     - 1.5 ps
+     - none
 
 Tile port window
 ----------------
@@ -189,7 +276,10 @@ cannot be read. It is set up through the environment:
    * - Variable
      - Content
    * - ``DESIGN``
-     - the layout to time, the flow's database or a DEF
+     - the layout to time: the flow's database, a DEF, or Verilog netlists
+       (then ``SPEF_FILE`` is needed)
+   * - ``DESIGN_TOP``
+     - the top module, when ``DESIGN`` holds netlists
    * - ``LEF_FILES``
      - technology LEF first, then the cells' and macros' LEFs
    * - ``LIB_FILES``
@@ -200,6 +290,9 @@ cannot be read. It is set up through the environment:
      - constraints that create the lane clocks
    * - ``SPEF_FILE``
      - parasitics of that corner, the placement estimate when empty
+   * - ``SPEF_BLOCKS``
+     - pairs of instance and SPEF, each read for that instance after
+       ``SPEF_FILE``
    * - ``LANE_PORTS``
      - port patterns of lane %d, by default ``tile%d_data* tile%d_ctrl*``
    * - ``LANE_CLOCK``
@@ -209,18 +302,28 @@ cannot be read. It is set up through the environment:
 
 On the block, ``make check-window SPEF_SS=... SPEF_FF=...`` runs it at SS
 and at FF, each in a session of its own, on the latest layout stage with
-the functional constraints. The chip team can run it the same way with the
-block extracted in its chip context.
+the functional constraints.
 
-On the chip, the script runs once per corner on the chip's own layout,
-constraints and extraction, with ``LANE_PORTS`` and ``LANE_CLOCK`` naming
-the chip's lane pins and clocks. The block's cells must be in that layout
-(a flat netlist), since the script ends each path at a capture flop, and
-the one SPEF must cover both the chip's nets and the block's. Measured from
-the chip's pins, the insertion includes the chip's clock route, so its
-120 ps limit no longer applies. The spread then covers the whole path from
-the chip's pins, and the chip judges it against its own window budget, of
-which the block takes 60 ps.
+From the hand-off folder it runs on the block's netlist and SPEF alone,
+with the kit's Liberty files. ``make handoff-skew`` runs it there twice at
+each corner: on the block under its own names, and under a chip wrapper
+(``tests/cases/chip_wrapper.v``) whose lane ports and clocks carry other
+names (``chip_lane0_data``, ``fwd_clk0`` and so on), with
+``LANE_PORTS="chip_lane%d_data* chip_lane%d_ctrl*"``,
+``LANE_CLOCK="fwd_clk%d"`` and the block's SPEF read for the instance
+through ``SPEF_BLOCKS``. The two runs must agree within 1 ps; in the
+release run they agreed exactly (record ``release``).
+
+On the chip, the script runs once per corner on the chip's own netlists,
+constraints and extraction in the same way. The block's netlist must be
+read, since the script ends each path at a capture flop, and the chip's own
+SPEF must cover the nets to the block's pins: without it the block's port
+nets lose their wire resistance and the figures come out about 0.5 ps
+optimistic, with only a timer warning. Measured from the chip's pins, the
+insertion includes the chip's clock route, so its 120 ps limit no longer
+applies. The spread then covers the whole path from the chip's pins, and
+the chip judges it against its own window budget, of which the block takes
+60 ps.
 
 Resets and start-up
 -------------------
@@ -247,7 +350,9 @@ Resets and start-up
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in every domain that uses it, so each domain's clock must run
-for the release to take effect. Assertion is asynchronous, so the chip must
+for the release to take effect. A domain leaves reset on the second rising
+edge of its own clock after the input rises, and a lane takes its first
+half on the second rising edge of tclkN. Assertion is asynchronous, so the chip must
 deliver each reset free of glitches. Inside the block the path from each
 reset pin to its synchronizers is bounded to 0.9 ns.
 
@@ -331,10 +436,12 @@ If the chip's bumps over the block differ from the points above, the
 block's drop must be run again with the chip's feed points, which are the
 power sources of the sign-off configuration.
 
-The static drop has not been run yet, so the block's share is a limit and
-not a measured figure. The SRAM power that the run will use is our own
-assumption: 1.0 mW for each 128x64 macro, 1.5 mW for each 256x64 macro and
-0.4 mW for the quantization table.
+The release run gave a static drop of 1.76% (12.3 mV) on VDD and 1.40% (9.8 mV) on VSS,
+at the workload power of 46.4 mW (typical corner, the bench's workload run
+for activity), of which 33.9 mW is in the SRAM macros. The SRAM figures
+come from the macros' views and the specification's figures (1.0 mW for
+each 128x64 macro, 1.5 mW for each 256x64 macro and 0.4 mW for the
+quantization table), so power and drop are estimates.
 
 Scan
 ----
@@ -348,10 +455,10 @@ the strip in columns.
 
    * - Chain
      - Clock
-     - Flops at the recorded placement
+     - Flops in the release netlist
    * - 0 to 4
      - cclk
-     - 2,401 or 2,402 each
+     - 2,415 or 2,416 each
    * - 5
      - tclk0
      - 327, the 18 falling-edge capture flops first
@@ -387,34 +494,35 @@ instance).
   check is cut in both modes, so the test program pulses one domain at a
   time for capture or masks the flops that capture from another domain.
 
-Estimates and open figures
---------------------------
+Open items and estimates
+------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Item
      - State
-   * - setup at SS, functional mode
-     - -19.5 ps WNS after placement with ideal clocks (run record Placed
-       design), not recorded after routing
-   * - hold at SS, functional mode
-     - +20.8 ps after placement with ideal clocks, not recorded after
-       routing or at FF
    * - timing through the SRAMs
      - an estimate, since the macros have a typical-only Liberty view,
-       derated by 10% at every corner against 5% on the cells
-   * - SRAM power
-     - assumed per macro, as above
-   * - clock insertion and skew
-     - not recorded
-   * - tile port window
-     - not recorded on extracted parasitics
-   * - static IR drop
-     - not run
-   * - DRC and LVS
-     - not recorded
-   * - placed cells
-     - 44,380, of which 12,753 scan flops (run record Placed design)
+       derated by 10% at every corner against 5% on the cells; hold at their
+       inputs keeps 15 ps more margin for it (+30.5 ps at FF)
+   * - SRAM power and IR drop
+     - estimates, from the specification's SRAM power
+   * - SRAM layouts
+     - not in the kit; the chip's GDS merge must supply them
+   * - DRC
+     - the kit's deck judges a draw of windows in each run; four draws
+       judged 124 of the die's 231 windows, with no marker in the
+       judged rules (record ``drc_draws``); the rest were not checked
+   * - LVS
+     - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
+       to the cells' pins, with the SRAMs as black boxes
+   * - credit and scan outputs in the timing model
+     - timed as ordinary outputs, tighter than their bounds (above)
+   * - reset inputs in the timing model
+     - optimistic recovery arcs; judge the 0.9 ns reset bound on the
+       netlist
+   * - mutants 21 and 109
+     - survive; no port can see either (record ``mutant_survivors``)
    * - throughput, both lanes
      - 1061.2 Mpixel/s in the bench's workload run, against a goal of 1055

@@ -835,26 +835,27 @@ Clock structure
   into 8 taps at equal wire length. Leaf trees grow from the taps. Targets:
   skew within 80 ps, insertion at most 350 ps.
 * The SRAM clock pins are kept off the tree builder, which would give them
-  a tree of their own clocked well before the registers. Each gets a buffer
-  of its own beside its pin instead, a copy of the driver of a register
-  leaf, fed from that driver's input. Of the six leaves whose drivers are
-  nearest the pin, we copy the one whose registers arrive nearest the mean
-  arrival of the SRAM's data partners (the registers that launch into its
-  inputs and those that capture its read data). The pin and its wire then
-  load no register leaf, which had slowed the clock edge at the typical
-  corner past the 60 ps limit.
+  a tree of their own clocked well before the registers. Each gets a
+  BUFx12f of its own beside its pin instead, so the pin's 25 fF and its wire
+  load no register leaf (on a leaf they had slowed the clock edge at the
+  typical corner past the 60 ps limit). The buffer is fed from the tree net,
+  at the level of one of the six nearest register leaves or one above it,
+  whose arrival plus the buffer's own stage comes nearest the mean arrival
+  of the SRAM's data partners (the registers that launch into its inputs
+  and those that capture its read data) at SS.
 * In shift every port is timed from the mean clock arrival, and a reset
   reaches its own domain's synchronizer ahead of the clock, so removal
   fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n`` and three
   on ``hclk_rst_n`` ahead of their synchronizers add the delay. The
   functional bound of 0.9 ns on the reset inputs has room for it.
-
-Both are built in the clock-tree stage, ahead of timing repair and routing.
 * Each tclk drives a small balanced tree from its pin with the capture
   flops on the shortest branch. Targets: insertion to the capture flops at
   most 120 ps, and the spread of pin-to-flop data delay minus clock
   insertion within 60 ps at SS and FF.
 * hclk drives a small tree near the south pins.
+
+The SRAM clock buffers and the reset delays are built in the clock-tree
+stage, ahead of timing repair and routing.
 
 Test
 ----

@@ -39,6 +39,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `clock_structure`_      sign-off, whole, PASS   +22.2    0        +9.4      0        0    8,458
 `drc_draws`_            sign-off, drc, 3 draws  n/a      n/a      n/a       n/a      0    n/a
 `handoff`_              hand-off checks         n/a      n/a      n/a       n/a      n/a  n/a
+`release`_              release, whole, PASS    +22.2    0        +9.4      0        0    8,458
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -60,6 +61,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _clock_structure: clock_structure.rst
 .. _drc_draws: drc_draws.rst
 .. _handoff: handoff.rst
+.. _release: release.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk

@@ -1,5 +1,5 @@
 Clock and reset structure before routing, and hold margin at the SRAMs
-=====================================================================
+======================================================================
 
 Until commit b3e994b the routed ECO stage added two kinds of buffers after routing (record
 ``timing_signoff``): a clock buffer of its own beside each SRAM clock pin, because an SRAM pin
@@ -56,7 +56,9 @@ Layout of the working tree at commit ab24f38 (the same flow scripts), rebuilt fr
 floorplan with ``make gds THREADS=8``; whole sign-off run ``signoff run
 signoff/voghera_enc.toml -j 6`` (SIGNOFF PASS, 29 passed). Before is the whole run of
 ``signoff_final`` on the layout of 86579f2. The SRAM hold figures come from a timing session
-of our own on each final database with that run's extracted SPEF at each corner.
+of our own on each final database with that run's extracted SPEF at each corner, and the
+cclk figures from ``make checks`` with the same parasitics (after: the clean rebuild of
+2f9f9d8, whose layout is the same).
 
 ==================================== ================= =================
 Figure                               before            after
@@ -67,6 +69,8 @@ hold, worst of every mode and corner +4.0 ps           +9.4 ps
 shift removal, SS / TT / FF          +35.2 / +17.8 /   +35.6 / +18.1 /
                                      +9.2 ps           +9.4 ps
 clock slew at registers, TT          23.6 ps           23.7 ps
+cclk skew, SS / FF (own check)       34.5 / 21.8 ps    30.7 / 22.0 ps
+cclk insertion, SS / FF (own check)  311.2 / 186.2 ps  307.0 / 186.5 ps
 setup, func SS                       +28.5 ps          +22.2 ps
 cclk port-register skew, SS          9.5 ps            9.3 ps
 cell area                            8,436 um2         8,458 um2

@@ -12,51 +12,69 @@ closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
 
 ![Layout: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden](runs/voghera_enc_layout.png)
 
-The block is **signed off**: the whole sign-off run on the layout of
-commit 86579f2 ended in SIGNOFF PASS (runs/signoff_final.rst), and the
-project's own checks passed on the same layout with its extracted
-parasitics. `signoff/pending` is empty. The block is flat, so the sign-off
-command's own timing is its flat timing.
+This is **release 1.0**, and the block is **signed off**. On a clean
+checkout of commit 48191ad with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the layout, ran the whole sign-off run
+with the release bars, which ended in SIGNOFF PASS, wrote the hand-off views
+and passed their checks, and passed the project's own checks on the same
+layout with that run's extracted parasitics (runs/release.rst).
+`signoff/pending` is empty. The block is flat, so the sign-off command's own
+timing is its flat timing. The views and how to use them are in the
+integration notes (doc/integration.rst).
 
 ## Targets
 
-"Sign-off" is the whole run `signoff run signoff/voghera_enc.toml -j 6
---record` on the layout of commit 86579f2, runs/signoff_final.rst.
-"Checks" is `make checks` on the same layout with that run's extracted
-parasitics. Later commits change only documents.
+"Release" is that run, on the layout of commit 48191ad; "checks" is `make
+checks` inside it, with its extracted parasitics. "Record" is the whole run
+of `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 2f9f9d8,
+whose layout is the same byte for byte, and "hand-off" the view checks of
+either run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | sign-off, bench `+test=workload` |
-| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | pass, 3 survivors | sign-off |
-| Cells | at most 96,000 (plan 48,000) | 41,754 synthesized, 49,727 routed | sign-off size; checks |
-| Setup WNS at placement, SS | within about 45 ps | -28.4 ps (44,300 cells placed) | flow `make place` (runs/placed.rst has the first, -19.5 ps) |
-| Setup slack / hold slack, every mode and corner | not negative | +28.5 ps / +4.0 ps | sign-off |
-| Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | checks `check-window` |
+| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | release, bench `+test=workload` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | release |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 21 and 109 cannot be seen at a port | release; runs/mutant_survivors.rst |
+| Cells | at most 96,000 (plan 48,000) | 41,754 synthesized, 49,992 placed | release |
+| Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um, core 317.52 x 62.64 um) | release |
+| Setup slack / hold slack, every mode and corner | not negative | +22.2 ps / +9.4 ps | release |
+| Hold at SRAM inputs, FF | 15 ps over the rest, planned | +30.5 ps (elsewhere +12.8 ps) | runs/clock_structure.rst |
+| Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | checks `check-window`; hand-off skew script 3.7 ps |
 | tclk insertion to capture flops | at most 120 ps | 43.8 ps (SS) | checks `check-window` |
-| cclk skew | within 80 ps | 34.5 ps SS, 21.8 ps FF | checks `check-skew` |
-| cclk insertion | at most 350 ps | 311.2 ps SS, 186.2 ps FF | checks `check-skew` |
-| SLVT share | at most 25% of cells | 5.9% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 1.76% VDD, 1.40% VSS | sign-off |
+| Tile-port window in the timing model | setup + hold within 400 ps | 161.2 ps worst (SS) | hand-off `handoff-window` |
+| cclk skew | within 80 ps | 30.7 ps SS, 22.0 ps FF | checks `check-skew` |
+| cclk insertion | at most 350 ps | 307.0 ps SS, 186.5 ps FF | checks `check-skew` |
+| Clock slew at registers, TT | at most 60 ps | 23.7 ps | release |
+| SLVT share | at most 25% of cells | 6.0% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 1.76% VDD, 1.40% VSS | release |
 | Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | checks `check-latency` |
-| DRC | no marker beyond a stock block's | 0 in the judged rules, on 47 of 231 windows | sign-off |
-| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | sign-off |
+| DRC | no marker beyond a stock block's | 0 in the judged rules; 124 of 231 windows over four draws | release; runs/drc_draws.rst |
+| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | release |
 | Scan shift through every chain | passes | 8 of 8 chains | checks `check-scan` |
 | Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | checks `check-x` |
-| Starting utilization | 52% | 52.2% (core 317.52 x 62.64 um, 19,889 um2; die 321.84 x 66.96 um, 21,550 um2) | checks `check-utilization` |
+| Starting utilization | 52% | 52.2% at the floorplan, 61.3% placed | checks `check-utilization` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
 specification states, so those figures are estimates. The sign-off rtl
-check proves all but 315 of 39,298 compare points; those rest on 20,000
+check proves all but 312 of 39,298 compare points; those rest on 20,000
 random cycles.
 
-Known gaps, each in the run records: three surviving mutants are not yet
-analysed (runs/signoff_final.rst), and the DRC deck ran on 47 of the
-die's 231 windows, as the sign-off command draws them. The RTL changed
-once after the freeze (86579f2, a lost credit found by a directed case of
-the core_reset run).
+Open, each with its record:
+
+- Mutants 21 and 109 survive. No port can observe either, as shown in
+  runs/mutant_survivors.rst, so they stay listed.
+- The kit's DRC deck has judged 124 of the die's 231 windows over four
+  draws; the other 107 were not checked (runs/drc_draws.rst).
+- The timing model times the credit outputs tighter than their bound and
+  the reset inputs optimistically, and the hand-off SDC's port slacks can
+  differ from the sign-off's by a few ps, because it fixes one reference
+  register for all corners (doc/integration.rst).
+- The SRAM macros have no layout in the kit; the chip's GDS merge must
+  supply it.
+
+The RTL changed once after the freeze (86579f2, a lost credit found by a
+directed case of the core_reset run).
 
 `TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
 width 2 against 40,754 at width 1, and 44,456 cells at placement, the
@@ -71,16 +89,17 @@ reason from a report, a review or a failing test, named in the commit.
 
 The test command is `make ci`, which CI runs through `.ci/run`: the
 model's self-check, the unit benches, the sign-off command's lock, design,
-bench and mutant checks, the flow through placement with the floorplan and
-scan check, equivalence of the placed netlist with the RTL, and the
-sign-off command's early run on the placed design (about 15 to 20 minutes).
+bench, coverage and mutant checks, the flow through placement with the
+floorplan and scan check, equivalence of the placed netlist with the RTL,
+and the sign-off command's early run on the placed design (13 minutes on a
+fresh clone of 2f9f9d8 with an empty HOME).
 
 | Target | Result |
 |---|---|
-| `make` | the GDS and the hand-off views (`make gds`, `make handoff`) |
+| `make` | the GDS and the hand-off views with their checks (`make gds`, `make handoff`) |
 | `make synth`, `place`, `cts`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, pin order and the per-lane skew script, into `build/handoff` |
-| `make signoff` | the whole sign-off run, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC, pin order and the per-lane skew script, into `build/handoff`, each view checked |
+| `make signoff` | from a clean checkout: the layout, the whole sign-off run (`SIGNOFF_FLAGS=--release` or `--record`), the views with the context and skew checks, then the project's own checks |
 | `make checks` | the project's own checks |
 
 Results go to `build/`, which is best made a link to a scratch disk.
