@@ -38,7 +38,7 @@ either run.
 | Cells | at most 96,000 (plan 48,000) | 41,754 synthesized, 49,992 placed | release |
 | Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um, core 317.52 x 62.64 um) | release |
 | Setup slack / hold slack, every mode and corner | not negative | +22.2 ps / +9.4 ps | release |
-| Hold at SRAM inputs, FF | 15 ps over the rest, planned | +30.5 ps (elsewhere +12.8 ps) | runs/clock_structure.rst |
+| Hold at SRAM inputs, FF | not negative; repair aims 15 ps above the rest (plan) | +30.5 ps (elsewhere +12.8 ps) | runs/clock_structure.rst |
 | Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | checks `check-window`; hand-off skew script 3.7 ps |
 | tclk insertion to capture flops | at most 120 ps | 43.8 ps (SS) | checks `check-window` |
 | Tile-port window in the timing model | setup + hold within 400 ps | 161.2 ps worst (SS) | hand-off `handoff-window` |
