@@ -228,6 +228,16 @@ Registers
      - RO
      - 0
      - tiles whose last word has been taken at the east port
+   * - 0x028
+     - DROPPED_TILES0
+     - RO
+     - 0
+     - tiles of lane 0 dropped without being coded (release 1.1)
+   * - 0x02C
+     - DROPPED_TILES1
+     - RO
+     - 0
+     - tiles of lane 1 dropped without being coded (release 1.1)
    * - 0x400 + 4 i
      - QUANT[i], i = 0 to 63
      - RW, table
@@ -244,8 +254,10 @@ Registers
      - none
      - bits 63:32 of Huffman entry i
 
-Counters are 32 bits, wrap, and are cleared by the cclk reset only. Writes
-to read-only registers are ignored with OKAY. Addresses not listed read 0,
+Counters are 32 bits, wrap, and are cleared by the cclk reset only. A read
+that meets an increment in the same cclk cycle returns the count before it,
+and the increment is kept. Writes to read-only registers are ignored with
+OKAY. Addresses not listed read 0,
 ignore writes and answer OKAY whatever ``CTRL.ENABLE`` is (0x500 to 0x7FC
 among them). Bits that are not listed read 0.
 
@@ -261,6 +273,40 @@ nothing, the low word held for HUFF_HI included. The tables have no reset
 value and keep their contents through a cclk reset, so software loads both
 before it sets ``CTRL.ENABLE``. Software also writes EDGE before the lanes
 send, because each tile samples it at its first pixel.
+
+Dropped tiles
+~~~~~~~~~~~~~
+
+Release 1.1 adds DROPPED_TILES0 and DROPPED_TILES1. DROPPED_TILESn counts
+the tiles of lane n that the encoder drops without coding them, so that
+software can tell lost tiles from tiles never sent. Each such tile counts
+once, in one of two ways.
+
+* Lane reset. When ``tileN_rst_n`` reaches cclk, every buffer of head n that
+  holds a partial tile, or a written tile not yet classified, is dropped
+  and counted. Such a tile has taken its header word from the lane FIFO.
+  A header word still in the lane FIFO at the reset, and every word that
+  comes while ``tileN_rst_n`` is low, are lost with the lane and not
+  counted.
+* Held receive path. Each header word that lane n drops while the cclk
+  reset holds its receive path (specification, Resets of one domain) is
+  counted when the drop reaches cclk. That is on the third rising cclk
+  edge after the tclkN edge that completes the word, or on the fourth. The
+  drop is counted if that edge is not earlier than the edge on which the
+  cclk domain leaves reset (section Resets). A drop that reaches cclk
+  earlier is cleared with the counter. A header word that completes after
+  the cclk domain has left reset, while the lane is still held, is
+  therefore always counted.
+
+Tiles that the cclk reset itself clears are not counted: tiles in
+buffers, in the lane FIFO or in the tile writer when the reset is asserted,
+including the headers whose credits come back in the first cycle after the
+reset. The same reset clears the counters.
+
+Up to three tiles of one lane can be counted in one cycle (two buffers at a
+lane reset and one held header), and the counter adds them all. Both lanes
+count independently. The counters only observe: tile, credit and stream
+timing are those of release 1.0.
 
 Resets
 ------
@@ -320,10 +366,21 @@ Where requests meet
        low, provided the master drives IDLE while ``hclk_rst_n`` is low
    * - a header word while the receive path is held by the cclk reset
      - the tile is dropped and its credit returned once the drop is counted,
-       which can be before the reset ends
+       which can be before the reset ends; DROPPED_TILESn counts it if the
+       drop reaches cclk once the cclk domain has left reset
    * - ``tileN_rst_n`` while a tile is written
      - the partial tile, and a written tile not yet classified, are
-       dropped; ready and coding tiles of that head are sent
+       dropped and counted in DROPPED_TILESn; ready and coding tiles of
+       that head are sent
+   * - ``tileN_rst_n`` and ``cclk_rst_n`` both asserted
+     - nothing is counted, because the counters are held cleared
+   * - a read of DROPPED_TILESn in the cclk cycle of an increment
+     - the count before the increment; the increment is kept
+   * - two or three drops of one lane in one cclk cycle
+     - each is counted
+   * - an access in the first cycle after any reset ends
+     - DROPPED_TILESn reads the drops counted so far; a held header's drop
+       can still be on its way to cclk after the cclk reset ends
    * - ``stream_ready`` held low
      - tiles wait in staging and buffers; credits hold the lanes; no tile
        is lost

@@ -335,8 +335,29 @@ def check_image_range(tables, tiles, checker):
     checker.expect(worst_error < 1.0, "DCT error of 1 or more")
 
 
+def check_dropped_tiles(checker):
+    counters = model.DroppedTiles()
+    counters.cycle(True, (2, 1), (1, 1))
+    checker.expect([counters.read(0), counters.read(1)] == [0, 0], "drops counted under the cclk reset")
+    counters.cycle(False, (2, 0), (1, 0))
+    checker.expect([counters.read(0), counters.read(1)] == [3, 0], "three drops of one lane in a cycle")
+    counters.cycle(False, (0, 1), (0, 1))
+    checker.expect([counters.read(0), counters.read(1)] == [3, 2], "lanes do not count apart")
+    counters.count = [(1 << 32) - 2, 5]
+    counters.cycle(False, (1, 0), (1, 0))
+    checker.expect(counters.read(0) == 0, "counter does not wrap at 32 bits")
+    counters.cycle(True)
+    checker.expect([counters.read(0), counters.read(1)] == [0, 0], "the cclk reset does not clear")
+    try:
+        counters.cycle(False, (3, 0), (0, 0))
+        checker.expect(False, "three filling buffers of one head accepted")
+    except ValueError:
+        pass
+
+
 def check(directory):
     checker = Checker()
+    check_dropped_tiles(checker)
     tables, tiles = build_library()
     check_tables(tables, checker)
     check_lane(tiles, checker)

@@ -700,6 +700,33 @@ def encode_stream(tiles, order, tables):
     return stream
 
 
+# DROPPED-TILE COUNTERS
+
+class DroppedTiles:
+    """DROPPED_TILES0 and DROPPED_TILES1 (release 1.1), one call of cycle() for each cclk cycle."""
+
+    def __init__(self):
+        self.count = [0, 0]
+
+    def read(self, lane):
+        """A read in a cycle returns the count before that cycle's increment."""
+        return self.count[lane]
+
+    def cycle(self, core_reset, filling=(0, 0), held=(0, 0)):
+        """core_reset: the cclk domain is in reset in this cycle. filling[n]: buffers of head n that
+        still fill when lane n's reset reaches cclk (0 to 2). held[n]: a header that lane n dropped
+        under the cclk reset reaches cclk (0 or 1). Drops seen while the cclk domain is in reset
+        are cleared with the counters."""
+        if core_reset:
+            self.count = [0, 0]
+            return
+        for lane in (0, 1):
+            if not 0 <= filling[lane] <= 2 or held[lane] not in (0, 1):
+                raise ValueError("lane %d: %d filling buffers and %d held drops in one cycle"
+                                 % (lane, filling[lane], held[lane]))
+            self.count[lane] = (self.count[lane] + filling[lane] + held[lane]) % (1 << 32)
+
+
 # SELF-CHECK OF ONE TILE
 
 def check_tile(result, tables):
