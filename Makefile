@@ -491,7 +491,7 @@ handoff: $(HANDOFF_VIEWS) | $(LOGS)
 	    else echo "FAIL $$view is missing or empty"; failed=1; fi; \
 	  done; \
 	  python3 checks/handoff_lef.py --def $(FINAL).def --lef $(HANDOFF)/$(TOP).lef --macro $(TOP) \
-	    --blocked $(HANDOFF_BLOCKED) --feeds signoff/$(TOP).toml --pins $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
+	    --blocked $(HANDOFF_BLOCKED) --feeds signoff/$(TOP).common.toml --pins $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
 	  awk -v view=$(HANDOFF)/$(TOP)_pins.txt '$(HANDOFF_PORTS) \
 	    FILENAME != ARGV[1] && !/^#/ { seen[$$1] = 1 } \
 	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
