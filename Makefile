@@ -398,9 +398,11 @@ checks-bad-inputs:
 	  SIM_NETLIST="$(SIM_NETLIST)" checks/bad_inputs.sh
 
 # HAND-OFF
-# Views of the final block for the level above. The Liberty and SPEF of a corner come from a
-# session of their own, with only that corner's libraries loaded.
+# Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its
+# .odb, .def, .v and .gds), the flow's final stage unless given. The Liberty and SPEF of a corner
+# come from a session of their own, with only that corner's libraries loaded.
 HANDOFF := build/handoff
+HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBS_SS := $(SLOW_LIB_FILES)
 HANDOFF_LIBS_TT := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
@@ -416,12 +418,22 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_TIMING) $
 $(HANDOFF):
 	@mkdir -p $@
 
+# Source layout
+# The stamp names the source and changes only with it, so that every view is written again from
+# another layout whatever the files' dates.
+HANDOFF_SOURCE := $(HANDOFF)/source.stamp
+
+$(HANDOFF_SOURCE): FORCE | $(HANDOFF)
+	@flow/stamp.sh $@ -- $(abspath $(HANDOFF_FINAL))
+
+$(HANDOFF_VIEWS): $(HANDOFF_SOURCE)
+
 # Layout, netlist and constraints
-$(HANDOFF)/$(TOP).gds: $(FINAL).gds | $(HANDOFF)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL).gds | $(HANDOFF)
 	@cp $< $@
 
-$(HANDOFF)/$(TOP).v: $(FINAL).odb | $(HANDOFF)
-	@cp $(FINAL).v $@
+$(HANDOFF)/$(TOP).v: $(HANDOFF_FINAL).odb | $(HANDOFF)
+	@cp $(HANDOFF_FINAL).v $@
 
 # Each mode's constraints are written out again with the sign-off helper's words resolved on the
 # final layout, with every hand-off corner loaded at once, so that they read without it.
@@ -429,17 +441,17 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNER_ENV = VIEW_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
   VIEW_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" VIEW_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef)
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(FINAL).odb \
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_FINAL).odb \
   flow/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_sdc_$*,$(FINAL).odb,SDC_FILE=$< $(HANDOFF_CORNER_ENV) $(PNR_RUN) flow/handoff_sdc.tcl)
+	$(call run_stage,handoff_sdc_$*,$(HANDOFF_FINAL).odb,SDC_FILE=$< $(HANDOFF_CORNER_ENV) $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The lane check sources its helper from its own folder.
 $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl: $(HANDOFF)/%.tcl: checks/%.tcl | $(HANDOFF)
 	@cp $< $@
 
 # Abstract
-$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_abstract.tcl flow/config.tcl | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_lef,$(FINAL).odb,$(PNR_RUN) flow/handoff_abstract.tcl)
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_FINAL).odb flow/handoff_abstract.tcl flow/config.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_lef,$(HANDOFF_FINAL).odb,$(PNR_RUN) flow/handoff_abstract.tcl)
 
 # Timing views
 # The timing model counts a port's driving cell into every arc, and the level above adds its own
@@ -447,13 +459,13 @@ $(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/handoff_abstract.tcl flow/config.tcl | 
 $(HANDOFF_SDC): $(FUNC_SDC) | $(HANDOFF)
 	@grep -v -w set_driving_cell $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_$*,$(FINAL).odb,HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl)
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_$*,$(HANDOFF_FINAL).odb,HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl)
 
 # Pin order
 # One line a signal pin, with its edge and its place along it in um, each edge read from its
 # south or west end.
-$(HANDOFF)/$(TOP)_pins.txt: $(FINAL).odb | $(HANDOFF) $(LOGS)
+$(HANDOFF)/$(TOP)_pins.txt: $(HANDOFF_FINAL).odb | $(HANDOFF) $(LOGS)
 	@awk '/^UNITS DISTANCE MICRONS/ { dbu = $$4 } \
 	    /^DIEAREA/ { x0 = $$3; y0 = $$4; x1 = $$7; y1 = $$8 } \
 	    /^PINS/ { inside = 1; next } /^END PINS/ { inside = 0 } \
@@ -466,8 +478,8 @@ $(HANDOFF)/$(TOP)_pins.txt: $(FINAL).odb | $(HANDOFF) $(LOGS)
 	      if (y - y0 < gap) { edge = "south"; gap = y - y0 } \
 	      if (y1 - y < gap) { edge = "north"; gap = y1 - y } \
 	      position = (edge == "west" || edge == "east") ? y - y0 : x - x0; \
-	      printf "%s %s %.3f\n", name, edge, position / dbu }' $(FINAL).def > $@.tmp 2> $(LOGS)/handoff_pins.log \
-	  && { echo "# pin edge position_um, from $(notdir $(FINAL)).def"; sort -k2,2 -k3,3n $@.tmp; } > $@ && rm $@.tmp \
+	      printf "%s %s %.3f\n", name, edge, position / dbu }' $(HANDOFF_FINAL).def > $@.tmp 2> $(LOGS)/handoff_pins.log \
+	  && { echo "# pin edge position_um, from $(notdir $(HANDOFF_FINAL)).def"; sort -k2,2 -k3,3n $@.tmp; } > $@ && rm $@.tmp \
 	  || { rm -f $@ $@.tmp; echo "handoff: pin order FAILED, see $(LOGS)/handoff_pins.log"; exit 1; }
 
 # HAND-OFF CHECKS
@@ -490,15 +502,15 @@ handoff: $(HANDOFF_VIEWS) | $(LOGS)
 	    if [ -s $$view ]; then echo "PASS $$view $$(stat -c %s $$view) bytes"; \
 	    else echo "FAIL $$view is missing or empty"; failed=1; fi; \
 	  done; \
-	  python3 checks/handoff_lef.py --def $(FINAL).def --lef $(HANDOFF)/$(TOP).lef --macro $(TOP) \
+	  python3 checks/handoff_lef.py --def $(HANDOFF_FINAL).def --lef $(HANDOFF)/$(TOP).lef --macro $(TOP) \
 	    --blocked $(HANDOFF_BLOCKED) --feeds signoff/$(TOP).common.toml --pins $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
 	  awk -v view=$(HANDOFF)/$(TOP)_pins.txt '$(HANDOFF_PORTS) \
 	    FILENAME != ARGV[1] && !/^#/ { seen[$$1] = 1 } \
-	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
+	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(HANDOFF_FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    awk -v view=$(HANDOFF)/$(TOP)_$$corner.lib '$(HANDOFF_PORTS) \
 	      FILENAME != ARGV[1] && /^ *pin *\(/ { name = $$0; sub(/^ *pin *\( *"?/, "", name); sub(/"? *\).*/, "", name); seen[name] = 1 } \
-	      END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(FINAL).def $(HANDOFF)/$(TOP)_$$corner.lib || failed=1; \
+	      END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(HANDOFF_FINAL).def $(HANDOFF)/$(TOP)_$$corner.lib || failed=1; \
 	  done; \
 	  exit $$failed ) > $(LOGS)/handoff_check.log 2>&1; status=$$?; \
 	  grep "^FAIL" $(LOGS)/handoff_check.log; grep "holds the" $(LOGS)/handoff_check.log; \
@@ -575,12 +587,12 @@ handoff-sdc-check: | $(LOGS) $(REPORTS)
 	@failed=0; \
 	for mode in $(HANDOFF_MODES); do \
 	  block=$(REPORTS)/handoff_sdc_$${mode}_block; own=$(REPORTS)/handoff_sdc_$$mode; status=0; \
-	  DESIGN=$(FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv $(HANDOFF_CORNER_ENV) \
+	  DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv $(HANDOFF_CORNER_ENV) \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
 	    echo "handoff sdc $$mode: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
 	  fi; \
-	  DESIGN=$(FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$$mode.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv $(HANDOFF_CORNER_ENV) \
+	  DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$$mode.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv $(HANDOFF_CORNER_ENV) \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
 	  grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
 	  if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
@@ -600,7 +612,7 @@ handoff-context: | $(LOGS) $(REPORTS)
 	    FF) libs="$(HANDOFF_LIBS_FF)" ;; \
 	  esac; \
 	  block=$(REPORTS)/handoff_context_block_$$corner; chip=$(REPORTS)/handoff_context_$$corner; status=0; \
-	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) NETLIST=$(FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
+	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) NETLIST=$(HANDOFF_FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
 	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/handoff_block.tcl > $$block.log 2>&1 || status=$$?; \
 	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$(TOP)_$$corner.lib SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
 	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block FIGURES=$$chip.tsv \
@@ -616,12 +628,13 @@ handoff-context: | $(LOGS) $(REPORTS)
 
 # Each check must fail on a damaged copy of its input, made in $(REPORTS)/handoff_bad: an SDC
 # without a clock, with a budget changed or still calling the helper, a model without a tile
-# arc or with a setup outside the window, and a model with the old underated output arcs.
+# arc or with a setup outside the window, a model with the old underated output arcs, and models
+# whose reset recovery arc takes the clock insertion off again or whose credit arcs carry it.
 handoff-bad-inputs: | $(REPORTS)
 	@$(HANDOFF_CORNER_ENV) python3 checks/handoff_bad_inputs.py --handoff $(HANDOFF) --top $(TOP) \
 	  --work $(REPORTS)/handoff_bad --reference $(REPORTS)/handoff_sdc_func_block.tsv \
 	  --requires $(REPORTS)/handoff_context_block_SS.tsv \
-	  --sdc-check "DESIGN=$(FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
+	  --sdc-check "DESIGN=$(HANDOFF_FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
 	  --window-check "python3 checks/handoff_window.py" \
 	  --context-run "CORNER=SS LIB_FILES='$(HANDOFF_LIBS_SS)' SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
 	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block \

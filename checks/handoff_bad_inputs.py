@@ -58,6 +58,16 @@ def edit_group(lib, pin, test, change):
     raise SystemExit(f"FAIL bad inputs: no such timing group at {pin}")
 
 
+def clock_insertion(lib, clock):
+    """Least latest insertion of a clock, from its pin's max_clock_tree_path arc."""
+    start = lib.index(f'pin("{clock}")')
+    group = lib[start:closing(lib, start)]
+    arc = re.search(r"timing_type : max_clock_tree_path;.*?cell_rise\(\w+\) \{\s*values\(([^;]*)\);", group, re.S)
+    if not arc:
+        raise SystemExit(f"FAIL bad inputs: no clock tree arc at {clock}")
+    return min(float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", arc.group(1)))
+
+
 def scaled_values(group, tables, change):
     def table(match):
         values = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{change(float(number.group(0))):.2f}", match.group(2))
@@ -126,6 +136,24 @@ def main():
     cases.append(("model with the late stream_valid arcs not derated", r"FAIL SS stream_valid max",
                   f"{options.context_run} && {options.context_compare}",
                   {"MODEL": f"{options.work}/underated.lib", "FIGURES": f"{options.work}/underated.tsv"}))
+
+    # A model whose cclk_rst_n recovery arc takes the cclk insertion off again, and one whose late
+    # tile0_credit arcs carry it again, as the writer gives them
+    insertion = clock_insertion(model, "cclk")
+    write(f"{options.work}/optimistic_reset.lib",
+          edit_group(model, "cclk_rst_n",
+                     lambda group: 'related_pin : "cclk";' in group and "timing_type : setup_rising;" in group,
+                     lambda group: scaled_values(group, ["rise_constraint", "fall_constraint"],
+                                                 lambda value: value - insertion)))
+    cases.append((f"model with the cclk_rst_n recovery arc {insertion:.1f} ps shorter", r"FAIL SS cclk_rst_n max",
+                  f"{options.context_run} && {options.context_compare}",
+                  {"MODEL": f"{options.work}/optimistic_reset.lib", "FIGURES": f"{options.work}/optimistic_reset.tsv"}))
+    write(f"{options.work}/tight_credit.lib",
+          edit_group(model, "tile0_credit", late,
+                     lambda group: scaled_values(group, ["cell_rise", "cell_fall"], lambda value: value + insertion)))
+    cases.append((f"model with the late tile0_credit arcs {insertion:.1f} ps longer", r"FAIL SS tile0_credit max",
+                  f"{options.context_run} && {options.context_compare}",
+                  {"MODEL": f"{options.work}/tight_credit.lib", "FIGURES": f"{options.work}/tight_credit.tsv"}))
 
     failures = 0
     for index, (name, reason, command, extra) in enumerate(cases):

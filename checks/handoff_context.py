@@ -3,26 +3,29 @@ import argparse
 import re
 import sys
 
-FEW_PS = 5.0       # agreement wanted between the model in context and the block-level run
+FEW_PS = 5.0       # most that a port may read better in context than at block level
+CREDIT_PS = 10.0   # the credit outputs, either way
 REPEAT_PS = 0.5    # the repeated block-level run against the sign-off's own figures
 
-# Ports by interface, in report order; only the first three interfaces are judged.
+# Ports by interface, in report order, each with its limit and whether the limit also holds on the
+# worse side. The credit outputs are held either way, because an arc that counts the block's clock
+# insertion again reads them 170 to 290 ps tight. Their limit is wider, because the hand-off
+# extraction gives a long net on the path of tile0_credit 5 ps less delay than the sign-off's.
+# The test ports are not judged.
 GROUPS = [
-    ("tile lane 0", r"tile0_(data|ctrl)(\[\d+\])?", True),
-    ("tile lane 1", r"tile1_(data|ctrl)(\[\d+\])?", True),
-    ("stream", r"stream_\w+(\[\d+\])?", True),
-    ("AHB", r"h(sel|addr|trans|write|size|wdata|ready|readyout|rdata|resp)(\[\d+\])?", True),
-    ("credit", r"tile\d_credit", False),
-    ("reset", r"\w+_rst_n", False),
-    ("test", r"(scan_\w+|test_mode)(\[\d+\])?", False),
+    ("tile lane 0", r"tile0_(data|ctrl)(\[\d+\])?", FEW_PS, False),
+    ("tile lane 1", r"tile1_(data|ctrl)(\[\d+\])?", FEW_PS, False),
+    ("stream", r"stream_\w+(\[\d+\])?", FEW_PS, False),
+    ("AHB", r"h(sel|addr|trans|write|size|wdata|ready|readyout|rdata|resp)(\[\d+\])?", FEW_PS, False),
+    ("credit", r"tile\d_credit", CREDIT_PS, True),
+    ("reset", r"\w+_rst_n", FEW_PS, False),
+    ("test", r"(scan_\w+|test_mode)(\[\d+\])?", None, False),
 ]
 
 # Known differences between the model in context and the netlist, by interface.
 CAUSES = {
-    "credit": "the 0.9 ns bound ignores clock latency, but the model's clock-to-output arc holds "
-              "the block's clock insertion, which the bound cannot take out",
-    "reset": "the 0.9 ns bound ignores clock latency, but the model's recovery arc already subtracts "
-             "the block's clock insertion",
+    "credit": "the hand-off extraction and the sign-off's give its route different delays",
+    "reset": "the hand-off extraction and the sign-off's give its route different delays",
 }
 
 
@@ -64,10 +67,10 @@ def read_signoff(path):
 
 
 def group_of(name):
-    for group, pattern, judged in GROUPS:
+    for group, pattern, limit, either_way in GROUPS:
         if re.fullmatch(pattern, name):
-            return group, judged
-    return "other", False
+            return group, limit, either_way
+    return "other", None, False
 
 
 def main():
@@ -121,7 +124,7 @@ def main():
         if not key.startswith("port "):
             continue
         _, _, side, name = key.split(" ", 3)
-        group, judged = group_of(name)
+        group, limit, either_way = group_of(name)
         if key not in context:
             print(f"FAIL {name} {side}: {slack:.1f} ps at block level, no figure in context")
             failures += 1
@@ -135,26 +138,27 @@ def main():
         row["context"] = min(row["context"], own)
         row["low"] = min(row["low"], (gap, name))
         row["high"] = max(row["high"], (gap, name))
-        if abs(gap) > FEW_PS:
-            notes.append((group, judged, side, name, slack, own, gap))
-        if judged and (gap > FEW_PS or own < 0 <= slack):
-            failures += 1
+        failed = limit is not None and (gap > limit or (either_way and gap < -limit) or own < 0 <= slack)
+        failures += failed
+        if failed or abs(gap) > FEW_PS:
+            notes.append((failed, group, side, name, slack, own, gap))
     for key in context:
         if key.startswith("port ") and key not in block:
             print(f"FAIL {key.split(' ', 3)[3]}: a figure in context, none at block level")
             failures += 1
 
     print(f"{corner} slack in ps, model in context against the block-level run (difference = context - block)")
-    print(f"{'ports':<12} {'side':<5} {'count':>5} {'block':>9} {'context':>9} {'difference':>22}")
-    order = [group for group, _, _ in GROUPS] + ["other"]
+    print(f"{'ports':<12} {'side':<5} {'count':>5} {'block':>9} {'context':>9} {'difference':>22}  limit")
+    limits = {group: "none" if limit is None else f"{'+/-' if either_way else '+'}{limit:g}"
+              for group, _, limit, either_way in GROUPS}
+    order = [group for group, _, _, _ in GROUPS] + ["other"]
     for (group, side), row in sorted(rows.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
         print(f"{group:<12} {side:<5} {row['ports']:>5} {row['block']:>9.1f} {row['context']:>9.1f} "
-              f"{row['low'][0]:>10.1f} to {row['high'][0]:>6.1f}")
-    for group, judged, side, name, slack, own, gap in notes:
-        verdict = "FAIL" if judged and gap > 0 else "NOTE"
+              f"{row['low'][0]:>10.1f} to {row['high'][0]:>6.1f}  {limits.get(group, 'none')}")
+    for failed, group, side, name, slack, own, gap in notes:
         kind = "worse" if gap < 0 else "better"
-        cause = CAUSES.get(group, "")
-        print(f"{verdict} {corner} {name} {side}: {abs(gap):.1f} ps {kind} in context "
+        cause = "" if failed else CAUSES.get(group, "")
+        print(f"{'FAIL' if failed else 'NOTE'} {corner} {name} {side}: {abs(gap):.1f} ps {kind} in context "
               f"({slack:.1f} ps at block level, {own:.1f} ps in context)" + (f", {cause}" if cause else ""))
 
     print(f"handoff context {corner}: {'PASS' if not failures else f'FAIL, {failures} items'}")

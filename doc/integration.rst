@@ -44,10 +44,12 @@ Hand-off views
    * - Per-lane skew script
      - ``lane_window.tcl`` with ``open_timing.tcl``
 
-``make handoff`` writes the views and checks each one. ``make signoff``
-adds the two checks that need the whole sign-off run or the views in place:
-the timing model in a chip context, and the skew script run from the
-hand-off folder.
+``make handoff`` writes the views and checks each one. It takes them from
+the layout that ``HANDOFF_FINAL`` names (``build/flow/6_final`` unless
+given), so that the views of another layout, such as an ECO's, come from
+the same targets. ``make signoff`` adds the two checks that need the whole
+sign-off run or the views in place: the timing model in a chip context,
+and the skew script run from the hand-off folder.
 
 Constraints
 ~~~~~~~~~~~
@@ -84,6 +86,16 @@ setup and hold tables keep them, so the flow scales each output's tables by
 that output's ratio of derated to plain arrival (1.05 late, 0.95 early). The
 chip must not derate the block again.
 
+The reset inputs and the credit outputs are bounded to 0.9 ns with
+``set_max_delay -ignore_clock_latency``, which counts no clock insertion.
+The model writer counts the block's insertion into every arc, so the flow
+writes each model a second time with the clock pins of the 18
+reset-synchronizer flops and the two credit toggle flops held at zero
+latency, and takes the pin groups of these six ports from it. Their arcs
+therefore hold only the path inside the block. A reset arc is the path
+from the pin to the synchronizer plus its recovery time, and a credit arc
+the path from the toggle flop's clock pin to the output.
+
 Every ``tile*_data*`` and ``tile*_ctrl*`` port has setup and hold to both
 edges of its own ``tclkN``. The hand-off check reads them at the worst point
 of every table and fails when an arc is missing or setup plus hold does not
@@ -99,18 +111,23 @@ sign-off picks at SS alone and the hand-off extraction differs a little
 from the sign-off's. The hold of ``haddr[1:0]`` and ``hsize`` reads up to
 16 ps tighter at SS (8 ps at FF), because the timer that writes the model
 gives one cell a shorter earliest delay than the sign-off's timer does.
-Both err on the safe side.
+Both err on the safe side. The reset inputs read up to 7 ps worse than at
+block level. ``tile0_credit`` reads 7 ps better at SS and 8 ps at FF,
+because the hand-off extraction gives one long net on its path 5 ps less
+delay than the sign-off's, and ``tile1_credit`` agrees within 2 ps. The
+check fails when a tile, stream, AHB or reset port reads more than 5 ps
+better in context than at block level, or a credit output more than
+10 ps better or worse.
 
 The models have these limits:
 
 * The model writer leaves out exceptions written with ``-to`` or
-  ``-through``. The models therefore time ``tile0_credit`` and
-  ``tile1_credit`` as ordinary cclk outputs, 170 to 290 ps tighter than
-  their 0.9 ns bound, and time ``scan_out`` in the functional mode.
-* The recovery arcs of the reset inputs already subtract the block's clock
-  insertion, so the model is optimistic there and must not be used to judge
-  the 0.9 ns reset bound. The context check lists the resets without judging
-  them.
+  ``-through``, so the models time ``scan_out`` in the functional mode.
+* The reset and credit arcs leave out the block's clock insertion, so they
+  hold only under the hand-off SDC's ``-ignore_clock_latency`` bounds on
+  these ports. Under an ordinary clocked budget the reset inputs would read
+  pessimistic, but the credit outputs would read the cclk insertion (about
+  290 ps at SS) early.
 * The models are functional mode only (``scan_enable`` and ``test_mode``
   at 0).
 * The kit has one set of extraction rules, so the three SPEF files carry
@@ -517,11 +534,12 @@ Open items and estimates
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
-   * - credit and scan outputs in the timing model
-     - timed as ordinary outputs, tighter than their bounds (above)
-   * - reset inputs in the timing model
-     - optimistic recovery arcs; judge the 0.9 ns reset bound on the
-       netlist
+   * - scan outputs in the timing model
+     - timed in the functional mode (above)
+   * - reset and credit arcs in the timing model
+     - without the block's clock insertion, so right only under the
+       hand-off SDC's 0.9 ns bounds; ``tile0_credit`` reads up to 8 ps
+       better in context than at block level (above)
    * - mutants 21 and 109
      - survive; no port can see either (record ``mutant_survivors``)
    * - throughput, both lanes

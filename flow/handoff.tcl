@@ -21,14 +21,178 @@ write_spef $stage_output.spef
 read_spef $stage_output.spef
 
 # CONSTRAINTS
+# Ports under a set_max_delay -ignore_clock_latency are noted as the constraints are read.
+set bounded_ports {}
+rename ::set_max_delay ::views_set_max_delay
+proc ::set_max_delay {args} {
+  if {"-ignore_clock_latency" in $args} {
+    foreach option {-from -to} {
+      set at [lsearch -exact $args $option]
+      if {$at < 0} continue
+      foreach object [lindex $args $at+1] {
+        if {[string match *_p_Port $object]} {
+          lappend ::bounded_ports [get_full_name $object]
+        }
+      }
+    }
+  }
+  uplevel 1 [list ::views_set_max_delay {*}$args]
+}
 source flow/checks.tcl
 set ::clock_tree_built 1
 read_constraints_strictly $::env(SDC_FILE)
+rename ::set_max_delay {}
+rename ::views_set_max_delay ::set_max_delay
+set bounded_ports [lsort -unique $bounded_ports]
 
 # TIMING MODEL
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name ${top}_$view -cell_name $top $stage_output.lib
+
+# PORTS BOUNDED WITHOUT CLOCK LATENCY
+# The writer counts the block's clock insertion into every arc, taking it off a check and adding
+# it to a clock-to-output delay, also where a bound with -ignore_clock_latency counts none. The
+# reset inputs then read up to the insertion optimistic at the level above, and the credit
+# outputs that much tight. A second model is written with the clock pins of the registers on
+# these ports' paths held at zero latency, and these ports' pin groups are taken from it. The
+# held pins also shorten that model's clock tree and minimum period arcs, so nothing else is.
+proc register_clock_pin {pin} {
+  set clock_pins [lsearch -all -inline -not -exact [lmap cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    expr {[get_property $cell_pin is_register_clock] ? [get_full_name $cell_pin] : ""}
+  }] ""]
+  if {[llength $clock_pins] != 1} {
+    error "handoff: [get_full_name $pin] is on no register with one clock pin"
+  }
+  return [lindex $clock_pins 0]
+}
+
+if {![llength $bounded_ports]} {
+  error "handoff: $::env(SDC_FILE) bounds no port with set_max_delay -ignore_clock_latency"
+}
+set held_pins {}
+foreach name $bounded_ports {
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set pins [lmap end $ends { [$end path] pin }]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 100000 \
+      -unique_paths_to_endpoint]
+    set pins [lmap end $ends { $end startpoint }]
+  }
+  if {![llength $ends]} {
+    error "handoff: no path of the bounded port $name"
+  }
+  foreach pin $pins {
+    lappend held_pins [register_clock_pin $pin]
+  }
+}
+set held_pins [get_pins [lsort -unique $held_pins]]
+set_clock_latency 0 $held_pins
+write_timing_model -library_name ${top}_$view -cell_name $top $stage_output.held.lib
+unset_clock_latency $held_pins
+
+proc liberty_lines {file} {
+  set channel [open $file]
+  set lines [split [read -nonewline $channel] \n]
+  close $channel
+  return $lines
+}
+
+# Header lines outside the table templates, and the templates by name
+proc liberty_header {lines} {
+  set header {}
+  set templates [dict create]
+  set name ""
+  foreach line $lines {
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      return [list $header $templates]
+    }
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> name]} {
+      dict set templates $name {}
+    } elseif {$name ne ""} {
+      if {[regexp {^\s*\}} $line]} {
+        set name ""
+      } else {
+        dict lappend templates $name [string trim $line]
+      }
+    } else {
+      lappend header $line
+    }
+  }
+  error "handoff: the model has no cell"
+}
+
+proc pin_span {lines name} {
+  set first [lsearch -exact [lmap line $lines { string trim $line }] "pin(\"$name\") \{"]
+  if {$first < 0} {
+    error "handoff: the model has no pin $name"
+  }
+  set depth 0
+  for {set last $first} {$last < [llength $lines]} {incr last} {
+    foreach char [split [lindex $lines $last] ""] {
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}"} {
+        incr depth -1
+      }
+    }
+    if {$depth == 0} {
+      return [list $first $last]
+    }
+  }
+  error "handoff: the pin group of $name has no end"
+}
+
+# Template names and table values aside, a pin group must keep its timing groups and tables.
+proc group_outline {lines} {
+  lmap line [lsearch -all -inline -not -regexp $lines {^\s*(values\()?"}] {
+    regsub {^(\s*\w+)\(\w+\) \{} $line {\1() \{}
+  }
+}
+
+set lines [liberty_lines $stage_output.lib]
+set held_lines [liberty_lines $stage_output.held.lib]
+lassign [liberty_header $lines] header templates
+lassign [liberty_header $held_lines] held_header held_templates
+if {$header ne $held_header} {
+  error "handoff: the model at zero latency has another library header"
+}
+set added_templates [dict create]
+foreach name $bounded_ports {
+  lassign [pin_span $held_lines $name] first last
+  set group {}
+  foreach line [lrange $held_lines $first $last] {
+    if {[regexp {^(\s*\w+)\((\w+)\) \{} $line -> head template] && [dict exists $held_templates $template]} {
+      set body [dict get $held_templates $template]
+      if {![dict exists $templates $template] || [dict get $templates $template] ne $body} {
+        set template ${template}_held
+        dict set added_templates $template $body
+      }
+      set line "$head\($template\) \{"
+    }
+    lappend group $line
+  }
+  lassign [pin_span $lines $name] first last
+  if {[group_outline [lrange $lines $first $last]] ne [group_outline $group]} {
+    error "handoff: the arcs of $name differ in kind between the two models"
+  }
+  set lines [lreplace $lines $first $last {*}$group]
+}
+set cell_line [lsearch -regexp $lines {^\s*cell\s*\(}]
+set definitions {}
+dict for {template body} $added_templates {
+  lappend definitions "  lu_table_template($template) \{" {*}[lmap line $body { format "    %s" $line }] "  \}"
+}
+set lines [linsert $lines $cell_line {*}$definitions]
+set channel [open $stage_output.lib.tmp w]
+puts $channel [join $lines \n]
+close $channel
+file rename -force $stage_output.lib.tmp $stage_output.lib
+file delete $stage_output.held.lib
+puts "handoff: [llength $bounded_ports] ports bounded without clock latency ([join $bounded_ports {, }]), arcs taken at zero\
+  latency on [llength $held_pins] register clock pins, [dict size $added_templates] templates added"
 
 # DERATED DELAY ARCS
 # The model writer leaves the derates out of the clock-to-output arcs, though its setup and hold

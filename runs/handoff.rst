@@ -111,3 +111,89 @@ Not covered: no chip-level routing to the pins was tried; cut layers are not blo
 abstract; the context check covers the functional mode at SS and FF only; and a chip run that
 leaves out its own SPEF for the nets to the block reads about 0.5 ps optimistic, with only a
 timer warning.
+
+Reset and credit arcs
+---------------------
+
+The reset inputs and the credit outputs are bounded to 0.9 ns with ``set_max_delay
+-ignore_clock_latency``, which counts no clock insertion. The model writer leaves that
+exception out and counts the insertion into every arc: an input check is the data path less
+the capturing register's clock arrival plus the library check, and a clock-to-output delay
+starts at the launching register's clock arrival. The recovery arcs of the 18
+reset-synchronizer flops therefore came out short by their clock's insertion, and the credit
+arcs long by the cclk insertion at the two toggle flops. The driving cell plays no part, since
+the views are written without it and the arcs are indexed by the slew at the pin, and each arc
+is related to the clock of the flop that it ends or starts at. At SS the cclk_rst_n recovery
+arc to cclk read, at a sharp clock edge over the table's pin slews::
+
+  before  -48.08 ... 13.97 ps   (data path less the cclk insertion)
+  after   204.95 ... 267.01 ps  (data path 222.19 ps, recovery -17.24 ps)
+
+``flow/handoff.tcl`` now notes the ports of every ``-ignore_clock_latency`` bound as it
+reads the constraints, writes the model, then writes it once more with ``set_clock_latency 0``
+on the clock pins of the registers that these ports' paths end or start at, and takes the six
+pin groups from that second model. The zero latency also shortens that model's earliest clock
+tree arcs (to 0) and the minimum period of hclk (606.1 to 594.4 ps at SS), which is why
+nothing else is taken from it. The flow stops when the two models' headers differ, when a pin
+group changes its timing groups or tables, or when the constraints bound no port this way. The
+credit tables lose their clock-slew axis, so each corner's model gains four to seven table
+templates. Outside these templates and the six pin groups the three models are byte for byte
+those of the release::
+
+  handoff: 6 ports bounded without clock latency (cclk_rst_n, hclk_rst_n, tclk0_rst_n, tclk1_rst_n, tile0_credit, tile1_credit), arcs taken at zero latency on 20 register clock pins, 4 templates added
+
+The context check now judges the reset inputs as it judges the tile, stream and AHB ports
+(at most 5 ps better in context), and the credit outputs within 10 ps either way. Context
+minus block-level slack, in ps, against the release run:
+
+============== ====== ========= ========= ====== ========= =========
+Port           Corner Block     Before    Before After     After
+                      slack     (context) diff.  (context) diff.
+============== ====== ========= ========= ====== ========= =========
+cclk_rst_n     SS     694.7     937.0     +242.3 688.0     -6.7
+tclk0_rst_n    SS     715.5     847.1     +131.6 712.9     -2.6
+tclk1_rst_n    SS     693.9     816.1     +122.2 688.4     -5.5
+hclk_rst_n     SS     818.7     866.5     +47.8  817.5     -1.2
+cclk_rst_n     FF     799.4     921.7     +122.4 796.5     -2.9
+tclk0_rst_n    FF     804.8     890.0     +85.2  804.0     -0.8
+tclk1_rst_n    FF     796.6     875.5     +78.9  794.5     -2.2
+hclk_rst_n     FF     858.8     887.5     +28.7  858.2     -0.6
+tile0_credit   SS     519.8     238.1     -281.7 526.6     +6.9
+tile1_credit   SS     554.9     262.2     -292.7 552.8     -2.1
+tile0_credit   FF     704.6     540.3     -164.3 712.6     +8.0
+tile1_credit   FF     732.2     558.5     -173.7 732.4     +0.2
+============== ====== ========= ========= ====== ========= =========
+
+What is left comes from the two extractions. On the hand-off SPEF the cclk_rst_n path reaches
+its synchronizer 6.9 ps later than on the sign-off's, and the net from ``rebuffer1575`` to
+``rebuffer2394`` on the path of tile0_credit has 16.8 ps of wire delay against 22.0 ps. The
+credit limit is 10 ps for that reason. Every other port read as in the release run.
+
+We ran, on the release layout with four threads: ``make handoff``, ``make handoff-context``
+against the release run, ``make handoff-skew`` and ``make handoff-bad-inputs``. All passed::
+
+  handoff: 14 views in build/handoff
+  handoff context SS: PASS
+  handoff context FF: PASS
+  handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+  PASS bad input, model with the cclk_rst_n recovery arc 293.7 ps shorter: the check failed (FAIL SS cclk_rst_n max: 141.1 ps better in context (694.7 ps at block level, 835.8 ps in context))
+  PASS bad input, model with the late tile0_credit arcs 293.7 ps longer: the check failed (FAIL SS tile0_credit max: 286.8 ps worse in context (519.8 ps at block level, 232.9 ps in context))
+  handoff bad inputs: PASS, 8 of 8 damaged inputs failed their check
+
+``make handoff`` ran with ``-o build/flow/6_final.gds``, because ``flow/merge_gds.py`` in the
+checkout is newer than the release GDS and make would otherwise merge it again. The models of
+the release views fail the new context check, with all four resets too good and both credits
+too tight at SS and FF. The writer stopped, as it must, on a copy of the views SDC without the
+two bounds (``bounds no port with set_max_delay -ignore_clock_latency``).
+
+The views now come from the layout that ``HANDOFF_FINAL`` names. With ``HANDOFF_FINAL`` set to
+a copy of the release layout in another folder, ``make handoff`` wrote every view from the
+copy, identical to those above, and a view is written again when only the source changes.
+
+Not covered: the writer's checks on the headers and the pin groups were not seen to fail,
+since no input made the two models differ there. The TT model is checked for its ports and
+tile window, but not in context. The folder ``build/signoff/full`` of the working build
+is the whole run of the earlier layout (record ``signoff_final``), not of the release layout,
+and the context check fails against it in the repeated block-level run (up to 105 ps at SS),
+as it must.
