@@ -239,7 +239,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run reports all of them.
 CI := build/ci
-CI_STEPS := model unit function ci-flow equiv early
+CI_STEPS := model unit function eco1-function ci-flow equiv early
 comma := ,
 
 .PHONY: model unit function equiv
@@ -262,21 +262,23 @@ model:
 	python3 model/voghera_model.py check
 
 # UNIT BENCHES
-# A bench passes when the simulator exits with 0 and its last verdict line is UNIT PASS.
+# A bench passes when the simulator exits with 0 and its last verdict line is UNIT PASS. UNIT_ROOT
+# names another copy of the sources, whose benches then run from its root.
 UNIT := $(CI)/unit
-UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tb/unit/*_tb.sv))))
+UNIT_ROOT ?= .
+UNIT_BENCHES = $(sort $(basename $(notdir $(wildcard $(UNIT_ROOT)/tb/unit/*_tb.sv))))
 
 unit:
-	@test -n "$(UNIT_BENCHES)" || { echo "unit: no benches in tb/unit"; exit 1; }
+	@test -n "$(UNIT_BENCHES)" || { echo "unit: no benches in $(UNIT_ROOT)/tb/unit"; exit 1; }
 	@mkdir -p $(UNIT)
 	@failed=0; \
 	for bench in $(UNIT_BENCHES); do \
-	  log=$(UNIT)/$$bench.log; \
-	  if [ ! -f tb/unit/$$bench.f ]; then \
-	    echo "$$bench: FAILED, no file list tb/unit/$$bench.f"; failed=$$((failed + 1)); continue; \
+	  log=$(abspath $(UNIT))/$$bench.log; \
+	  if [ ! -f $(UNIT_ROOT)/tb/unit/$$bench.f ]; then \
+	    echo "$$bench: FAILED, no file list $(UNIT_ROOT)/tb/unit/$$bench.f"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  status=0; \
-	  timeout 600 $(SIM_RUN) -f tb/unit/$$bench.f --top $$bench > $$log 2>&1 || status=$$?; \
+	  ( cd $(UNIT_ROOT) && timeout 600 $(SIM_RUN) -f tb/unit/$$bench.f --top $$bench ) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && ! grep -q '^UNIT FAIL' $$log \
 	     && grep -E '^UNIT (PASS|FAIL)' $$log | tail -1 | grep -q '^UNIT PASS'; then \
 	    echo "$$bench: $$(grep '^UNIT PASS' $$log | tail -1)"; \
@@ -396,6 +398,138 @@ check-scan:
 checks-bad-inputs:
 	@STAGE=$(CHECK_STAGE) SCAN_NETLIST=$(CHECK_NETLIST) PNR_RUN="$(PNR_RUN)" SIM_CHECK="$(SIM_CHECK)" \
 	  SIM_NETLIST="$(SIM_NETLIST)" checks/bad_inputs.sh
+
+# ECO 1: DROPPED-TILE COUNTERS
+# Release 1.1 is release 1.0 with a functional ECO. The release's RTL, bench and layout scripts
+# stay as they are and still build its database. The RTL and bench change is a patch that is
+# applied to a copy of the sources, and the layout change is a scripted stage on the release's
+# routed database, followed by the release's own repair and fill stages.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/voghera_enc_eco1.patch
+ECO1_SYNTH := $(ECO1)/synth/1_synth.v
+ECO1_EDITS := $(ECO1)/eco_edits.tcl
+ECO1_FUNCTIONAL := $(ECO1)/5_4_functional
+ECO1_REPAIRED := $(ECO1)/5_5_repair
+ECO1_FINAL := $(ECO1)/6_final
+ECO1_LOGS := $(ECO1)/logs
+ECO1_REPORTS := $(ECO1)/reports
+ECO1_STAMPS := $(ECO1)/stamps
+ECO1_PREFIX := eco1_
+ECO1_COPIED := design.json $(sort $(wildcard rtl/*.sv rtl/models/* tb/*.sv tb/*.sh tb/unit/* tests/cases/*))
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds
+
+eco1-src: $(ECO1_SRC)/design.json
+eco1-synth: $(ECO1_SYNTH)
+eco1: $(ECO1_FINAL).odb
+eco1-gds: $(ECO1_FINAL).gds
+
+$(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_STAMPS):
+	@mkdir -p $@
+
+define run_eco_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(ECO1_REPORTS)/$(1)_ $(3) > $(ECO1_LOGS)/$(1).log 2>&1 \
+	  || { tail -25 $(ECO1_LOGS)/$(1).log; echo "$(1): FAILED, see $(ECO1_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Patched sources
+# The copy's design file names its own sources, so that the sign-off of the ECO reads them.
+$(ECO1_STAMPS)/src: FORCE $(ECO1_COPIED) $(ECO1_PATCH) | $(ECO1_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO1_SRC)/design.json: $(ECO1_STAMPS)/src
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp --parents $(ECO1_COPIED) $(ECO1_SRC)
+	@patch -s -p1 -d $(ECO1_SRC) < $(ECO1_PATCH) || { echo "eco1: the patch does not apply"; rm -rf $(ECO1_SRC); exit 1; }
+	@python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [root + f for f in d["files"]]; d["inc"] = [root + f for f in d["inc"]]; \
+	  b = d["bench"]; b["files"] = [root + f for f in b["files"]]; b["inc"] = [root + f for f in b["inc"]]; \
+	  b["data"] = [root + f for f in b["data"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO1_SRC)/
+	@echo "eco1: patched sources in $(ECO1_SRC)"
+
+# Synthesis of the patched RTL, with the release's script and settings
+$(ECO1_STAMPS)/1_synth: FORCE $(ECO1_STAMPS)/src tools/synth.tcl $(FUNC_SDC) | $(ECO1_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
+
+$(ECO1_SYNTH): $(ECO1_STAMPS)/1_synth $(ECO1_SRC)/design.json | $(ECO1_LOGS) $(ECO1_REPORTS)
+	@mkdir -p $(dir $@)
+	$(call run_eco_stage,1_synth,,NETLIST=$@ RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)" $(SYNTH_RUN))
+	@grep -h "^cells\|^registers\|^area" $(ECO1_REPORTS)/1_synth_results.rpt | tr '\n' ' '; echo
+
+# Cones that the layout must take: every register input, macro input and output port whose
+# function differs between the release's netlist and the patched one, with the new registers.
+$(ECO1_EDITS): $(NETLIST) $(ECO1_SYNTH) flow/eco_cones.py | $(ECO1_REPORTS)
+	@python3 flow/eco_cones.py --old $(NETLIST) --new $(ECO1_SYNTH) --lef $(LEF_FILES) \
+	  --liberty $(filter %.lib.gz %.lib,$(CELL_LIBS)) --prefix $(ECO1_PREFIX) --out $@ \
+	  --report $(ECO1_REPORTS)/eco_cones.rpt || { rm -f $@; exit 1; }
+
+# Functional edit on the routed database of the release
+$(ECO1_STAMPS)/5_4_functional: FORCE $(ECO).odb $(ECO1_EDITS) $(SCAN_CHAINS) $(BACK_END) flow/eco_functional.tcl | $(ECO1_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO1_FUNCTIONAL).odb: $(ECO1_STAMPS)/5_4_functional | $(ECO1_LOGS) $(ECO1_REPORTS)
+	$(call run_eco_stage,5_4_functional,$(ECO).odb,ECO_EDITS=$(ECO1_EDITS) ECO_PREFIX=$(ECO1_PREFIX) SCAN_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) flow/eco_functional.tcl)
+	@grep "^eco:" $(ECO1_LOGS)/5_4_functional.log
+
+# Repair of what then misses, and fill, as in the release's flow
+$(ECO1_STAMPS)/5_5_repair: FORCE $(ECO1_FUNCTIONAL).odb $(BACK_END) flow/eco_repair.tcl | $(ECO1_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO1_REPAIRED).odb: $(ECO1_STAMPS)/5_5_repair
+	$(call run_eco_stage,5_5_repair,$(ECO1_FUNCTIONAL).odb,ECO_CELLS=$(ECO1_REPORTS)/5_4_functional_cells.rpt $(PNR_RUN) flow/eco_repair.tcl)
+	@grep "^eco repair:" $(ECO1_LOGS)/5_5_repair.log
+
+$(ECO1_STAMPS)/6_final: FORCE $(ECO1_REPAIRED).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl | $(ECO1_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO1_FINAL).odb: $(ECO1_STAMPS)/6_final
+	$(call run_eco_stage,6_final,$(ECO1_REPAIRED).odb,$(PNR_RUN) flow/final.tcl)
+	@cat $(ECO1_REPORTS)/6_final_timing_summary.rpt $(ECO1_REPORTS)/6_final_clocks.rpt
+
+$(ECO1_FINAL).gds: $(ECO1_FINAL).odb flow/merge_gds.py
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO1_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(ECO1_LOGS)/6_gds.log 2>&1 \
+	  || { tail -5 $(ECO1_LOGS)/6_gds.log; echo "gds: FAILED, see $(ECO1_LOGS)/6_gds.log"; exit 1; }
+	@tail -1 $(ECO1_LOGS)/6_gds.log
+
+# The frozen table of the ECO's sign-off names every start cell that the ECO removed and every
+# register that it added. It is written from the stages' cell reports, and the committed copy
+# must equal the one that this build gives.
+ECO1_FROZEN := signoff/$(TOP)_eco1.frozen.toml
+
+.PHONY: eco1-frozen eco1-frozen-check checks-eco1
+
+eco1-frozen: $(ECO1)/frozen.toml
+
+$(ECO1)/frozen.toml: $(ECO1_REPAIRED).odb $(ECO1_EDITS) flow/eco_frozen.py
+	@python3 flow/eco_frozen.py --start $(ECO).def \
+	  --cells $(ECO1_REPORTS)/5_4_functional_cells.rpt $(ECO1_REPORTS)/5_5_repair_cells.rpt \
+	  --registers $(ECO1_EDITS) --out $@ || { rm -f $@; exit 1; }
+
+eco1-frozen-check: $(ECO1)/frozen.toml
+	@if cmp -s $< $(ECO1_FROZEN); then echo "eco1: $(ECO1_FROZEN) matches this build"; \
+	else diff $(ECO1_FROZEN) $< | head -10; echo "eco1: $(ECO1_FROZEN) differs from $<, copy it after review"; exit 1; fi
+
+# The project's own checks on the ECO's layout, its netlist, its scan chains and the patched
+# sources.
+ECO1_CHECK_SETTINGS := CHECKS=$(ECO1)/checks CHECK_STAGE=$(ECO1_FINAL) CHECK_NETLIST=$(ECO1_FINAL).v \
+  SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt NETLIST=$(ECO1_SYNTH) DESIGN_JSON=$(ECO1_SRC)/design.json \
+  BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv
+
+checks-eco1: $(ECO1_FINAL).odb $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(ECO1_CHECK_SETTINGS)
+
+# The patched sources of release 1.1: their unit benches, then lock, design and bench of the
+# ECO's configuration.
+.PHONY: eco1-function
+
+eco1-function: $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO1_SRC) UNIT=$(CI)/eco1_unit
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco1
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its

@@ -16,18 +16,20 @@ fail() {
 
 # SOURCES
 # A file given on the command line stands in for the design file of the same name.
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "design.json cannot be read"
+design=${DESIGN_JSON:-design.json}
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "$design cannot be read"
 for replacement in "$@"; do
   [ -f "$replacement" ] || fail "$replacement is missing"
   sources=$(echo "$sources" | tr ' ' '\n' | sed "s#^.*/$(basename "$replacement")\$#$replacement#" | tr '\n' ' ')
 done
-for file in $sources tb/voghera_enc_tb.sv checks/decision_probe.sv; do
+bench_file=${BENCH:-tb/voghera_enc_tb.sv}
+for file in $sources $bench_file checks/decision_probe.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
 
 # RUN
-timeout 1200 $SIMULATE +incdir+tests/cases rtl/models/*.sv $sources tb/voghera_enc_tb.sv checks/decision_probe.sv \
+timeout 1200 $SIMULATE +incdir+tests/cases rtl/models/*.sv $sources $bench_file checks/decision_probe.sv \
   +test=workload +period_ns=0.9009 > "$log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "the workload run timed out after 20 minutes, see $log"

@@ -17,8 +17,9 @@ fail() {
 
 # SOURCES
 # A file given on the command line stands in for the design file of the same name.
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "design.json cannot be read"
+design=${DESIGN_JSON:-design.json}
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "$design cannot be read"
 for replacement in "$@"; do
   [ -f "$replacement" ] || fail "$replacement is missing"
   sources=$(echo "$sources" | tr ' ' '\n' | sed "s#^.*/$(basename "$replacement")\$#$replacement#" | tr '\n' ' ')
