@@ -48,7 +48,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
-all: gds handoff
+all: gds handoff handoff-eco1
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_2_scan.odb
@@ -117,7 +117,7 @@ ROUTED := $(BUILD)/5_2_route
 ECO := $(BUILD)/5_3_eco
 FINAL := $(BUILD)/6_final
 
-.PHONY: cts global-route route eco final gds signoff timing-signoff routed-picture
+.PHONY: cts global-route route eco final gds timing-signoff routed-picture
 cts: $(CLOCKED).odb
 global-route: $(GLOBAL_ROUTED).odb
 route: $(ROUTED).odb
@@ -178,14 +178,17 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 # SIGN-OFF
 SIGNOFF := build/signoff
 
-# The whole sign-off run, the hand-off views with their checks (the context check against that
-# run, and the lane check from the hand-off folder), then the project's own checks on the same
-# layout with that run's extracted parasitics. Each step runs even after one has failed, and any
-# failure fails the target. SIGNOFF_FLAGS takes --release or --record.
+# Release 1.0 (make signoff-base): the whole sign-off run, the hand-off views with their checks
+# (the context check against that run, and the lane check from the hand-off folder), then the
+# project's own checks on the same layout with that run's extracted parasitics. Each step runs
+# even after one has failed, and any failure fails the target. SIGNOFF_FLAGS takes --release or
+# --record. make signoff, for release 1.1, follows the ECO's stages below.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL).gds
+.PHONY: signoff-base
+
+signoff-base: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF)/full || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -326,6 +329,9 @@ CHECK_TIMEOUT := 1800
 CHECK_STAGE = $(basename $(lastword $(PLACED).odb $(wildcard $(CLOCKED).odb $(GLOBAL_ROUTED).odb $(ROUTED).odb $(FINAL).odb)))
 CHECK_NETLIST = $(lastword $(PLACED).v $(wildcard $(CLOCKED).v $(GLOBAL_ROUTED).v $(ROUTED).v $(FINAL).v))
 SCAN_CHAINS := $(BUILD)/3_1_global_place_scan_chains.txt
+CHECK_SYNTH = $(NETLIST)
+CHECK_DESIGN = $(DESIGN_JSON)
+CHECK_BENCH = tb/voghera_enc_tb.sv
 SPEF_SS ?=
 SPEF_FF ?=
 CHECK_TARGETS := check-window check-skew check-slvt check-utilization check-latency check-x check-scan
@@ -386,10 +392,11 @@ check-utilization: | $(CHECKS)
 	test $$failed -eq 0
 
 check-latency:
-	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" checks/decision_latency.sh
+	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" DESIGN_JSON=$(CHECK_DESIGN) BENCH=$(CHECK_BENCH) checks/decision_latency.sh
 
 check-x:
-	@SIMULATE="$(SIM_CHECK) reset_x_tb" SIM_NETLIST="$(SIM_NETLIST)" NETLIST=$(NETLIST) checks/reset_x.sh
+	@SIMULATE="$(SIM_CHECK) reset_x_tb" SIM_NETLIST="$(SIM_NETLIST)" NETLIST=$(CHECK_SYNTH) DESIGN_JSON=$(CHECK_DESIGN) \
+	  checks/reset_x.sh
 
 check-scan:
 	@SIMULATE="$(SIM_CHECK) scan_shift_tb $(SIM_NETLIST)" checks/scan_shift.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
@@ -517,11 +524,36 @@ eco1-frozen-check: $(ECO1)/frozen.toml
 # The project's own checks on the ECO's layout, its netlist, its scan chains and the patched
 # sources.
 ECO1_CHECK_SETTINGS := CHECKS=$(ECO1)/checks CHECK_STAGE=$(ECO1_FINAL) CHECK_NETLIST=$(ECO1_FINAL).v \
-  SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt NETLIST=$(ECO1_SYNTH) DESIGN_JSON=$(ECO1_SRC)/design.json \
-  BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv
+  SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt CHECK_SYNTH=$(ECO1_SYNTH) CHECK_DESIGN=$(ECO1_SRC)/design.json \
+  CHECK_BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv
 
 checks-eco1: $(ECO1_FINAL).odb $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(ECO1_CHECK_SETTINGS)
+
+# Release 1.1 (make signoff): the release's database, the ECO's stages, the whole sign-off run
+# of the ECO's configuration, the hand-off views of the ECO's layout with their checks, and the
+# project's own checks on that layout with that run's extracted parasitics. Each step runs even
+# after one has failed, and any failure fails the target.
+ECO1_SIGNOFF := $(SIGNOFF)/eco1
+ECO1_HANDOFF := HANDOFF=$(ECO1)/handoff HANDOFF_FINAL=$(ECO1_FINAL) LOGS=$(ECO1)/handoff/logs \
+  REPORTS=$(ECO1)/handoff/reports
+
+.PHONY: signoff handoff-eco1
+
+# The views of release 1.1 alone, into build/eco1/handoff
+handoff-eco1: $(ECO1_FINAL).gds
+	@$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+
+signoff: $(ECO1_FINAL).gds
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-frozen-check || status=1; \
+	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-context $(ECO1_HANDOFF) SIGNOFF_RUN=$(ECO1_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-skew $(ECO1_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory checks-eco1 SPEF_SS=$(ECO1_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_FF=$(ECO1_SIGNOFF)/parasitics/FF.spef || status=1; \
+	exit $$status
 
 # The patched sources of release 1.1: their unit benches, then lock, design and bench of the
 # ECO's configuration.
