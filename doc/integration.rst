@@ -10,12 +10,44 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-The block is signed off. The whole sign-off run on the layout of release
-1.0 ended in SIGNOFF PASS, and the project's own checks passed on the same
-layout with that run's extracted parasitics. The README names the commit
-and the run, and the run records in ``runs/`` hold the report lines. The
-port budgets, the lane and stream protocols and the registers are in the
-interface document (Voghera-ENC interface).
+The block is signed off. Release 1.1 is the layout of release 1.0 with a
+functional ECO that adds two dropped-tile counters, and the whole sign-off
+run on that layout ended in SIGNOFF PASS, with the project's own checks
+passing on the same layout with that run's extracted parasitics. The README
+names the commit and the run, and the run records in ``runs/`` hold the
+report lines. The port budgets, the lane and stream protocols and the
+registers are in the interface document (Voghera-ENC interface).
+
+Release 1.1
+-----------
+
+Release 1.1 adds DROPPED_TILES0 (0x028) and DROPPED_TILES1 (0x02C), read-only
+counters of the tiles that each lane loses without coding: tiles still
+filling a buffer at a lane reset, and headers dropped while the cclk reset
+holds the receive path. The interface document gives exactly which drops
+count (Dropped tiles). Tile, credit and stream timing are those of release
+1.0, and no port, pin, outline, placed cell of release 1.0 or clock tree
+cell changed.
+
+The ECO added 639 cells and removed 227, all in the register file's read
+path, the two counters and the buffer manager's drop counts, and rerouted
+1,369 nets (runs/eco1.rst). For the chip this changes:
+
+* the netlist, the SPEF and the GDS, with 68 new flops, all in cclk scan
+  chain 3, which grows to 2,483 flops (chain record
+  ``build/eco1/5_4_functional_scan_chains.txt``);
+* the Liberty models, whose arcs moved by the new loads (the context check
+  holds them to the sign-off run of release 1.1);
+* the reference pins of the stream and AHB budgets in the hand-off SDC
+  files, because the mean clock arrival moved by a few hundredths of a ps
+  and another register lies nearest it; the budgets are the same;
+* nothing in the LEF or the pin order, which are byte for byte those of
+  release 1.0.
+
+The views of release 1.1 are written from ``build/eco1/6_final`` into
+``build/eco1/handoff`` (``make handoff-eco1``, or ``make signoff``). Release
+1.0 stays buildable: ``make gds`` and ``make handoff`` still write its
+layout and views, and ``make signoff-base`` signs it off.
 
 Hand-off views
 --------------
@@ -488,7 +520,8 @@ the strip in columns.
 
 The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
-instance).
+instance). In release 1.1 chain 3 holds 2,483 flops, with the 68 flops of
+the ECO, each just ahead of the nearest rising-edge flop of the chain.
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
@@ -528,9 +561,12 @@ Open items and estimates
    * - SRAM layouts
      - not in the kit; the chip's GDS merge must supply them
    * - DRC
-     - the kit's deck judges a draw of windows in each run; four draws
-       judged 124 of the die's 231 windows, with no marker in the
-       judged rules (record ``drc_draws``); the rest were not checked
+     - the kit's deck judges a draw of windows in each run; on release
+       1.0 four draws judged 124 of the die's 231 windows, with no marker
+       in the judged rules (record ``drc_draws``), and on release 1.1 the
+       default draw judged 47 windows with no marker; the rest were not
+       checked, and which of the judged windows hold the ECO's cells
+       (x 185 to 219 um, y 5 to 36 um) was not worked out
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes

@@ -40,6 +40,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `drc_draws`_            sign-off, drc, 3 draws  n/a      n/a      n/a       n/a      0    n/a
 `handoff`_              hand-off checks         n/a      n/a      n/a       n/a      n/a  n/a
 `release`_              release, whole, PASS    +22.2    0        +9.4      0        0    8,458
+`eco1`_                 ECO, sign-off, whole    +22.2    0        +9.4      0        0    8,514
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -62,9 +63,11 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _drc_draws: drc_draws.rst
 .. _handoff: handoff.rst
 .. _release: release.rst
+.. _eco1: eco1.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
 trunk, with the power grid and signal wiring hidden) is written by ``make picture`` and
 ``voghera_enc_routed.png`` (all signal and clock wiring) by ``make routed-picture``, both from
-the final DEF of the latest row.
+the final DEF of the release 1.0 layout, to which the ECO added 639 cells and from which it
+removed 227.

@@ -13,3 +13,17 @@ voghera_enc,setup_slack_ns,0.02221
 voghera_enc,synth_cells,41754
 voghera_enc,timed_endpoints,52724
 voghera_enc,wire_length_um,278132
+voghera_enc_eco1,bench_mpixels_per_s,1061.2
+voghera_enc_eco1,cell_area_um2,8513.6
+voghera_enc_eco1,core_area_um2,19889.5
+voghera_enc_eco1,die_area_um2,21550.4
+voghera_enc_eco1,excepted_endpoints,909
+voghera_enc_eco1,exceptions,21
+voghera_enc_eco1,hold_slack_ns,0.009361
+voghera_enc_eco1,max_delays_ns,0.9
+voghera_enc_eco1,period_ns,0.9009
+voghera_enc_eco1,power_mw,46.5127
+voghera_enc_eco1,setup_slack_ns,0.0222
+voghera_enc_eco1,synth_cells,42110
+voghera_enc_eco1,timed_endpoints,52996
+voghera_enc_eco1,wire_length_um,283462
