@@ -601,7 +601,7 @@ index 0000000..5f8fc65
 +
 +endmodule
 diff --git a/tb/voghera_enc_tb.sv b/tb/voghera_enc_tb.sv
-index cea7e1d..e7577a5 100644
+index cea7e1d..74b0060 100644
 --- a/tb/voghera_enc_tb.sv
 +++ b/tb/voghera_enc_tb.sv
 @@ -5,19 +5,21 @@ module voghera_enc_tb;
@@ -980,7 +980,7 @@ index cea7e1d..e7577a5 100644
    endtask
  
    task automatic finish_run();
-@@ -1061,6 +1294,144 @@ module voghera_enc_tb;
+@@ -1061,6 +1294,147 @@ module voghera_enc_tb;
      wait_queues_sent(40000.0);
    endtask
  
@@ -988,12 +988,13 @@ index cea7e1d..e7577a5 100644
 +  // Both buffers are dropped in one cycle only when the reset comes after the writer has taken the second header
 +  // and before the first tile is classified. That window is a cycle or less and moves with internal latencies
 +  // and with the header's place in the cclk cycle. Resets near it can drop the two tiles in different cycles,
-+  // which the counter cannot tell apart, so both the reset time and the header's cclk phase are stepped.
-+  localparam int  SWEEP_PHASES  = 4;
-+  localparam int  SWEEP_OFFSETS = 14;
-+  localparam int  SWEEP_STEPS   = SWEEP_PHASES * SWEEP_OFFSETS;
-+  localparam real SWEEP_FIRST   = 4.4;
-+  localparam real SWEEP_STEP    = 0.2;
++  // which the counter cannot tell apart, so the header's cclk phase is stepped and the reset is asserted in the
++  // middle of each of several cycles after it. Neither the header edge nor the reset meets a cclk edge, so the
++  // outcome does not hang on the order of events at one instant.
++  localparam int  SWEEP_PHASES  = 8;
++  localparam int  SWEEP_CYCLES  = 3;
++  localparam int  SWEEP_STEPS   = SWEEP_PHASES * SWEEP_CYCLES;
++  localparam int  SWEEP_FIRST   = 4;     // whole cclk cycles from the header to the first reset
 +
 +  task automatic wait_lane_ready(input int lane, input real limit);
 +    real start;
@@ -1054,7 +1055,7 @@ index cea7e1d..e7577a5 100644
 +    return best;
 +  endfunction
 +
-+  task automatic two_buffer_sweep();
++  task automatic two_buffer_sweep(input int lane);
 +    logic [31:0] counts [SWEEP_STEPS + 1];
 +    logic [31:0] first_headers [SWEEP_STEPS];
 +    logic [31:0] second_headers [SWEEP_STEPS];
@@ -1069,63 +1070,65 @@ index cea7e1d..e7577a5 100644
 +    int          most;
 +    string       label;
 +    string       doubles;
++    logic [11:0] address;
 +
++    address = lane == 0 ? ADDR_DROPPED_TILES0 : ADDR_DROPPED_TILES1;
 +    wait_queues_sent(20000.0);
 +    for (int step = 0; step < SWEEP_STEPS; step++) begin
-+      wait_lane_ready(0, 4000.0);
-+      reg_read(ADDR_DROPPED_TILES0, counts[step]);
++      wait_lane_ready(lane, 4000.0);
++      reg_read(address, counts[step]);
 +
 +      // Back to back, so the second header follows the first tile's last word.
-+      start = pair_start(0, cclk_period * real'(step % SWEEP_PHASES) / real'(SWEEP_PHASES));
++      start = pair_start(lane, cclk_period * (real'(step % SWEEP_PHASES) + 0.5) / real'(SWEEP_PHASES));
 +      #(start - 0.1 - $realtime);
-+      queue_tiles(0, '{TILE_TEXT_3_COLORS, TILE_IMAGE_SKY});
-+      wait (lane_queue[0].size() == 0 && lane_tile[0] >= 0 && lane_half[0] >= 2);
-+      first_headers[step] = expected[0][expected[0].size() - 2].header;
-+      second_headers[step] = lane_header[0];
-+      header_time = expected[0][expected[0].size() - 1].header_time;
++      queue_tiles(lane, '{TILE_TEXT_3_COLORS, TILE_IMAGE_SKY});
++      wait (lane_queue[lane].size() == 0 && lane_tile[lane] >= 0 && lane_half[lane] >= 2);
++      first_headers[step] = expected[lane][expected[lane].size() - 2].header;
++      second_headers[step] = lane_header[lane];
++      header_time = expected[lane][expected[lane].size() - 1].header_time;
 +      phases[step] = cclk_phase(header_time);
-+      offsets[step] = SWEEP_FIRST + real'(step / SWEEP_PHASES) * SWEEP_STEP;
++      offsets[step] = cclk_period - phases[step] + (real'(SWEEP_FIRST + step / SWEEP_PHASES) + 0.5) * cclk_period;
 +      #(header_time + offsets[step] - $realtime);
-+      lane_reset_assert(0);
-+      #(10.0 * lane_period[0] + 0.21);
-+      lane_reset_release(0);
++      lane_reset_assert(lane);
++      #(10.0 * lane_period[lane] + 0.21);
++      lane_reset_release(lane);
 +    end
-+    wait_lane_ready(0, 4000.0);
-+    reg_read(ADDR_DROPPED_TILES0, counts[SWEEP_STEPS]);
++    wait_lane_ready(lane, 4000.0);
++    reg_read(address, counts[SWEEP_STEPS]);
 +
 +    // A first tile that has not come out before a later one is lost, so one more tile settles them all.
-+    queue_tiles(0, '{TILE_FLAT_BLACK});
-+    wait_head_out(0, 6000.0);
++    queue_tiles(lane, '{TILE_FLAT_BLACK});
++    wait_head_out(lane, 6000.0);
 +
 +    doubles = "";
 +    for (int step = 0; step < SWEEP_STEPS; step++) begin
-+      first_kind = drop_kind(0, first_headers[step]);
-+      second_kind = drop_kind(0, second_headers[step]);
++      first_kind = drop_kind(lane, first_headers[step]);
++      second_kind = drop_kind(lane, second_headers[step]);
 +      least = int'(first_kind == DROP_SURE) + int'(second_kind == DROP_SURE);
 +      most = int'(first_kind != DROP_NONE) + int'(second_kind != DROP_NONE);
 +      increase = int'(counts[step + 1] - counts[step]);
 +      label = $sformatf("lane reset %0.2f ns after a second header at cclk phase %0.3f ns",
 +                        offsets[step], phases[step]);
 +      if ($isunknown(counts[step]) || $isunknown(counts[step + 1]) || increase < least || increase > most)
-+        error($sformatf("%s: DROPPED_TILES0 went up by %0d, expected %0d to %0d", label, increase, least, most));
++        error($sformatf("%s: DROPPED_TILES%0d went up by %0d, expected %0d to %0d", label, lane, increase, least, most));
 +      else
-+        note($sformatf("%s: DROPPED_TILES0 up by %0d, expected %0d to %0d", label, increase, least, most));
++        note($sformatf("%s: DROPPED_TILES%0d up by %0d, expected %0d to %0d", label, lane, increase, least, most));
 +      if (second_kind == DROP_POSSIBLE)
-+        drop_settled(0, second_headers[step], increase > least);
++        drop_settled(lane, second_headers[step], increase > least);
 +      if (increase == 2)
 +        doubles = {doubles, $sformatf(" %0.2f/%0.3f", offsets[step], phases[step])};
 +    end
 +
 +    if (doubles == "")
-+      error("no lane reset of the sweep dropped two tiles of lane 0");
++      error($sformatf("no lane reset of the sweep dropped two tiles of lane %0d", lane));
 +    else
-+      note($sformatf("two tiles of lane 0 dropped by one lane reset at offset/phase (ns)%s", doubles));
++      note($sformatf("two tiles of lane %0d dropped by one lane reset at offset/phase (ns)%s", lane, doubles));
 +  endtask
 +
    task automatic test_lane_reset();
      int   credits_before;
      real  released;
-@@ -1078,15 +1449,19 @@ module voghera_enc_tb;
+@@ -1078,15 +1452,19 @@ module voghera_enc_tb;
      lane_reset_release(0);
      released = $realtime;
      credits_before = lane_credit_count[0];
@@ -1151,7 +1154,7 @@ index cea7e1d..e7577a5 100644
  
      // LANE 1 JUST AFTER A HEADER HALF
      while (!(lane_tile[1] >= 0 && lane_half[1] == 1))
-@@ -1094,7 +1469,19 @@ module voghera_enc_tb;
+@@ -1094,7 +1472,20 @@ module voghera_enc_tb;
      lane_reset_assert(1);
      #27.1;
      lane_reset_release(1);
@@ -1164,14 +1167,15 @@ index cea7e1d..e7577a5 100644
 +    dropped_reads(1);
 +
 +    // BOTH BUFFERS OF HEAD 0 AT ONE RESET
-+    two_buffer_sweep();
++    two_buffer_sweep(0);
++    two_buffer_sweep(1);
 +
 +    if (!drop_seen)
 +      error("no counter check expected a sure drop");
    endtask
  
    task automatic test_core_reset();
-@@ -1201,12 +1588,21 @@ module voghera_enc_tb;
+@@ -1201,12 +1592,21 @@ module voghera_enc_tb;
      reg_expect(ADDR_EDGE, value_okay);
      reg_expect(ADDR_CTRL, 32'd0);
      reg_expect(ADDR_SENT_TILES, 32'd0);
@@ -1193,7 +1197,7 @@ index cea7e1d..e7577a5 100644
  
      // SHORTEST RESET, BOTH LANES IN THE MIDDLE OF A TILE
      while (!(lane_tile[0] >= 0 && lane_half[0] > 40 && lane_tile[1] >= 0 && lane_half[1] > 40))
-@@ -1216,6 +1612,7 @@ module voghera_enc_tb;
+@@ -1216,6 +1616,7 @@ module voghera_enc_tb;
      core_reset_assert();
      #(8.0 * 2.51 + 0.17);
      core_reset_release();
@@ -1201,7 +1205,7 @@ index cea7e1d..e7577a5 100644
      wait_lanes_idle(2000.0);
      enable_coding();
      lane_pause[0] = 0;
-@@ -1229,6 +1626,56 @@ module voghera_enc_tb;
+@@ -1229,6 +1630,56 @@ module voghera_enc_tb;
      drain(20000.0);
      for (int step = 0; step < 14; step++)
        header_before_reset(step % 2, 1.0 + 0.5 * real'(step));
@@ -1258,7 +1262,7 @@ index cea7e1d..e7577a5 100644
    endtask
  
    task automatic wait_lanes_idle_one(input int lane);
-@@ -1265,6 +1712,7 @@ module voghera_enc_tb;
+@@ -1265,6 +1716,7 @@ module voghera_enc_tb;
      core_reset_release();
      released = $realtime;
      tiles_out = out_total;
@@ -1266,7 +1270,7 @@ index cea7e1d..e7577a5 100644
      wait_lanes_idle_one(lane);
      enable_coding();
  
-@@ -1323,6 +1771,8 @@ module voghera_enc_tb;
+@@ -1323,6 +1775,8 @@ module voghera_enc_tb;
      end
      bus_reset_during(0, ADDR_SENT_TILES, 32'd0, 1);
      reg_expect(ADDR_CTRL, 32'd1);
@@ -1275,7 +1279,7 @@ index cea7e1d..e7577a5 100644
  
      // LANES PAUSED, CODER BUSY, DISTINCT VALUES
      lane_queue[0].delete();
-@@ -1380,7 +1830,7 @@ module voghera_enc_tb;
+@@ -1380,7 +1834,7 @@ module voghera_enc_tb;
      reg_expect(ADDR_EDGE, EDGE_RESET);
      check_counters();
      reg_expect(12'h00C, 32'd0);
@@ -1284,7 +1288,7 @@ index cea7e1d..e7577a5 100644
      reg_expect(12'h3FC, 32'd0);
      reg_expect(12'h500, 32'd0);
      reg_expect(12'h7FC, 32'd0);
-@@ -1389,11 +1839,14 @@ module voghera_enc_tb;
+@@ -1389,11 +1843,14 @@ module voghera_enc_tb;
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
      reg_write(ADDR_FLAT_TILES, 32'h1234_5678);
      reg_write(ADDR_SENT_TILES, 32'hFFFF_FFFF);
@@ -1299,7 +1303,7 @@ index cea7e1d..e7577a5 100644
      reg_expect(12'h00C, 32'd0);
      reg_expect(12'h500, 32'd0);
      reg_write(ADDR_EDGE, 32'hFFFF_FFFF);
-@@ -1712,7 +2165,15 @@ module voghera_enc_tb;
+@@ -1712,7 +2169,15 @@ module voghera_enc_tb;
      held_data = 64'd0;
      held_sideband = 8'd0;
      clear_output_counts();
