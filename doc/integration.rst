@@ -563,10 +563,9 @@ Open items and estimates
    * - DRC
      - the kit's deck judges a draw of windows in each run; on release
        1.0 four draws judged 124 of the die's 231 windows, with no marker
-       in the judged rules (record ``drc_draws``), and on release 1.1 the
-       default draw judged 47 windows with no marker; the rest were not
-       checked, and which of the judged windows hold the ECO's cells
-       (x 185 to 219 um, y 5 to 36 um) was not worked out
+       in the judged rules (record ``drc_draws``); on release 1.1 five
+       draws judged 143 windows, 14 of the 16 that hold the ECO's cells,
+       with no marker (record ``eco1``); the rest were not checked
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes

@@ -121,5 +121,14 @@ report the worst cclk path is +15.5 ps in ``u_image_coder.u_quantizer``, and the
 cones, which the bridge payload's 0.9 ns bound times, have +110.2 ps at
 ``u_reg_file.read_data_q[30]``.
 
+DRC beyond one draw
+~~~~~~~~~~~~~~~~~~~
+
+The ECO's cells lie in x 185 to 219 um and y 5 to 36 um, the 16 windows of columns 19 to 22
+and rows 0 to 3 of the deck's 33 by 7 grid (record ``drc_draws``). Four more draws on the
+ECO's layout (``--only drc --seed`` 101, 202, 303 and 404, each in a run of its own, 8 to
+10 minutes each) all passed with no marker in the judged rules. With the default draw they
+judged 143 of the die's 231 windows and 14 of those 16, all but 19.1 and 21.3.
+
 Not checked: the routed repair stage's own path, since nothing missed and it passed the
 database on; the hand-off's TT model in context, as for release 1.0.
