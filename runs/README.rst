@@ -41,6 +41,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `handoff`_              hand-off checks         n/a      n/a      n/a       n/a      n/a  n/a
 `release`_              release, whole, PASS    +22.2    0        +9.4      0        0    8,458
 `eco1`_                 ECO, sign-off, whole    +22.2    0        +9.4      0        0    8,514
+`release_1_1`_          release 1.1, whole PASS +22.2    0        +9.4      0        0    8,514
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -64,6 +65,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _handoff: handoff.rst
 .. _release: release.rst
 .. _eco1: eco1.rst
+.. _release_1_1: release_1_1.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk

@@ -66,6 +66,27 @@ What failed on the way
 - Register names in the database escape their brackets, so the first edit found no register
   by name and stopped.
 
+Tests of the patch
+------------------
+
+The patched bench keeps a scoreboard of sure and possible drops for each lane and checks both
+counters in the lane, cclk and hclk reset runs, in the first cycle after each reset and again
+once traffic has settled, and at the end of every run. The new register-file unit bench
+covers a read in the cycle of an increment and the wrap. Eighteen damaged copies of the RTL
+each failed a run or the unit bench.
+
+The sign-off's mutants left one survivor in the new logic on the first two whole runs: the
+sum of two drops of one head in the same cycle forced to zero (mutant 3). The bench then had
+a sweep of lane resets after a back-to-back second header on lane 0 only, with resets and
+headers on a grid that could meet a cclk edge; the mutant sat in lane 1's logic, and in the
+mutated netlist the two drops of lane 0 fell in other cycles than in the RTL. The sweep now
+runs on both lanes, puts the header at eight cclk phases between edges and asserts each reset
+in the middle of three consecutive cycles. The mutants check then caught 29 of 30 (19 of 20
+in control), with only survivors 21 and 109 of release 1.0 left
+(``build/eco1/signoff/mutants_try2``). Coverage is 99.9% of lines and 99.8% of branches: the
+two missed lines take a counter's carry into its upper bytes, which needs 256 drops of one
+lane.
+
 Size of the ECO
 ---------------
 

@@ -10,71 +10,106 @@ behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
 closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
 `TRANSFORM_WIDTH` = 2.
 
-![Layout: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden](runs/voghera_enc_layout.png)
+![Layout of release 1.0: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; release 1.1 adds 639 cells and removes 227 near x = 200 um](runs/voghera_enc_layout.png)
 
-This is **release 1.0**, and the block is **signed off**. On a clean
-checkout of commit 48191ad with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the layout, ran the whole sign-off run
-with the release bars, which ended in SIGNOFF PASS, wrote the hand-off views
-and passed their checks, and passed the project's own checks on the same
-layout with that run's extracted parasitics (runs/release.rst).
-`signoff/pending` is empty. The block is flat, so the sign-off command's own
-timing is its flat timing. The views and how to use them are in the
-integration notes (doc/integration.rst).
+This is **release 1.1**, and the block is **signed off**. Release 1.1 is
+release 1.0 with one functional ECO, which adds the read-only counters
+DROPPED_TILES0 and DROPPED_TILES1, so that software can tell tiles that a
+lane reset or the core reset dropped from tiles never sent (interface,
+Dropped tiles). On a clean checkout of commit 64f7861 with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the routed database
+of release 1.0, applied the ECO to it, ran the whole sign-off run of the ECO's
+configuration with the release bars, which ended in SIGNOFF PASS, wrote the
+hand-off views of the ECO's layout and passed their checks, and passed the
+project's own checks on that layout with that run's extracted parasitics
+(runs/release_1_1.rst). `signoff/pending` is empty. The block is flat, so the
+sign-off command's own timing is its flat timing. The views and how to use
+them are in the integration notes (doc/integration.rst).
+
+## The ECO of release 1.1
+
+The RTL and bench change is `eco/voghera_enc_eco1.patch`, which make applies
+to a copy of the sources. The layout change is a scripted stage on the
+routed database of release 1.0 (`make eco1`): the patched RTL is
+synthesized, the fan-in cones of the 32 changed read-data registers and of
+the 68 new registers are carried in by register name, the 227 gates of the
+old cones are removed, the new cells are placed with every release cell
+locked, clocked from the nearest cclk leaf buffers, stitched into cclk scan
+chain 3 and routed incrementally. It added 639 cells, removed 227, moved or
+resized none of the release's cells and rerouted 1,369 nets (runs/eco1.rst).
+Its sign-off configuration, `signoff/voghera_enc_eco1.toml`, includes the
+same locked limits, keeps ports, pins, pin order, outline, placement and the
+clock tree frozen against release 1.0, and bounds the ECO's size.
+
+Release 1.0 stays buildable from the same checkout: its RTL, bench,
+constraints and layout scripts are unchanged, `make gds` still builds its
+final DEF byte for byte (md5 9d8e195a..., in the clone of the release
+run), and `make handoff` writes its views.
+`make signoff-base` runs its whole sign-off as `make signoff` did for
+release 1.0; it was not run again for release 1.1, and the record of its
+last run is runs/release.rst.
 
 ## Targets
 
-"Release" is that run, on the layout of commit 48191ad; "checks" is `make
-checks` inside it, with its extracted parasitics. "Record" is the whole run
-of `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 2f9f9d8,
-whose layout is the same byte for byte, and "hand-off" the view checks of
-either run.
+"Release" is the run above, on the ECO's layout at commit 64f7861;
+"checks" is the project's own checks inside it, with its extracted
+parasitics, and "hand-off" the view checks of that run. The column for
+release 1.0 repeats its own release run (runs/release.rst).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | release, bench `+test=workload` |
-| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 100% and 100% | release |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 21 and 109 cannot be seen at a port | release; runs/mutant_survivors.rst |
-| Cells | at most 96,000 (plan 48,000) | 41,754 synthesized, 49,992 placed | release |
-| Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um, core 317.52 x 62.64 um) | release |
-| Setup slack / hold slack, every mode and corner | not negative | +22.2 ps / +9.4 ps | release |
-| Hold at SRAM inputs, FF | not negative; repair aims 15 ps above the rest (plan) | +30.5 ps (elsewhere +12.8 ps) | runs/clock_structure.rst |
-| Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | checks `check-window`; hand-off skew script 3.7 ps |
-| tclk insertion to capture flops | at most 120 ps | 43.8 ps (SS) | checks `check-window` |
-| Tile-port window in the timing model | setup + hold within 400 ps | 161.2 ps worst (SS) | hand-off `handoff-window` |
-| cclk skew | within 80 ps | 30.7 ps SS, 22.0 ps FF | checks `check-skew` |
-| cclk insertion | at most 350 ps | 307.0 ps SS, 186.5 ps FF | checks `check-skew` |
-| Clock slew at registers, TT | at most 60 ps | 23.7 ps | release |
-| SLVT share | at most 25% of cells | 6.0% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 1.76% VDD, 1.40% VSS | release |
-| Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | checks `check-latency` |
-| DRC | no marker beyond a stock block's | 0 in the judged rules; 124 of 231 windows over four draws | release; runs/drc_draws.rst |
-| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | release |
-| Scan shift through every chain | passes | 8 of 8 chains | checks `check-scan` |
-| Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | checks `check-x` |
-| Starting utilization | 52% | 52.2% at the floorplan, 61.3% placed | checks `check-utilization` |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 | 1061.2 | release, bench `+test=workload` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.9% and 99.8% | 12 of 12; 100% and 100% | release |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 21 and 109, as in release 1.0 | 29 of 30, 19 of 20 | release; runs/mutant_survivors.rst |
+| Cells | at most 96,000 (plan 48,000) | 42,110 synthesized, 50,404 placed | 41,754, 49,992 | release |
+| ECO size (goals of the ECO) | at most 700 cells added, 1,600 nets rerouted; no release cell moved or resized | 639 added, 227 removed, 1,369 nets; 0 moved, 0 resized | n/a | release; runs/eco1.rst |
+| Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um, core 317.52 x 62.64 um) | same | release |
+| Setup slack / hold slack, every mode and corner | not negative | +22.2 ps / +9.4 ps | +22.2 ps / +9.4 ps | release |
+| Per-lane window spread, SS and FF | within 60 ps | 3.7 ps worst (SS) | 3.7 ps | checks `check-window`; hand-off skew script |
+| tclk insertion to capture flops | at most 120 ps | 43.8 ps (SS) | 43.8 ps | checks `check-window` |
+| Tile-port window in the timing model | setup + hold within 400 ps | 161.2 ps worst (SS) | 161.2 ps | hand-off `handoff-window` |
+| cclk skew | within 80 ps | 30.6 ps SS, 21.9 ps FF | 30.7 ps, 22.0 ps | checks `check-skew` |
+| cclk insertion | at most 350 ps | 307.0 ps SS, 186.5 ps FF | 307.0 ps, 186.5 ps | checks `check-skew` |
+| Clock slew at registers, TT | at most 60 ps | 28.2 ps | 23.7 ps | release |
+| SLVT share | at most 25% of cells | 5.9% | 6.0% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 1.76% VDD, 1.40% VSS | same | release |
+| Power, workload at TT | none | 46.5 mW | 46.4 mW | release |
+| Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | 4 and 1 | checks `check-latency` |
+| DRC | no marker beyond a stock block's | 0 in the judged rules; 143 of 231 windows over five draws, 14 of the ECO's 16 | 0; 124 of 231 windows over four draws | release; runs/eco1.rst, runs/drc_draws.rst |
+| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | clean | release |
+| Scan shift through every chain | passes | 8 of 8 chains (chain 3 with 2,483 flops) | 8 of 8 | checks `check-scan` |
+| Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | 0 | checks `check-x` |
+| Starting utilization | 52% | 52.2% at the floorplan, 61.6% placed | 52.2%, 61.3% | checks `check-utilization` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
 specification states, so those figures are estimates. The sign-off rtl
-check proves all but 312 of 39,298 compare points; those rest on 20,000
-random cycles.
+check proves all but 316 of 39,502 compare points of release 1.1; those
+rest on 20,000 random cycles. The two lines that coverage misses take a
+dropped-tile counter's carry into its upper bytes, which needs 256 drops of
+one lane and so comes in no bench run; the register-file unit bench covers
+them.
 
 Open, each with its record:
 
-- Mutants 21 and 109 survive. No port can observe either, as shown in
-  runs/mutant_survivors.rst, so they stay listed.
-- The kit's DRC deck has judged 124 of the die's 231 windows over four
-  draws; the other 107 were not checked (runs/drc_draws.rst).
-- The timing model times the credit outputs tighter than their bound and
-  the reset inputs optimistically, and the hand-off SDC's port slacks can
-  differ from the sign-off's by a few ps, because it fixes one reference
-  register for all corners (doc/integration.rst).
+- Mutants 21 and 109 survive, as in release 1.0. No port can observe
+  either, as shown in runs/mutant_survivors.rst, so they stay listed.
+- The kit's DRC deck judged 143 of the die's 231 windows over five draws on
+  release 1.1, 14 of the 16 that hold the ECO's cells, and 124 over four
+  draws on release 1.0; the others were not checked (runs/eco1.rst,
+  runs/drc_draws.rst).
+- The timing models' reset and credit arcs hold no clock insertion, so they
+  are right only under the hand-off SDC's 0.9 ns bounds, and
+  `tile0_credit` reads up to 8 ps better in context than at block level.
+  The hand-off SDC's port slacks can differ from the sign-off's by a few ps,
+  because it fixes one reference register for all corners
+  (doc/integration.rst).
 - The SRAM macros have no layout in the kit; the chip's GDS merge must
   supply it.
 
-The RTL changed once after the freeze (86579f2, a lost credit found by a
-directed case of the core_reset run).
+The RTL of release 1.0 changed once after the freeze (86579f2, a lost
+credit found by a directed case of the core_reset run). Release 1.1 changes
+it only through the ECO's patch.
 
 `TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
 width 2 against 40,754 at width 1, and 44,456 cells at placement, the
@@ -89,18 +124,22 @@ reason from a report, a review or a failing test, named in the commit.
 
 The test command is `make ci`, which CI runs through `.ci/run`: the
 model's self-check, the unit benches, the sign-off command's lock, design,
-bench, coverage and mutant checks, the flow through placement with the
-floorplan and scan check, equivalence of the placed netlist with the RTL,
-and the sign-off command's early run on the placed design (13 minutes on a
-fresh clone of 2f9f9d8 with an empty HOME).
+bench, coverage and mutant checks, the patched copy's unit benches with
+lock, design and bench of the ECO's configuration, the flow through
+placement with the floorplan and scan check, equivalence of the placed
+netlist with the RTL, and the sign-off command's early run on the placed
+design (969 s on a fresh clone of 64f7861 with an empty HOME, beside a
+whole sign-off run).
 
 | Target | Result |
 |---|---|
-| `make` | the GDS and the hand-off views with their checks (`make gds`, `make handoff`) |
-| `make synth`, `place`, `cts`, `route`, `final`, `gds` | the flow stage by stage, into `build/flow` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC, pin order and the per-lane skew script, into `build/handoff`, each view checked |
-| `make signoff` | from a clean checkout: the layout, the whole sign-off run (`SIGNOFF_FLAGS=--release` or `--record`), the views with the context and skew checks, then the project's own checks |
-| `make checks` | the project's own checks |
+| `make` | both releases' GDS and hand-off views with their checks (`make gds`, `make handoff`, `make handoff-eco1`) |
+| `make synth`, `place`, `cts`, `route`, `final`, `gds` | release 1.0's flow stage by stage, into `build/flow` |
+| `make eco1`, `eco1-gds` | the ECO on release 1.0's routed database, into `build/eco1` |
+| `make handoff`, `handoff-eco1` | GDS, LEF, Liberty per corner, netlist, SPEF, stand-alone SDC, pin order and the per-lane skew script of release 1.0 (`build/handoff`) or 1.1 (`build/eco1/handoff`), each view checked |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's routed database, the ECO, the whole sign-off run of the ECO (`SIGNOFF_FLAGS=--release` or `--record`), the views with the context and skew checks, then the project's own checks |
+| `make signoff-base` | the same for release 1.0 |
+| `make checks`, `checks-eco1` | the project's own checks on either layout |
 
 Results go to `build/`, which is best made a link to a scratch disk.
 
@@ -123,5 +162,6 @@ under `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages |
 | `checks/` | the project's own checks |
 | `tools/` | everything that names a tool: make include, synthesis script, notes |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
+| `eco/` | the RTL and bench patch of the ECO of release 1.1 |
 | `runs/` | run table and records |
