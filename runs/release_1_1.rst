@@ -116,6 +116,21 @@ in the new logic (two same-cycle drops of one head summed to zero). The bench's 
 sweep then moved to both lanes and off the cclk edges (runs/eco1.rst), and this run repeats
 the whole command on the commit with that bench.
 
-Not run here: ``make signoff-base`` (release 1.0's whole run; its last run is
-runs/release.rst) and the four extra DRC draws, which ran on the working build of the same
-layout (runs/eco1.rst).
+Release 1.0 in the same clone
+-----------------------------
+
+After ``make gds`` we ran ``make signoff-base THREADS=8 SIGNOFF_JOBS=8`` in the same clone, on
+release 1.0's final layout. It ended with exit code 0 after 2,739 s::
+
+  SIGNOFF PASS voghera_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  handoff: 14 views in build/handoff
+  handoff context SS: PASS
+  handoff context FF: PASS
+  handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+  checks: all 7 passed
+
+Its context check judged the reset inputs of release 1.0's views too.
+
+Not run here: the four extra DRC draws, which ran on the working build of the ECO's layout
+(runs/eco1.rst).

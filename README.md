@@ -46,8 +46,9 @@ constraints and layout scripts are unchanged, `make gds` still builds its
 final DEF byte for byte (md5 9d8e195a..., in the clone of the release
 run), and `make handoff` writes its views.
 `make signoff-base` runs its whole sign-off as `make signoff` did for
-release 1.0; it was not run again for release 1.1, and the record of its
-last run is runs/release.rst.
+release 1.0. In the clone of the release run it gave SIGNOFF PASS with 29
+checks, and the hand-off views of release 1.0, now with the reset inputs
+judged in context, and the seven own checks passed (runs/release_1_1.rst).
 
 ## Targets
 
