@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the registers, macro inputs and output ports whose fan-in cone differs between two
-synthesized netlists, and writes the cones of the new netlist that the layout must take."""
-
 import argparse
 import gzip
 import random

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the [frozen] table of an ECO's sign-off from the cell reports of its stages."""
-
 import argparse
 import re
 import sys
