@@ -108,7 +108,7 @@ def main():
         for index in range(count):
             name = f"{short}_{index}"
             cells.append((name, master))
-            for pin in macros[master]["inputs"]:
+            for pin in macros[master]["inputs"] + macros[master]["clock"]:
                 ties[level].append((name, pin))
     tie_cells = []
     connections = []

@@ -15,7 +15,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # PLAN
 # The spare cells with their places, found in the free sites of this database, and the tie
-# of each of their inputs.
+# of each of their inputs, the spare flops' clock pins among them.
 source $::env(SPARE_PLAN)
 
 set start_cells [dict create]
@@ -76,68 +76,6 @@ foreach entry $spare_ties {
   connect_pin [$block findInst $name] $pin $net
 }
 
-# CLOCKS OF THE SPARE FLOPS
-# Each spare flop takes the nearest leaf buffer of the core clock that drives ungated flops, so
-# that a later change which uses it adds no clock sink.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-proc clock_port {net} {
-  global clock_port_of_net
-  if {[info exists clock_port_of_net($net)]} { return $clock_port_of_net($net) }
-  set port ""
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} { set port [$bterm getName] }
-  }
-  if {$port eq ""} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set input [[$iterm getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        set port [clock_port [$input getNet]]
-      }
-    }
-  }
-  set clock_port_of_net($net) $port
-  return $port
-}
-
-set spare_flops [lmap inst $spares { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
-set leaf_buffers [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]] || $inst in $spare_flops} continue
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[string match BUF* [[$driver getMaster] getName]] && [clock_port $net] eq $core_clock_port} {
-      dict set leaf_buffers [$driver getName] $net
-    }
-  }
-}
-if {![dict size $leaf_buffers]} {
-  error "spares: no leaf buffer of $core_clock_port found"
-}
-set clock_report [open ${report_prefix}clocks.rpt w]
-foreach flop $spare_flops {
-  lassign [centre $flop] fx fy
-  set best ""
-  dict for {name net} $leaf_buffers {
-    lassign [centre [$block findInst $name]] bx by
-    set distance [expr {abs($bx - $fx) + abs($by - $fy)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  set net [dict get $leaf_buffers $best]
-  connect_pin $flop CLK $net
-  dict set touched [$net getName] 1
-  puts $clock_report [format "%s %s %.2f" [$flop getName] $best [expr {$best_distance / $dbu}]]
-}
-close $clock_report
-
 # LEGALIZATION
 # Every release cell is locked, so only spare cells could move; the plan puts them on free
 # sites, and the stage stops if the legalizer moves one.
@@ -166,19 +104,10 @@ foreach entry $spare_cells {
 }
 
 # ROUTING
-# The tie nets are new, and each leaf net that gained a spare flop loses its wires; both are
-# routed incrementally.
+# Only the tie nets are new; they are routed incrementally, and no wire of the release is
+# taken out.
 global_connect
-set rerouted 0
-dict for {name value} $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
+set rerouted [dict size $touched]
 global_route -end_incremental
 lassign [split $route_signal_layers -] bottom_layer top_layer
 detailed_route -output_drc ${report_prefix}drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1

@@ -2,7 +2,7 @@
 # Groups of unused gates that a later metal-only change can wire up. The set, its spread and its
 # ties are derived in the specification's Floorplan section. Each line of a group is the master,
 # how many of it a group holds, a short name for the cell, and the level that its inputs are
-# tied to (a flop's clock is joined to the core clock instead).
+# tied to, a flop's clock pin among them.
 set spare_group {
   INVx1_ASAP7_75t_R    3 inv   lo
   NAND2x1_ASAP7_75t_R  2 nand2 hi
