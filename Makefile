@@ -48,7 +48,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
-all: gds handoff handoff-eco1
+all: gds handoff handoff-eco1 handoff-spares
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_2_scan.odb
@@ -182,7 +182,8 @@ SIGNOFF := build/signoff
 # (the context check against that run, and the lane check from the hand-off folder), then the
 # project's own checks on the same layout with that run's extracted parasitics. Each step runs
 # even after one has failed, and any failure fails the target. SIGNOFF_FLAGS takes --release or
-# --record. make signoff, for release 1.1, follows the ECO's stages below.
+# --record. make signoff-eco1, for release 1.1, follows the ECO's stages below, and make signoff,
+# for release 1.2, the spare cells' stage.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -242,7 +243,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run reports all of them.
 CI := build/ci
-CI_STEPS := model unit function eco1-function ci-flow equiv early
+CI_STEPS := model unit function eco1-function spares-function ci-flow equiv early
 comma := ,
 
 .PHONY: model unit function equiv
@@ -530,7 +531,7 @@ ECO1_CHECK_SETTINGS := CHECKS=$(ECO1)/checks CHECK_STAGE=$(ECO1_FINAL) CHECK_NET
 checks-eco1: $(ECO1_FINAL).odb $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(ECO1_CHECK_SETTINGS)
 
-# Release 1.1 (make signoff): the release's database, the ECO's stages, the whole sign-off run
+# Release 1.1 (make signoff-eco1): the release's database, the ECO's stages, the whole sign-off run
 # of the ECO's configuration, the hand-off views of the ECO's layout with their checks, and the
 # project's own checks on that layout with that run's extracted parasitics. Each step runs even
 # after one has failed, and any failure fails the target.
@@ -538,13 +539,13 @@ ECO1_SIGNOFF := $(SIGNOFF)/eco1
 ECO1_HANDOFF := HANDOFF=$(ECO1)/handoff HANDOFF_FINAL=$(ECO1_FINAL) LOGS=$(ECO1)/handoff/logs \
   REPORTS=$(ECO1)/handoff/reports
 
-.PHONY: signoff handoff-eco1
+.PHONY: signoff-eco1 handoff-eco1
 
 # The views of release 1.1 alone, into build/eco1/handoff
 handoff-eco1: $(ECO1_FINAL).gds
 	@$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
 
-signoff: $(ECO1_FINAL).gds
+signoff-eco1: $(ECO1_FINAL).gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco1-frozen-check || status=1; \
 	signoff run signoff/$(TOP)_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF) || status=1; \
@@ -562,6 +563,126 @@ signoff: $(ECO1_FINAL).gds
 eco1-function: $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO1_SRC) UNIT=$(CI)/eco1_unit
 	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco1
+
+# SPARE CELLS
+# Release 1.2 is release 1.1 with groups of spare cells for later metal-only changes. They are
+# placed on the free sites of release 1.1's routed database before fill, with every release cell
+# locked; the tie nets and the clock leaves that gain a spare flop are routed incrementally, and
+# fill, the final report and the GDS merge follow as in the release's flow.
+SPARES := build/spares
+SPARES_PLAN := $(SPARES)/spare_plan.tcl
+SPARES_PLACED := $(SPARES)/5_6_spares
+SPARES_FINAL := $(SPARES)/6_final
+SPARES_LOGS := $(SPARES)/logs
+SPARES_REPORTS := $(SPARES)/reports
+SPARES_STAMPS := $(SPARES)/stamps
+
+.PHONY: spares spares-gds
+
+spares: $(SPARES_FINAL).odb
+spares-gds: $(SPARES_FINAL).gds
+
+$(SPARES_LOGS) $(SPARES_REPORTS) $(SPARES_STAMPS):
+	@mkdir -p $@
+
+define run_spares_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(SPARES_REPORTS)/$(1)_ $(3) > $(SPARES_LOGS)/$(1).log 2>&1 \
+	  || { tail -25 $(SPARES_LOGS)/$(1).log; echo "$(1): FAILED, see $(SPARES_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Places of the groups, by query of the routed database
+$(SPARES_STAMPS)/plan: FORCE $(ECO1_REPAIRED).odb flow/spare_plan.py flow/spares_config.tcl | $(SPARES_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LEF_FILES)
+
+$(SPARES_PLAN): $(SPARES_STAMPS)/plan | $(SPARES_REPORTS)
+	@python3 flow/spare_plan.py --def $(ECO1_REPAIRED).def --lef $(LEF_FILES) --config flow/spares_config.tcl \
+	  --out $@ --report $(SPARES_REPORTS)/spare_plan.rpt || { rm -f $@; exit 1; }
+
+$(SPARES_STAMPS)/5_6_spares: FORCE $(ECO1_REPAIRED).odb $(SPARES_PLAN) $(BACK_END) flow/spares_config.tcl flow/spares.tcl | $(SPARES_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SPARES_PLACED).odb: $(SPARES_STAMPS)/5_6_spares | $(SPARES_LOGS) $(SPARES_REPORTS)
+	$(call run_spares_stage,5_6_spares,$(ECO1_REPAIRED).odb,SPARE_PLAN=$(SPARES_PLAN) $(PNR_RUN) flow/spares.tcl)
+	@grep "^spares:" $(SPARES_LOGS)/5_6_spares.log
+
+$(SPARES_STAMPS)/6_final: FORCE $(SPARES_PLACED).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl | $(SPARES_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SPARES_FINAL).odb: $(SPARES_STAMPS)/6_final
+	$(call run_spares_stage,6_final,$(SPARES_PLACED).odb,$(PNR_RUN) flow/final.tcl)
+	@cat $(SPARES_REPORTS)/6_final_timing_summary.rpt $(SPARES_REPORTS)/6_final_clocks.rpt
+
+$(SPARES_FINAL).gds: $(SPARES_FINAL).odb flow/merge_gds.py
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(SPARES_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(SPARES_LOGS)/6_gds.log 2>&1 \
+	  || { tail -5 $(SPARES_LOGS)/6_gds.log; echo "gds: FAILED, see $(SPARES_LOGS)/6_gds.log"; exit 1; }
+	@tail -1 $(SPARES_LOGS)/6_gds.log
+
+# Picture of the spare groups on the floorplan
+SPARES_PICTURE := runs/$(TOP)_spares.png
+
+.PHONY: picture-spares
+
+picture-spares: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): $(SPARES_FINAL).odb flow/picture_spares.tcl
+	@DEF=$(SPARES_FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_spares.tcl \
+	  > $(SPARES_LOGS)/picture.log 2>&1 || { tail -5 $(SPARES_LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Own check of the spare groups: reach, whole groups and tied inputs, on the final layout, and
+# its damaged copies, each of which must fail.
+SPARES_CHECK_DEF ?= $(SPARES_FINAL).def
+
+.PHONY: check-spares check-spares-bad-inputs checks-spares
+
+check-spares:
+	@python3 checks/spares.py --def $(SPARES_CHECK_DEF) --lef $(LEF_FILES) --config flow/spares_config.tcl
+
+check-spares-bad-inputs: $(SPARES_FINAL).odb
+	@SPARES_DEF=$(SPARES_FINAL).def SPARES_BAD=$(SPARES)/checks/bad LEF_FILES="$(LEF_FILES)" checks/spares_bad_inputs.sh
+
+# The project's own checks on release 1.2, the spare check among them
+SPARES_CHECK_SETTINGS := CHECKS=$(SPARES)/checks CHECK_STAGE=$(SPARES_FINAL) CHECK_NETLIST=$(SPARES_FINAL).v \
+  SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt CHECK_SYNTH=$(ECO1_SYNTH) CHECK_DESIGN=$(ECO1_SRC)/design.json \
+  CHECK_BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(SPARES_FINAL).def
+
+checks-spares: $(SPARES_FINAL).odb $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"
+
+# Release 1.2 (make signoff): release 1.1's database and the spare stage, the whole sign-off run
+# of the spares' configuration, the hand-off views of its layout with their checks, the project's
+# own checks on that layout with that run's extracted parasitics, and the spare check's damaged
+# copies. Each step runs even after one has failed, and any failure fails the target.
+SPARES_SIGNOFF := $(SIGNOFF)/spares
+SPARES_HANDOFF := HANDOFF=$(SPARES)/handoff HANDOFF_FINAL=$(SPARES_FINAL) LOGS=$(SPARES)/handoff/logs \
+  REPORTS=$(SPARES)/handoff/reports
+
+.PHONY: signoff handoff-spares
+
+# The views of release 1.2 alone, into build/spares/handoff
+handoff-spares: $(SPARES_FINAL).gds
+	@$(MAKE) --no-print-directory handoff $(SPARES_HANDOFF)
+
+signoff: $(SPARES_FINAL).gds
+	@status=0; \
+	signoff run signoff/$(TOP)_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff $(SPARES_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-context $(SPARES_HANDOFF) SIGNOFF_RUN=$(SPARES_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-skew $(SPARES_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory checks-spares SPEF_SS=$(SPARES_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_FF=$(SPARES_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory check-spares-bad-inputs || status=1; \
+	exit $$status
+
+# Lock, design and bench of release 1.2's configuration, which names release 1.1's design
+.PHONY: spares-function
+
+spares-function: $(ECO1_SRC)/design.json
+	signoff run signoff/$(TOP)_spares.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_spares
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its
