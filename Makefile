@@ -333,6 +333,7 @@ SCAN_CHAINS := $(BUILD)/3_1_global_place_scan_chains.txt
 CHECK_SYNTH = $(NETLIST)
 CHECK_DESIGN = $(DESIGN_JSON)
 CHECK_BENCH = tb/voghera_enc_tb.sv
+SCAN_SPARE_PREFIX =
 SPEF_SS ?=
 SPEF_FF ?=
 CHECK_TARGETS := check-window check-skew check-slvt check-utilization check-latency check-x check-scan
@@ -400,7 +401,8 @@ check-x:
 	  checks/reset_x.sh
 
 check-scan:
-	@SIMULATE="$(SIM_CHECK) scan_shift_tb $(SIM_NETLIST)" checks/scan_shift.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
+	@SIMULATE="$(SIM_CHECK) scan_shift_tb $(SIM_NETLIST)" SPARE_PREFIX=$(SCAN_SPARE_PREFIX) \
+	  checks/scan_shift.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
 
 # Each check must fail on a damaged copy of its input, made in $(CHECKS)/bad.
 checks-bad-inputs:
@@ -648,7 +650,7 @@ check-spares-bad-inputs: $(SPARES_FINAL).odb
 # The project's own checks on release 1.2, the spare check among them
 SPARES_CHECK_SETTINGS := CHECKS=$(SPARES)/checks CHECK_STAGE=$(SPARES_FINAL) CHECK_NETLIST=$(SPARES_FINAL).v \
   SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt CHECK_SYNTH=$(ECO1_SYNTH) CHECK_DESIGN=$(ECO1_SRC)/design.json \
-  CHECK_BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(SPARES_FINAL).def
+  CHECK_BENCH=$(ECO1_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(SPARES_FINAL).def SCAN_SPARE_PREFIX=spare_
 
 checks-spares: $(SPARES_FINAL).odb $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"

@@ -37,10 +37,20 @@ case "$lengths" in
   *) fail "$chains cannot be read: $lengths" ;;
 esac
 
-# The record must belong to this netlist: the same scan flops, no more and no fewer.
-mismatch=$(awk '
+# The record must belong to this netlist: the same scan flops, no more and no fewer. Spare
+# flops, named with SPARE_PREFIX where the layout has them, are in no chain and are left out.
+spare=${SPARE_PREFIX:-}
+if [ -n "$spare" ]; then
+  spares=$(awk -v spare="$spare" '$1 ~ /^SDF[HL]x/ && index($2, spare) == 1 { n++ } END { print n + 0 }' "$netlist")
+  echo "scan shift: $spares spare flops named $spare* are in no chain and are left out"
+fi
+mismatch=$(awk -v spare="$spare" '
   FNR == NR {
-    if ($1 ~ /^SDF[HL]x/) { name = $2; sub(/^\\/, "", name); flops[name] = 1; count++ }
+    if ($1 ~ /^SDF[HL]x/) {
+      name = $2; sub(/^\\/, "", name)
+      if (spare != "" && index(name, spare) == 1) next
+      flops[name] = 1; count++
+    }
     next
   }
   {
