@@ -14,7 +14,7 @@ gds = "build/spares/6_final.gds"
 start = "build/eco1/5_5_repair.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "netlist", "clock_tree"]
 except = ["spare_*"]
-reason = "The spare cells and their tie cells serve no function of the release and are all named spare_*. Their inputs are on new tie nets, and each spare flop's clock pin joins a leaf net of the core clock, so those leaves gain sinks."
+reason = "The spare cells and their tie cells serve no function of the release and are all named spare_*. Their inputs and the spare flops' clock pins are on new tie nets of their own group; no release cell, net or clock sink changes."
 
 # SIZE OF THE CHANGE
 # Bounds derived in the run record of release 1.2 (runs/spares.rst).
