@@ -827,6 +827,150 @@ M4, and keep five buffer widths free at that edge for hold repair. The grid
 has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that carry
 power only. Each SRAM's M4 supply pins are crossed by M5 straps.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries groups of spare cells, so that a change
+after the chip's base masks are made can be wired in metal alone. Spare
+cells and their tie cells are the one kind of cell in the block that serves
+no function of the release: their inputs are held at constants and their
+outputs drive nothing, and they stand in the rows only to be rewired later.
+All are named ``spare_gNN_*`` after their group. They are added to the
+routed database of release 1.1 before fill by a stage of their own, with
+every release cell locked, and none is in a scan chain.
+
+The set of one group follows the changes that this block has needed. The
+credit fix after RTL freeze took one two-input AND per head, two in all.
+The ECO of release 1.1 added 639 cells, by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Share
+   * - AND-OR and OR-AND gates (AO, OA, AOI, OAI)
+     - 267
+     - 41.8%
+   * - inverters
+     - 146
+     - 22.8%
+   * - AND2 to AND5
+     - 69
+     - 10.8%
+   * - scan flops
+     - 68
+     - 10.6%
+   * - NAND2
+     - 27
+     - 4.2%
+   * - OR2 to OR4
+     - 23
+     - 3.6%
+   * - buffers
+     - 21
+     - 3.3%
+   * - NOR2
+     - 11
+     - 1.7%
+   * - XOR, XNOR and full adders
+     - 7
+     - 1.1%
+
+That ECO was far beyond what spares can take, but its mix is that of the
+block's control and register logic. A group holds 18 cells that serve a
+change, at x1 or x2 drive and the regular threshold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Reason
+   * - INVx1
+     - 3
+     - low
+     - the most common kind, and the select of a mux
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - high, low
+     - universal gates, for logic that the set lacks
+   * - AND2x2
+     - 2
+     - high
+     - the credit fix took one for each head
+   * - OR2x2, BUFx2
+     - 1 each
+     - low
+     -
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - low
+     - compares, parity and counter bits
+   * - AO21x1, OA21x2
+     - 1 each
+     - low
+     - the AND-OR logic that is 42% of the ECO above
+   * - AO22x1
+     - 1
+     - low
+     - a 2:1 mux with one inverter, since the kit's 7.5-track library has
+       no mux cell
+   * - SDFHx1
+     - 2
+     - low, clock pin too
+     - the rising-edge scan flop of the flow
+
+Against a first set of two NAND2, NOR2 and INV and one each of the others,
+the derivation adds an inverter (the most common kind, and the mux's
+select) and an AND2 (one for each head, as the credit fix needed), and
+takes an AO22x1 for the mux. Three tie cells complete a group, one TIEHIx1
+and two TIELOx1, with at most 16 inputs on one: 21 cells and 8.59 um of row
+(2.32 um2) a group.
+
+Ties. Every input of a spare gate is held by a tie cell of its own group,
+NAND2 and AND2 inputs high and all others low, and outputs are left open.
+Each group thus has both constants near it, and a change can free an input
+and tie it either way in metal alone. The spare flops' D, SI and SE are tied
+low.
+
+Spare flop clocks. Each spare flop's clock pin is tied low with its other
+inputs, so the spare flops are no sinks of the cclk tree and the tree of
+release 1.1 stays as it was, wires included. Joining each spare flop to its
+nearest cclk leaf buffer now, the other choice, was built first: it
+rerouted 36 leaf nets, since a net that gains a pin is routed again whole,
+moved the stream outputs' slack at block level by up to 7 ps, and left the
+timing model's hold arcs on eight stream outputs 5.1 to 6.5 ps more
+optimistic than the block, over the hand-off check's 5 ps. A later change
+that uses a spare flop joins its clock pin to a nearby cclk leaf in metal,
+which adds one sink to that leaf, and its own sign-off judges the leaf's
+skew and slew. The timer lists the tied clock pins as unclocked register
+pins; the flow's final stage allows these, and only these.
+
+Spread. Every placed standard cell of release 1.1 lies within 30 um
+(Manhattan, centre to centre) of every cell of at least one group. The
+groups stand on a grid: two rows at a quarter of the core height (15.66 um)
+from the core's north and south edges, and 16 columns at a pitch of
+19.85 um. The plan keeps 2 um below the bound for the legalizer, and a
+group spans about 2 um about its centre, so half the pitch may be at most
+28 - 15.66 - 2 = 10.3 um: 16 columns. A grid point in a keep-out moves to
+the nearest place 3 um clear of it, and is dropped where it lands within
+half a pitch of a group already placed. A group is then added at each
+release cell that is still out of reach. Keep-outs are the macros' halos
+(whose rows are cut) and their pin channels, the lane capture column (so
+the capture flops' window paths stay as they are) and a 2.16 um strip
+along the core's edges, for the pins' buffers. The scan columns are the
+bands by which the chains are ordered; they cover the whole core and keep
+no sites, and since spares join no chain the chains are unchanged. Each
+cell of a group takes, widest first, the free run of sites nearest the
+group's centre.
+
+Test. The spare flops are in no scan chain, and no spare cell can be
+observed, so their faults are untestable in the chip's test. A change that
+uses a spare flop leaves it out of the chains unless the change also joins
+it, which metal alone can do, since its SI and SE are on tie nets.
+
 Clock structure
 ---------------
 
