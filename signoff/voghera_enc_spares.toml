@@ -17,7 +17,8 @@ except = ["spare_*"]
 reason = "The spare cells and their tie cells serve no function of the release and are all named spare_*. Their inputs and the spare flops' clock pins are on new tie nets of their own group; no release cell, net or clock sink changes."
 
 # SIZE OF THE CHANGE
-# Bounds derived in the run record of release 1.2 (runs/spares.rst).
+# Bounds derived in the run record of release 1.2 (runs/spares.rst): 33 groups of 18 spare cells
+# and 3 tie cells; 99 tie nets and the 45 release nets that the router moved aside for them.
 [[goal]]
 figure = "cells_added"
 max = 693
@@ -32,4 +33,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 240
+max = 144
