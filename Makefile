@@ -603,12 +603,17 @@ $(SPARES_PLAN): $(SPARES_STAMPS)/plan | $(SPARES_REPORTS)
 	@python3 flow/spare_plan.py --def $(ECO1_REPAIRED).def --lef $(LEF_FILES) --config flow/spares_config.tcl \
 	  --out $@ --report $(SPARES_REPORTS)/spare_plan.rpt || { rm -f $@; exit 1; }
 
-$(SPARES_STAMPS)/5_6_spares: FORCE $(ECO1_REPAIRED).odb $(SPARES_PLAN) $(BACK_END) flow/spares_config.tcl flow/spares.tcl | $(SPARES_STAMPS)
+$(SPARES_STAMPS)/5_6_spares: FORCE $(ECO1_REPAIRED).odb $(SPARES_PLAN) $(BACK_END) flow/spares_config.tcl flow/spares.tcl \
+  flow/rerouted_nets.py | $(SPARES_STAMPS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
+# The nets rerouted are counted from the DEF before and after: the new tie nets and the
+# release's nets whose wiring the router changed.
 $(SPARES_PLACED).odb: $(SPARES_STAMPS)/5_6_spares | $(SPARES_LOGS) $(SPARES_REPORTS)
 	$(call run_spares_stage,5_6_spares,$(ECO1_REPAIRED).odb,SPARE_PLAN=$(SPARES_PLAN) $(PNR_RUN) flow/spares.tcl)
 	@grep "^spares:" $(SPARES_LOGS)/5_6_spares.log
+	@python3 flow/rerouted_nets.py --before $(ECO1_REPAIRED).def --after $(SPARES_PLACED).def --new-prefix spare_ \
+	  --report $(SPARES_REPORTS)/5_6_spares_nets.rpt --label spares || { rm -f $@; exit 1; }
 
 $(SPARES_STAMPS)/6_final: FORCE $(SPARES_PLACED).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl | $(SPARES_STAMPS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)

@@ -105,7 +105,7 @@ foreach entry $spare_cells {
 
 # ROUTING
 # Only the tie nets are new; they are routed incrementally, and no wire of the release is
-# taken out.
+# taken out, though the router may move some aside (counted by the Makefile from the DEFs).
 global_connect
 set rerouted [dict size $touched]
 global_route -end_incremental
@@ -147,11 +147,11 @@ foreach name [lsort $resized] {
 }
 foreach name [lsort [dict keys $touched]] {
   if {[$block findNet $name] ne "NULL"} {
-    puts $channel "rerouted $name"
+    puts $channel "tie net $name"
   }
 }
 close $channel
-puts "spares: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, $rerouted nets rerouted"
+puts "spares: [llength $added] cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized, $rerouted tie nets routed"
 
 # CHECKS
 check_legal_placement ${report_prefix}placement_faults.rpt
