@@ -936,8 +936,9 @@ and tie it either way in metal alone. The spare flops' D, SI and SE are tied
 low.
 
 Spare flop clocks. Each spare flop's clock pin is tied low with its other
-inputs, so the spare flops are no sinks of the cclk tree and the tree of
-release 1.1 stays as it was, wires included. Joining each spare flop to its
+inputs, so the spare flops are no sinks of the cclk tree, and the tree of
+release 1.1 keeps its cells, places and sinks; only the wires of three
+gated leaf nets were moved aside by the router for tie nets. Joining each spare flop to its
 nearest cclk leaf buffer now, the other choice, was built first: it
 rerouted 36 leaf nets, since a net that gains a pin is routed again whole,
 moved the stream outputs' slack at block level by up to 7 ps, and left the
