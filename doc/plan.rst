@@ -709,7 +709,7 @@ samples a cycle) sets the transform width.
 Shared wrappers: ``sync_2ff``, ``reset_sync``, ``clock_gate`` (ICG cell
 with test enable) and one wrapper for each SRAM type (``sram_128x64``,
 ``sram_64x28``, ``sram_256x64``). The behavioural models of the three
-macros and of the clock gate cell are our own (rtl/models/), used in
+macros and of the clock gate cell are the project's own (rtl/models/), used in
 simulation only.
 
 Memories

@@ -56,7 +56,7 @@ Layout of the working tree at commit ab24f38 (the same flow scripts), rebuilt fr
 floorplan with ``make gds THREADS=8``; whole sign-off run ``signoff run
 signoff/voghera_enc.toml -j 6`` (SIGNOFF PASS, 29 passed). Before is the whole run of
 ``signoff_final`` on the layout of 86579f2. The SRAM hold figures come from a timing session
-of our own on each final database with that run's extracted SPEF at each corner, and the
+of the project's own on each final database with that run's extracted SPEF at each corner, and the
 cclk figures from ``make checks`` with the same parasitics (after: the clean rebuild of
 2f9f9d8, whose layout is the same).
 

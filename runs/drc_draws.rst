@@ -4,7 +4,7 @@ DRC beyond one draw
 The sign-off command runs the kit's deck on a draw of 47 of the die's 231 windows (a grid of
 33 by 7 windows of 9.75 x 9.57 um), and ``--seed`` draws others. On the layout of the
 clock-structure run (``clock_structure``, the same GDS as the release layout, checked by its
-MD5 sum) we ran the drc check with three further seeds, each in a run of its own::
+MD5 sum) the drc check ran with three further seeds, each in a run of its own::
 
   signoff run signoff/voghera_enc.toml -j 4 --only drc --seed 101 --out build/signoff/drc_seed_101
   signoff run signoff/voghera_enc.toml -j 4 --only drc --seed 202 --out build/signoff/drc_seed_202
@@ -16,7 +16,7 @@ Each took 17 to 18 minutes and passed::
         note: the deck ran on 47 of the die's 231 windows; --seed draws others
         note: 48522 markers lie in 15 rules that stock blocks break too, and are not judged
 
-We placed each window on the grid by the centre of its M1 shapes in the window's GDS that the
+Each window is placed on the grid by the centre of its M1 shapes in the window's GDS that the
 command leaves in its drc folder. Windows are named column.row, from the die's south-west
 corner (column 0 to 32 west to east, row 0 to 6 south to north).
 

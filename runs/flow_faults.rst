@@ -3,8 +3,8 @@ Faults that stop the flow
 
 The flow through placement must stop on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply, and the floorplan check must fail on a
-layout that breaks its targets. We planted one fault of each kind in a copy of the inputs
-and ran the placement stage (``flow/detail_place.tcl``) or the check on it. None of these
+layout that breaks its targets. One fault of each kind was planted in a copy of the inputs,
+and the placement stage (``flow/detail_place.tcl``) or the check ran on it. None of these
 copies is kept.
 
 =============================== ============================================= ======= ============================================================
@@ -19,7 +19,7 @@ unconnected supply              M4 to M5 vias of the Huffman table removed    1 
 The macro check runs at the start of global and detailed placement, ahead of the detailed
 placer, which would otherwise stop first with a less useful message (DPL-0033).
 
-For the floorplan check we edited the placed DEF: tile buffer 0 turned from MY (``FN``) to
+For the floorplan check the placed DEF was edited: tile buffer 0 turned from MY (``FN``) to
 R0 (``N``), and the ``cclk`` pin moved from x = 160.9 um to 40.0 um::
 
   FAIL macros                 u_tile_buffer_0.u_macro is R0, planned MY

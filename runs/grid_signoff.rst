@@ -48,7 +48,7 @@ SRAM grid has no halo now. With the old 0.54 um halo, the rails along the inner 
 tile buffers lay just inside the SRAM grid, where the core's M5 straps stop, and got no via
 up over 21 um (PDN-0257).
 
-We chose the grid by the drop analysis alone, with the sign-off script's layer resistances,
+The grid was chosen by the drop analysis alone, with the sign-off script's layer resistances,
 bumps and instance power, on the routed layout of the first whole run with only its grid
 replaced:
 
@@ -67,7 +67,7 @@ the same, M5 at 1.08 um over the SRAMs          1.76%      1.39%
 Results
 -------
 
-We ran the flow from the floorplan on with this grid and then sign-off's drc, ir, grid,
+The flow ran from the floorplan on with this grid, and then sign-off's drc, ir, grid,
 routing and lvs on the new layout. Global routing ended with no overflow, and the router and
 the ECO stage with no marker. M7 lost 24% of its routing resource to the straps and is 6%
 used. The flow's final timing read +4.0 ps of setup slack and +3.2 ps of hold slack, all

@@ -27,7 +27,7 @@ The M6 pairs start 0.405 um into each 5.4 um pitch and the M8 straps 3.0 um in, 
 1.9 um between an M8 strap and the M6 pair below it. Both stacks are built: M5 to M8 and M6 to
 M9. Their cut pitch is 0.114 um, the wider of the two that the kit's deck asks above M6.
 
-We placed the grid on the same floorplan for each setting:
+The grid was placed on the same floorplan for each setting:
 
 ============================ ============== ========================= =====================
 M6 and M8 offsets (um)       M8 to M6 gap   stacks                    grid

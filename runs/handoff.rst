@@ -169,7 +169,7 @@ its synchronizer 6.9 ps later than on the sign-off's, and the net from ``rebuffe
 ``rebuffer2394`` on the path of tile0_credit has 16.8 ps of wire delay against 22.0 ps. The
 credit limit is 10 ps for that reason. Every other port read as in the release run.
 
-We ran, on the release layout with four threads: ``make handoff``, ``make handoff-context``
+Run on the release layout with four threads: ``make handoff``, ``make handoff-context``
 against the release run, ``make handoff-skew`` and ``make handoff-bad-inputs``. All passed::
 
   handoff: 14 views in build/handoff

@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-We cloned commit 48191ad into a fresh folder beside the project, linked ``build`` to an empty
-folder and ran::
+Commit 48191ad was cloned into a fresh folder beside the project, with ``build`` linked to an
+empty folder, and this was run::
 
   make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
 

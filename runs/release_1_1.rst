@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-We cloned commit 64f7861 into a fresh folder beside the project, linked ``build`` to an empty
-folder and ran, with an empty HOME::
+Commit 64f7861 was cloned into a fresh folder beside the project, with ``build`` linked to an
+empty folder, and this was run with an empty HOME::
 
   make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
 
@@ -119,7 +119,7 @@ the whole command on the commit with that bench.
 Release 1.0 in the same clone
 -----------------------------
 
-After ``make gds`` we ran ``make signoff-base THREADS=8 SIGNOFF_JOBS=8`` in the same clone, on
+After ``make gds``, ``make signoff-base THREADS=8 SIGNOFF_JOBS=8`` ran in the same clone, on
 release 1.0's final layout. It ended with exit code 0 after 2,739 s::
 
   SIGNOFF PASS voghera_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -3,8 +3,8 @@ Whole sign-off run with the credit fix
 
 Commit 86579f2 changed the buffer manager after the RTL freeze, for a failing directed case
 of the core_reset run (a header whose tile starts in the first cycle of a cclk reset lost its
-credit). We rebuilt the layout from synthesis with ``make gds THREADS=8`` (about 5 minutes)
-and ran ``signoff run signoff/voghera_enc.toml -j 6 --record --out build/signoff/full``
+credit). The layout was rebuilt from synthesis with ``make gds THREADS=8`` (about 5 minutes),
+followed by ``signoff run signoff/voghera_enc.toml -j 6 --record --out build/signoff/full``
 (32 minutes), with an empty pending list. The verdict is::
 
   SIGNOFF PASS voghera_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

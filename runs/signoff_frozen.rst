@@ -4,11 +4,11 @@ Whole sign-off run on the frozen RTL
 The first whole run had timed a layout synthesized before the last RTL
 changes (the packer's input register and the reader and palette resets), so
 its rtl check failed on 412 registers, and the functional scan-port delays
-were written against the clock instead of the mean arrival. We froze the
-RTL at c1d20e5, moved the scan-port budgets to ``at_mean_arrival``, rebuilt
-the layout from synthesis with ``make gds THREADS=8`` (about 6 minutes) and
-ran ``signoff run signoff/voghera_enc.toml -j 4 --record --out
-build/signoff/full`` (49 minutes).
+were written against the clock instead of the mean arrival. The
+RTL was then frozen at c1d20e5, the scan-port budgets moved to ``at_mean_arrival``, the
+layout rebuilt from synthesis with ``make gds THREADS=8`` (about 6 minutes), and
+``signoff run signoff/voghera_enc.toml -j 4 --record --out
+build/signoff/full`` ran (49 minutes).
 
 The verdict is ``SIGNOFF FAIL``: 26 checks passed, and ir and drc failed.
 rtl, sdc, slack, clocks, lvs, routing, equiv, gatesim, coverage, mutants,

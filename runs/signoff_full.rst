@@ -1,7 +1,7 @@
 Whole sign-off run
 ==================
 
-We ran ``signoff run signoff/voghera_enc.toml -j 4 --out build/signoff/full`` on the layout
+The run was ``signoff run signoff/voghera_enc.toml -j 4 --out build/signoff/full`` on the layout
 after the routed ECO (``make signoff``). A first run with the default core count was killed
 for memory after 16 minutes, while other jobs shared the machine; with four cores it took
 49 minutes.
@@ -78,7 +78,7 @@ the M6 connections, as it already has above M6. Routed wires and vias have no ma
 
 **IR drop.** The run fed VDD and VSS from one row of bumps each (VDD a quarter of the height
 up, VSS three quarters up), so the far edge of each rail was 45 um from any bump. The worst
-points are at SRAM supply pins on the far side. We then staggered the bumps as above and
+points are at SRAM supply pins on the far side. The bumps were then staggered as above, and the run
 repeated the drop analysis alone on the same layout and power:
 
 =============================================== ========== ==========

@@ -2,8 +2,8 @@ Whole sign-off run with the new power grid
 ==========================================
 
 After the grid change of ``runs/grid_signoff.rst`` (M7 straps, per-layer cut pitches, a
-dense M5 mesh over the SRAMs) we rebuilt the layout from the floorplan with ``make gds
-THREADS=8`` at commit 0853ecf (RTL frozen at c1d20e5) and ran ``signoff run
+dense M5 mesh over the SRAMs) the layout was rebuilt from the floorplan with ``make gds
+THREADS=8`` at commit 0853ecf (RTL frozen at c1d20e5), followed by ``signoff run
 signoff/voghera_enc.toml -j 6 --record --out build/signoff/full`` (35 minutes).
 
 Both earlier failures are gone. The run still ends ``SIGNOFF FAIL``, but only because the

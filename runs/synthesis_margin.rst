@@ -20,7 +20,7 @@ Fix
 ---
 
 Synthesis aims at a core clock 20 ps shorter than the constraints (setup uncertainty 38 ps
-on cclk in its own script only). We also tried a higher synthesis effort, which took five
+on cclk in its own script only). A higher synthesis effort was tried too, which took five
 times as long and gained less. Each variant was placed once.
 
 ==================================== ======= ========== ========== =========== ==========

@@ -1,7 +1,7 @@
 Sign-off timing of the routed layout
 ====================================
 
-We ran ``signoff run signoff/voghera_enc.toml --only slack,electrical,clocks`` on the first
+The run was ``signoff run signoff/voghera_enc.toml --only slack,electrical,clocks`` on the first
 routed GDS and DEF. It extracts the layout afresh and times both modes at SS, TT and FF, one
 corner a session. It took 18 minutes. Electrical passed; two checks failed::
 
