@@ -10,13 +10,60 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-The block is signed off. Release 1.1 is the layout of release 1.0 with a
-functional ECO that adds two dropped-tile counters, and the whole sign-off
-run on that layout ended in SIGNOFF PASS, with the project's own checks
-passing on the same layout with that run's extracted parasitics. The README
-names the commit and the run, and the run records in ``runs/`` hold the
-report lines. The port budgets, the lane and stream protocols and the
-registers are in the interface document (Voghera-ENC interface).
+The block is signed off. Release 1.2 is the layout of release 1.1 with
+groups of spare cells for later metal-only changes, and release 1.1 that of
+release 1.0 with a functional ECO that adds two dropped-tile counters. The
+whole sign-off run on the layout of release 1.2 ended in SIGNOFF PASS, with
+the project's own checks passing on the same layout with that run's
+extracted parasitics. The README names the commit and the run, and the run
+records in ``runs/`` hold the report lines. The port budgets, the lane and
+stream protocols and the registers are in the interface document
+(Voghera-ENC interface).
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, pins, outline, placed cells and clock
+tree of release 1.1. It adds 33 groups of spare cells, 693 cells in all,
+placed on free sites of release 1.1's routed database with every release
+cell locked; the specification gives the set, its spread and its ties
+(Floorplan, Spare cells). Every placed cell of the release lies within
+30 um of a whole group. All spare cells are named ``spare_gNN_*``, their
+inputs and the spare flops' clock pins are on tie nets of their own group,
+and their outputs are open. For the chip this changes:
+
+* the netlist, with the 693 spare and tie cells and 99 tie nets;
+* the GDS, where the spares take sites that fill held in release 1.1;
+* the SPEF, where the router moved the wires of 45 release nets aside for
+  the tie nets, three of them gated cclk leaf nets (runs/spares.rst), and
+  the Liberty models, whose arcs follow;
+* nothing in the LEF or the pin order, which are byte for byte those of
+  release 1.1, and nothing in the hand-off SDC files but the clock arrivals
+  in their header comments.
+
+Using a group. A metal-only change takes the cells it needs from the
+nearest group: it cuts each input it uses from its tie net (a NAND2 or
+AND2 input from the group's TIEHI net, any other input from a TIELO net),
+joins it and the cell's output to the functional nets, and leaves the
+unused cells as they are. A freed input that must stay constant goes to the
+tie net of the level it needs, since every group has both. A spare flop's
+clock pin is tied low: a change that uses the flop joins it to a nearby
+cclk leaf net, which adds one sink to that leaf, and the change's own
+sign-off judges that leaf's skew and slew. The spare flops are in no scan
+chain; a change can join one by its SI and SE, which are on tie nets.
+
+For the chip's test, the spare cells cannot be observed and their inputs
+are constant, so their stuck-at faults are untestable: the ATPG should
+class the faults of the ``spare_*`` instances as untestable rather than
+count them as undetected. The scan chains, their order and their lengths
+are those of release 1.1. The timer lists the 66 spare flops' clock pins as
+unclocked register pins; they clock nothing and need no constraint.
+
+The views of release 1.2 are written from ``build/spares/6_final`` into
+``build/spares/handoff`` (``make handoff-spares``, or ``make signoff``).
+Releases 1.1 and 1.0 stay buildable from the same checkout: ``make
+handoff-eco1`` and ``make signoff-eco1`` write and sign off release 1.1,
+``make handoff`` and ``make signoff-base`` release 1.0.
 
 Release 1.1
 -----------
@@ -45,9 +92,7 @@ path, the two counters and the buffer manager's drop counts, and rerouted
   release 1.0.
 
 The views of release 1.1 are written from ``build/eco1/6_final`` into
-``build/eco1/handoff`` (``make handoff-eco1``, or ``make signoff``). Release
-1.0 stays buildable: ``make gds`` and ``make handoff`` still write its
-layout and views, and ``make signoff-base`` signs it off.
+``build/eco1/handoff`` (``make handoff-eco1``, or ``make signoff-eco1``).
 
 Hand-off views
 --------------
@@ -79,7 +124,8 @@ Hand-off views
 ``make handoff`` writes the views and checks each one. It takes them from
 the layout that ``HANDOFF_FINAL`` names (``build/flow/6_final`` unless
 given), so that the views of another layout, such as an ECO's, come from
-the same targets. ``make signoff`` adds the two checks that need the whole
+the same targets. ``make signoff`` (and ``signoff-eco1`` and
+``signoff-base`` for the earlier releases) adds the two checks that need the whole
 sign-off run or the views in place: the timing model in a chip context,
 and the skew script run from the hand-off folder.
 
@@ -406,7 +452,7 @@ deliver each reset free of glitches. Inside the block the path from each
 reset pin to its synchronizers is bounded to 0.9 ns.
 
 The block handles a reset of any one domain alone, and the four may be
-released in any order. At power-up we suggest this order, which drops no
+released in any order. At power-up this order is advised, since it drops no
 tile:
 
 #. Assert all four resets with the clocks running.
@@ -522,6 +568,8 @@ The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
 instance). In release 1.1 chain 3 holds 2,483 flops, with the 68 flops of
 the ECO, each just ahead of the nearest rising-edge flop of the chain.
+Release 1.2 keeps these chains; its 66 spare flops are in none (Release
+1.2, above).
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
