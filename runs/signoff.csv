@@ -27,3 +27,17 @@ voghera_enc_eco1,setup_slack_ns,0.0222
 voghera_enc_eco1,synth_cells,42110
 voghera_enc_eco1,timed_endpoints,52996
 voghera_enc_eco1,wire_length_um,283462
+voghera_enc_spares,bench_mpixels_per_s,1061.2
+voghera_enc_spares,cell_area_um2,8590.1
+voghera_enc_spares,core_area_um2,19889.5
+voghera_enc_spares,die_area_um2,21550.4
+voghera_enc_spares,excepted_endpoints,909
+voghera_enc_spares,exceptions,21
+voghera_enc_spares,hold_slack_ns,0.009361
+voghera_enc_spares,max_delays_ns,0.9
+voghera_enc_spares,period_ns,0.9009
+voghera_enc_spares,power_mw,46.5134
+voghera_enc_spares,setup_slack_ns,0.022124
+voghera_enc_spares,synth_cells,42110
+voghera_enc_spares,timed_endpoints,52996
+voghera_enc_spares,wire_length_um,284098
