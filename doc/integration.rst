@@ -613,7 +613,11 @@ Open items and estimates
        1.0 four draws judged 124 of the die's 231 windows, with no marker
        in the judged rules (record ``drc_draws``); on release 1.1 five
        draws judged 143 windows, 14 of the 16 that hold the ECO's cells,
-       with no marker (record ``eco1``); the rest were not checked
+       with no marker (record ``eco1``); on release 1.2 the whole
+       run and 17 further draws judged 204 windows, 52 of the 53 that hold
+       spare cells, with no marker; no draw of 54 seeds reaches the other
+       27, most of them over the SRAM macros, and window 31.1, with spare
+       group g14 (record ``spares``); those were not checked
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
@@ -625,5 +629,8 @@ Open items and estimates
        better in context than at block level (above)
    * - mutants 21 and 109
      - survive; no port can see either (record ``mutant_survivors``)
+   * - spare cells in the chip's test
+     - their stuck-at faults are untestable, since their inputs are tied
+       and their outputs open (Release 1.2, above)
    * - throughput, both lanes
      - 1061.2 Mpixel/s in the bench's workload run, against a goal of 1055

@@ -42,6 +42,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release`_              release, whole, PASS    +22.2    0        +9.4      0        0    8,458
 `eco1`_                 ECO, sign-off, whole    +22.2    0        +9.4      0        0    8,514
 `release_1_1`_          release 1.1, whole PASS +22.2    0        +9.4      0        0    8,514
+`spares`_               spares, whole, PASS     +22.1    0        +9.4      0        0    8,590
+`release_1_2`_          release 1.2, whole PASS +22.1    0        +9.4      0        0    8,590
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -66,10 +68,13 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _release: release.rst
 .. _eco1: eco1.rst
 .. _release_1_1: release_1_1.rst
+.. _spares: spares.rst
+.. _release_1_2: release_1_2.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
 trunk, with the power grid and signal wiring hidden) is written by ``make picture`` and
 ``voghera_enc_routed.png`` (all signal and clock wiring) by ``make routed-picture``, both from
 the final DEF of the release 1.0 layout, to which the ECO added 639 cells and from which it
-removed 227.
+removed 227. ``voghera_enc_spares.png`` (the spare groups of release 1.2 among the macros) is
+written by ``make picture-spares`` from the final DEF of release 1.2.

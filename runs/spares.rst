@@ -188,3 +188,55 @@ Own and hand-off checks on release 1.2::
   handoff context FF: PASS
   handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
   handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+
+DRC over the whole die
+----------------------
+
+Each sign-off run judges the kit's deck on a draw of 47 of the die's 231 windows (33 columns
+by 7 rows of 9.75 x 9.57 um), and ``--seed`` picks another draw. On the working build of
+release 1.2, the whole run above judged the default draw, and 17 runs of ``signoff run
+signoff/voghera_enc_spares.toml --only drc --seed N -j 4``, each with its own ``--out``
+(``build/spares/drc_seed_N``), two at a time and 15 to 20 minutes each, judged seeds 59, 40,
+24, 49, 41, 52, 19, 3, 17, 32, 12, 11, 8, 6, 55, 50 and 48. Every one passed its three items,
+with no marker in the judged rules; the 46,126 to 50,407 markers of each draw lie in the 14 to
+16 rules that stock blocks break too, which the command does not judge.
+
+The seeds were chosen from a probe of the window sets of 54 draws (the default, seeds 1 to 32,
+40 to 59 and 101): each draw was started on an earlier build of the same layout (the same
+DEF, md5 ``7d952619...``), the window GDS files that it wrote were read, and the draw was
+stopped before judging. A draw's windows do not depend on the layout: seed 101 drew the same
+windows on releases 1.0 and 1.1. The seeds above are a greedy cover of the union of those 54
+sets, in that order.
+
+``flow/drc_windows.py --die 321.84 66.96 --grid 33 7`` names each judged window column.row
+from the die's south-west corner, by the median centre of its small M1 shapes in the window
+GDS that the run leaves in its drc folder. The windows of each draw, with the number each
+added and the running count::
+
+  default  +47  47  0.4 1.2 4.6 5.3 7.6 8.2 9.0 9.1 9.2 10.3 10.4 11.2 12.0 12.5 13.1 13.3 13.6 14.3 15.4 15.5 16.5 17.3 17.5 18.3 18.6 19.0 19.2 20.1 21.0 21.1 21.5 22.0 22.1 24.6 25.5 25.6 26.5 27.4 27.6 28.3 28.4 28.5 28.6 29.3 29.5 31.2 32.2
+       59  +41  88  0.3 1.3 1.4 3.6 4.1 4.4 4.5 6.3 7.0 7.5 8.0 8.5 9.4 9.5 10.1 10.2 11.4 12.2 12.3 13.3 14.2 14.5 15.1 15.3 16.4 18.0 18.2 18.4 18.6 19.5 20.3 22.1 22.2 23.5 24.5 25.6 27.6 28.0 28.2 28.5 29.1 29.6 30.5 30.6 31.3 31.4 31.5
+       40  +29 117  2.3 3.3 4.2 4.3 4.5 5.3 6.3 7.1 7.2 8.1 9.0 9.2 10.5 11.1 11.3 12.3 12.5 15.2 15.3 15.6 16.3 17.4 18.0 18.1 18.3 18.6 19.5 19.6 20.1 20.3 20.4 20.5 22.0 22.3 24.4 25.2 26.2 26.3 28.1 28.4 29.2 29.3 29.4 30.4 32.2 32.3 32.5
+       24  +23 140  1.1 2.3 5.3 6.1 6.5 7.2 7.3 8.0 8.4 8.5 8.6 9.3 9.5 10.1 10.3 11.0 11.3 11.6 12.6 13.2 14.1 14.3 14.4 15.4 15.5 16.0 18.5 18.6 19.4 20.1 20.3 21.1 21.4 22.1 22.3 23.4 25.0 25.3 25.5 25.6 26.3 26.6 27.5 28.6 29.2 30.6 32.4
+       49  +16 156  3.2 4.0 4.4 5.2 5.3 5.4 8.0 9.1 9.2 9.4 9.5 9.6 10.0 10.2 10.4 11.0 11.3 12.4 13.3 14.0 14.2 14.3 15.1 15.2 15.4 16.2 17.1 17.4 19.5 20.1 21.0 21.1 21.2 21.5 21.6 22.2 24.6 25.1 25.3 26.1 28.3 28.4 29.0 29.1 29.6 32.1 32.4
+       41  +11 167  0.4 2.3 4.2 4.4 4.5 6.4 7.1 7.2 7.3 7.5 8.1 8.2 8.3 9.3 10.3 11.2 12.0 12.3 13.1 13.2 13.4 15.1 15.3 16.1 16.2 17.2 17.4 17.5 18.0 18.3 18.4 20.6 21.1 21.2 21.3 21.5 22.1 22.3 22.5 23.3 25.2 25.4 26.4 29.5 31.4 31.5 32.2
+       52  +8  175  1.0 1.1 1.3 4.0 5.3 5.4 8.1 9.0 9.3 10.3 10.4 11.1 12.1 12.4 12.5 13.3 13.4 13.5 14.3 14.4 14.5 16.4 16.6 17.2 17.4 17.6 18.1 18.4 19.1 19.2 20.3 21.2 21.6 22.3 24.6 25.2 25.5 25.6 26.0 26.3 28.0 28.2 28.5 29.6 31.2 31.6 32.3
+       19  +7  182  0.1 0.2 0.4 1.3 1.6 2.2 3.4 4.4 4.5 5.3 6.1 7.1 8.2 8.5 9.4 9.5 10.0 11.5 11.6 12.3 13.2 13.4 14.3 15.3 15.4 17.1 17.3 17.4 17.5 18.6 19.2 20.2 20.5 21.2 21.4 21.5 21.6 24.6 25.5 26.0 26.2 26.4 26.6 27.5 28.1 28.6 31.5
+        3  +6  188  0.5 3.0 4.4 6.4 7.3 8.0 8.4 8.6 9.0 9.1 9.2 9.5 10.3 10.6 11.1 11.2 12.4 12.5 14.1 14.5 16.4 17.1 17.3 17.6 18.5 19.1 19.2 19.5 20.4 20.6 22.3 22.4 23.1 23.2 23.4 23.5 24.5 24.6 26.1 26.4 26.5 27.6 28.1 28.6 29.4 30.5 32.3
+       17  +4  192  1.2 1.3 2.4 3.2 4.0 4.5 5.3 6.3 7.4 8.3 9.2 10.0 10.2 10.3 10.4 10.5 11.3 12.0 13.2 13.3 13.4 14.2 14.6 16.1 16.2 16.5 17.2 17.5 18.4 18.5 19.2 19.3 19.4 19.5 20.3 20.4 20.5 20.6 21.4 23.5 25.0 25.4 26.3 26.5 29.2 31.4 32.2
+       32  +3  195  1.4 1.5 3.1 4.1 4.3 5.3 6.2 7.1 7.3 7.5 8.0 8.2 8.4 10.1 10.2 11.0 11.4 12.1 12.3 12.5 13.1 14.1 14.2 16.2 16.5 17.1 17.2 17.5 17.6 18.4 18.5 19.4 19.5 21.1 21.4 22.1 24.5 25.4 26.3 27.5 28.0 28.1 28.5 29.3 29.6 30.6 32.3
+       12  +2  197  0.2 1.3 4.0 4.2 5.4 6.3 7.2 7.4 7.6 8.2 9.1 10.2 11.0 12.1 12.5 13.2 13.3 13.6 14.2 14.3 14.4 14.5 15.4 15.6 17.5 18.4 18.6 19.4 20.4 21.3 21.6 22.1 22.2 22.6 24.5 25.4 25.5 25.6 26.4 28.1 28.3 29.0 29.2 29.4 29.6 32.0 32.4
+       11  +2  199  0.4 1.2 1.5 4.0 4.3 5.2 7.2 7.3 7.5 8.2 8.3 9.1 9.5 11.6 12.3 13.2 13.3 14.5 15.0 15.4 17.0 17.2 17.4 17.5 18.0 18.1 18.3 18.4 19.1 19.2 20.3 20.6 21.0 21.1 21.4 21.5 22.1 22.2 22.4 23.4 25.4 28.2 28.5 28.6 30.5 32.3 32.5
+        8  +1  200  0.3 0.5 1.5 2.2 2.4 4.2 4.3 7.2 8.3 8.5 8.6 11.2 11.4 12.2 13.3 13.4 14.1 15.3 15.6 16.0 16.1 16.2 16.3 16.4 16.5 17.1 17.6 18.5 18.6 19.6 20.0 20.1 21.2 21.4 22.0 22.2 22.3 23.2 23.5 24.4 28.3 28.5 28.6 30.5 30.6 31.5 32.2
+        6  +1  201  0.4 1.3 1.4 3.3 3.5 4.2 4.3 5.3 6.2 6.4 8.0 8.1 8.5 9.0 9.1 9.3 9.5 10.1 11.2 12.0 12.1 12.2 13.1 13.2 13.3 15.3 17.4 18.5 18.6 20.2 20.4 20.5 21.1 22.1 23.4 24.5 25.1 26.3 26.4 28.1 29.0 29.6 30.4 30.5 31.4 32.2 32.3
+       55  +1  202  0.0 0.4 1.3 3.1 4.1 4.4 4.6 6.3 6.4 7.4 8.4 8.5 9.1 9.3 9.4 10.1 10.3 11.1 11.2 11.3 12.1 12.4 13.1 13.5 14.3 15.4 16.6 17.4 18.1 18.4 19.4 20.3 20.4 20.6 21.1 22.2 22.4 23.4 25.5 25.6 26.4 28.0 29.5 29.6 31.3 31.5 32.4
+       50  +1  203  0.4 0.5 1.2 1.4 1.6 3.2 4.4 7.1 7.5 8.0 8.1 9.2 9.4 9.5 9.6 10.5 11.3 11.4 12.2 12.4 13.1 14.1 14.4 15.2 16.2 17.1 17.4 18.1 18.4 18.5 20.4 20.5 21.0 22.1 23.0 24.6 25.2 25.3 25.4 25.6 26.3 28.1 28.4 28.6 29.5 32.3 32.4
+       48  +1  204  1.2 4.4 4.5 5.3 5.4 6.3 7.2 8.3 9.1 9.2 9.3 10.5 12.2 12.3 13.1 15.3 16.1 16.2 16.4 16.5 17.1 17.4 18.4 18.5 19.2 19.4 19.5 20.1 20.2 20.3 20.4 21.0 21.3 21.6 22.0 22.1 25.4 25.5 25.6 28.3 29.1 29.5 30.5 30.6 31.4 31.5 32.6
+
+Together the 18 draws judged 204 of the 231 windows. The other 27 were drawn by none of the
+54 probed seeds, and were not checked:
+
+  0.6 2.0 2.1 2.5 2.6 5.0 5.1 5.5 5.6 6.0 6.6 13.0 23.6 24.0 24.1 24.2 24.3 27.0 27.1 27.2
+  27.3 30.0 30.1 30.2 30.3 31.0 31.1
+
+Most of them lie over the SRAM macros and their halos. The spare groups stand in 53 windows, and 52 of them
+were judged; group g14, at (309.8, 17.8) um, lies in window 31.1, which no draw reached.
