@@ -118,5 +118,45 @@ Hand-off and own checks
   checks: all 8 passed
   spares bad inputs: PASS, all 3 damaged copies failed on their item
 
+Release 1.1 in the same clone
+-----------------------------
+
+After the release run, ``make signoff-eco1 THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release``
+ran in the same clone. It built release 1.1's fill, report and GDS from the ECO's database that
+the release run had made, checked the ECO's frozen table, and ended with exit code 0 after
+2,327 s::
+
+  eco1: signoff/voghera_enc_eco1.frozen.toml matches this build
+  PASS  frozen       7 of 7 items passed, 245 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS voghera_enc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  handoff: 14 views in build/eco1/handoff
+  handoff context SS: PASS
+  handoff context FF: PASS
+  handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+  checks: all 7 passed
+
+Release 1.1's final DEF is byte for byte that of its own release run (md5 ``2966c238...``), and
+its record check agreed with its rows in ``runs/signoff.csv``. The hand-off LEF
+(``voghera_enc.lef``) and pin order (``voghera_enc_pins.txt``) of releases 1.1 and 1.2 in this
+clone are the same byte for byte; their stand-alone SDC files differ only in the clock
+arrivals of the header comments, by at most 0.01 ps.
+
+Release 1.0 in the same clone
+-----------------------------
+
+Then ``make gds THREADS=8`` built release 1.0's final layout in the same clone (98 s), with the
+final DEF of its own release run byte for byte (md5 ``9d8e195a...``), and ``make signoff-base
+THREADS=8 SIGNOFF_JOBS=6`` ran its whole sign-off, views and own checks. It ended with exit
+code 0 after 2,147 s::
+
+  SIGNOFF PASS voghera_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  handoff context SS: PASS
+  handoff context FF: PASS
+  handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+  checks: all 7 passed
+
 Not run here: the DRC draws beyond the whole run's own, which ran on the working build of the
 same layout (runs/spares.rst).
