@@ -691,6 +691,100 @@ signoff: $(SPARES_FINAL).gds
 spares-function: $(ECO1_SRC)/design.json
 	signoff run signoff/$(TOP)_spares.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_spares
 
+# ECO 2: LOSSLESS MODE FROM SPARE CELLS
+# Release 1.3 is release 1.2 with a metal-only change. The RTL, model and bench change is a patch
+# applied after release 1.1's to a copy of the sources. The layout change joins spare cells of
+# release 1.2 by metal alone: a routing session reads release 1.2's DEF, makes the connections
+# and routes only the changed nets below the held layers, and their wiring is put into release
+# 1.2's DEF, which then passes the release's final stage and GDS merge.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCH := eco/voghera_enc_eco2.patch
+ECO2_SYNTH := $(ECO2)/synth/1_synth.v
+ECO2_ROUTED := $(ECO2)/5_7_route
+ECO2_CHANGED := $(ECO2)/5_8_eco2
+ECO2_FINAL := $(ECO2)/6_final
+ECO2_LOGS := $(ECO2)/logs
+ECO2_REPORTS := $(ECO2)/reports
+ECO2_STAMPS := $(ECO2)/stamps
+ECO2_PREFIX := eco2_
+ECO2_COPIED := $(ECO1_COPIED) $(sort $(wildcard model/*.py))
+
+.PHONY: eco2-src eco2-synth eco2 eco2-gds
+
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2_SYNTH)
+eco2: $(ECO2_FINAL).odb
+eco2-gds: $(ECO2_FINAL).gds
+
+$(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_STAMPS):
+	@mkdir -p $@
+
+define run_eco2_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(ECO2_REPORTS)/$(1)_ $(3) > $(ECO2_LOGS)/$(1).log 2>&1 \
+	  || { tail -25 $(ECO2_LOGS)/$(1).log; echo "$(1): FAILED, see $(ECO2_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Patched sources, both patches in turn
+$(ECO2_STAMPS)/src: FORCE $(ECO2_COPIED) $(ECO1_PATCH) $(ECO2_PATCH) | $(ECO2_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	@cp --parents $(ECO2_COPIED) $(ECO2_SRC)
+	@patch -s -p1 -d $(ECO2_SRC) < $(ECO1_PATCH) || { echo "eco2: the patch of release 1.1 does not apply"; rm -rf $(ECO2_SRC); exit 1; }
+	@patch -s -p1 -d $(ECO2_SRC) < $(ECO2_PATCH) || { echo "eco2: the patch does not apply"; rm -rf $(ECO2_SRC); exit 1; }
+	@python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [root + f for f in d["files"]]; d["inc"] = [root + f for f in d["inc"]]; \
+	  b = d["bench"]; b["files"] = [root + f for f in b["files"]]; b["inc"] = [root + f for f in b["inc"]]; \
+	  b["data"] = [root + f for f in b["data"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO2_SRC)/
+	@echo "eco2: patched sources in $(ECO2_SRC)"
+
+# Synthesis of the patched RTL, with the release's script and settings. Its netlist is the
+# reference of the change's equivalence check; the layout takes no cell from it.
+$(ECO2_STAMPS)/1_synth: FORCE $(ECO2_STAMPS)/src tools/synth.tcl $(FUNC_SDC) | $(ECO2_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
+
+$(ECO2_SYNTH): $(ECO2_STAMPS)/1_synth $(ECO2_SRC)/design.json | $(ECO2_LOGS) $(ECO2_REPORTS)
+	@mkdir -p $(dir $@)
+	$(call run_eco2_stage,1_synth,,NETLIST=$@ RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_SRC)/design.json)" $(SYNTH_RUN))
+	@grep -h "^cells\|^registers\|^area" $(ECO2_REPORTS)/1_synth_results.rpt | tr '\n' ' '; echo
+
+# Routing session on release 1.2's final DEF
+$(ECO2_STAMPS)/5_7_route: FORCE $(SPARES_FINAL).odb flow/route_config.tcl flow/eco2_config.tcl flow/eco2_route.tcl tools/tools.mk | $(ECO2_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LEF_FILES)
+
+$(ECO2_ROUTED).def: $(ECO2_STAMPS)/5_7_route | $(ECO2_LOGS) $(ECO2_REPORTS)
+	$(call run_eco2_stage,5_7_route,$(SPARES_FINAL).def,$(PNR_RUN) flow/eco2_route.tcl)
+	@grep "^eco2:" $(ECO2_LOGS)/5_7_route.log
+
+# Release 1.2's DEF with the changed nets' wiring put in, and the size of the change
+$(ECO2_STAMPS)/5_8_eco2: FORCE $(ECO2_ROUTED).def flow/eco2_splice.py flow/eco2_load.tcl flow/rerouted_nets.py tools/tools.mk | $(ECO2_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO2_CHANGED).odb: $(ECO2_STAMPS)/5_8_eco2 | $(ECO2_LOGS) $(ECO2_REPORTS)
+	@python3 flow/eco2_splice.py --start $(SPARES_FINAL).def --routed $(ECO2_ROUTED).def \
+	  --nets $(ECO2_REPORTS)/5_7_route_nets.rpt --prefix $(ECO2_PREFIX) --out $(ECO2)/spliced.def
+	$(call run_eco2_stage,5_8_eco2,$(ECO2)/spliced.def,$(PNR_RUN) flow/eco2_load.tcl)
+	@python3 flow/rerouted_nets.py --before $(SPARES_FINAL).def --after $(ECO2_CHANGED).def --new-prefix $(ECO2_PREFIX) \
+	  --report $(ECO2_REPORTS)/5_8_eco2_nets.rpt --label eco2 || { rm -f $@; exit 1; }
+
+$(ECO2_STAMPS)/6_final: FORCE $(ECO2_CHANGED).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl | $(ECO2_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO2_FINAL).odb: $(ECO2_STAMPS)/6_final
+	$(call run_eco2_stage,6_final,$(ECO2_CHANGED).odb,$(PNR_RUN) flow/final.tcl)
+	@cat $(ECO2_REPORTS)/6_final_timing_summary.rpt $(ECO2_REPORTS)/6_final_clocks.rpt
+
+$(ECO2_FINAL).gds: $(ECO2_FINAL).odb flow/merge_gds.py
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO2_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(ECO2_LOGS)/6_gds.log 2>&1 \
+	  || { tail -5 $(ECO2_LOGS)/6_gds.log; echo "gds: FAILED, see $(ECO2_LOGS)/6_gds.log"; exit 1; }
+	@tail -1 $(ECO2_LOGS)/6_gds.log
+
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its
 # .odb, .def, .v and .gds), the flow's final stage unless given. The Liberty and SPEF of a corner

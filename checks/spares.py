@@ -43,6 +43,18 @@ def plan(path):
         float(settings["spare_reach"]), settings["spare_name_prefix"]
 
 
+def change(path, prefix):
+    """Spare cells that a metal-only change connects, from its list of connections."""
+    text = read(path)
+    match = re.search(r"^set (\w+_connections) \{(.*?)^\}", text, re.M | re.S)
+    if not match:
+        fail(f"{path} has no list of connections")
+    words = match.group(2).split()
+    if not words or len(words) % 3:
+        fail(f"the connections in {path} are empty or not in threes")
+    return {words[i] for i in range(0, len(words), 3) if words[i].startswith(prefix)}
+
+
 def lef(paths):
     """Size and input pins (signal and clock) of each master."""
     masters = {}
@@ -54,7 +66,7 @@ def lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "inputs": [], "clock": []}
+                masters[name] = {"size": None, "inputs": [], "clock": [], "outputs": []}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -64,6 +76,8 @@ def lef(paths):
             elif name and pin is not None and words[:2] == ["END", pin["name"]]:
                 if pin.get("DIRECTION") == "INPUT":
                     masters[name]["clock" if pin.get("USE") == "CLOCK" else "inputs"].append(pin["name"])
+                elif pin.get("DIRECTION") == "OUTPUT" and pin.get("USE") not in ("POWER", "GROUND"):
+                    masters[name]["outputs"].append(pin["name"])
                 pin = None
             elif name and words[:2] == ["END", name]:
                 name = None
@@ -118,6 +132,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--change", help="connections of a metal-only change that uses spare cells")
     args = parser.parse_args()
 
     group_set, levels, tie_high, tie_low, reach, prefix = plan(args.config)
@@ -152,6 +167,17 @@ def main():
         elif master == tie_low:
             tie_nets[net] = "lo"
 
+    # A spare cell is in use once its output drives a net. A used cell may keep some inputs tied.
+    used = set()
+    for names in groups.values():
+        for name in names:
+            master = cells[name][0]
+            if master not in (tie_high, tie_low) and any(pins.get((name, pin)) for pin in masters[master]["outputs"]):
+                used.add(name)
+    expected = change(args.change, prefix) if args.change else set()
+    unexpected = sorted(used - expected)
+    unused = sorted(expected - used)
+
     incomplete = []
     untied = []
     for group, names in sorted(groups.items()):
@@ -166,7 +192,7 @@ def main():
                               f"{' and ' if short and missing_ties else ''}{', '.join(missing_ties)}")
         for name in names:
             master = cells[name][0]
-            if master in (tie_high, tie_low):
+            if master in (tie_high, tie_low) or name in used:
                 continue
             for pin in masters[master]["inputs"] + masters[master]["clock"]:
                 net = pins.get((name, pin))
@@ -177,13 +203,18 @@ def main():
                     untied.append(f"{name}/{pin} tied {level}, the plan says {levels[master]}")
 
     # REACH
-    # From each release cell to the farthest cell of each whole group; the nearest such group counts.
-    whole = [g for g in sorted(groups) if not any(i.startswith(g + " ") for i in incomplete)]
+    # From each release cell to the farthest unused cell of each whole group; the nearest such
+    # group counts. A group that a change has drawn on stays whole while its unused cells still
+    # hold every kind of the set.
+    left = {g: [n for n in names if n not in used] for g, names in groups.items()}
+    drawn = sorted(g for g, names in groups.items() if len(left[g]) < len(names))
+    whole = [g for g in sorted(groups) if not any(i.startswith(g + " ") for i in incomplete)
+             and all(any(cells[n][0] == m for n in left[g]) for m in group_set)]
     worst = (-1.0, None, None)
     if whole:
         points = np.array(release)
         far = np.stack([np.max([np.abs(points[:, 0] - sx) + np.abs(points[:, 1] - sy)
-                                for sx, sy in [(cells[n][1], cells[n][2]) for n in groups[g]]], axis=0)
+                                for sx, sy in [(cells[n][1], cells[n][2]) for n in left[g]]], axis=0)
                         for g in whole])
         nearest = far.argmin(axis=0)
         distance = far.min(axis=0)
@@ -193,7 +224,17 @@ def main():
     spare_count = sum(len(names) for names in groups.values())
     print(f"spares: {len(groups)} groups, {len(whole)} whole, {spare_count} spare and tie cells, "
           f"{len(release)} release cells in {args.def_file}")
+    for g in drawn:
+        taken = sorted(set(groups[g]) - set(left[g]))
+        print(f"spares: {g} has {len(taken)} cells in use ({', '.join(n[len(prefix):] for n in taken)}), "
+              f"{'still whole' if g in whole else 'no longer whole'}")
     failed = False
+    if args.change or used:
+        verdict = "FAIL" if unexpected or unused else "PASS"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} spares used: {len(used)} cells in use, {len(expected)} named by the change"
+              + (f", in use but not named: {', '.join(unexpected[:3])}" if unexpected else "")
+              + (f", named but not in use: {', '.join(unused[:3])}" if unused else ""))
     if worst[1] is None:
         print("FAIL spares reach: no whole group")
         failed = True

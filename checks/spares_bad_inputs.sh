@@ -7,6 +7,7 @@ def=${SPARES_DEF:?SPARES_DEF names the layout}
 config=${SPARES_CONFIG:-flow/spares_config.tcl}
 bad=${SPARES_BAD:-build/checks/spares_bad}
 lef=${LEF_FILES:?LEF_FILES names the LEF files}
+change=${SPARES_CHANGE:-}
 mkdir -p "$bad"
 [ -f "$def" ] || { echo "spares bad inputs: $def is missing"; exit 1; }
 missed=""
@@ -16,7 +17,8 @@ expect_failure() {
   name=$1
   item=$2
   log=$bad/$name.log
-  if python3 checks/spares.py --def "$bad/$name.def" --lef $lef --config "$config" > "$log" 2>&1; then
+  if python3 checks/spares.py --def "$bad/$name.def" --lef $lef --config "$config" ${change:+--change "$change"} \
+      > "$log" 2>&1; then
     echo "spares bad inputs: $name passed, see $log"
     missed="$missed $name"
   elif ! grep -q "^FAIL spares $item" "$log"; then
@@ -58,8 +60,17 @@ expect_failure cell_removed complete
 sed 's/( spare_g03_nand2_0 A )//' "$def" > "$bad/input_untied.def"
 expect_failure input_untied tied
 
+copies=3
+
+# With a change, the output of one spare cell that it uses taken off its net
+if [ -n "$change" ]; then
+  sed 's/( spare_g28_and2_0 Y )//' "$def" > "$bad/output_unused.def"
+  expect_failure output_unused used
+  copies=4
+fi
+
 if [ -n "$missed" ]; then
   echo "spares bad inputs: FAIL, passed or failed elsewhere:$missed"
   exit 1
 fi
-echo "spares bad inputs: PASS, all 3 damaged copies failed on their item"
+echo "spares bad inputs: PASS, all $copies damaged copies failed on their item"
