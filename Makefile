@@ -48,7 +48,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
-all: gds handoff handoff-eco1 handoff-spares
+all: gds handoff handoff-eco1 handoff-spares handoff-eco2
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_2_scan.odb
@@ -243,7 +243,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run reports all of them.
 CI := build/ci
-CI_STEPS := model unit function eco1-function spares-function ci-flow equiv early
+CI_STEPS := model unit function eco1-function spares-function eco2-function ci-flow equiv early
 comma := ,
 
 .PHONY: model unit function equiv
@@ -646,8 +646,11 @@ SPARES_CHECK_DEF ?= $(SPARES_FINAL).def
 
 .PHONY: check-spares check-spares-bad-inputs checks-spares
 
+SPARES_CHECK_CHANGE ?=
+
 check-spares:
-	@python3 checks/spares.py --def $(SPARES_CHECK_DEF) --lef $(LEF_FILES) --config flow/spares_config.tcl
+	@python3 checks/spares.py --def $(SPARES_CHECK_DEF) --lef $(LEF_FILES) --config flow/spares_config.tcl \
+	  $(if $(SPARES_CHECK_CHANGE),--change $(SPARES_CHECK_CHANGE))
 
 check-spares-bad-inputs: $(SPARES_FINAL).odb
 	@SPARES_DEF=$(SPARES_FINAL).def SPARES_BAD=$(SPARES)/checks/bad LEF_FILES="$(LEF_FILES)" checks/spares_bad_inputs.sh
@@ -660,21 +663,22 @@ SPARES_CHECK_SETTINGS := CHECKS=$(SPARES)/checks CHECK_STAGE=$(SPARES_FINAL) CHE
 checks-spares: $(SPARES_FINAL).odb $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(SPARES_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"
 
-# Release 1.2 (make signoff): release 1.1's database and the spare stage, the whole sign-off run
-# of the spares' configuration, the hand-off views of its layout with their checks, the project's
-# own checks on that layout with that run's extracted parasitics, and the spare check's damaged
-# copies. Each step runs even after one has failed, and any failure fails the target.
+# Release 1.2 (make signoff-spares): release 1.1's database and the spare stage, the whole
+# sign-off run of the spares' configuration, the hand-off views of its layout with their checks,
+# the project's own checks on that layout with that run's extracted parasitics, and the spare
+# check's damaged copies. Each step runs even after one has failed, and any failure fails the
+# target.
 SPARES_SIGNOFF := $(SIGNOFF)/spares
 SPARES_HANDOFF := HANDOFF=$(SPARES)/handoff HANDOFF_FINAL=$(SPARES_FINAL) LOGS=$(SPARES)/handoff/logs \
   REPORTS=$(SPARES)/handoff/reports
 
-.PHONY: signoff handoff-spares
+.PHONY: signoff-spares handoff-spares
 
 # The views of release 1.2 alone, into build/spares/handoff
 handoff-spares: $(SPARES_FINAL).gds
 	@$(MAKE) --no-print-directory handoff $(SPARES_HANDOFF)
 
-signoff: $(SPARES_FINAL).gds
+signoff-spares: $(SPARES_FINAL).gds
 	@status=0; \
 	signoff run signoff/$(TOP)_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SPARES_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory handoff $(SPARES_HANDOFF) || status=1; \
@@ -784,6 +788,79 @@ $(ECO2_FINAL).gds: $(ECO2_FINAL).odb flow/merge_gds.py
 	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(ECO2_LOGS)/6_gds.log 2>&1 \
 	  || { tail -5 $(ECO2_LOGS)/6_gds.log; echo "gds: FAILED, see $(ECO2_LOGS)/6_gds.log"; exit 1; }
 	@tail -1 $(ECO2_LOGS)/6_gds.log
+
+# Layers of the GDS that differ from release 1.2's, shape by shape in the top cell
+$(ECO2)/gds_layers.rpt: $(ECO2_FINAL).gds $(SPARES_FINAL).gds flow/gds_layers.py
+	@$(PYTHON_EXE) flow/gds_layers.py --before $(SPARES_FINAL).gds --after $(ECO2_FINAL).gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ || { rm -f $@; exit 1; }
+
+.PHONY: eco2-layers
+
+eco2-layers: $(ECO2)/gds_layers.rpt
+	@cat $<
+
+# Picture of the change's nets on release 1.2's floorplan
+ECO2_PICTURE := runs/$(TOP)_eco2.png
+
+.PHONY: picture-eco2
+
+picture-eco2: $(ECO2_PICTURE)
+
+$(ECO2_PICTURE): $(ECO2_FINAL).odb flow/picture_eco2.tcl
+	@DEF=$(ECO2_FINAL).def NETS=$(ECO2_REPORTS)/5_7_route_nets.rpt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture_eco2.tcl > $(ECO2_LOGS)/picture.log 2>&1 || { tail -5 $(ECO2_LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# The project's own checks on release 1.3, the spare check with the change's connections among
+# them, and the spare check's damaged copies of release 1.3
+ECO2_CHECK_SETTINGS := CHECKS=$(ECO2)/checks CHECK_STAGE=$(ECO2_FINAL) CHECK_NETLIST=$(ECO2_FINAL).v \
+  SCAN_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt CHECK_SYNTH=$(ECO2_SYNTH) CHECK_DESIGN=$(ECO2_SRC)/design.json \
+  CHECK_BENCH=$(ECO2_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(ECO2_FINAL).def SCAN_SPARE_PREFIX=spare_ \
+  SPARES_CHECK_CHANGE=flow/eco2_config.tcl
+
+.PHONY: checks-eco2 check-spares-eco2-bad-inputs
+
+checks-eco2: $(ECO2_FINAL).odb $(ECO2_SYNTH) $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(ECO2_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"
+
+check-spares-eco2-bad-inputs: $(ECO2_FINAL).odb
+	@SPARES_DEF=$(ECO2_FINAL).def SPARES_BAD=$(ECO2)/checks/bad LEF_FILES="$(LEF_FILES)" \
+	  SPARES_CHANGE=flow/eco2_config.tcl checks/spares_bad_inputs.sh
+
+# Release 1.3 (make signoff): release 1.2's database and the change's stages, the whole sign-off
+# run of the change's configuration, the hand-off views of its layout with their checks, the
+# project's own checks on that layout with that run's extracted parasitics, the spare check's
+# damaged copies and the list of changed GDS layers. Each step runs even after one has failed,
+# and any failure fails the target.
+ECO2_SIGNOFF := $(SIGNOFF)/eco2
+ECO2_HANDOFF := HANDOFF=$(ECO2)/handoff HANDOFF_FINAL=$(ECO2_FINAL) LOGS=$(ECO2)/handoff/logs \
+  REPORTS=$(ECO2)/handoff/reports
+
+.PHONY: signoff handoff-eco2
+
+# The views of release 1.3 alone, into build/eco2/handoff
+handoff-eco2: $(ECO2_FINAL).gds
+	@$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF)
+
+signoff: $(ECO2_FINAL).gds $(ECO2_SYNTH)
+	@status=0; \
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-context $(ECO2_HANDOFF) SIGNOFF_RUN=$(ECO2_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-skew $(ECO2_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory checks-eco2 SPEF_SS=$(ECO2_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_FF=$(ECO2_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory check-spares-eco2-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory eco2-layers || status=1; \
+	exit $$status
+
+# The patched sources of release 1.3: their unit benches, then lock, design and bench of the
+# change's configuration.
+.PHONY: eco2-function
+
+eco2-function: $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO2_SRC) UNIT=$(CI)/eco2_unit
+	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco2
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its

@@ -29,7 +29,9 @@ for file in $sources $bench_file checks/decision_probe.sv; do
 done
 
 # RUN
-timeout 1200 $SIMULATE +incdir+tests/cases rtl/models/*.sv $sources $bench_file checks/decision_probe.sv \
+includes=$(python3 -c 'import json, sys; print(" ".join("+incdir+" + path for path in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design") ||
+  fail "$design names no bench include folders"
+timeout 1200 $SIMULATE $includes rtl/models/*.sv $sources $bench_file checks/decision_probe.sv \
   +test=workload +period_ns=0.9009 > "$log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "the workload run timed out after 20 minutes, see $log"
