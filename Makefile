@@ -811,6 +811,26 @@ $(ECO2_PICTURE): $(ECO2_FINAL).odb flow/picture_eco2.tcl
 	  openroad -no_init -exit flow/picture_eco2.tcl > $(ECO2_LOGS)/picture.log 2>&1 || { tail -5 $(ECO2_LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 
+# Worst setup and hold path through each changed net, at SS and at FF, each corner in a session
+# of its own with the sign-off run's parasitics
+.PHONY: eco2-paths
+
+eco2-paths: $(ECO2_FINAL).odb | $(ECO2_REPORTS)
+	@failed=0; \
+	for corner in SS FF; do \
+	  case $$corner in \
+	    SS) libs="$(SLOW_LIB_FILES)" ;; \
+	    FF) libs="$(FAST_LIB_FILES)" ;; \
+	  esac; \
+	  log=$(ECO2_REPORTS)/eco2_paths_$$corner.rpt; status=0; \
+	  DESIGN=$(ECO2_FINAL).odb SDC_FILE=$(FUNC_SDC) CORNER=$$corner LIB_FILES="$$libs" \
+	    SPEF_FILE=$(ECO2_SIGNOFF)/parasitics/$$corner.spef NETS=$(ECO2_REPORTS)/5_7_route_nets.rpt \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco2_paths.tcl > $$log 2>&1 || status=$$?; \
+	  grep -E "^(eco2 paths|path) " $$log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^path " $$log; then echo "eco2 paths $$corner: failed, see $$log"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
 # The project's own checks on release 1.3, the spare check with the change's connections among
 # them, and the spare check's damaged copies of release 1.3
 ECO2_CHECK_SETTINGS := CHECKS=$(ECO2)/checks CHECK_STAGE=$(ECO2_FINAL) CHECK_NETLIST=$(ECO2_FINAL).v \
@@ -830,8 +850,8 @@ check-spares-eco2-bad-inputs: $(ECO2_FINAL).odb
 # Release 1.3 (make signoff): release 1.2's database and the change's stages, the whole sign-off
 # run of the change's configuration, the hand-off views of its layout with their checks, the
 # project's own checks on that layout with that run's extracted parasitics, the spare check's
-# damaged copies and the list of changed GDS layers. Each step runs even after one has failed,
-# and any failure fails the target.
+# damaged copies, the list of changed GDS layers and the changed nets' paths. Each step runs
+# even after one has failed, and any failure fails the target.
 ECO2_SIGNOFF := $(SIGNOFF)/eco2
 ECO2_HANDOFF := HANDOFF=$(ECO2)/handoff HANDOFF_FINAL=$(ECO2_FINAL) LOGS=$(ECO2)/handoff/logs \
   REPORTS=$(ECO2)/handoff/reports
@@ -852,6 +872,7 @@ signoff: $(ECO2_FINAL).gds $(ECO2_SYNTH)
 	  SPEF_FF=$(ECO2_SIGNOFF)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory check-spares-eco2-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory eco2-layers || status=1; \
+	$(MAKE) --no-print-directory eco2-paths || status=1; \
 	exit $$status
 
 # The patched sources of release 1.3: their unit benches, then lock, design and bench of the
