@@ -29,8 +29,10 @@ set eco2_connections {
   spare_g32_oa21_0 B   eco1_net_eco1_380_Y
   spare_g32_oa21_0 Y   eco2_read_value
   eco1_381         A   eco2_read_value
+  spare_g32_buf_0  A   eco2_lossless_n
+  spare_g32_buf_0  Y   eco2_lossless_far
   spare_g28_and2_0 A   net3714
-  spare_g28_and2_0 B   eco2_lossless_n
+  spare_g28_and2_0 B   eco2_lossless_far
   spare_g28_and2_0 Y   eco2_packer_over_n
   remap3914        B   eco2_packer_over_n
 }

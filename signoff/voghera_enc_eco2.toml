@@ -18,7 +18,7 @@ except = ["spare_g32_sdf_0"]
 reason = "spare_g32_sdf_0 is the LOSSLESS register. Its clock pin leaves its tie net and joins the nearest cclk leaf, clknet_leaf_27_cclk_tap_4, so the clock tree gains that sink; no clock cell or other sink changes."
 
 # SIZE OF THE CHANGE
-# Bounds derived in the run record of release 1.3 (runs/eco2.rst): 7 new nets, the 8 release
+# Bounds derived in the run record of release 1.3 (runs/eco2.rst): 8 new nets, the 8 release
 # nets that the change cuts or joins, and the 4 tie nets that give up spare inputs.
 [[goal]]
 figure = "cells_added"
@@ -38,4 +38,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 20
