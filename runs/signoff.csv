@@ -27,6 +27,21 @@ voghera_enc_eco1,setup_slack_ns,0.0222
 voghera_enc_eco1,synth_cells,42110
 voghera_enc_eco1,timed_endpoints,52996
 voghera_enc_eco1,wire_length_um,283462
+voghera_enc_eco2,bench_mpixels_per_s,1061.2
+voghera_enc_eco2,bench_mpixels_per_s_lossless,1060.9
+voghera_enc_eco2,cell_area_um2,8590.1
+voghera_enc_eco2,core_area_um2,19889.5
+voghera_enc_eco2,die_area_um2,21550.4
+voghera_enc_eco2,excepted_endpoints,912
+voghera_enc_eco2,exceptions,21
+voghera_enc_eco2,hold_slack_ns,0.009368
+voghera_enc_eco2,max_delays_ns,0.9
+voghera_enc_eco2,period_ns,0.9009
+voghera_enc_eco2,power_mw,47.1473
+voghera_enc_eco2,setup_slack_ns,0.022124
+voghera_enc_eco2,synth_cells,42330
+voghera_enc_eco2,timed_endpoints,52998
+voghera_enc_eco2,wire_length_um,284297
 voghera_enc_spares,bench_mpixels_per_s,1061.2
 voghera_enc_spares,cell_area_um2,8590.1
 voghera_enc_spares,core_area_um2,19889.5
