@@ -10,15 +10,58 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-The block is signed off. Release 1.2 is the layout of release 1.1 with
-groups of spare cells for later metal-only changes, and release 1.1 that of
+The block is signed off. Release 1.3 is the layout of release 1.2 with a
+metal-only change that adds a lossless mode, release 1.2 that of release 1.1
+with groups of spare cells for such changes, and release 1.1 that of
 release 1.0 with a functional ECO that adds two dropped-tile counters. The
-whole sign-off run on the layout of release 1.2 ended in SIGNOFF PASS, with
+whole sign-off run on the layout of release 1.3 ended in SIGNOFF PASS, with
 the project's own checks passing on the same layout with that run's
 extracted parasitics. The README names the commit and the run, and the run
 records in ``runs/`` hold the report lines. The port budgets, the lane and
 stream protocols and the registers are in the interface document
 (Voghera-ENC interface).
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``CTRL.LOSSLESS`` (bit 1 of CTRL at 0x000, read-write,
+cleared by the cclk reset). While it is set, no tile is coded as DCT: image
+tiles go raw and mixed tiles palette or raw, so every tile reaches the
+display bit for bit. The interface document gives the rule and when a write
+takes effect (Lossless mode). Software that never sets the bit sees release
+1.2's behaviour, and ports, pins, tile, credit and stream timing are those
+of release 1.2.
+
+The change uses seven spare gates and one spare flop of groups g32 and g28
+and is wired in metal alone: no cell is added, removed, moved or resized,
+and every base layer, fill included, is that of release 1.2 (the
+specification's Floorplan section, Metal-only change of release 1.3, has
+the map). It reroutes 20 nets on M2 to M4. For the chip this changes:
+
+* the GDS on M1, V1, M2, V2, M3, V3 and M4 only; V4 and every layer above
+  are those of release 1.2, and the cell instances are the same;
+* the netlist, where the eight spare cells leave their tie nets for eight
+  new nets and eight release nets, and the clock leaf
+  ``clknet_leaf_27_cclk_tap_4`` gains the LOSSLESS flop as a sink;
+* the SPEF, for the 20 rerouted nets, and the Liberty models, whose arcs
+  follow;
+* nothing in the LEF or the pin order, which are byte for byte those of
+  release 1.2.
+
+For the chip's test, the scan chains and their lengths are those of
+release 1.2, and the LOSSLESS flop is in none. It is set only by the cclk
+reset in test, and if it is unknown at a capture, the unknown reaches bit
+packer 1's result flops, so the test program resets the block before
+capture or masks those flops. The faults of the flop and its gates cannot
+be tested by scan. The other 65 spare flops' clock pins stay tied, and the
+timer lists them as unclocked register pins.
+
+The views of release 1.3 are written from ``build/eco2/6_final`` into
+``build/eco2/handoff`` (``make handoff-eco2``, or ``make signoff``).
+Releases 1.2, 1.1 and 1.0 stay buildable from the same checkout: ``make
+handoff-spares`` and ``make signoff-spares`` write and sign off release 1.2,
+``make handoff-eco1`` and ``make signoff-eco1`` release 1.1, and ``make
+handoff`` and ``make signoff-base`` release 1.0.
 
 Release 1.2
 -----------
@@ -60,10 +103,7 @@ are those of release 1.1. The timer lists the 66 spare flops' clock pins as
 unclocked register pins; they clock nothing and need no constraint.
 
 The views of release 1.2 are written from ``build/spares/6_final`` into
-``build/spares/handoff`` (``make handoff-spares``, or ``make signoff``).
-Releases 1.1 and 1.0 stay buildable from the same checkout: ``make
-handoff-eco1`` and ``make signoff-eco1`` write and sign off release 1.1,
-``make handoff`` and ``make signoff-base`` release 1.0.
+``build/spares/handoff`` (``make handoff-spares``, or ``make signoff-spares``).
 
 Release 1.1
 -----------
@@ -124,8 +164,8 @@ Hand-off views
 ``make handoff`` writes the views and checks each one. It takes them from
 the layout that ``HANDOFF_FINAL`` names (``build/flow/6_final`` unless
 given), so that the views of another layout, such as an ECO's, come from
-the same targets. ``make signoff`` (and ``signoff-eco1`` and
-``signoff-base`` for the earlier releases) adds the two checks that need the whole
+the same targets. ``make signoff`` (and ``signoff-spares``, ``signoff-eco1``
+and ``signoff-base`` for the earlier releases) adds the two checks that need the whole
 sign-off run or the views in place: the timing model in a chip context,
 and the skew script run from the hand-off folder.
 
@@ -568,8 +608,9 @@ The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
 instance). In release 1.1 chain 3 holds 2,483 flops, with the 68 flops of
 the ECO, each just ahead of the nearest rising-edge flop of the chain.
-Release 1.2 keeps these chains; its 66 spare flops are in none (Release
-1.2, above).
+Releases 1.2 and 1.3 keep these chains. The 66 spare flops of release 1.2
+are in none, and neither is the one that release 1.3 uses as the LOSSLESS
+register (Release 1.3, above).
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain

@@ -183,7 +183,8 @@ Registers
      - CTRL
      - RW
      - 0
-     - 0 ENABLE: tiles may start
+     - 0 ENABLE: tiles may start; 1 LOSSLESS: no tile is coded as DCT
+       (release 1.3)
    * - 0x004
      - STATUS
      - RO
@@ -273,6 +274,27 @@ nothing, the low word held for HUFF_HI included. The tables have no reset
 value and keep their contents through a cclk reset, so software loads both
 before it sets ``CTRL.ENABLE``. Software also writes EDGE before the lanes
 send, because each tile samples it at its first pixel.
+
+Lossless mode
+~~~~~~~~~~~~~
+
+Release 1.3 adds ``CTRL.LOSSLESS`` for screens that must reach the operator
+bit for bit. While it is 1, an image tile goes raw and a mixed tile goes
+palette when its palette payload fits in 6144 bits and raw otherwise. Flat
+and text tiles are coded as before. The class counters, RAW_TILES and the
+header's class and coding fields follow the coding that each tile takes.
+The bit is cleared by the cclk reset, like ``CTRL.ENABLE``, and a write of
+CTRL sets both.
+
+A write takes effect in the cclk cycle after the register file takes the
+access. Each image or mixed tile reads the bit once, near the end of its
+coding (specification, Mode decision). Every tile that starts after the
+write takes the new setting, while a tile that is already coding may take
+either. To switch at a known tile, software clears ``CTRL.ENABLE``, waits
+until ``STATUS.BUSY`` is 0, and then writes ENABLE and LOSSLESS in one write.
+
+With LOSSLESS set, the bench's sustained workload ran at 1060.9 Mpixel/s,
+against 1061.2 at the default setting (run record of release 1.3).
 
 Dropped tiles
 ~~~~~~~~~~~~~

@@ -520,6 +520,20 @@ Let P be the palette payload's length in bits and I the image payload's.
 A coder stops writing a result once it passes 6144 bits, so a result takes
 at most 97 words of staging.
 
+Release 1.3 adds ``CTRL.LOSSLESS``. While it is 1, packer 1 reports every
+result as over raw (6145 bits), whatever its length, and its staging writes
+do not change. The decision above then never takes DCT. An image tile goes
+raw from the copy that its pass put into staging SRAM 0. A mixed tile goes
+palette when P <= 6144 (P <= 6145 always holds against the reported I) and
+raw otherwise, through the usual raw read. Flat and text tiles do not
+change.
+
+A tile reads LOSSLESS in exactly one cclk cycle, the one in which packer 1
+holds the tile's last code in its second register stage. That is the
+second cycle after the Huffman coder presents the last code, and three
+cycles before packer 1 reports the result. Tiles read it in start order,
+and a CTRL write takes effect from the cycle after its access.
+
 Bit packing and staging
 -----------------------
 
@@ -971,6 +985,133 @@ Test. The spare flops are in no scan chain, and no spare cell can be
 observed, so their faults are untestable in the chip's test. A change that
 uses a spare flop leaves it out of the chains unless the change also joins
 it, which metal alone can do, since its SI and SE are on tie nets.
+
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``CTRL.LOSSLESS`` (Mode decision) from the spare cells of
+release 1.2 alone. No cell is added, removed, moved or resized, and every
+base layer, fill included, stays as it is. In gates the change is one
+register and six gates:
+
+* The register is a spare flop clocked by cclk. It has no reset pin, so
+  the synchronous reset and the write of CTRL form its D input, as for
+  ``CTRL.ENABLE``: D = w ? (rst_n & wdata[1]) : q, where w is the existing
+  strobe of the ENABLE flop (the CTRL write, or the reset).
+* Read-back ORs ``control_hit & q`` into bit 1 of the register read value
+  ahead of the read data flop.
+* Bit packer 1's over-raw term (``~total_over`` in gates) is ANDed with
+  the flop's inverted output, so the packer reports over raw while the bit
+  is 1.
+
+Groups. Group g32 (202.7, 7.5 um) lies among the register file's write and
+read logic, 1 to 17 um from every net that the register part joins, and
+takes it all. Group g28 (269.7, 49.2 um) is the nearest to packer 1's
+result stage, 14 um from the gate that it cuts into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Inputs
+     - Output
+   * - g32 SDFHx1 (sdf_0)
+     - LOSSLESS register; SE and SI stay on their tie net
+     - D ``eco2_lossless_next``, CLK ``clknet_leaf_27_cclk_tap_4``
+     - QN ``eco2_lossless_n``
+   * - g32 INVx1 (inv_0)
+     - LOSSLESS
+     - ``eco2_lossless_n``
+     - ``eco2_lossless``
+   * - g32 INVx1 (inv_1)
+     - write data bit 1
+     - ``_00372_`` (QN of ``u_reg_bridge.write_data_q[1]``)
+     - ``eco2_write_data``
+   * - g32 AND2x2 (and2_0)
+     - write value, 0 in reset
+     - ``net2296`` (rst_n), ``eco2_write_data``
+     - ``eco2_write_value``
+   * - g32 AO22x1 (ao22_0)
+     - the register's D mux
+     - ``_41423_`` (w) with ``eco2_write_value``, ``_41424_`` (not w) with
+       ``eco2_lossless``
+     - ``eco2_lossless_next``
+   * - g32 OA21x2 (oa21_0)
+     - read-back
+     - ``eco1_net_eco1_281_Y`` (not ``control_hit``), ``eco2_lossless_n``,
+       ``eco1_net_eco1_380_Y``
+     - ``eco2_read_value``, which takes over the input of ``eco1_381``
+   * - g32 BUFx2 (buf_0)
+     - drives the long net to g28
+     - ``eco2_lossless_n``
+     - ``eco2_lossless_far``
+   * - g28 AND2x2 (and2_0)
+     - forces packer 1's result over raw
+     - ``net3714``, ``eco2_lossless_far``
+     - ``eco2_packer_over_n``, which takes over input B of ``remap3914``
+
+Two release connections are cut: the input of ``eco1_381`` leaves
+``eco1_net_eco1_380_Y`` and input B of ``remap3914`` leaves ``net3714``.
+Six release nets gain a load (``_00372_``, ``net2296``, ``_41423_``,
+``_41424_``, ``eco1_net_eco1_281_Y`` and the clock leaf), and the group's
+tie nets give up the inputs that the change takes.
+
+Nets. A net whose pins change is routed again whole, so the change touches
+20 nets: the 8 new ones, the 8 release nets above and 4 tie nets. It is
+routed on M2 to M4, and every metal and via layer from V4 up is held. Each
+release net that it reroutes lay on M4 or below before, so nothing above M4
+moves. The lengths, and the delays at SS on the extracted wires of release
+1.3's sign-off run (run record of release 1.3), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length
+     - Driver delay, wire delay, far-end slew
+   * - ``eco2_lossless_far``
+     - 110.3 um (61 on M4)
+     - 80.6, 33.5, 174.1 ps
+   * - ``eco2_packer_over_n``
+     - 14.5 um
+     - 48.2, 1.0, 35.6 ps
+   * - ``net3714``
+     - 16.0 um, 1.0 before
+     - 46.1, 1.1, 50.8 ps
+   * - ``eco2_read_value``
+     - 6.1 um
+     - 40.3, 0.4, 21.6 ps
+   * - ``eco2_lossless``, ``eco2_lossless_n``, ``eco2_lossless_next``,
+       ``eco2_write_data``, ``eco2_write_value``
+     - 0.1 to 1.3 um
+     - wire delay under 0.3 ps
+
+The flop's QN first drove the 110 um net itself, and its far end slewed at
+307 ps. The group's buffer now drives it, and the flop sees 45 ps. The
+packer's path gains the AND2 and 30 um of wire, about 50 ps, and keeps
+133.5 ps of setup slack at SS.
+
+Clock. The flop's clock pin joins ``clknet_leaf_27_cclk_tap_4``, the cclk
+leaf whose nearest sink lies 0.8 um from the flop. The leaf is routed again whole with
+its 21 sinks, and the flop counts in the cclk skew and insertion checks.
+
+Scan. The flop joins no chain, although metal could join it through its
+SI and SE. Joining it would lengthen one cclk chain by a flop and change
+the scan vectors of release 1.2, and the chip's test program would have to
+be written again. So the chains and the test program stay as they are. In
+test the register is set only by the cclk reset. A capture that follows
+no reset sees it as unknown, and the unknown reaches packer 1's result
+flops through g28's AND2, so those captures must be masked unless the test
+program resets the block first. The register and its six gates cannot be
+tested by scan. Software reads the bit back through CTRL, which the bench
+checks.
+
+Partly used groups. A group that a change has drawn on counts for the
+reach with its unused cells only, and only while those still hold every
+kind of the set. Group g28 keeps its second AND2 and stays whole. Group g32
+has no AO22 or OA21 left and no longer counts. The reach is then 28.49 um
+(bound 30 um), at a release cell near g32 whose nearest whole group is g10.
 
 Clock structure
 ---------------
