@@ -658,7 +658,22 @@ Open items and estimates
        run and 17 further draws judged 204 windows, 52 of the 53 that hold
        spare cells, with no marker; no draw of 54 seeds reaches the other
        27, most of them over the SRAM macros, and window 31.1, with spare
-       group g14 (record ``spares``); those were not checked
+       group g14 (record ``spares``); those were not checked; on release
+       1.3 six draws judged all 21 windows that hold a used spare cell or a
+       changed wire, with no marker (record ``eco2``)
+   * - timing model in context, release 1.3
+     - ``stream_data[60]``'s hold in the SS model reads 5.2 ps better than
+       at block level, over the context check's 5 ps; the model is release
+       1.2's, and the sign-off's reference register for the stream budgets
+       moved (record ``eco2``)
+   * - the LOSSLESS register in the chip's test
+     - in no scan chain; set only by the cclk reset, and an unknown value
+       reaches bit packer 1's result flops at capture (Release 1.3, above)
+   * - FF hold in the flow's repair
+     - the flow's two-corner sessions drop one FF arc of the RVT XOR2 and
+       XNOR2 cells (STA-1122), so repair saw those paths up to 8.7 ps
+       optimistic; sign-off times every arc, and the worst FF hold through
+       them is 36.1 ps
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
@@ -671,7 +686,7 @@ Open items and estimates
    * - mutants 21 and 109
      - survive; no port can see either (record ``mutant_survivors``)
    * - spare cells in the chip's test
-     - their stuck-at faults are untestable, since their inputs are tied
-       and their outputs open (Release 1.2, above)
+     - the unused ones' stuck-at faults are untestable, since their inputs
+       are tied and their outputs open (Release 1.2, above)
    * - throughput, both lanes
      - 1061.2 Mpixel/s in the bench's workload run, against a goal of 1055

@@ -992,7 +992,7 @@ Metal-only change of release 1.3
 Release 1.3 adds ``CTRL.LOSSLESS`` (Mode decision) from the spare cells of
 release 1.2 alone. No cell is added, removed, moved or resized, and every
 base layer, fill included, stays as it is. In gates the change is one
-register and six gates:
+register and seven gates:
 
 * The register is a spare flop clocked by cclk. It has no reset pin, so
   the synchronous reset and the write of CTRL form its D input, as for
@@ -1103,7 +1103,7 @@ be written again. So the chains and the test program stay as they are. In
 test the register is set only by the cclk reset. A capture that follows
 no reset sees it as unknown, and the unknown reaches packer 1's result
 flops through g28's AND2, so those captures must be masked unless the test
-program resets the block first. The register and its six gates cannot be
+program resets the block first. The register and its seven gates cannot be
 tested by scan. Software reads the bit back through CTRL, which the bench
 checks.
 

@@ -44,6 +44,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_1_1`_          release 1.1, whole PASS +22.2    0        +9.4      0        0    8,514
 `spares`_               spares, whole, PASS     +22.1    0        +9.4      0        0    8,590
 `release_1_2`_          release 1.2, whole PASS +22.1    0        +9.4      0        0    8,590
+`eco2`_                 change, whole, PASS     +22.1    0        +9.4      0        0    8,590
+`release_1_3`_          release 1.3, whole PASS +22.1    0        +9.4      0        0    8,590
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -70,6 +72,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _release_1_1: release_1_1.rst
 .. _spares: spares.rst
 .. _release_1_2: release_1_2.rst
+.. _eco2: eco2.rst
+.. _release_1_3: release_1_3.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
@@ -77,4 +81,6 @@ trunk, with the power grid and signal wiring hidden) is written by ``make pictur
 ``voghera_enc_routed.png`` (all signal and clock wiring) by ``make routed-picture``, both from
 the final DEF of the release 1.0 layout, to which the ECO added 639 cells and from which it
 removed 227. ``voghera_enc_spares.png`` (the spare groups of release 1.2 among the macros) is
-written by ``make picture-spares`` from the final DEF of release 1.2.
+written by ``make picture-spares`` from the final DEF of release 1.2, and ``voghera_enc_eco2.png``
+(the 20 nets of release 1.3's change and the cells on them) by ``make picture-eco2`` from the
+final DEF of release 1.3.
