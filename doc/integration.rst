@@ -45,8 +45,10 @@ the map). It reroutes 20 nets on M2 to M4. For the chip this changes:
   ``clknet_leaf_27_cclk_tap_4`` gains the LOSSLESS flop as a sink;
 * the SPEF, for the 20 rerouted nets, and the Liberty models, whose arcs
   follow;
-* nothing in the LEF or the pin order, which are byte for byte those of
-  release 1.2.
+* nothing in the pin order, which is byte for byte release 1.2's, and
+  nothing in the LEF's content: it holds the same pins and shapes, but its
+  PIN statements come in another order (VDD and VSS first), since release
+  1.3's database is read from DEF.
 
 For the chip's test, the scan chains and their lengths are those of
 release 1.2, and the LOSSLESS flop is in none. It is set only by the cclk
