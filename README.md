@@ -104,9 +104,10 @@ clock tree frozen against release 1.0, and bounds the ECO's size.
 
 ## Earlier releases
 
-Releases 1.0, 1.1 and 1.2 stay buildable from the same checkout, and the
-release run of release 1.3 rebuilt each final DEF byte for byte (release
-1.0 md5 9d8e195a..., 1.1 2966c238..., 1.2 7d952619...). Release 1.0's RTL,
+Releases 1.0, 1.1 and 1.2 stay buildable from the same checkout. In the
+clone of release 1.3's release run, that run rebuilt release 1.2's final
+DEF byte for byte (md5 7d952619...), and `make gds eco1-gds` after it those
+of release 1.0 (9d8e195a...) and release 1.1 (2966c238...). Release 1.0's RTL,
 bench, constraints and layout scripts are unchanged: `make gds` builds it,
 `make handoff` writes its views and `make signoff-base` signs it off.
 `make eco1-gds`, `make handoff-eco1` and `make signoff-eco1` do the same for
