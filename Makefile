@@ -182,8 +182,9 @@ SIGNOFF := build/signoff
 # (the context check against that run, and the lane check from the hand-off folder), then the
 # project's own checks on the same layout with that run's extracted parasitics. Each step runs
 # even after one has failed, and any failure fails the target. SIGNOFF_FLAGS takes --release or
-# --record. make signoff-eco1, for release 1.1, follows the ECO's stages below, and make signoff,
-# for release 1.2, the spare cells' stage.
+# --record. make signoff-eco1, for release 1.1, follows the ECO's stages below, make
+# signoff-spares, for release 1.2, the spare cells' stage, and make signoff, for release 1.3,
+# the metal-only change.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
