@@ -12,10 +12,11 @@ layout the later commits leave unchanged, and from the DRC draws run beside it.
 Function first
 --------------
 
-The gate change was designed on release 1.2's netlist before any routing. The connections of
-``flow/eco2_config.tcl``, applied to a copy of release 1.2's netlist by a throw-away script,
-were proved equal to the patched RTL by the project's equivalence check (EQUIVALENT, exit 0),
-so that the layout took only a change known to be right. The final netlist then passed the
+The gate change was designed on release 1.2's netlist before any routing. Its first
+connections (those of ``flow/eco2_config.tcl`` without the buffer below), applied to a copy
+of release 1.2's netlist by a throw-away script, were proved equal to the patched RTL by the
+project's equivalence check (EQUIVALENT, exit 0), so that the layout took only a change known
+to be right. The final netlist then passed the
 sign-off's equiv check against the resynthesized patched netlist (12,946 of 12,946 registers)
 and its rtl check against the patched RTL.
 
