@@ -48,7 +48,7 @@ include tools/tools.mk
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
-all: gds handoff handoff-eco1 handoff-spares handoff-eco2
+all: gds handoff handoff-eco1 handoff-spares handoff-eco2 handoff-eco3
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/2_2_scan.odb
@@ -183,8 +183,8 @@ SIGNOFF := build/signoff
 # project's own checks on the same layout with that run's extracted parasitics. Each step runs
 # even after one has failed, and any failure fails the target. SIGNOFF_FLAGS takes --release or
 # --record. make signoff-eco1, for release 1.1, follows the ECO's stages below, make
-# signoff-spares, for release 1.2, the spare cells' stage, and make signoff, for release 1.3,
-# the metal-only change.
+# signoff-spares, for release 1.2, the spare cells' stage, make signoff-eco2, for release 1.3,
+# the first metal-only change, and make signoff, for release 1.4, the second.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -759,21 +759,21 @@ $(ECO2_SYNTH): $(ECO2_STAMPS)/1_synth $(ECO2_SRC)/design.json | $(ECO2_LOGS) $(E
 	@grep -h "^cells\|^registers\|^area" $(ECO2_REPORTS)/1_synth_results.rpt | tr '\n' ' '; echo
 
 # Routing session on release 1.2's final DEF
-$(ECO2_STAMPS)/5_7_route: FORCE $(SPARES_FINAL).odb flow/route_config.tcl flow/eco2_config.tcl flow/eco2_route.tcl tools/tools.mk | $(ECO2_STAMPS)
+$(ECO2_STAMPS)/5_7_route: FORCE $(SPARES_FINAL).odb flow/route_config.tcl flow/eco2_config.tcl flow/eco_route.tcl tools/tools.mk | $(ECO2_STAMPS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LEF_FILES)
 
 $(ECO2_ROUTED).def: $(ECO2_STAMPS)/5_7_route | $(ECO2_LOGS) $(ECO2_REPORTS)
-	$(call run_eco2_stage,5_7_route,$(SPARES_FINAL).def,$(PNR_RUN) flow/eco2_route.tcl)
+	$(call run_eco2_stage,5_7_route,$(SPARES_FINAL).def,ECO_CONFIG=flow/eco2_config.tcl $(PNR_RUN) flow/eco_route.tcl)
 	@grep "^eco2:" $(ECO2_LOGS)/5_7_route.log
 
 # Release 1.2's DEF with the changed nets' wiring put in, and the size of the change
-$(ECO2_STAMPS)/5_8_eco2: FORCE $(ECO2_ROUTED).def flow/eco2_splice.py flow/eco2_load.tcl flow/rerouted_nets.py tools/tools.mk | $(ECO2_STAMPS)
+$(ECO2_STAMPS)/5_8_eco2: FORCE $(ECO2_ROUTED).def flow/eco_splice.py flow/eco_load.tcl flow/rerouted_nets.py tools/tools.mk | $(ECO2_STAMPS)
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(ECO2_CHANGED).odb: $(ECO2_STAMPS)/5_8_eco2 | $(ECO2_LOGS) $(ECO2_REPORTS)
-	@python3 flow/eco2_splice.py --start $(SPARES_FINAL).def --routed $(ECO2_ROUTED).def \
-	  --nets $(ECO2_REPORTS)/5_7_route_nets.rpt --prefix $(ECO2_PREFIX) --out $(ECO2)/spliced.def
-	$(call run_eco2_stage,5_8_eco2,$(ECO2)/spliced.def,$(PNR_RUN) flow/eco2_load.tcl)
+	@python3 flow/eco_splice.py --start $(SPARES_FINAL).def --routed $(ECO2_ROUTED).def \
+	  --nets $(ECO2_REPORTS)/5_7_route_nets.rpt --prefix $(ECO2_PREFIX) --out $(ECO2)/spliced.def --label "eco2 splice"
+	$(call run_eco2_stage,5_8_eco2,$(ECO2)/spliced.def,$(PNR_RUN) flow/eco_load.tcl)
 	@python3 flow/rerouted_nets.py --before $(SPARES_FINAL).def --after $(ECO2_CHANGED).def --new-prefix $(ECO2_PREFIX) \
 	  --report $(ECO2_REPORTS)/5_8_eco2_nets.rpt --label eco2 || { rm -f $@; exit 1; }
 
@@ -825,8 +825,8 @@ eco2-paths: $(ECO2_FINAL).odb | $(ECO2_REPORTS)
 	  esac; \
 	  log=$(ECO2_REPORTS)/eco2_paths_$$corner.rpt; status=0; \
 	  DESIGN=$(ECO2_FINAL).odb SDC_FILE=$(FUNC_SDC) CORNER=$$corner LIB_FILES="$$libs" \
-	    SPEF_FILE=$(ECO2_SIGNOFF)/parasitics/$$corner.spef NETS=$(ECO2_REPORTS)/5_7_route_nets.rpt \
-	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco2_paths.tcl > $$log 2>&1 || status=$$?; \
+	    SPEF_FILE=$(ECO2_SIGNOFF)/parasitics/$$corner.spef NETS=$(ECO2_REPORTS)/5_7_route_nets.rpt LABEL="eco2 paths" \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco_paths.tcl > $$log 2>&1 || status=$$?; \
 	  grep -E "^(eco2 paths|path) " $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^path " $$log; then echo "eco2 paths $$corner: failed, see $$log"; failed=1; fi; \
 	done; \
@@ -848,7 +848,7 @@ check-spares-eco2-bad-inputs: $(ECO2_FINAL).odb
 	@SPARES_DEF=$(ECO2_FINAL).def SPARES_BAD=$(ECO2)/checks/bad LEF_FILES="$(LEF_FILES)" \
 	  SPARES_CHANGE=flow/eco2_config.tcl checks/spares_bad_inputs.sh
 
-# Release 1.3 (make signoff): release 1.2's database and the change's stages, the whole sign-off
+# Release 1.3 (make signoff-eco2): release 1.2's database and the change's stages, the whole sign-off
 # run of the change's configuration, the hand-off views of its layout with their checks, the
 # project's own checks on that layout with that run's extracted parasitics, the spare check's
 # damaged copies, the list of changed GDS layers and the changed nets' paths. Each step runs
@@ -857,13 +857,13 @@ ECO2_SIGNOFF := $(SIGNOFF)/eco2
 ECO2_HANDOFF := HANDOFF=$(ECO2)/handoff HANDOFF_FINAL=$(ECO2_FINAL) LOGS=$(ECO2)/handoff/logs \
   REPORTS=$(ECO2)/handoff/reports
 
-.PHONY: signoff handoff-eco2
+.PHONY: signoff-eco2 handoff-eco2
 
 # The views of release 1.3 alone, into build/eco2/handoff
 handoff-eco2: $(ECO2_FINAL).gds
 	@$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF)
 
-signoff: $(ECO2_FINAL).gds $(ECO2_SYNTH)
+signoff-eco2: $(ECO2_FINAL).gds $(ECO2_SYNTH)
 	@status=0; \
 	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF) || status=1; \
@@ -883,6 +883,223 @@ signoff: $(ECO2_FINAL).gds $(ECO2_SYNTH)
 eco2-function: $(ECO2_SRC)/design.json
 	@$(MAKE) --no-print-directory unit UNIT_ROOT=$(ECO2_SRC) UNIT=$(CI)/eco2_unit
 	signoff run signoff/$(TOP)_eco2.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco2
+
+# ECO 3: THE LOSSLESS REGISTER IN A SCAN CHAIN
+# Release 1.4 is release 1.3 with a metal-only change: the LOSSLESS register joins the cclk scan
+# chain that passes nearest it, between two consecutive flops of that chain, and takes its scan
+# enable from the nearest leaf of the scan-enable tree. The RTL is release 1.3's; the patch,
+# applied after release 1.3's, changes the bench. The layout change runs as release 1.3's:
+# a routing session on release 1.3's DEF routes only the changed nets below the held layers,
+# their wiring is put into release 1.3's DEF, and the release's final stage and GDS merge follow.
+ECO3 := build/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_PATCH := eco/voghera_enc_eco3.patch
+ECO3_LOGS := $(ECO3)/logs
+ECO3_REPORTS := $(ECO3)/reports
+ECO3_STAMPS := $(ECO3)/stamps
+ECO3_COPIED := $(ECO2_COPIED)
+ECO3_ROUTED := $(ECO3)/5_7_route
+ECO3_CHANGED := $(ECO3)/5_8_eco3
+ECO3_FINAL := $(ECO3)/6_final
+ECO3_PREFIX := eco3_
+
+.PHONY: eco3-src eco3 eco3-gds
+
+eco3-src: $(ECO3_SRC)/design.json
+eco3: $(ECO3_FINAL).odb
+eco3-gds: $(ECO3_FINAL).gds
+
+$(ECO3_LOGS) $(ECO3_REPORTS) $(ECO3_STAMPS):
+	@mkdir -p $@
+
+define run_eco3_stage
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(ECO3_REPORTS)/$(1)_ $(3) > $(ECO3_LOGS)/$(1).log 2>&1 \
+	  || { tail -25 $(ECO3_LOGS)/$(1).log; echo "$(1): FAILED, see $(ECO3_LOGS)/$(1).log"; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Patched sources, the three patches in turn
+$(ECO3_STAMPS)/src: FORCE $(ECO3_COPIED) $(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) | $(ECO3_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO3_SRC)/design.json: $(ECO3_STAMPS)/src
+	@rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	@cp --parents $(ECO3_COPIED) $(ECO3_SRC)
+	@patch -s -p1 -d $(ECO3_SRC) < $(ECO1_PATCH) || { echo "eco3: the patch of release 1.1 does not apply"; rm -rf $(ECO3_SRC); exit 1; }
+	@patch -s -p1 -d $(ECO3_SRC) < $(ECO2_PATCH) || { echo "eco3: the patch of release 1.3 does not apply"; rm -rf $(ECO3_SRC); exit 1; }
+	@patch -s -p1 -d $(ECO3_SRC) < $(ECO3_PATCH) || { echo "eco3: the patch does not apply"; rm -rf $(ECO3_SRC); exit 1; }
+	@python3 -c 'import json, sys; root = sys.argv[2]; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [root + f for f in d["files"]]; d["inc"] = [root + f for f in d["inc"]]; \
+	  b = d["bench"]; b["files"] = [root + f for f in b["files"]]; b["inc"] = [root + f for f in b["inc"]]; \
+	  b["data"] = [root + f for f in b["data"]]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO3_SRC)/
+	@echo "eco3: patched sources in $(ECO3_SRC)"
+
+# Routing session on release 1.3's final DEF
+$(ECO3_STAMPS)/5_7_route: FORCE $(ECO2_FINAL).odb flow/route_config.tcl flow/eco3_config.tcl flow/eco_route.tcl tools/tools.mk | $(ECO3_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LEF_FILES)
+
+$(ECO3_ROUTED).def: $(ECO3_STAMPS)/5_7_route | $(ECO3_LOGS) $(ECO3_REPORTS)
+	$(call run_eco3_stage,5_7_route,$(ECO2_FINAL).def,ECO_CONFIG=flow/eco3_config.tcl $(PNR_RUN) flow/eco_route.tcl)
+	@grep "^eco3:" $(ECO3_LOGS)/5_7_route.log
+
+# Release 1.3's DEF with the changed nets' wiring put in, and the size of the change
+$(ECO3_STAMPS)/5_8_eco3: FORCE $(ECO3_ROUTED).def flow/eco_splice.py flow/eco_load.tcl flow/rerouted_nets.py tools/tools.mk | $(ECO3_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO3_CHANGED).odb: $(ECO3_STAMPS)/5_8_eco3 | $(ECO3_LOGS) $(ECO3_REPORTS)
+	@python3 flow/eco_splice.py --start $(ECO2_FINAL).def --routed $(ECO3_ROUTED).def \
+	  --nets $(ECO3_REPORTS)/5_7_route_nets.rpt --prefix $(ECO3_PREFIX) --out $(ECO3)/spliced.def --label "eco3 splice"
+	$(call run_eco3_stage,5_8_eco3,$(ECO3)/spliced.def,$(PNR_RUN) flow/eco_load.tcl)
+	@python3 flow/rerouted_nets.py --before $(ECO2_FINAL).def --after $(ECO3_CHANGED).def --new-prefix $(ECO3_PREFIX) \
+	  --report $(ECO3_REPORTS)/5_8_eco3_nets.rpt --label eco3 || { rm -f $@; exit 1; }
+
+$(ECO3_STAMPS)/6_final: FORCE $(ECO3_CHANGED).odb $(BACK_END) flow/final.tcl flow/report_corners.tcl flow/report_timing.tcl flow/report_clocks.tcl | $(ECO3_STAMPS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(ECO3_FINAL).odb: $(ECO3_STAMPS)/6_final
+	$(call run_eco3_stage,6_final,$(ECO3_CHANGED).odb,$(PNR_RUN) flow/final.tcl)
+	@cat $(ECO3_REPORTS)/6_final_timing_summary.rpt $(ECO3_REPORTS)/6_final_clocks.rpt
+
+$(ECO3_FINAL).gds: $(ECO3_FINAL).odb flow/merge_gds.py
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO3_FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ > $(ECO3_LOGS)/6_gds.log 2>&1 \
+	  || { tail -5 $(ECO3_LOGS)/6_gds.log; echo "gds: FAILED, see $(ECO3_LOGS)/6_gds.log"; exit 1; }
+	@tail -1 $(ECO3_LOGS)/6_gds.log
+
+# Layers of the GDS that differ from release 1.3's and from release 1.2's, shape by shape in the
+# top cell
+$(ECO3)/gds_layers.rpt: $(ECO3_FINAL).gds $(ECO2_FINAL).gds flow/gds_layers.py
+	@$(PYTHON_EXE) flow/gds_layers.py --before $(ECO2_FINAL).gds --after $(ECO3_FINAL).gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ || { rm -f $@; exit 1; }
+
+$(ECO3)/gds_layers_1_2.rpt: $(ECO3_FINAL).gds $(SPARES_FINAL).gds flow/gds_layers.py
+	@$(PYTHON_EXE) flow/gds_layers.py --before $(SPARES_FINAL).gds --after $(ECO3_FINAL).gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $@ || { rm -f $@; exit 1; }
+
+.PHONY: eco3-layers
+
+eco3-layers: $(ECO3)/gds_layers.rpt $(ECO3)/gds_layers_1_2.rpt
+	@echo "against release 1.3:"; cat $(ECO3)/gds_layers.rpt
+	@echo "against release 1.2:"; cat $(ECO3)/gds_layers_1_2.rpt
+
+# Picture of the change's nets on release 1.3's floorplan
+ECO3_PICTURE := runs/$(TOP)_eco3.png
+
+.PHONY: picture-eco3
+
+picture-eco3: $(ECO3_PICTURE)
+
+$(ECO3_PICTURE): $(ECO3_FINAL).odb flow/picture_eco2.tcl
+	@DEF=$(ECO3_FINAL).def NETS=$(ECO3_REPORTS)/5_7_route_nets.rpt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture_eco2.tcl > $(ECO3_LOGS)/picture.log 2>&1 || { tail -5 $(ECO3_LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Worst setup and hold path through each changed net, at SS and at FF in both modes, each corner
+# and mode in a session of its own with the sign-off run's parasitics
+.PHONY: eco3-paths
+
+eco3-paths: $(ECO3_FINAL).odb | $(ECO3_REPORTS)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    case $$corner in \
+	      SS) libs="$(SLOW_LIB_FILES)" ;; \
+	      FF) libs="$(FAST_LIB_FILES)" ;; \
+	    esac; \
+	    log=$(ECO3_REPORTS)/eco3_paths_$${mode}_$$corner.rpt; status=0; \
+	    DESIGN=$(ECO3_FINAL).odb SDC_FILE=constraints/$$mode.sdc CORNER=$$corner LIB_FILES="$$libs" \
+	      SPEF_FILE=$(ECO3_SIGNOFF)/parasitics/$$corner.spef NETS=$(ECO3_REPORTS)/5_7_route_nets.rpt LABEL="eco3 paths $$mode" \
+	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco_paths.tcl > $$log 2>&1 || status=$$?; \
+	    grep -E "^(eco3 paths|path) " $$log | sed "s/^path /path $$mode /"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^path " $$log; then echo "eco3 paths $$mode $$corner: failed, see $$log"; failed=1; fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# DRC draws that judge the windows holding the change. A draw's windows do not depend on the
+# layout: the whole run's own draw judges window 21.0 and seed 8 window 20.0 (run record of
+# release 1.4). Each seed runs with its own output folder.
+ECO3_DRC_SEEDS := 8
+
+.PHONY: eco3-drc-seeds
+
+eco3-drc-seeds: $(ECO3_FINAL).gds
+	@failed=0; \
+	for seed in $(ECO3_DRC_SEEDS); do \
+	  signoff run signoff/$(TOP)_eco3.toml --only drc --seed $$seed -j $(THREADS) --out $(ECO3)/drc_seed_$$seed || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# The project's own checks on release 1.4, the spare check with both changes' connections and
+# the scan capture check among them, and the damaged copies of the spare and scan checks
+ECO3_CHAINS := $(ECO3)/scan_chains.txt
+ECO3_CHECK_SETTINGS := CHECKS=$(ECO3)/checks CHECK_STAGE=$(ECO3_FINAL) CHECK_NETLIST=$(ECO3_FINAL).v \
+  SCAN_CHAINS=$(ECO3_CHAINS) CHECK_SYNTH=$(ECO2_SYNTH) CHECK_DESIGN=$(ECO3_SRC)/design.json \
+  CHECK_BENCH=$(ECO3_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(ECO3_FINAL).def SCAN_SPARE_PREFIX=spare_ \
+  SPARES_CHECK_CHANGE="flow/eco2_config.tcl flow/eco3_config.tcl"
+
+.PHONY: checks-eco3 check-spares-eco3-bad-inputs
+
+checks-eco3: $(ECO3_FINAL).odb $(ECO3_CHAINS) $(ECO2_SYNTH) $(ECO3_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(ECO3_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"
+
+check-spares-eco3-bad-inputs: $(ECO3_FINAL).odb
+	@SPARES_DEF=$(ECO3_FINAL).def SPARES_BAD=$(ECO3)/checks/bad LEF_FILES="$(LEF_FILES)" \
+	  SPARES_CHANGE=flow/eco2_config.tcl checks/spares_bad_inputs.sh
+
+# Release 1.4 (make signoff): releases 1.0 to 1.3 and the change's stages, the whole sign-off run
+# of the change's configuration, the hand-off views of its layout with their checks and their
+# damaged copies, release 1.4's LEF against release 1.2's, the project's own checks on that
+# layout with that run's extracted parasitics, the damaged copies of the spare and scan checks,
+# the list of changed GDS layers and the changed nets' paths. Each step runs even after one has
+# failed, and any failure fails the target.
+ECO3_SIGNOFF := $(SIGNOFF)/eco3
+ECO3_HANDOFF := HANDOFF=$(ECO3)/handoff HANDOFF_FINAL=$(ECO3_FINAL) LOGS=$(ECO3)/handoff/logs \
+  REPORTS=$(ECO3)/handoff/reports
+
+.PHONY: signoff handoff-eco3 handoff-lef-eco3
+
+# The views of release 1.4 alone, into build/eco3/handoff
+handoff-eco3: $(ECO3_FINAL).gds
+	@$(MAKE) --no-print-directory handoff $(ECO3_HANDOFF)
+
+# Release 1.4's abstract must be release 1.2's byte for byte: the change moves no pin and no
+# blockage.
+handoff-lef-eco3:
+	@$(MAKE) --no-print-directory $(SPARES)/handoff/$(TOP).lef $(SPARES_HANDOFF)
+	@$(MAKE) --no-print-directory $(ECO3)/handoff/$(TOP).lef $(ECO3_HANDOFF)
+	@if cmp -s $(SPARES)/handoff/$(TOP).lef $(ECO3)/handoff/$(TOP).lef; then \
+	  echo "PASS handoff lef: release 1.4's LEF equals release 1.2's byte for byte"; \
+	else \
+	  diff $(SPARES)/handoff/$(TOP).lef $(ECO3)/handoff/$(TOP).lef | head -20; \
+	  echo "FAIL handoff lef: release 1.4's LEF differs from release 1.2's in $$(diff $(SPARES)/handoff/$(TOP).lef $(ECO3)/handoff/$(TOP).lef | grep -c '^[<>]') lines"; \
+	  exit 1; \
+	fi
+
+signoff: $(ECO3_FINAL).gds $(ECO2_SYNTH) $(ECO3_SRC)/design.json $(ECO3_CHAINS)
+	@status=0; \
+	signoff run signoff/$(TOP)_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff $(ECO3_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-context $(ECO3_HANDOFF) SIGNOFF_RUN=$(ECO3_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-skew $(ECO3_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-bad-inputs $(ECO3_HANDOFF) SIGNOFF_RUN=$(ECO3_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-lef-eco3 || status=1; \
+	$(MAKE) --no-print-directory checks-eco3 SPEF_SS=$(ECO3_SIGNOFF)/parasitics/SS.spef \
+	  SPEF_FF=$(ECO3_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(MAKE) --no-print-directory check-spares-eco3-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory check-scan-eco3-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory eco3-layers || status=1; \
+	$(MAKE) --no-print-directory eco3-paths || status=1; \
+	exit $$status
+
+# Lock, design and bench of release 1.4's configuration. Its patch leaves the unit benches as
+# release 1.3 has them, and eco2-function runs those.
+.PHONY: eco3-function
+
+eco3-function: $(ECO3_SRC)/design.json
+	signoff run signoff/$(TOP)_eco3.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco3
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its

@@ -132,7 +132,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--change", help="connections of a metal-only change that uses spare cells")
+    parser.add_argument("--change", nargs="+", help="connections of each metal-only change that uses spare cells")
     args = parser.parse_args()
 
     group_set, levels, tie_high, tie_low, reach, prefix = plan(args.config)
@@ -174,7 +174,7 @@ def main():
             master = cells[name][0]
             if master not in (tie_high, tie_low) and any(pins.get((name, pin)) for pin in masters[master]["outputs"]):
                 used.add(name)
-    expected = change(args.change, prefix) if args.change else set()
+    expected = set().union(*(change(path, prefix) for path in args.change)) if args.change else set()
     unexpected = sorted(used - expected)
     unused = sorted(expected - used)
 

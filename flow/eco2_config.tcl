@@ -2,13 +2,15 @@
 # The LOSSLESS bit and its gates come from spare groups g32 (beside the register file) and g28
 # (beside bit packer 1's result stage). The map, with each net's length and delay, is derived in
 # the specification's Floorplan section.
-set eco2_prefix eco2_
-set eco2_bottom_layer M2
-set eco2_top_layer M4              ;# every metal and via layer above it is held
+set eco_label eco2
+set eco_start "release 1.2"
+set eco_prefix eco2_
+set eco_bottom_layer M2
+set eco_top_layer M4               ;# every metal and via layer above it is held
 
 # Each line is an instance, its pin and the net that the pin joins. A net with the prefix is
 # new; any other must exist in release 1.2. Every pin leaves the net that it was on.
-set eco2_connections {
+set eco_connections {
   spare_g32_sdf_0  CLK clknet_leaf_27_cclk_tap_4
   spare_g32_sdf_0  D   eco2_lossless_next
   spare_g32_sdf_0  QN  eco2_lossless_n

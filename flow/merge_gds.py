@@ -51,5 +51,9 @@ if len(layout.top_cells()) != 1:
     print(f"gds: {len(layout.top_cells())} top cells after the merge")
     sys.exit(1)
 
-layout.write(args.out)
+# The writer stamps the date into the library and every cell, so it is left out to keep the
+# GDS the same byte for byte from one run to the next.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"gds: {args.out}, {len(used)} cells under {top.name}, {len(missing)} macros without layout")

@@ -1,17 +1,18 @@
 source checks/open_timing.tcl
+set label $::env(LABEL)
 
 # Worst setup and hold path through each net of the change, at this session's corner
 set channel [open $::env(NETS)]
 set nets [split [string trim [read $channel]] "\n"]
 close $channel
 if {![llength $nets]} {
-  error "eco2 paths: no nets in $::env(NETS)"
+  error "$label: no nets in $::env(NETS)"
 }
-puts "eco2 paths $corner: $parasitics, [llength $nets] nets"
+puts "$label $corner: $parasitics, [llength $nets] nets"
 foreach name $nets {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
-    error "eco2 paths: no net $name in $::env(DESIGN)"
+    error "$label: no net $name in $::env(DESIGN)"
   }
   # A clock leaf is judged by the paths that start or end at its registers.
   set sinks [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "is_clock == 1 && direction == input"]]
