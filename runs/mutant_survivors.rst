@@ -87,3 +87,112 @@ Open: the bench checks the early side of the lane release only. The half on the 
 cannot be sent with legal stimulus, since the front end holds no credit then. The exact
 release of the cclk and hclk resets, and of the cclk reset's copies in the lane clocks, is not
 checked, so a mutant of those synchronizers could survive if drawn.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the bench alone. Each survivor breaks a property that the specification
+now states. A buffer's SRAM is enabled only in the cycles of its own reads and writes
+(Voghera-ENC specification, Tile buffers and the schedule), and a classifier reports no class
+between a reset and its first tile (Voghera-ENC specification, Classification). The patch
+adds ``tb/voghera_enc_checks.sv``, which binds two checkers into the design, and
+``tb/run_bench.sh`` builds the bench with it:
+
+- ``tile_buffer_check`` in ``voghera_enc`` compares the ``ce_in`` pin of each of the four
+  tile buffer macros with the tile writers' and the tile reader's requests for that buffer,
+  both ways, in every cclk cycle.
+- ``class_reset_check`` in every ``classifier`` fails when ``class_valid`` is high after a
+  reset (the cclk reset or the lane's) before a last pixel has been taken.
+
+Both stop the run with ``$fatal``. On the unchanged sources all 12 runs pass, in Verilator
+(``tb/run_bench.sh all``) and in the simulator, run with the command line of the project's
+checks on the same files and plusargs.
+
+Planted by hand
+~~~~~~~~~~~~~~~
+
+We ran ``make eco2-src`` and ``make eco3-src`` and planted each mutant in a copy of
+``build/eco3/src`` under ``build/mutants_eco3/``, with the paths in its ``design.json`` made
+relative to the copy so that ``tb/run_bench.sh all`` runs there. Mutant 109 lives in one
+instance only, so ``u_classifier_1`` took the changed reset value through a parameter of the
+copy. Every run failed in both simulators, and with the release 1.3 bench every run of both
+copies passed (``m21_r13``, ``m109_r13``). The first lines from Verilator::
+
+  m21:  %Fatal: voghera_enc_checks.sv:19: Assertion failed in voghera_enc_tb.dut.u_tile_buffer_check.g_buffer[0].enabled_only_to_access: tile buffer 0 enabled at 0.137 ns with no read or write
+  m109: %Fatal: voghera_enc_checks.sv:48: Assertion failed in voghera_enc_tb.dut.u_classifier_1.u_class_reset_check.no_class_before_tile: class reported at 1.038 ns before the first tile after reset
+
+The simulator stopped on the same assertions at 1.038 ns and exited with 1. The same
+inversion on buffers 1, 2 and 3 and the reset value on ``u_classifier_0`` failed in the same
+way (``m21_b1`` to ``m21_b3``, ``m109_c0``). Buffer 2's read select tied to 0 (``m_stuck``)
+fired the other direction::
+
+  %Fatal: voghera_enc_checks.sv:21: Assertion failed in voghera_enc_tb.dut.u_tile_buffer_check.g_buffer[2].enabled_to_access: tile buffer 2 not enabled for its own access at 10592.919 ns
+
+Sign-off mutant check
+~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  signoff run signoff/voghera_enc_eco3.toml -j 4 --only lock,design,bench,mutants --out build/signoff/eco3_mutants
+
+The run needed no layout file. Its draw holds both mutants under their old numbers, and both
+still survive (paths from the project's root)::
+
+  survivor 21 (all): build/eco3/src/rtl/voghera_enc.sv:287: buffer_read_select[0] inverted
+  survivor 109 (control): build/eco3/src/rtl/classifier.sv:214: bit 0 of a constant inverted in 'class_valid_q <= 1'b0;', in the logic of u_classifier_1.class_valid_q
+  all: 29 of 30 caught (96.7%), control: 19 of 20 caught (95%)
+
+The sign-off bench is only ``tb/voghera_enc_tb.sv``, which the patch leaves alone, and the
+sign-off rules keep the checkers out of it. We tried them as a bench file in a private copy
+of the configuration (``build/mutants_eco3/inside.toml``, output in
+``build/mutants_eco3/signoff_inside``). The design check refuses any ``bind`` and any name
+under ``dut``, and the mutant runs simulate the flattened design as Yosys writes it, in which
+no internal net keeps its name and the macros stand as ``\u_tile_buffer_0.u_macro``::
+
+  fail bench/inside: 2 places where the bench reaches inside the design: .../tb/voghera_enc_checks.sv:56 bind voghera_enc, .../tb/voghera_enc_checks.sv:66 bind classifier
+  error run: the bench does not build: %Error: build/mutants_eco3/inside/tb/voghera_enc_checks.sv:62:19: Can't find definition of scope/variable: 'u_tile_buffer_3'
+
+No bench that keeps to those rules can reach either mutant:
+
+- Mutant 21 shows only at the macro pins. The sign-off's way to watch them is a macro model
+  that reads a package of the bench. That model is ``rtl/models/fakeram7_128x64.sv``, named
+  by the sign-off configuration that every release shares, so it is outside a bench-only
+  patch.
+- Mutant 109 reaches neither a port nor a macro pin. An assertion in the RTL would not help
+  either, because the mutant runs drop assertions.
+
+Both stay listed survivors of the sign-off count. The project's own property check runs the
+checkers instead: ``make check-properties`` runs all 12 bench runs of release 1.4 in the
+simulator with ``tb/voghera_enc_checks.sv`` bound in (``checks/bench_properties.sh``), and
+``make check-properties-eco3-bad-inputs`` plants each mutant in a copy of release 1.4's
+sources and must see a checker stop every run of both. CI runs both in ``eco3-function``,
+and ``make signoff`` runs both on release 1.4. The first run of each, in 6 and 5 s::
+
+  PASS bench properties: 12 runs with the tile buffer and classifier checkers
+  PASS bench properties bad inputs: mutant_21 failed in 12 runs: tile buffer 0 enabled at 1.038 ns with no read or write
+  PASS bench properties bad inputs: mutant_109 failed in 12 runs: class reported at 1.038 ns before the first tile after reset
+
+The planted mutant 109 of that check changes the reset value in both classifiers, not in
+``u_classifier_1`` alone.
+
+=============================== ================== ==================
+Figure                          release 1.3 bench  release 1.4 bench
+=============================== ================== ==================
+m21 and m109, 12 runs each      all pass           all fail
+sign-off survivors              21, 109            21, 109
+Verilator, 12 runs, CPU time    4.1 to 4.5 s       4.0 to 4.6 s
+simulator, 12 runs with builds  4.1 to 5.5 s       4.0 to 4.5 s
+sign-off bench simulation time  5.6 s              5.6 s
+=============================== ================== ==================
+
+The two benches ran in turn, three times in each simulator, while
+the layouts were being rebuilt on the same machine, so the spread is load and the checkers
+cost no time that we could measure. The sign-off bench is unchanged.
+
+Open: ``tb/run_bench.sh`` does not run inside a patched copy as made, since the copy's
+``design.json`` names its files from the project's root; the property check above runs from
+the root instead. The bench's fault runs
+(``tb/run_bench.sh faults``) are built without the checkers, because the wrapper in
+``tb/voghera_enc_faults.sv`` has no tile buffers for the binding to reach. The class check
+allows ``class_valid`` from the cycle after the last pixel, one cycle earlier than the class
+can be ready.
