@@ -244,7 +244,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run reports all of them.
 CI := build/ci
-CI_STEPS := model unit function eco1-function spares-function eco2-function ci-flow equiv early
+CI_STEPS := model unit function eco1-function spares-function eco2-function eco3-function ci-flow equiv early
 comma := ,
 
 .PHONY: model unit function equiv
@@ -404,6 +404,25 @@ check-x:
 check-scan:
 	@SIMULATE="$(SIM_CHECK) scan_shift_tb $(SIM_NETLIST)" SPARE_PREFIX=$(SCAN_SPARE_PREFIX) \
 	  checks/scan_shift.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
+
+# Load, one capture and unload of every chain. CAPTURE_FLOP names a flop that a change has joined
+# to a chain; it must be loaded and read by shift and be the source of no unknown at the result
+# flops of the bit packer that it feeds.
+CAPTURE_FLOP =
+CAPTURE_PACKER := u_bit_packer_1
+
+.PHONY: check-capture check-properties
+
+check-capture:
+	@CHECK_BUILD=$(CHECKS)/capture SIMULATE="$(SIM_CHECK) scan_capture_tb $(SIM_NETLIST)" \
+	  CAPTURE_FLOP=$(CAPTURE_FLOP) CAPTURE_PACKER=$(CAPTURE_PACKER) checks/scan_capture.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
+
+# Every bench run with the property checkers that PROPERTY_CHECKERS names bound into the design
+PROPERTY_CHECKERS =
+
+check-properties:
+	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" DESIGN_JSON=$(CHECK_DESIGN) CHECKERS=$(PROPERTY_CHECKERS) \
+	  CHECK_BUILD=$(CHECKS)/properties checks/bench_properties.sh
 
 # Each check must fail on a damaged copy of its input, made in $(CHECKS)/bad.
 checks-bad-inputs:
@@ -1000,6 +1019,8 @@ $(ECO3_PICTURE): $(ECO3_FINAL).odb flow/picture_eco2.tcl
 # and mode in a session of its own with the sign-off run's parasitics
 .PHONY: eco3-paths
 
+ECO3_ENDPOINTS := spare_g32_sdf_0/SI u_reg_file.read_data_q\[5\]$$_DFFE_PP_/SI
+
 eco3-paths: $(ECO3_FINAL).odb | $(ECO3_REPORTS)
 	@failed=0; \
 	for mode in func shift; do \
@@ -1011,8 +1032,8 @@ eco3-paths: $(ECO3_FINAL).odb | $(ECO3_REPORTS)
 	    log=$(ECO3_REPORTS)/eco3_paths_$${mode}_$$corner.rpt; status=0; \
 	    DESIGN=$(ECO3_FINAL).odb SDC_FILE=constraints/$$mode.sdc CORNER=$$corner LIB_FILES="$$libs" \
 	      SPEF_FILE=$(ECO3_SIGNOFF)/parasitics/$$corner.spef NETS=$(ECO3_REPORTS)/5_7_route_nets.rpt LABEL="eco3 paths $$mode" \
-	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco_paths.tcl > $$log 2>&1 || status=$$?; \
-	    grep -E "^(eco3 paths|path) " $$log | sed "s/^path /path $$mode /"; \
+	      ENDPOINTS='$(ECO3_ENDPOINTS)' timeout $(CHECK_TIMEOUT) $(PNR_RUN) flow/eco_paths.tcl > $$log 2>&1 || status=$$?; \
+	    grep -E "^(eco3 paths|path|endpoint) " $$log | sed -E "s/^(path|endpoint) /\1 $$mode /"; \
 	    if [ $$status -ne 0 ] || ! grep -q "^path " $$log; then echo "eco3 paths $$mode $$corner: failed, see $$log"; failed=1; fi; \
 	  done; \
 	done; \
@@ -1032,22 +1053,46 @@ eco3-drc-seeds: $(ECO3_FINAL).gds
 	done; \
 	test $$failed -eq 0
 
-# The project's own checks on release 1.4, the spare check with both changes' connections and
-# the scan capture check among them, and the damaged copies of the spare and scan checks
+# The project's own checks on release 1.4, the spare check with both changes' connections, the
+# scan capture check and the bench's property checkers among them, and the damaged copies of the
+# spare, scan and property checks
+ECO3_SCAN_FLOP := spare_g32_sdf_0
+ECO3_SCAN_AFTER := u_reg_file.read_data_q[7]$$_DFFE_PP_
 ECO3_CHAINS := $(ECO3)/scan_chains.txt
 ECO3_CHECK_SETTINGS := CHECKS=$(ECO3)/checks CHECK_STAGE=$(ECO3_FINAL) CHECK_NETLIST=$(ECO3_FINAL).v \
   SCAN_CHAINS=$(ECO3_CHAINS) CHECK_SYNTH=$(ECO2_SYNTH) CHECK_DESIGN=$(ECO3_SRC)/design.json \
   CHECK_BENCH=$(ECO3_SRC)/tb/voghera_enc_tb.sv SPARES_CHECK_DEF=$(ECO3_FINAL).def SCAN_SPARE_PREFIX=spare_ \
-  SPARES_CHECK_CHANGE="flow/eco2_config.tcl flow/eco3_config.tcl"
+  SPARES_CHECK_CHANGE="flow/eco2_config.tcl flow/eco3_config.tcl" CAPTURE_FLOP=$(ECO3_SCAN_FLOP) \
+  PROPERTY_CHECKERS=$(ECO3_SRC)/tb/voghera_enc_checks.sv
 
-.PHONY: checks-eco3 check-spares-eco3-bad-inputs
+.PHONY: checks-eco3 check-spares-eco3-bad-inputs check-scan-eco3-bad-inputs check-properties-eco3-bad-inputs
 
 checks-eco3: $(ECO3_FINAL).odb $(ECO3_CHAINS) $(ECO2_SYNTH) $(ECO3_SRC)/design.json
-	@$(MAKE) --no-print-directory checks $(ECO3_CHECK_SETTINGS) CHECK_TARGETS="$(CHECK_TARGETS) check-spares"
+	@$(MAKE) --no-print-directory checks $(ECO3_CHECK_SETTINGS) \
+	  CHECK_TARGETS="$(CHECK_TARGETS) check-spares check-capture check-properties"
 
 check-spares-eco3-bad-inputs: $(ECO3_FINAL).odb
 	@SPARES_DEF=$(ECO3_FINAL).def SPARES_BAD=$(ECO3)/checks/bad LEF_FILES="$(LEF_FILES)" \
 	  SPARES_CHANGE=flow/eco2_config.tcl checks/spares_bad_inputs.sh
+
+# Release 1.4's chain record: release 1.3's, with the LOSSLESS register after the flop whose
+# output it now takes as scan input
+$(ECO3_CHAINS): $(ECO1_FUNCTIONAL).odb flow/scan_chain_insert.py
+	@mkdir -p $(dir $@)
+	@python3 flow/scan_chain_insert.py --chains $(ECO1_FUNCTIONAL)_scan_chains.txt --after '$(ECO3_SCAN_AFTER)' \
+	  --insert $(ECO3_SCAN_FLOP) --out $@ || { rm -f $@; exit 1; }
+
+# The scan checks on release 1.4 with the joined flop's link cut, and the capture check on
+# release 1.3, where that flop is in no chain
+check-scan-eco3-bad-inputs: $(ECO3_FINAL).odb $(ECO3_CHAINS) $(ECO2_FINAL).odb
+	@BAD=$(ECO3)/checks/bad_scan SCAN_NETLIST=$(ECO3_FINAL).v SCAN_CHAINS=$(ECO3_CHAINS) SCAN_FLOP=$(ECO3_SCAN_FLOP) \
+	  START_NETLIST=$(ECO2_FINAL).v START_CHAINS=$(ECO1_FUNCTIONAL)_scan_chains.txt SPARE_PREFIX=spare_ \
+	  CAPTURE_PACKER=$(CAPTURE_PACKER) SIM_CHECK="$(SIM_CHECK)" SIM_NETLIST="$(SIM_NETLIST)" checks/scan_bad_inputs.sh
+
+# The property checkers on copies of release 1.4's sources with mutants 21 and 109 planted
+check-properties-eco3-bad-inputs: $(ECO3_SRC)/design.json
+	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" SOURCE_ROOT=$(ECO3_SRC) BAD=$(ECO3)/checks/bad_properties \
+	  checks/bench_properties_bad.sh
 
 # Release 1.4 (make signoff): releases 1.0 to 1.3 and the change's stages, the whole sign-off run
 # of the change's configuration, the hand-off views of its layout with their checks and their
@@ -1090,16 +1135,21 @@ signoff: $(ECO3_FINAL).gds $(ECO2_SYNTH) $(ECO3_SRC)/design.json $(ECO3_CHAINS)
 	  SPEF_FF=$(ECO3_SIGNOFF)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory check-spares-eco3-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory check-scan-eco3-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory check-properties-eco3-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory eco3-layers || status=1; \
 	$(MAKE) --no-print-directory eco3-paths || status=1; \
 	exit $$status
 
-# Lock, design and bench of release 1.4's configuration. Its patch leaves the unit benches as
-# release 1.3 has them, and eco2-function runs those.
+# Lock, design and bench of release 1.4's configuration, and the bench's property checkers on
+# its sources and on the two planted mutants. Its patch leaves the unit benches as release 1.3
+# has them, and eco2-function runs those.
 .PHONY: eco3-function
 
 eco3-function: $(ECO3_SRC)/design.json
 	signoff run signoff/$(TOP)_eco3.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_eco3
+	@$(MAKE) --no-print-directory check-properties CHECK_DESIGN=$(ECO3_SRC)/design.json \
+	  PROPERTY_CHECKERS=$(ECO3_SRC)/tb/voghera_enc_checks.sv CHECKS=$(CI)/eco3_checks
+	@$(MAKE) --no-print-directory check-properties-eco3-bad-inputs
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its

@@ -38,31 +38,40 @@ case "$lengths" in
 esac
 
 # The record must belong to this netlist: the same scan flops, no more and no fewer. Spare
-# flops, named with SPARE_PREFIX where the layout has them, are in no chain and are left out.
+# flops, named with SPARE_PREFIX where the layout has them, count only where the record lists
+# them, since a metal-only change can join one to a chain. The others are left out.
 spare=${SPARE_PREFIX:-}
-if [ -n "$spare" ]; then
-  spares=$(awk -v spare="$spare" '$1 ~ /^SDF[HL]x/ && index($2, spare) == 1 { n++ } END { print n + 0 }' "$netlist")
-  echo "scan shift: $spares spare flops named $spare* are in no chain and are left out"
-fi
-mismatch=$(awk -v spare="$spare" '
+membership=$(awk -v spare="$spare" '
   FNR == NR {
-    if ($1 ~ /^SDF[HL]x/) {
-      name = $2; sub(/^\\/, "", name)
-      if (spare != "" && index(name, spare) == 1) next
-      flops[name] = 1; count++
-    }
+    name = $4; gsub(/^\{|\}$/, "", name); gsub(/\\/, "", name)
+    listed[name] = 1; rows++
     next
   }
-  {
-    name = $4; gsub(/^\{|\}$/, "", name); gsub(/\\/, "", name)
-    if (!(name in flops)) { missing++; if (!example) example = name }
-    rows++
+  $1 ~ /^SDF[HL]x/ {
+    name = $2; sub(/^\\/, "", name)
+    if (spare != "" && index(name, spare) == 1) {
+      if (!(name in listed)) { left++; next }
+      joined++
+    }
+    flops[name] = 1; count++
   }
   END {
-    if (missing) print missing " flops of the record are not scan flops of the netlist, such as " example
-    else if (rows != count) print "the record lists " rows " flops and the netlist has " count " scan flops"
-  }' "$netlist" "$chains")
-[ -z "$mismatch" ] || fail "$mismatch"
+    for (name in listed)
+      if (!(name in flops)) { missing++; if (!example) example = name }
+    if (missing) print "mismatch " missing " flops of the record are not scan flops of the netlist, such as " example
+    else if (rows != count) print "mismatch the record lists " rows " flops and the netlist has " count " scan flops"
+    else print "spares " joined + 0 " " left + 0
+  }' "$chains" "$netlist")
+case "$membership" in
+  "spares "*) ;;
+  "mismatch "*) fail "${membership#mismatch }" ;;
+  *) fail "$netlist cannot be compared with $chains" ;;
+esac
+if [ -n "$spare" ]; then
+  set -- $membership
+  echo "scan shift: spare flops named $spare*: $2 in the record and counted, $3 in no chain and left out"
+fi
+
 cells=$(checks/cell_models.sh) || fail "the cell models cannot be prepared"
 
 # RUN

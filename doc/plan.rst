@@ -178,6 +178,11 @@ Buffers 0 and 1 belong to head 0, buffers 2 and 3 to head 1. The tile
 writer takes the head's free buffer at a header word. When both are free it
 takes the lower one.
 
+A buffer's SRAM is enabled only in the cycles of its own reads and writes,
+and its enable is low in every other cycle, idle cycles included. An enable
+outside these cycles only reads a word that nothing takes, which costs
+power without showing at the ports.
+
 Starting a tile
 ~~~~~~~~~~~~~~~
 
@@ -314,6 +319,10 @@ buffer is released, and its entries above the tile's color count keep older
 values that are never used. The class is ready two cycles after the tile's
 last pixel, and the tile writer marks the tile written in the cycle of that
 pixel.
+
+A classifier reports no class between a reset and its first tile. Its
+class valid stays low while the cclk reset or its own lane's reset is
+asserted, and until the class of the first tile after the reset is ready.
 
 Scan order
 ----------
@@ -1096,22 +1105,92 @@ Clock. The flop's clock pin joins ``clknet_leaf_27_cclk_tap_4``, the cclk
 leaf whose nearest sink lies 0.8 um from the flop. The leaf is routed again whole with
 its 21 sinks, and the flop counts in the cclk skew and insertion checks.
 
-Scan. The flop joins no chain, although metal could join it through its
-SI and SE. Joining it would lengthen one cclk chain by a flop and change
-the scan vectors of release 1.2, and the chip's test program would have to
-be written again. So the chains and the test program stay as they are. In
-test the register is set only by the cclk reset. A capture that follows
-no reset sees it as unknown, and the unknown reaches packer 1's result
-flops through g28's AND2, so those captures must be masked unless the test
-program resets the block first. The register and its seven gates cannot be
-tested by scan. Software reads the bit back through CTRL, which the bench
-checks.
+Scan. In release 1.3 the flop joins no chain, so that the chains and the
+test program of release 1.2 stay as they are. The register is then set in
+test only by the cclk reset, a capture that follows no reset sees it as
+unknown, and the unknown reaches packer 1's result flops through g28's
+AND2. The register and its seven gates cannot be tested by scan. Release
+1.4 joins the flop to a chain in metal (below). Software reads the bit
+back through CTRL, which the bench checks.
 
 Partly used groups. A group that a change has drawn on counts for the
 reach with its unused cells only, and only while those still hold every
 kind of the set. Group g28 keeps its second AND2 and stays whole. Group g32
 has no AO22 or OA21 left and no longer counts. The reach is then 28.49 um
 (bound 30 um), at a release cell near g32 whose nearest whole group is g10.
+
+Metal-only change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 joins the LOSSLESS register (``spare_g32_sdf_0``) to scan
+chain 3 by metal alone. No cell is added, removed, moved or resized, the
+base layers stay as they are, and the RTL is that of release 1.3.
+
+Chain and place. Chain 3 is the cclk chain that passes through group g32.
+Two of its consecutive flops lie next to the register, both on its clock
+leaf ``clknet_leaf_27_cclk_tap_4``: ``u_reg_file.read_data_q[7]`` at
+2.2 um and ``u_reg_file.read_data_q[5]`` at 0.9 um, which follows it in
+the chain. The link between them is cut and the register goes in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.3
+     - Release 1.4
+   * - ``spare_g32_sdf_0`` SI
+     - ``spare_g32_tielo_1_net``
+     - ``_00077_``, the QN of ``read_data_q[7]``
+   * - ``spare_g32_sdf_0`` SE
+     - ``spare_g32_tielo_1_net``
+     - ``net176``, the ``scan_enable`` leaf that serves ``read_data_q[5]``
+   * - ``read_data_q[5]`` SI
+     - ``_00077_``
+     - ``eco2_lossless_n``, the register's QN
+
+``net176`` is the leaf nearest the register, since one of its sinks lies
+0.9 um away, and it carries ``scan_enable`` true, as its 14 other scan
+flops show. The tie net keeps five inputs of the group's second spare flop
+and its AO21.
+
+Nets. The change reroutes 4 nets whole on M2 to M4, and every metal and
+via layer from V4 up is held. Each lay on M4 or below before. Lengths and
+delays on the extracted wires of release 1.4's sign-off run (run record of
+release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Length
+     - Driver delay, wire delay, far-end slew at SS
+     - The same at FF
+   * - ``_00077_``
+     - 3.55 um
+     - 101.4, 0.2, 49.3 ps
+     - 47.8, 0.2, 24.2 ps
+   * - ``eco2_lossless_n``
+     - 2.00 um
+     - 103.8, 0.2, 51.7 ps
+     - 49.2, 0.3, 26.0 ps
+
+``net176`` is 10.29 um long and ``spare_g32_tielo_1_net`` 2.76 um. The
+first is held by case analysis in both modes and the second is a tie net,
+so neither has a timed delay.
+
+Shift timing. The two new links are timed in shift at 10 ns, between
+flops of one leaf. Their hold slack is 68.3 and 69.1 ps at SS and 23.3 and
+24.2 ps at FF (into ``spare_g32_sdf_0`` SI and ``read_data_q[5]`` SI), so
+they need no delay cells, and setup has more than 9.6 ns. ``net176`` gains
+one SE pin (0.9 fF); the ``scan_enable`` tree is held by case analysis in
+both modes and must settle before the next clock pulse, as before.
+
+Test. Chain 3 has 2,484 flops in release 1.4, one more than before, and
+the register now follows ``read_data_q[7]`` in it. Every other chain is
+unchanged. The chip's test program must have its patterns generated again
+for release 1.4's chain record. With the register in a chain, a capture
+that follows no reset no longer sees it as unknown, and its faults and
+those of its seven gates become testable.
 
 Clock structure
 ---------------
@@ -1152,3 +1231,42 @@ Falling-edge capture flops come first in the tclk chains, and no chain
 ends on a synchronizer's first stage. Reset synchronizer flops are left
 off. ASAP7's scan flop has only an inverted output, so the chains invert.
 Clock gates are ICG cells whose test enable is ``scan_enable``.
+
+Chain lengths of each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.0
+     - Releases 1.1 to 1.3
+     - Release 1.4
+   * - 0, 1
+     - 2,415
+     - 2,415
+     - 2,415
+   * - 2, 4
+     - 2,416
+     - 2,416
+     - 2,416
+   * - 3
+     - 2,415
+     - 2,483, with the ECO's 68 flops
+     - 2,484, with the LOSSLESS register
+   * - 5, 6
+     - 327
+     - 327
+     - 327
+   * - 7
+     - 92
+     - 92
+     - 92
+
+The spare flops of release 1.2 join no chain. In release 1.4 the LOSSLESS
+register, the one spare flop in use, joins chain 3 (Floorplan, metal-only
+change of release 1.4).
+
+A capture that follows no reset sees every flop outside the chains as
+unknown: the synchronizer and reset synchronizer flops, which are plain
+flops. The scan capture check of the run record of release 1.4 lists each
+flop that captures an unknown value in such a run, with its source.

@@ -1,0 +1,65 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/.."
+
+bad=${BAD:-build/checks/bad_scan}
+mkdir -p "$bad"
+missed=""
+
+for setting in SCAN_NETLIST SCAN_CHAINS SCAN_FLOP START_NETLIST START_CHAINS SPARE_PREFIX CAPTURE_PACKER \
+               SIM_CHECK SIM_NETLIST; do
+  eval "value=\${$setting:-}"
+  [ -n "$value" ] || { echo "scan bad inputs: $setting is not given"; exit 1; }
+done
+for file in "$SCAN_NETLIST" "$SCAN_CHAINS" "$START_NETLIST" "$START_CHAINS"; do
+  [ -f "$file" ] || { echo "scan bad inputs: $file is missing"; exit 1; }
+done
+
+# Each check must fail on its bad input; its own verdict lines are kept in a log.
+expect_failure() {
+  name=$1
+  shift
+  log=$bad/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "scan bad inputs: $name passed a bad input, see $log"
+    missed="$missed $name"
+  else
+    echo "scan bad inputs: $name failed as it must: $(grep -E '^FAIL' "$log" | head -1)"
+  fi
+}
+
+# NETLIST COPY
+# The link through the joined flop is cut: the flop after it in the record takes its scan input
+# from the net that feeds the joined flop, as before the change.
+following=$(awk -v flop="$SCAN_FLOP" '
+  { name = $4; gsub(/^\{|\}$/, "", name); gsub(/\\/, "", name) }
+  found && $1 == chain { print name; exit }
+  name == flop { found = 1; chain = $1 }' "$SCAN_CHAINS")
+[ -n "$following" ] || { echo "scan bad inputs: $SCAN_FLOP has no successor in $SCAN_CHAINS"; exit 1; }
+awk -v flop="$SCAN_FLOP" -v following="$following" '
+  /^ *[A-Za-z0-9_]+ +[^ (]+ +\(/ { name = $2; sub(/^\\/, "", name) }
+  FNR == NR {
+    if (name == flop && match($0, /\.SI\([^)]*\)/)) feed = substr($0, RSTART + 4, RLENGTH - 5)
+    next
+  }
+  name == following && feed != "" { sub(/\.SI\([^)]*\)/, ".SI(" feed ")") }
+  { print }' "$SCAN_NETLIST" "$SCAN_NETLIST" > "$bad/cut_link.v"
+if cmp -s "$SCAN_NETLIST" "$bad/cut_link.v"; then
+  echo "scan bad inputs: $bad/cut_link.v came out unchanged, so its damage no longer applies"
+  exit 1
+fi
+
+# RUNS
+expect_failure scan_shift env CHECK_BUILD=$bad/scan SIMULATE="$SIM_CHECK scan_shift_tb $SIM_NETLIST" \
+  SPARE_PREFIX="$SPARE_PREFIX" checks/scan_shift.sh "$bad/cut_link.v" "$SCAN_CHAINS"
+expect_failure scan_capture env CHECK_BUILD=$bad/capture SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" \
+  CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" checks/scan_capture.sh "$bad/cut_link.v" "$SCAN_CHAINS"
+expect_failure scan_capture_start env CHECK_BUILD=$bad/capture_start \
+  SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" \
+  checks/scan_capture.sh "$START_NETLIST" "$START_CHAINS"
+
+if [ -n "$missed" ]; then
+  echo "scan bad inputs: FAIL,$missed"
+  exit 1
+fi
+echo "scan bad inputs: PASS, every check failed on its bad input"
