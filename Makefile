@@ -44,6 +44,7 @@ export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS THREADS NETLIST SLOW_LIB_
 export SDC_FILE := $(FUNC_SDC)
 
 include tools/tools.mk
+include tools/views.mk
 
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
@@ -1003,7 +1004,7 @@ eco3-layers: $(ECO3)/gds_layers.rpt $(ECO3)/gds_layers_1_2.rpt
 	@echo "against release 1.3:"; cat $(ECO3)/gds_layers.rpt
 	@echo "against release 1.2:"; cat $(ECO3)/gds_layers_1_2.rpt
 
-# Picture of the change's nets on release 1.3's floorplan
+# Picture of the change's nets on release 1.3's floorplan, round group g32
 ECO3_PICTURE := runs/$(TOP)_eco3.png
 
 .PHONY: picture-eco3
@@ -1011,7 +1012,7 @@ ECO3_PICTURE := runs/$(TOP)_eco3.png
 picture-eco3: $(ECO3_PICTURE)
 
 $(ECO3_PICTURE): $(ECO3_FINAL).odb flow/picture_eco2.tcl
-	@DEF=$(ECO3_FINAL).def NETS=$(ECO3_REPORTS)/5_7_route_nets.rpt IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	@DEF=$(ECO3_FINAL).def NETS=$(ECO3_REPORTS)/5_7_route_nets.rpt AREA="197 2 210 11" IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture_eco2.tcl > $(ECO3_LOGS)/picture.log 2>&1 || { tail -5 $(ECO3_LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 
@@ -1153,19 +1154,20 @@ eco3-function: $(ECO3_SRC)/design.json
 
 # HAND-OFF
 # Views of the final block for the level above, from the layout that HANDOFF_FINAL names (its
-# .odb, .def, .v and .gds), the flow's final stage unless given. The Liberty and SPEF of a corner
-# come from a session of their own, with only that corner's libraries loaded.
+# .odb, .def, .v and .gds), the flow's final stage unless given. The Liberty, SPEF and SDC files
+# of a corner come from sessions of their own, with only that corner's libraries loaded.
 HANDOFF := build/handoff
 HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBS_SS := $(SLOW_LIB_FILES)
 HANDOFF_LIBS_TT := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
+HANDOFF_MODES := func shift
 HANDOFF_SDC := $(HANDOFF)/$(TOP)_views.sdc
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_TIMING) $(HANDOFF)/$(TOP).v \
-  $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_pins.txt \
-  $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl
+  $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl
 
 .PHONY: handoff
 
@@ -1189,15 +1191,17 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_FINAL).gds | $(HANDOFF)
 $(HANDOFF)/$(TOP).v: $(HANDOFF_FINAL).odb | $(HANDOFF)
 	@cp $(HANDOFF_FINAL).v $@
 
-# Each mode's constraints are written out again with the sign-off helper's words resolved on the
-# final layout, with every hand-off corner loaded at once, so that they read without it.
-HANDOFF_MODES := func shift
-HANDOFF_CORNER_ENV = VIEW_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
-  VIEW_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" VIEW_SPEF_$(corner)=$(HANDOFF)/$(TOP)_$(corner).spef)
+# Each mode's constraints are written out again for each corner, with the sign-off helper's words
+# resolved on the final layout with that corner alone loaded, so that they read without it. The
+# helper then picks each budget's reference register at that corner alone, as the sign-off does.
+# A file is named MODE_CORNER, and its session takes the corner's libraries and SPEF.
+handoff_corner_env = VIEW_CORNERS=$(1) VIEW_LIBS_$(1)="$(HANDOFF_LIBS_$(1))" VIEW_SPEF_$(1)=$(HANDOFF)/$(TOP)_$(1).spef
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc): $(HANDOFF)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_FINAL).odb \
-  flow/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_sdc_$*,$(HANDOFF_FINAL).odb,SDC_FILE=$< $(HANDOFF_CORNER_ENV) $(PNR_RUN) flow/handoff_sdc.tcl)
+$(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_FINAL).odb flow/handoff_sdc.tcl \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+  | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_sdc_$*,$(HANDOFF_FINAL).odb,SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc \
+	  $(call handoff_corner_env,$(lastword $(subst _, ,$*))) $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The lane check sources its helper from its own folder.
 $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl: $(HANDOFF)/%.tcl: checks/%.tcl | $(HANDOFF)
@@ -1213,8 +1217,19 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_FINAL).odb flow/handoff_abstract.tcl flow/confi
 $(HANDOFF_SDC): $(FUNC_SDC) | $(HANDOFF)
 	@grep -v -w set_driving_cell $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_$*,$(HANDOFF_FINAL).odb,HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" SDC_FILE=$(HANDOFF_SDC) $(PNR_RUN) flow/handoff.tcl)
+# The SPEF is OpenROAD's extraction of the final DEF, as the sign-off's is, because the router's
+# own extraction put some port paths up to 7 ps away from the sign-off. The router writes the
+# model from it, with the timer settings for views that the tools name (PNR_VIEW_SETUP).
+HANDOFF_EXTRACT_RUN := openroad -no_init -no_splash -exit
+
+$(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FINAL).odb flow/handoff.tcl | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_spef_$*,$(HANDOFF_FINAL).def,HANDOFF_STEP=parasitics HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  $(HANDOFF_EXTRACT_RUN) flow/handoff.tcl)
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl \
+  $(PNR_VIEW_SETUP) | $(HANDOFF) $(LOGS)
+	$(call run_stage,handoff_$*,$(HANDOFF_FINAL).odb,HANDOFF_STEP=model HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  SPEF_FILE=$< SDC_FILE=$(HANDOFF_SDC) TIMER_SETUP=$(PNR_VIEW_SETUP) $(PNR_RUN) flow/handoff.tcl)
 
 # Pin order
 # One line a signal pin, with its edge and its place along it in um, each edge read from its
@@ -1290,7 +1305,7 @@ SKEW_LANES := LANE_PORTS="chip_lane%d_data* chip_lane%d_ctrl*" LANE_CLOCK="fwd_c
 $(SKEW_WRAPPER_SPEF): $(SKEW_WRAPPER).v $(SKEW_WRAPPER)_spef.py $(HANDOFF)/$(TOP)_pins.txt
 	@python3 $(SKEW_WRAPPER)_spef.py $(SKEW_WRAPPER).v $(HANDOFF)/$(TOP)_pins.txt > $@ || { rm -f $@; exit 1; }
 
-handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef $(HANDOFF)/$(TOP)_func.sdc \
+handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef $(HANDOFF)/$(TOP)_func_SS.sdc $(HANDOFF)/$(TOP)_func_FF.sdc \
   $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl $(SKEW_WRAPPER).v $(SKEW_WRAPPER).sdc $(SKEW_WRAPPER_SPEF) | $(LOGS)
 	@failed=0; \
 	for corner in SS FF; do \
@@ -1299,7 +1314,7 @@ handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF
 	    FF) libs="$(FAST_LIB_FILES)" ;; \
 	  esac; \
 	  block=$(abspath $(LOGS))/handoff_skew_block_$$corner.log; chip=$(abspath $(LOGS))/handoff_skew_chip_$$corner.log; \
-	  ( cd $(HANDOFF) && DESIGN=$(TOP).v DESIGN_TOP=$(TOP) SDC_FILE=$(TOP)_func.sdc SPEF_FILE=$(TOP)_$$corner.spef \
+	  ( cd $(HANDOFF) && DESIGN=$(TOP).v DESIGN_TOP=$(TOP) SDC_FILE=$(TOP)_func_$$corner.sdc SPEF_FILE=$(TOP)_$$corner.spef \
 	      CORNER=$$corner LIB_FILES="$$libs" timeout $(CHECK_TIMEOUT) $(PNR_RUN) lane_window.tcl ) > $$block 2>&1 || failed=1; \
 	  ( cd $(HANDOFF) && DESIGN="$(abspath $(SKEW_WRAPPER).v) $(TOP).v" DESIGN_TOP=$(notdir $(SKEW_WRAPPER)) \
 	      SDC_FILE=$(abspath $(SKEW_WRAPPER).sdc) SPEF_FILE=$(abspath $(SKEW_WRAPPER_SPEF)) \
@@ -1313,13 +1328,14 @@ handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF
 	test $$failed -eq 0
 
 # HAND-OFF TIMING
-# Each hand-off SDC is read alone on the final layout and the hand-off SPEF, every corner in one
-# session as when it was written, and must give the clocks and the worst slacks (by check and
-# clock, and at every port) of the committed constraints within 0.5 ps. Each model must have
-# setup and hold from every tile port to both edges of its own clock, within the tile port
-# window. The context check, which needs a whole sign-off run of the same layout (SIGNOFF_RUN)
-# and so runs in make signoff, puts the SS and FF models under a wrapper with the hand-off SDC
-# and holds their port slacks to that block-level run.
+# Each hand-off SDC is read alone on the final layout and the hand-off SPEF of its corner, that
+# corner alone loaded as when it was written, and must give the clocks and the worst slacks (by
+# check and clock, and at every port) of the committed constraints, read the same way, within
+# 0.5 ps. Each model must have setup and hold from every tile port to both edges of its own
+# clock, within the tile port window. The context check, which needs a whole sign-off run of
+# the same layout (SIGNOFF_RUN) and so runs in make signoff, puts the SS and FF models under a
+# wrapper with the hand-off SDC of their corner and holds their port slacks to that block-level
+# run.
 # sta repeats that run from its own constraints and parasitics, because the router's timer
 # counts an output budget's reference register early for setup where sign-off's counts it late.
 SIGNOFF_RUN ?= $(SIGNOFF)/full
@@ -1340,18 +1356,23 @@ handoff-timing:
 handoff-sdc-check: | $(LOGS) $(REPORTS)
 	@failed=0; \
 	for mode in $(HANDOFF_MODES); do \
-	  block=$(REPORTS)/handoff_sdc_$${mode}_block; own=$(REPORTS)/handoff_sdc_$$mode; status=0; \
-	  DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv $(HANDOFF_CORNER_ENV) \
-	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
-	  if [ $$status -ne 0 ]; then \
-	    echo "handoff sdc $$mode: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
-	  fi; \
-	  DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$$mode.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv $(HANDOFF_CORNER_ENV) \
-	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
-	  grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
-	  if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
-	    echo "handoff sdc $$mode: failed with exit status $$status, see $$own.log"; failed=1; \
-	  fi; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in $(foreach corner,$(HANDOFF_CORNERS),($(corner)) libs="$(HANDOFF_LIBS_$(corner))" ;;) esac; \
+	    block=$(REPORTS)/handoff_sdc_$${mode}_$${corner}_block; own=$(REPORTS)/handoff_sdc_$${mode}_$$corner; status=0; \
+	    env VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
+	      DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv \
+	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ]; then \
+	      echo "handoff sdc $$mode $$corner: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
+	    fi; \
+	    env VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
+	      DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv \
+	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
+	    grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
+	    if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
+	      echo "handoff sdc $$mode $$corner: failed with exit status $$status, see $$own.log"; failed=1; \
+	    fi; \
+	  done; \
 	done; \
 	test $$failed -eq 0
 
@@ -1368,7 +1389,7 @@ handoff-context: | $(LOGS) $(REPORTS)
 	  block=$(REPORTS)/handoff_context_block_$$corner; chip=$(REPORTS)/handoff_context_$$corner; status=0; \
 	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) NETLIST=$(HANDOFF_FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
 	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/handoff_block.tcl > $$block.log 2>&1 || status=$$?; \
-	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$(TOP)_$$corner.lib SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
+	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$(TOP)_$$corner.lib SDC_FILE=$(HANDOFF)/$(TOP)_func_$$corner.sdc \
 	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block FIGURES=$$chip.tsv \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl > $$chip.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
@@ -1383,14 +1404,15 @@ handoff-context: | $(LOGS) $(REPORTS)
 # Each check must fail on a damaged copy of its input, made in $(REPORTS)/handoff_bad: an SDC
 # without a clock, with a budget changed or still calling the helper, a model without a tile
 # arc or with a setup outside the window, a model with the old underated output arcs, and models
-# whose reset recovery arc takes the clock insertion off again or whose credit arcs carry it.
+# whose reset recovery arc takes the clock insertion off again, whose credit arcs carry it or
+# whose credit arcs are 7.5 ps short. The damaged SDC and models are those of SS.
 handoff-bad-inputs: | $(REPORTS)
-	@$(HANDOFF_CORNER_ENV) python3 checks/handoff_bad_inputs.py --handoff $(HANDOFF) --top $(TOP) \
-	  --work $(REPORTS)/handoff_bad --reference $(REPORTS)/handoff_sdc_func_block.tsv \
+	@$(call handoff_corner_env,SS) python3 checks/handoff_bad_inputs.py --handoff $(HANDOFF) --top $(TOP) --corner SS \
+	  --work $(REPORTS)/handoff_bad --reference $(REPORTS)/handoff_sdc_func_SS_block.tsv \
 	  --requires $(REPORTS)/handoff_context_block_SS.tsv \
 	  --sdc-check "DESIGN=$(HANDOFF_FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
 	  --window-check "python3 checks/handoff_window.py" \
-	  --context-run "CORNER=SS LIB_FILES='$(HANDOFF_LIBS_SS)' SDC_FILE=$(HANDOFF)/$(TOP)_func.sdc \
+	  --context-run "CORNER=SS LIB_FILES='$(HANDOFF_LIBS_SS)' SDC_FILE=$(HANDOFF)/$(TOP)_func_SS.sdc \
 	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl" \
 	  --context-compare "python3 checks/handoff_context.py --corner SS --signoff $(SIGNOFF_RUN)/timing/func/SS/sta.tsv \

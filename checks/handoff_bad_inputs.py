@@ -80,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--corner", required=True, help="corner of the damaged SDC and models, and of the checks' commands")
     parser.add_argument("--work", required=True, help="folder for the damaged copies and their logs")
     parser.add_argument("--sdc-check", required=True, help="command that checks a hand-off SDC (SDC_FILE, REFERENCE)")
     parser.add_argument("--reference", required=True, help="figures of the committed functional constraints")
@@ -93,8 +94,9 @@ def main():
             print(f"FAIL {path} is missing: run make handoff-timing first")
             return 1
     os.makedirs(options.work, exist_ok=True)
-    func_sdc = read(f"{options.handoff}/{options.top}_func.sdc")
-    model = read(f"{options.handoff}/{options.top}_SS.lib")
+    corner = options.corner
+    func_sdc = read(f"{options.handoff}/{options.top}_func_{corner}.sdc")
+    model = read(f"{options.handoff}/{options.top}_{corner}.lib")
 
     cases = []
 
@@ -121,19 +123,20 @@ def main():
     write(f"{options.work}/no_arc.lib",
           edit_group(model, "tile1_data[3]", lambda group: "timing_type : hold_falling;" in group, lambda group: ""))
     cases.append(("model without the falling hold arc of tile1_data[3]", r"tile1_data\[3\] lacks hold_falling",
-                  f"{options.window_check} SS={options.work}/no_arc.lib", {}))
+                  f"{options.window_check} {corner}={options.work}/no_arc.lib", {}))
     write(f"{options.work}/wide_setup.lib",
           edit_group(model, "tile0_data[7]", lambda group: "timing_type : setup_falling;" in group,
                      lambda group: scaled_values(group, ["rise_constraint", "fall_constraint"], lambda value: value + 150)))
-    cases.append(("model with the falling setup of tile0_data[7] 150 ps longer", r"FAIL SS lane 0 setup .*tile0_data\[7\]",
-                  f"{options.window_check} SS={options.work}/wide_setup.lib", {}))
+    cases.append(("model with the falling setup of tile0_data[7] 150 ps longer",
+                  rf"FAIL {corner} lane 0 setup .*tile0_data\[7\]",
+                  f"{options.window_check} {corner}={options.work}/wide_setup.lib", {}))
 
     # A model whose late clock-to-output arcs of stream_valid lack the derate, as written before
     late = lambda group: "timing_type : rising_edge;" in group and "sdf_cond" not in group
     write(f"{options.work}/underated.lib",
           edit_group(model, "stream_valid", late,
                      lambda group: scaled_values(group, ["cell_rise", "cell_fall"], lambda value: value / 1.05)))
-    cases.append(("model with the late stream_valid arcs not derated", r"FAIL SS stream_valid max",
+    cases.append(("model with the late stream_valid arcs not derated", rf"FAIL {corner} stream_valid max",
                   f"{options.context_run} && {options.context_compare}",
                   {"MODEL": f"{options.work}/underated.lib", "FIGURES": f"{options.work}/underated.tsv"}))
 
@@ -145,15 +148,23 @@ def main():
                      lambda group: 'related_pin : "cclk";' in group and "timing_type : setup_rising;" in group,
                      lambda group: scaled_values(group, ["rise_constraint", "fall_constraint"],
                                                  lambda value: value - insertion)))
-    cases.append((f"model with the cclk_rst_n recovery arc {insertion:.1f} ps shorter", r"FAIL SS cclk_rst_n max",
+    cases.append((f"model with the cclk_rst_n recovery arc {insertion:.1f} ps shorter", rf"FAIL {corner} cclk_rst_n max",
                   f"{options.context_run} && {options.context_compare}",
                   {"MODEL": f"{options.work}/optimistic_reset.lib", "FIGURES": f"{options.work}/optimistic_reset.tsv"}))
     write(f"{options.work}/tight_credit.lib",
           edit_group(model, "tile0_credit", late,
                      lambda group: scaled_values(group, ["cell_rise", "cell_fall"], lambda value: value + insertion)))
-    cases.append((f"model with the late tile0_credit arcs {insertion:.1f} ps longer", r"FAIL SS tile0_credit max",
+    cases.append((f"model with the late tile0_credit arcs {insertion:.1f} ps longer", rf"FAIL {corner} tile0_credit max",
                   f"{options.context_run} && {options.context_compare}",
                   {"MODEL": f"{options.work}/tight_credit.lib", "FIGURES": f"{options.work}/tight_credit.tsv"}))
+
+    # A model whose late tile0_credit arcs are 7.5 ps short, which the 5 ps limit holds and a 10 ps one would not
+    write(f"{options.work}/early_credit.lib",
+          edit_group(model, "tile0_credit", late,
+                     lambda group: scaled_values(group, ["cell_rise", "cell_fall"], lambda value: value - 7.5)))
+    cases.append(("model with the late tile0_credit arcs 7.5 ps shorter", rf"FAIL {corner} tile0_credit max",
+                  f"{options.context_run} && {options.context_compare}",
+                  {"MODEL": f"{options.work}/early_credit.lib", "FIGURES": f"{options.work}/early_credit.tsv"}))
 
     failures = 0
     for index, (name, reason, command, extra) in enumerate(cases):

@@ -4,29 +4,20 @@ import re
 import sys
 
 FEW_PS = 5.0       # most that a port may read better in context than at block level
-CREDIT_PS = 10.0   # the credit outputs, either way
 REPEAT_PS = 0.5    # the repeated block-level run against the sign-off's own figures
 
 # Ports by interface, in report order, each with its limit and whether the limit also holds on the
 # worse side. The credit outputs are held either way, because an arc that counts the block's clock
-# insertion again reads them 170 to 290 ps tight. Their limit is wider, because the hand-off
-# extraction gives a long net on the path of tile0_credit 5 ps less delay than the sign-off's.
-# The test ports are not judged.
+# insertion again reads them 170 to 290 ps tight. The test ports are not judged.
 GROUPS = [
     ("tile lane 0", r"tile0_(data|ctrl)(\[\d+\])?", FEW_PS, False),
     ("tile lane 1", r"tile1_(data|ctrl)(\[\d+\])?", FEW_PS, False),
     ("stream", r"stream_\w+(\[\d+\])?", FEW_PS, False),
     ("AHB", r"h(sel|addr|trans|write|size|wdata|ready|readyout|rdata|resp)(\[\d+\])?", FEW_PS, False),
-    ("credit", r"tile\d_credit", CREDIT_PS, True),
+    ("credit", r"tile\d_credit", FEW_PS, True),
     ("reset", r"\w+_rst_n", FEW_PS, False),
     ("test", r"(scan_\w+|test_mode)(\[\d+\])?", None, False),
 ]
-
-# Known differences between the model in context and the netlist, by interface.
-CAUSES = {
-    "credit": "the hand-off extraction and the sign-off's give its route different delays",
-    "reset": "the hand-off extraction and the sign-off's give its route different delays",
-}
 
 
 def read_figures(path):
@@ -157,9 +148,8 @@ def main():
               f"{row['low'][0]:>10.1f} to {row['high'][0]:>6.1f}  {limits.get(group, 'none')}")
     for failed, group, side, name, slack, own, gap in notes:
         kind = "worse" if gap < 0 else "better"
-        cause = "" if failed else CAUSES.get(group, "")
         print(f"{'FAIL' if failed else 'NOTE'} {corner} {name} {side}: {abs(gap):.1f} ps {kind} in context "
-              f"({slack:.1f} ps at block level, {own:.1f} ps in context)" + (f", {cause}" if cause else ""))
+              f"({slack:.1f} ps at block level, {own:.1f} ps in context)")
 
     print(f"handoff context {corner}: {'PASS' if not failures else f'FAIL, {failures} items'}")
     return 1 if failures else 0

@@ -1,5 +1,5 @@
 # DESIGN AND CORNERS
-# The corners are loaded together, as when the hand-off constraints were written, so that the
+# The corners are loaded as when the hand-off constraints were written, one a session, so that the
 # helper picks the same reference registers in the block's own run.
 set corners $::env(VIEW_CORNERS)
 set sdc_file $::env(SDC_FILE)

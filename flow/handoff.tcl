@@ -12,13 +12,42 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
+# PARASITICS
+# The SPEF is OpenROAD's extraction of the final DEF, as the sign-off's is, because the router's
+# own extraction put some port paths up to 7 ps away from the sign-off. A DEF carries no via
+# resistance, so the kit's values (setRC.tcl, in the libraries' units) are set on the cut layers
+# first. The kit gives V9 none, and no signal net reaches V9.
+if {$::env(HANDOFF_STEP) eq "parasitics"} {
+  read_def $::env(STAGE_INPUT)
+  set rc_file $::env(PLATFORM_DIR)/setRC.tcl
+  set channel [open $rc_file]
+  set vias [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $channel]]
+  close $channel
+  if {![llength $vias]} {
+    error "handoff: $rc_file gives no via resistance"
+  }
+  set tech [ord::get_db_tech]
+  foreach {- layer resistance} $vias {
+    set_layer_rc -via $layer -resistance $resistance
+  }
+  puts "handoff: via resistance [join [lmap {- layer -} $vias {
+    format "%s %.1f" $layer [[$tech findLayer $layer] getResistance]
+  }] {, }] ohm"
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $stage_output.spef
+  exit
+}
+
 read_db $::env(STAGE_INPUT)
 set_thread_count $::env(THREADS)
+read_spef $::env(SPEF_FILE)
 
-# PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage_output.spef
-read_spef $stage_output.spef
+# TIMER SETTINGS
+# The tools' make include may name a script of the router's own settings for the views.
+if {[info exists ::env(TIMER_SETUP)] && $::env(TIMER_SETUP) ne ""} {
+  source $::env(TIMER_SETUP)
+  puts "handoff: timer settings from $::env(TIMER_SETUP)"
+}
 
 # CONSTRAINTS
 # Ports under a set_max_delay -ignore_clock_latency are noted as the constraints are read.

@@ -61,3 +61,51 @@ foreach layer [$tech getLayers] {
 }
 
 write_abstract_lef $::env(STAGE_OUTPUT).lef
+
+# PIN ORDER
+# The writer lists the pins in the database's order, and a database read from DEF has them in the
+# DEF's order, supplies first. They are put in one order for every release: signal pins by name,
+# then supply pins by name, which is the order of the releases built in the flow.
+set lef_file $::env(STAGE_OUTPUT).lef
+set channel [open $lef_file]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set head {}
+set tail {}
+set blocks [dict create]
+set name ""
+foreach line $lines {
+  if {$name eq "" && [regexp {^  PIN (\S+)$} $line -> name]} {
+    dict set blocks $name [list $line]
+  } elseif {$name ne ""} {
+    dict lappend blocks $name $line
+    if {$line eq "  END $name"} {
+      set name ""
+    }
+  } elseif {![dict size $blocks]} {
+    lappend head $line
+  } else {
+    lappend tail $line
+  }
+}
+if {$name ne "" || [dict size $blocks] != [llength [$block getBTerms]]} {
+  error "abstract: [dict size $blocks] whole pins in $lef_file for [llength [$block getBTerms]] ports"
+}
+set signals {}
+set supplies {}
+dict for {name block_lines} $blocks {
+  if {[lsearch -regexp $block_lines {^\s+USE (POWER|GROUND) ;$}] >= 0} {
+    lappend supplies $name
+  } else {
+    lappend signals $name
+  }
+}
+set channel [open $lef_file.tmp w]
+puts $channel [join $head \n]
+foreach name [concat [lsort $signals] [lsort $supplies]] {
+  puts $channel [join [dict get $blocks $name] \n]
+}
+puts $channel [join $tail \n]
+close $channel
+file rename -force $lef_file.tmp $lef_file
+puts "abstract: [llength $signals] signal pins, then [llength $supplies] supply pins, by name"

@@ -4,8 +4,8 @@ set stage_output $::env(STAGE_OUTPUT)
 set corners $::env(VIEW_CORNERS)
 
 # DESIGN AND CORNERS
-# Every corner is loaded, so that each budget's reference register is the one nearest its
-# clock's mean arrival at all of them together.
+# The make rule loads one corner, so that each budget's reference register is the one nearest its
+# clock's mean arrival at that corner, as the sign-off picks it there.
 define_corners {*}$corners
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -253,9 +253,10 @@ if {[dict size $references]} {
   puts $output ""
   puts $output "# Port budgets count from the clock's arrival at the register that -reference_pin names,"
   puts $output "# the one whose arrival, midway between early and late, is nearest its clock's mean over all"
-  puts $output "# registers at [join $corners {, }] together. With the block's timing model in place of its netlist,"
-  puts $output "# a -max budget counts from that register's late arrival below and a -min budget from its early"
-  puts $output "# one, as the block's sign-off counts them ($time_unit, early:late, the clock's mean in parentheses)."
+  puts $output "# registers at [join $corners {, }]. The file holds at [join $corners {, }] alone, since another corner may pick"
+  puts $output "# another register. With the block's timing model in place of its netlist, a -max budget"
+  puts $output "# counts from that register's late arrival below and a -min budget from its early one, as the"
+  puts $output "# block's sign-off counts them ($time_unit, early:late, the clock's mean in parentheses)."
   foreach line $reference_lines {
     puts $output $line
   }

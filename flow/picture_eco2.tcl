@@ -33,4 +33,6 @@ foreach net [$block getNets] {
 }
 puts "picture: [llength $changed] changed nets, [dict size $kept] cells on them"
 set hidden {Nets/Power Nets/Ground Misc/Instances/Names}
-save_image -width 1300 {*}[concat {*}[lmap option $hidden { list -display_option [list $option false] }]] $::env(IMAGE)
+# AREA (x0 y0 x1 y1 in um) zooms in on a change too small to see on the whole die.
+set area [expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}]
+save_image -width 1300 {*}$area {*}[concat {*}[lmap option $hidden { list -display_option [list $option false] }]] $::env(IMAGE)
