@@ -10,16 +10,67 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-The block is signed off. Release 1.3 is the layout of release 1.2 with a
-metal-only change that adds a lossless mode, release 1.2 that of release 1.1
+The block is signed off. Release 1.4 is the layout of release 1.3 with a
+metal-only change that joins the LOSSLESS register to a scan chain, release
+1.3 that of release 1.2 with a metal-only change that adds a lossless mode,
+release 1.2 that of release 1.1
 with groups of spare cells for such changes, and release 1.1 that of
 release 1.0 with a functional ECO that adds two dropped-tile counters. The
-whole sign-off run on the layout of release 1.3 ended in SIGNOFF PASS, with
+whole sign-off run on the layout of release 1.4 ended in SIGNOFF PASS, with
 the project's own checks passing on the same layout with that run's
 extracted parasitics. The README names the commit and the run, and the run
 records in ``runs/`` hold the report lines. The port budgets, the lane and
 stream protocols and the registers are in the interface document
 (Voghera-ENC interface).
+
+Release 1.4
+-----------
+
+Release 1.4 makes the LOSSLESS register of release 1.3 testable by scan. It
+joins cclk chain 3 between ``u_reg_file.read_data_q[7]`` and
+``u_reg_file.read_data_q[5]``, and takes its scan enable from the
+``scan_enable`` tree. Function, ports, pins, tile, credit and stream timing
+are those of release 1.3. The change is wired in metal alone: no cell is
+added, removed, moved or resized, and every base layer is that of releases
+1.3 and 1.2 (the specification's Floorplan section, Metal-only change of
+release 1.4, has the map). It reroutes 4 nets on M2 to M4. For the chip this
+changes:
+
+* the scan chains: chain 3 has 2,484 flops, one more than in releases 1.1
+  to 1.3, and the LOSSLESS register follows ``read_data_q[7]`` in it; the
+  other seven chains are unchanged. The chain record of release 1.4 gives
+  the order. The test program's patterns must be generated again for
+  release 1.4, and chain 3, now of even length, no longer inverts a bit
+  that crosses it whole;
+* the GDS on M1, V1, M2, V2, M3, V3 and M4 only, against release 1.3's and
+  against release 1.2's; V4 and every layer above are theirs, and the cell
+  instances are the same;
+* the netlist, where the register's SI and SE leave their tie net for
+  ``_00077_`` and ``net176``, and ``read_data_q[5]``'s SI moves to the
+  register's output;
+* the SPEF, for the 4 rerouted nets, and the Liberty models, whose arcs
+  follow;
+* how the timing views are written, for every release that is built
+  again: the SPEF is now the sign-off's extraction, each model is timed
+  with every cell arc on its own, and the SDC comes as one file a mode and
+  corner, so that each corner's budgets count from that corner's reference
+  register. Every port of the SS and FF models now lies within 1.5 ps of
+  the block-level sign-off run (Timing model, below);
+* nothing in the pin order or the LEF, which are byte for byte release
+  1.2's. The LEF writer now lists the pins by name, signal pins first, for
+  every release, so release 1.3's LEF, rebuilt, is also release 1.2's.
+
+With the register in a chain, a capture that follows no reset no longer
+sees it as unknown, and its faults and those of its seven gates are
+testable. The flops that still capture an unknown value in a capture
+without reset come from the SRAM outputs and from the synchronizer flops,
+which are plain flops (Scan, below).
+
+The views of release 1.4 are written from ``build/eco3/6_final`` into
+``build/eco3/handoff`` (``make handoff-eco3``, or ``make signoff``).
+Releases 1.3 to 1.0 stay buildable from the same checkout: ``make
+handoff-eco2`` and ``make signoff-eco2`` write and sign off release 1.3,
+and the targets of the earlier releases are given under Release 1.3.
 
 Release 1.3
 -----------
@@ -156,7 +207,8 @@ Hand-off views
    * - SPEF
      - ``voghera_enc_SS.spef``, ``_TT.spef`` and ``_FF.spef``
    * - SDC
-     - ``voghera_enc_func.sdc`` and ``voghera_enc_shift.sdc``
+     - ``voghera_enc_MODE_CORNER.sdc`` for the modes ``func`` and
+       ``shift`` and the corners SS, TT and FF (six files)
    * - Pin order
      - ``voghera_enc_pins.txt``, one line a pin with its edge and position
        from the die's south-west corner
@@ -179,26 +231,33 @@ mean arrival of the clock at the block's registers, through a helper of the
 sign-off installation. The hand-off SDC files are written again from them on
 the final layout and read with no other file. Every loop and variable is
 written out, and each budget names its clock and a reference pin: the clock
-pin of the register whose arrival is nearest its clock's mean at SS, TT and
-FF together. A reference pin follows the corner, where a number would be
-right at one corner only. The head of each file lists these registers with
-their early and late arrival at each corner.
+pin of the register whose arrival is nearest its clock's mean at that
+corner. The sign-off times one corner a session and picks its reference
+register at that corner alone, and so does each file, which holds at its
+own corner only: the chip reads ``_SS.sdc`` with the SS model, and so on.
+Until release 1.3 one file a mode served every corner, with the register
+nearest the mean at SS, TT and FF together, and the stream outputs read up
+to 4.4 ps apart from the sign-off at SS. The head of each file lists these
+registers with their early and late arrival.
 
-The hand-off check reads each file alone on the final netlist and SPEF, with
-SS, TT and FF loaded, and compares the clocks and the worst slack by check
-and clock and at every port with a session that reads the committed
-constraints. It fails on an object that matches nothing, a missing clock or
-a difference over 0.5 ps. The sign-off command times one corner a session
-and picks its reference register for that corner alone, so port slacks from
-the hand-off files can differ from the sign-off's by some ps. The worst
-slack by check and clock does not move.
+The hand-off check reads each file alone on the final netlist and the SPEF
+of its corner, with that corner alone loaded, and compares the clocks and
+the worst slack by check and clock and at every port with a session that
+reads the committed constraints in the same way. It fails on an object that
+matches nothing, a missing clock or a difference over 0.5 ps.
 
 Timing model
 ~~~~~~~~~~~~
 
 Each Liberty model is written in a session of its own with only its corner
 loaded, because with several corners loaded every model gets the slow
-corner's clock-to-output delays. The models come from a copy of the
+corner's clock-to-output delays. The SPEF is extracted from the final DEF
+as the sign-off extracts it, with the kit's via resistances, and is the
+sign-off's SPEF line for line; the model is timed on it with every cell
+arc taken on its own, as the sign-off's timer takes it. Until release 1.3
+the views' own extraction and a timer setting that shortens the early
+delay of gates whose inputs share one signal moved some port slacks by up
+to 15 ps. The models come from a copy of the
 functional constraints without the driving cell, whose delay would otherwise
 enter every arc, and carry the block's 5% derates (10% on the SRAMs). The
 model writer leaves the derates out of the clock-to-output tables while its
@@ -222,22 +281,42 @@ of every table and fails when an arc is missing or setup plus hold does not
 fit in the 400 ps window.
 
 The context check puts the SS and FF models under a wrapper with the
-hand-off SDC's budgets, as a chip would read them, and compares the port
-slacks with the block-level sign-off run of the same layout. Tile ports
-agree within 1 ps. Stream and AHB ports agree within a few ps, with two
-known differences. The stream outputs read up to 10 ps tighter at SS,
-because the model's reference register arrives 4 ps before the one that the
-sign-off picks at SS alone and the hand-off extraction differs a little
-from the sign-off's. The hold of ``haddr[1:0]`` and ``hsize`` reads up to
-16 ps tighter at SS (8 ps at FF), because the timer that writes the model
-gives one cell a shorter earliest delay than the sign-off's timer does.
-Both err on the safe side. The reset inputs read up to 7 ps worse than at
-block level. ``tile0_credit`` reads 7 ps better at SS and 8 ps at FF,
-because the hand-off extraction gives one long net on its path 5 ps less
-delay than the sign-off's, and ``tile1_credit`` agrees within 2 ps. The
-check fails when a tile, stream, AHB or reset port reads more than 5 ps
-better in context than at block level, or a credit output more than
-10 ps better or worse.
+hand-off SDC of their corner, as a chip would read them, and compares the
+port slacks with the block-level sign-off run of the same layout. It fails
+when a tile, stream, AHB or reset port reads more than 5 ps better in
+context than at block level, or a credit output more than 5 ps better or
+worse. On release 1.4 every port agrees within 1.5 ps at SS and FF (run
+record of release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Largest difference at SS
+     - At FF
+   * - tile lanes
+     - 0.3 ps
+     - 0.3 ps
+   * - stream
+     - 1.5 ps (hold)
+     - 0.9 ps (setup)
+   * - AHB
+     - 0.8 ps
+     - 0.5 ps
+   * - credit
+     - 0.4 ps
+     - 0.1 ps
+   * - reset
+     - 0.5 ps
+     - 0.3 ps
+   * - test, not judged
+     - 1.5 ps
+     - 0.5 ps
+
+What remains on the stream outputs is mostly the reference register. The
+router that writes the views and the sign-off's timer pick two registers
+within 0.01 ps of the mean cclk arrival at SS, whose late arrivals lie
+0.9 ps apart.
 
 The models have these limits:
 
@@ -611,8 +690,10 @@ flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
 instance). In release 1.1 chain 3 holds 2,483 flops, with the 68 flops of
 the ECO, each just ahead of the nearest rising-edge flop of the chain.
 Releases 1.2 and 1.3 keep these chains. The 66 spare flops of release 1.2
-are in none, and neither is the one that release 1.3 uses as the LOSSLESS
-register (Release 1.3, above).
+are in none. In release 1.3 the one that it uses as the LOSSLESS register
+is in none either, and release 1.4 joins it to chain 3, which then holds
+2,484 flops (Release 1.4, above). The other 65 spare flops stay out of the
+chains.
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
@@ -620,7 +701,11 @@ register (Release 1.3, above).
 * The falling-edge flops lead chains 5 and 6, so each shift moves every bit
   exactly one stage.
 * The 36 synchronizer flops and the 18 reset-synchronizer flops are plain
-  flops and stay off the chains.
+  flops and stay off the chains. In a capture that follows no reset, the
+  synchronizer flops and the SRAM outputs are the sources of every unknown
+  value captured: on release 1.4, 235 flops from 40 sources in the capture
+  check's run (run record of release 1.4), none from the LOSSLESS
+  register.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
   flop and every clock gate's test enable through a buffer tree. Case
   analysis holds it in both modes, so its transitions are timed in neither,
@@ -662,15 +747,9 @@ Open items and estimates
        27, most of them over the SRAM macros, and window 31.1, with spare
        group g14 (record ``spares``); those were not checked; on release
        1.3 six draws judged all 21 windows that hold a used spare cell or a
-       changed wire, with no marker (record ``eco2``)
-   * - timing model in context, release 1.3
-     - ``stream_data[60]``'s hold in the SS model reads 5.2 ps better than
-       at block level, over the context check's 5 ps; the model is release
-       1.2's, and the sign-off's reference register for the stream budgets
-       moved (record ``eco2``)
-   * - the LOSSLESS register in the chip's test
-     - in no scan chain; set only by the cclk reset, and an unknown value
-       reaches bit packer 1's result flops at capture (Release 1.3, above)
+       changed wire, with no marker (record ``eco2``); on release 1.4 two
+       draws judged both windows that hold a changed wire, with no marker
+       (record ``eco3``)
    * - FF hold in the flow's repair
      - the flow's two-corner sessions drop one FF arc of the RVT XOR2 and
        XNOR2 cells (STA-1122), so repair saw those paths up to 8.7 ps
@@ -683,10 +762,14 @@ Open items and estimates
      - timed in the functional mode (above)
    * - reset and credit arcs in the timing model
      - without the block's clock insertion, so right only under the
-       hand-off SDC's 0.9 ns bounds; ``tile0_credit`` reads up to 8 ps
-       better in context than at block level (above)
+       hand-off SDC's 0.9 ns bounds (above)
+   * - TT timing model and SDC
+     - written like the SS and FF views, but not checked in context
    * - mutants 21 and 109
-     - survive; no port can see either (record ``mutant_survivors``)
+     - survive the sign-off's mutant check, since no port can see either;
+       from release 1.4 the project's own bench checkers, which the
+       sign-off's bench may not hold, catch both (record
+       ``mutant_survivors``)
    * - spare cells in the chip's test
      - the unused ones' stuck-at faults are untestable, since their inputs
        are tied and their outputs open (Release 1.2, above)

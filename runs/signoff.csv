@@ -42,6 +42,21 @@ voghera_enc_eco2,setup_slack_ns,0.022124
 voghera_enc_eco2,synth_cells,42330
 voghera_enc_eco2,timed_endpoints,52998
 voghera_enc_eco2,wire_length_um,284297
+voghera_enc_eco3,bench_mpixels_per_s,1061.2
+voghera_enc_eco3,bench_mpixels_per_s_lossless,1060.9
+voghera_enc_eco3,cell_area_um2,8590.1
+voghera_enc_eco3,core_area_um2,19889.5
+voghera_enc_eco3,die_area_um2,21550.4
+voghera_enc_eco3,excepted_endpoints,912
+voghera_enc_eco3,exceptions,21
+voghera_enc_eco3,hold_slack_ns,0.009368
+voghera_enc_eco3,max_delays_ns,0.9
+voghera_enc_eco3,period_ns,0.9009
+voghera_enc_eco3,power_mw,47.1473
+voghera_enc_eco3,setup_slack_ns,0.022124
+voghera_enc_eco3,synth_cells,42330
+voghera_enc_eco3,timed_endpoints,53000
+voghera_enc_eco3,wire_length_um,284299
 voghera_enc_spares,bench_mpixels_per_s,1061.2
 voghera_enc_spares,cell_area_um2,8590.1
 voghera_enc_spares,core_area_um2,19889.5
