@@ -74,19 +74,17 @@ own on the sign-off run's parasitics, its length and delays and the worst setup 
 through it, and the worst setup and hold into the two moved scan inputs. Scan inputs are
 timed in both modes, since the functional constraints do not cut them.
 
-======================================= ============ ============ ============ ============
-Path                                    Setup SS     Hold SS      Setup FF     Hold FF
-======================================= ============ ============ ============ ============
-``read_data_q[7]`` to LOSSLESS SI,       +9666.4 ps   +68.3 ps     +9737.9 ps   +23.3 ps
-shift
-LOSSLESS to ``read_data_q[5]`` SI,       +9662.9 ps   +69.1 ps     +9735.8 ps   +24.2 ps
-shift
-``read_data_q[7]`` to LOSSLESS SI, func  +749.3 ps    +68.3 ps     +820.8 ps    +23.3 ps
-LOSSLESS to ``read_data_q[5]`` SI, func  +745.8 ps    +69.1 ps     +818.7 ps    +24.2 ps
-Worst through ``_00077_``, func          +707.4 ps    +68.3 ps     +809.8 ps    +23.3 ps
-Worst through ``eco2_lossless_n``, func  +349.5 ps    +69.1 ps     +614.2 ps    +24.2 ps
-``net176``, ``spare_g32_tielo_1_net``    none         none         none         none
-======================================= ============ ============ ============ ============
+======================================== ========== ======== ========== ========
+Path                                     Setup SS   Hold SS  Setup FF   Hold FF
+======================================== ========== ======== ========== ========
+``read_data_q[7]`` to LOSSLESS SI, shift +9666.4 ps +68.3 ps +9737.9 ps +23.3 ps
+LOSSLESS to ``read_data_q[5]`` SI, shift +9662.9 ps +69.1 ps +9735.8 ps +24.2 ps
+``read_data_q[7]`` to LOSSLESS SI, func  +749.3 ps  +68.3 ps +820.8 ps  +23.3 ps
+LOSSLESS to ``read_data_q[5]`` SI, func  +745.8 ps  +69.1 ps +818.7 ps  +24.2 ps
+Worst through ``_00077_``, func          +707.4 ps  +68.3 ps +809.8 ps  +23.3 ps
+Worst through ``eco2_lossless_n``, func  +349.5 ps  +69.1 ps +614.2 ps  +24.2 ps
+``net176``, ``spare_g32_tielo_1_net``    none       none     none       none
+======================================== ========== ======== ========== ========
 
 In release 1.3 the link from ``read_data_q[7]`` into ``read_data_q[5]``'s SI held +67.1 ps
 at SS and +22.8 ps at FF in shift (``flow/eco_paths.tcl`` on release 1.3's layout with its own
@@ -226,3 +224,68 @@ with both changes' connections, scan capture and the bench's property checkers. 
 check, the scan checks and the property checks also passed their damaged copies
 (``check-spares-eco3-bad-inputs``, ``check-scan-eco3-bad-inputs``,
 ``check-properties-eco3-bad-inputs``).
+
+Hand-off views
+--------------
+
+``make handoff-eco3`` wrote the 18 views of release 1.4 into ``build/eco3/handoff`` with the
+scripts that runs/handoff_models.rst describes, and every view check passed. The context check
+against the whole run above, with the largest difference by port group (context less block
+level, ps; the limit is 5 ps better in context, and 5 ps either way on the credit outputs):
+
+========== ============= =============
+Ports      SS            FF
+========== ============= =============
+tile lanes -0.3 to +0.3  -0.3 to +0.2
+stream     -1.5 to +1.5  -0.9 to +0.4
+AHB        -0.8 to +0.3  -0.5 to +0.2
+credit     -0.4 to -0.2  -0.1
+reset      -0.5 to -0.1  -0.3 to 0.0
+test       -1.5 to +0.2  -0.5 to +0.3 (not judged)
+========== ============= =============
+
+::
+
+  handoff context SS: PASS
+  handoff context FF: PASS
+  handoff skew SS: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff skew FF: PASS, 10 figures of the chip run within 1 ps of the block's
+  handoff bad inputs: PASS, 9 of 9 damaged inputs failed their check
+  PASS handoff lef: release 1.4's LEF equals release 1.2's byte for byte
+
+Release 1.3 against release 1.4
+-------------------------------
+
+Release 1.3's figures are those of its release run (runs/release_1_3.rst) and its own checks;
+release 1.4's come from the run above and ``make checks-eco3`` on its parasitics. The context
+figures of release 1.3 are those of its release run, with the views as they were then written;
+its views rebuilt by the new scripts read 1.5 ps and 0.9 ps.
+
+=================================== ============================== ==============================
+Figure                              Release 1.3                    Release 1.4
+=================================== ============================== ==============================
+Setup / hold slack, all modes       +22.1 / +9.4 ps                +22.1 / +9.4 ps
+Changed paths, least                +21.1 ps (FF hold, clock leaf) +23.3 ps (FF hold, new scan
+                                                                   link)
+cclk skew, SS / FF                  30.7 / 21.9 ps                 30.7 / 21.9 ps
+cclk insertion, SS / FF             307.1 / 186.5 ps               307.1 / 186.5 ps
+Lane window spread, worst           3.7 ps (SS)                    3.7 ps (SS)
+SLVT share                          5.9%                           5.9%
+Static IR drop, VDD / VSS           1.77% / 1.41%                  1.77% / 1.41%
+Workload power, TT                  47.1 mW                        47.1 mW
+Cells, synthesized / placed         42,330 / 51,097                42,330 / 51,097
+Spare reach                         28.49 um, 32 of 33 groups      28.49 um, 32 of 33 groups
+                                    whole                          whole
+Nets rerouted (goal)                20 (20)                        4 (4)
+Layers changed                      M1 to M4, V1 to V3             M1 to M4, V1 to V3, against
+                                                                   1.3 and against 1.2
+Chain lengths                       2,415, 2,415, 2,416, 2,483,    2,415, 2,415, 2,416, 2,484,
+                                    2,416, 327, 327, 92            2,416, 327, 327, 92
+Spare flops in a chain              0 of 66                        1 of 66 (LOSSLESS)
+Mutants, sign-off check             29 of 30, 19 of 20;            29 of 30, 19 of 20;
+                                    21 and 109 survive             21 and 109 survive
+Mutants 21 and 109, own checkers    none                           both caught in all 12 runs
+Context check, largest difference   SS 15.3 ps (AHB hold, worse);  SS 1.5 ps; FF 0.9 ps; no miss
+                                    FF 7.9 ps (credit); miss       
+                                    ``stream_data[60]`` 5.2 ps     
+=================================== ============================== ==============================

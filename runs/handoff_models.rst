@@ -206,22 +206,12 @@ Release Corner Lanes Stream AHB   Credit Reset Test
 1.4     FF     -0.3  -0.9   -0.5  -0.1   -0.3  -0.5
 ======= ====== ===== ====== ===== ====== ===== ====
 
-=========================== ============================ ======================================
-Release (views, sign-off    Checks                       Figures
-run)
-=========================== ============================ ======================================
-1.0 (``build/handoff``,     handoff, sdc, window,        18 views; SDC 433 and 462 figures a
-``views_base``)             context SS and FF, skew,     corner within 0.001 ps; block-level
-                            bad inputs: all PASS         run 388 figures within 0.001 ps
-1.1 (``build/eco1/handoff``, as 1.0, all PASS            as 1.0
-``views_eco1``)
-1.2 (``build/spares/        as 1.0, all PASS             as 1.0
-handoff``, ``views_spares``)
-1.3 (``build/eco2/handoff``, as 1.0, all PASS            as 1.0; worst SS setup 22.1 ps, FF hold
-``views_eco2``)                                          12.4 ps in the sign-off run
-1.4 (``build/eco3/handoff``, as 1.0, all PASS, and the  as 1.3
-``build/signoff/eco3``)     LEF equal to release 1.2's
-=========================== ============================ ======================================
+On each release the views' own check (18 views), the SDC check (433 and 462 figures a corner,
+within 0.001 ps), the tile window, the context check at SS and FF (the repeated block-level
+run within 0.001 ps of the sign-off's 388 port figures), the skew check and the bad-input
+check passed. The views of releases 1.0 to 1.4 are in ``build/handoff``,
+``build/eco1/handoff``, ``build/spares/handoff``, ``build/eco2/handoff`` and
+``build/eco3/handoff``, and release 1.4's LEF equals release 1.2's.
 
 The sign-off runs of releases 1.0 to 1.3 are ``--only parasitics,slack`` runs under
 ``build/signoff/views_base``, ``views_eco1``, ``views_spares`` and ``views_eco2``, and release
