@@ -87,14 +87,8 @@ AO32 on the AHB hold paths
 
 ``_70303_`` (``AO32x1_ASAP7_75t_R``) has ``B1`` and ``B2`` on one net. The router times
 inputs that carry one signal as switching together and takes 15.4 ps off the early delay of
-each ``B1`` arc, so the earliest ``haddr[1:0]`` and ``hsize[2:0]`` paths read 14.74 ps through
-it where OpenSTA reads 29.37 ps::
-
-  B1 v -> Y v
-  Delay = 30.91
-  Inputs that switch together: delay -15.40, slew -3.32
-
-The same correction moved the setup arcs of ``stream_ready`` (-6.5 ps at SS once the other
+each ``B1`` arc (30.91 ps in the table, 15.40 ps off), so the earliest ``haddr[1:0]`` and
+``hsize[2:0]`` paths read 14.74 ps through it where OpenSTA reads 29.37 ps. The same correction moved the setup arcs of ``stream_ready`` (-6.5 ps at SS once the other
 causes were fixed). The tool notes (``tools/back_end.rst``, Inputs that switch together)
 give the cause and the setting that turns it off.
 
