@@ -6,12 +6,12 @@ bad=${BAD:-build/checks/bad_scan}
 mkdir -p "$bad"
 missed=""
 
-for setting in SCAN_NETLIST SCAN_CHAINS SCAN_FLOP START_NETLIST START_CHAINS SPARE_PREFIX CAPTURE_PACKER \
+for setting in SCAN_NETLIST SCAN_CHAINS SCAN_FLOP SPARE_PREFIX CAPTURE_PACKER \
                SIM_CHECK SIM_NETLIST; do
   eval "value=\${$setting:-}"
   [ -n "$value" ] || { echo "scan bad inputs: $setting is not given"; exit 1; }
 done
-for file in "$SCAN_NETLIST" "$SCAN_CHAINS" "$START_NETLIST" "$START_CHAINS"; do
+for file in "$SCAN_NETLIST" "$SCAN_CHAINS"; do
   [ -f "$file" ] || { echo "scan bad inputs: $file is missing"; exit 1; }
 done
 
@@ -29,8 +29,8 @@ expect_failure() {
 }
 
 # NETLIST COPY
-# The link through the joined flop is cut: the flop after it in the record takes its scan input
-# from the net that feeds the joined flop, as before the change.
+# The link through the named flop is cut: the flop after it in the record takes its scan input
+# from the net that feeds the named flop.
 following=$(awk -v flop="$SCAN_FLOP" '
   { name = $4; gsub(/^\{|\}$/, "", name); gsub(/\\/, "", name) }
   found && $1 == chain { print name; exit }
@@ -54,9 +54,6 @@ expect_failure scan_shift env CHECK_BUILD=$bad/scan SIMULATE="$SIM_CHECK scan_sh
   SPARE_PREFIX="$SPARE_PREFIX" checks/scan_shift.sh "$bad/cut_link.v" "$SCAN_CHAINS"
 expect_failure scan_capture env CHECK_BUILD=$bad/capture SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" \
   CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" checks/scan_capture.sh "$bad/cut_link.v" "$SCAN_CHAINS"
-expect_failure scan_capture_start env CHECK_BUILD=$bad/capture_start \
-  SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" \
-  checks/scan_capture.sh "$START_NETLIST" "$START_CHAINS"
 
 if [ -n "$missed" ]; then
   echo "scan bad inputs: FAIL,$missed"

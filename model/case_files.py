@@ -22,6 +22,33 @@ def build_library():
     return tables, tiles
 
 
+def lossless_results(tables, tiles):
+    return [model.encode_tile(words, tables, lossless=True) for _, words, _ in tiles]
+
+
+def expect_lines(results):
+    lines = []
+    for result in results:
+        expected = [result.header_word & ~(0xFFFFFFFF | 1 << 36)] + result.words[1:]
+        lines.extend("%016x" % word for word in expected + [0] * (model.MAX_WORDS - len(expected)))
+    return lines
+
+
+# The bench compiles these in through its include path instead of reading them at run time, so that a
+# copy of the sources run from another folder still finds them.
+def lossless_svh(lossless):
+    words = ["64'h" + line for line in expect_lines(lossless)]
+    lines = ["localparam int TILE_CODING_LOSSLESS [TILE_COUNT] = %s;" % sv_array(r.coding for r in lossless),
+             "localparam int EXPECT_LOSSLESS_LENGTH [TILE_COUNT] = %s;" % sv_array(len(r.words) for r in lossless),
+             "",
+             "localparam logic [63:0] EXPECT_LOSSLESS [TILE_COUNT * %d] = '{" % model.MAX_WORDS]
+    for k in range(0, len(words), 4):
+        last = k + 4 >= len(words)
+        lines.append("  " + ", ".join(words[k:k + 4]) + ("" if last else ","))
+    lines.append("};")
+    return lines
+
+
 def sv_array(values):
     return "'{" + ", ".join(str(v) for v in values) + "}"
 
@@ -37,12 +64,10 @@ def case_texts(tables, tiles):
         lines.extend("%08x" % word for word in words)
     files["tiles.hex"] = lines
 
-    lines = []
-    for _, _, result in tiles:
-        expected = [result.header_word & ~(0xFFFFFFFF | 1 << 36)] + result.words[1:]
-        lines.extend("%016x" % word for word in expected + [0] * (model.MAX_WORDS - len(expected)))
-    files["expect.hex"] = lines
+    lossless = lossless_results(tables, tiles)
+    files["expect.hex"] = expect_lines(result for _, _, result in tiles)
     files["expect_len.hex"] = ["%02x" % len(result.words) for _, _, result in tiles]
+    files["lossless.svh"] = lossless_svh(lossless)
 
     names = [name for name, _, _ in tiles]
     lines = ["localparam int TILE_COUNT = %d;" % len(tiles),
@@ -61,16 +86,17 @@ def case_texts(tables, tiles):
 
     lines = []
     for k, (name, _, r) in enumerate(tiles):
-        lines.append("%d %s %s %s %d %d %d %d" % (
+        lines.append("%d %s %s %s %d %d %d %d %s" % (
             k, name, model.CLASS_NAMES[r.tile_class], model.CODING_NAMES[r.coding],
-            r.payload_bits, r.palette_bits, r.image_bits, r.symbols))
+            r.payload_bits, r.palette_bits, r.image_bits, r.symbols, model.CODING_NAMES[lossless[k].coding]))
     files["tiles.txt"] = lines
 
     texts = {}
     for name, lines in files.items():
         first = GENERATED
         if name == "tiles.txt":
-            first += ", columns: index name class coding payload_bits palette_bits image_bits image_symbols"
+            first += (", columns: index name class coding payload_bits palette_bits image_bits image_symbols"
+                      " lossless_coding")
         texts[name] = "\n".join([first] + lines) + "\n"
     return texts
 
@@ -78,8 +104,8 @@ def case_texts(tables, tiles):
 def generate(directory):
     tables, tiles = build_library()
     failed = False
-    for name, _, result in tiles:
-        for error in model.check_tile(result, tables):
+    for (name, _, result), lossless in zip(tiles, lossless_results(tables, tiles)):
+        for error in model.check_tile(result, tables) + model.check_tile(lossless, tables):
             print("FAIL %s: %s" % (name, error))
             failed = True
     if failed:
@@ -178,6 +204,21 @@ def check_stream(tables, tiles, checker):
             checker.expect(sideband == want, "sideband of tile %d word %d wrong" % (index, k))
     checker.expect(position == len(stream), "stream length wrong")
 
+    # LOSSLESS per tile, judged in start order
+    flags = [sequence % 3 == 1 or 12 <= sequence < 20 for sequence in range(len(order))]
+    stream = model.encode_stream(inputs, order, tables, flags)
+    position = 0
+    changed = 0
+    for sequence, index in enumerate(order):
+        head, header, words = inputs[index]
+        expected = model.encode_tile(words, tables, head, header, flags[sequence]).words
+        changed += expected != model.encode_tile(words, tables, head, header).words
+        checker.expect([word for word, _ in stream[position:position + len(expected)]] == expected,
+                       "stream words of tile %d with LOSSLESS %d wrong" % (index, flags[sequence]))
+        position += len(expected)
+    checker.expect(position == len(stream), "stream length with LOSSLESS wrong")
+    checker.expect(changed > 0, "LOSSLESS changes no tile of the stream")
+
 
 EXPECTED_CODING = {
     "text_8_colors_single_runs": (PALETTE, 1216),
@@ -238,6 +279,43 @@ def check_library(tables, tiles, checker):
         if pixel not in scan_first:
             scan_first.append(pixel)
     checker.expect(scan_first != result.palette, "text_raster_order has the same order in scan and raster")
+
+
+EXPECTED_LOSSLESS = {
+    "image_gradient": RAW,
+    "image_noise": RAW,
+    "mixed_edge_at": RAW,
+    "mixed_gradient_stripes": RAW,
+    "mixed_photo_caption": PALETTE,
+    "mixed_noise": RAW,
+    "mixed_release_under": PALETTE,
+    "mixed_release_over": RAW,
+}
+
+
+def check_lossless(tables, tiles, checker):
+    changed = [0, 0, 0, 0]
+    for (name, _, result), lossless in zip(tiles, lossless_results(tables, tiles)):
+        for error in model.check_tile(lossless, tables):
+            checker.expect(False, "%s with LOSSLESS: %s" % (name, error))
+        tile_class = result.tile_class
+        if tile_class == MIXED:
+            want = PALETTE if result.palette_bits <= RAW_BITS else RAW
+        else:
+            want = {FLAT: ONE_COLOR, TEXT: PALETTE, IMAGE: RAW}[tile_class]
+        checker.expect(lossless.tile_class == tile_class and lossless.coding == want,
+                       "%s with LOSSLESS: coding %s" % (name, model.CODING_NAMES[lossless.coding]))
+        checker.expect(EXPECTED_LOSSLESS.get(name, lossless.coding) == lossless.coding,
+                       "%s with LOSSLESS: coding %s" % (name, model.CODING_NAMES[lossless.coding]))
+        if lossless.coding == result.coding:
+            checker.expect(lossless.words == result.words, "%s: LOSSLESS changes the words of its coding" % name)
+        else:
+            changed[tile_class] += 1
+        if lossless.coding == RAW:
+            checker.expect(lossless.words[1:] == result.raw_words, "%s with LOSSLESS: raw payload wrong" % name)
+    checker.expect(changed[FLAT] == 0 and changed[TEXT] == 0, "LOSSLESS changes a flat or text tile")
+    checker.expect(changed[IMAGE] > 0 and changed[MIXED] > 0, "LOSSLESS changes no image or no mixed tile")
+    print("LOSSLESS changes the coding of %d image and %d mixed tiles" % (changed[IMAGE], changed[MIXED]))
 
 
 def check_release(tiles, checker):
@@ -363,6 +441,7 @@ def check(directory):
     check_lane(tiles, checker)
     check_stream(tables, tiles, checker)
     check_library(tables, tiles, checker)
+    check_lossless(tables, tiles, checker)
     check_release(tiles, checker)
     check_image_range(tables, tiles, checker)
 

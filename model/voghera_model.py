@@ -632,7 +632,7 @@ def packed(codes):
     return packer.words(), packer.bits
 
 
-def encode_tile(pixel_words, tables, head=0, header=0):
+def encode_tile(pixel_words, tables, head=0, header=0, lossless=False):
     pixels = unpack_pixels(pixel_words)
     tile_class, palette, edges = classify(pixels, tables.edge_level, tables.edge_count)
     result = TileResult()
@@ -654,21 +654,24 @@ def encode_tile(pixel_words, tables, head=0, header=0):
         result.image_words, result.image_bits = packed(codes)
 
     # mode decision
+    # Under LOSSLESS the image coder's result counts as 6145 bits, over raw.
     p, i = result.palette_bits, result.image_bits
+    judged = RAW_BITS + 1 if lossless else i
     if tile_class == FLAT:
         coding = ONE_COLOR
     elif tile_class == TEXT:
         coding = PALETTE
     elif tile_class == IMAGE:
-        coding = DCT if i <= RAW_BITS else RAW
-    elif p <= RAW_BITS and p <= i:
+        coding = DCT if judged <= RAW_BITS else RAW
+    elif p <= RAW_BITS and p <= judged:
         coding = PALETTE
-    elif i <= RAW_BITS:
+    elif judged <= RAW_BITS:
         coding = DCT
     else:
         coding = RAW
     words, bits = {ONE_COLOR: ([], 0), PALETTE: (result.palette_words, p), DCT: (result.image_words, i),
                    RAW: (result.raw_words, result.raw_bits)}[coding]
+    result.lossless = bool(lossless)
     result.coding = coding
     result.payload_words = words
     result.payload_bits = bits
@@ -687,12 +690,14 @@ def encode_tile(pixel_words, tables, head=0, header=0):
     return result
 
 
-def encode_stream(tiles, order, tables):
-    """East-port (word, sideband) pairs of (head, header, pixel words) tiles sent in start order."""
+def encode_stream(tiles, order, tables, lossless=None):
+    """East-port (word, sideband) pairs of (head, header, pixel words) tiles sent in start order.
+    lossless[k] is CTRL.LOSSLESS in the judging cycle of the k-th tile to start, 0 where not given."""
     stream = []
     for sequence, index in enumerate(order):
         head, header, pixel_words = tiles[index]
-        words = encode_tile(pixel_words, tables, head, header).words
+        judged = bool(lossless[sequence]) if lossless is not None else False
+        words = encode_tile(pixel_words, tables, head, header, judged).words
         for position, word in enumerate(words):
             sideband = (int(position == 0) | int(position == len(words) - 1) << 1
                         | (head & 1) << 2 | (sequence % 32) << 3)

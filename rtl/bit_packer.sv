@@ -9,6 +9,7 @@ module bit_packer (
   input  logic        sym_first,
   input  logic        sym_last,
   input  logic        sym_half,
+  input  logic        force_over,   // report the tile over raw, its staging writes unchanged
 
   output logic        st_we,
   output logic [7:0]  st_addr,
@@ -126,7 +127,7 @@ module bit_packer (
   assign write_now = word_done & (code_word_q <= LAST_WORD);
   assign final_word = code_word_q + {7'd0, word_done};
   assign total = {code_word_q, 6'd0} + {7'd0, code_end_q};
-  assign total_over = total > RAW_BITS;
+  assign total_over = (total > RAW_BITS) | force_over;
 
   always_ff @(posedge clk) begin
     accumulator_q <= word_done ? window[63:0] : upper;

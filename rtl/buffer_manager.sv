@@ -76,7 +76,9 @@ module buffer_manager (
   output logic        count_text,
   output logic        count_image,
   output logic        count_mixed,
-  output logic        count_raw
+  output logic        count_raw,
+  output logic [1:0]  dropped_0,
+  output logic [1:0]  dropped_1
 );
 
   // CODES
@@ -565,6 +567,31 @@ module buffer_manager (
   end
 
   assign tile_credit = credit_toggle_q;
+
+  // DROPPED TILES
+  // Buffers still filling when the lane reset arrives, and headers dropped under the cclk reset
+  // as their drop reaches cclk. Nothing counts while the cclk reset holds the register file.
+  logic [3:0] lane_drop;
+  logic [1:0] dropped_q [2];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      lane_drop[b] = ~lane_rst_n[b / 2] & (state_q[b] == FILLING);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (!rst_n) begin
+        dropped_q[h] <= 2'd0;
+      end else begin
+        dropped_q[h] <= 2'(lane_drop[2 * h]) + 2'(lane_drop[2 * h + 1]) + 2'(drop_pulse[h]);
+      end
+    end
+  end
+
+  assign dropped_0 = dropped_q[0];
+  assign dropped_1 = dropped_q[1];
 
   // DECISION BOUND
   // A tile that has stayed the oldest of its head since its last write, with the encoder enabled and a half and a

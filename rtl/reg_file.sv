@@ -16,6 +16,7 @@ module reg_file (
 
   // CONTROL
   output logic        enable,
+  output logic        lossless,
   output logic [7:0]  edge_level,
   output logic [8:0]  edge_count,
 
@@ -28,6 +29,8 @@ module reg_file (
   input  logic        count_mixed,
   input  logic        count_raw,
   input  logic        tile_sent,
+  input  logic [1:0]  dropped_0,
+  input  logic [1:0]  dropped_1,
 
   // QUANTIZATION TABLE
   output logic        qt_a_en,
@@ -47,9 +50,11 @@ module reg_file (
   localparam int COUNTERS = 6;
 
   logic        enable_q;
+  logic        lossless_q;
   logic [7:0]  edge_level_q;
   logic [8:0]  edge_count_q;
   logic [31:0] counter_q [COUNTERS];
+  logic [31:0] dropped_q [2];
   logic [31:0] huffman_low_q;   // HUFF_LO write register
   logic        quant_en_q;
   logic        huffman_en_q;
@@ -94,11 +99,13 @@ module reg_file (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
+      lossless_q <= 1'b0;
       edge_level_q <= 8'h20;
       edge_count_q <= 9'h040;
     end else if (bus_valid & bus_write) begin
       if (control_hit) begin
         enable_q <= bus_wdata[0];
+        lossless_q <= bus_wdata[1];
       end
       if (edge_hit) begin
         edge_level_q <= bus_wdata[7:0];
@@ -108,6 +115,7 @@ module reg_file (
   end
 
   assign enable = enable_q;
+  assign lossless = lossless_q;
   assign edge_level = edge_level_q;
   assign edge_count = edge_count_q;
 
@@ -125,14 +133,58 @@ module reg_file (
     end
   end
 
+  // DROPPED TILE COUNTERS
+  // DROPPED_TILES0 and DROPPED_TILES1 at words 10 and 11. Each upper byte is incremented from the
+  // register alone and taken when its carry is set, which comes from the low byte's sum and the
+  // lower bytes being all ones, so that the sum of up to three drops fits in one cycle.
+  logic [1:0] dropped_in [2];
+  logic [8:0] dropped_low [2];
+  logic [7:0] dropped_byte [2][1:3];
+  logic [7:0] dropped_byte_up [2][1:3];
+  logic [3:1] dropped_ones [2];
+  logic [3:1] dropped_carry [2];
+
+  assign dropped_in[0] = dropped_0;
+  assign dropped_in[1] = dropped_1;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      dropped_low[n] = {1'b0, dropped_q[n][7:0]} + 9'(dropped_in[n]);
+      for (int k = 1; k < 4; k++) begin
+        dropped_byte[n][k] = dropped_q[n][8 * k +: 8];
+        dropped_byte_up[n][k] = dropped_byte[n][k] + 8'd1;
+        dropped_ones[n][k] = &dropped_byte[n][k];
+      end
+      dropped_carry[n][1] = dropped_low[n][8];
+      dropped_carry[n][2] = dropped_low[n][8] & dropped_ones[n][1];
+      dropped_carry[n][3] = dropped_low[n][8] & dropped_ones[n][1] & dropped_ones[n][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      if (!rst_n) begin
+        dropped_q[n] <= '0;
+      end else begin
+        dropped_q[n][7:0] <= dropped_low[n][7:0];
+        for (int k = 1; k < 4; k++) begin
+          if (dropped_carry[n][k]) begin
+            dropped_q[n][8 * k +: 8] <= dropped_byte_up[n][k];
+          end
+        end
+      end
+    end
+  end
+
   // REGISTER READ
   always_comb begin
-    register_value = ({32{control_hit}} & {31'd0, enable_q})
+    register_value = ({32{control_hit}} & {30'd0, lossless_q, enable_q})
                    | ({32{status_hit}} & {24'd0, buffer_busy, 3'd0, busy})
                    | ({32{edge_hit}} & {7'd0, edge_count_q, 8'd0, edge_level_q});
     for (int k = 0; k < COUNTERS; k++) begin
       register_value = register_value | ({32{word == 10'(k + 4)}} & counter_q[k]);
     end
+    register_value = register_value | ({32{word == 10'h00A}} & dropped_q[0]) | ({32{word == 10'h00B}} & dropped_q[1]);
   end
 
   // HUFF_LO WRITE REGISTER

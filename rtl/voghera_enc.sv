@@ -221,6 +221,7 @@ module voghera_enc (
 
   // CLASSIFIERS
   logic         enable;
+  logic         lossless;        // packer 1 reports every result over raw
   logic [7:0]   edge_level;
   logic [8:0]   edge_count;
   logic [1:0]   class_valid;
@@ -369,6 +370,7 @@ module voghera_enc (
   logic        count_mixed;
   logic        count_raw;
   logic [1:0]  tile_credit;
+  logic [1:0]  dropped [2];
 
   buffer_manager u_buffer_manager (
     .clk               (cclk),
@@ -433,6 +435,8 @@ module voghera_enc (
     .count_image       (count_image),
     .count_mixed       (count_mixed),
     .count_raw         (count_raw),
+    .dropped_0         (dropped[0]),
+    .dropped_1         (dropped[1]),
     .palette_entry0    ({palette[3][23:0], palette[2][23:0], palette[1][23:0], palette[0][23:0]})
   );
 
@@ -597,39 +601,41 @@ module voghera_enc (
   logic [63:0] staging_rd_data [2];
 
   bit_packer u_bit_packer_0 (
-    .clk       (cclk),
-    .rst_n     (rst_n),
-    .sym_valid (sym_valid[0]),
-    .sym_len   (sym_len[0]),
-    .sym_bits  (sym_bits[0]),
-    .sym_first (sym_first[0]),
-    .sym_last  (sym_last[0]),
-    .sym_half  (sym_half[0]),
-    .st_we     (st_we[0]),
-    .st_addr   (st_addr[0]),
-    .st_wdata  (st_wdata[0]),
-    .done      (packer_done[0]),
-    .done_half (packer_done_half[0]),
-    .done_bits (packer_done_bits[0]),
-    .done_over (packer_done_over[0])
+    .clk        (cclk),
+    .rst_n      (rst_n),
+    .sym_valid  (sym_valid[0]),
+    .sym_len    (sym_len[0]),
+    .sym_bits   (sym_bits[0]),
+    .sym_first  (sym_first[0]),
+    .sym_last   (sym_last[0]),
+    .sym_half   (sym_half[0]),
+    .force_over (1'b0),
+    .st_we      (st_we[0]),
+    .st_addr    (st_addr[0]),
+    .st_wdata   (st_wdata[0]),
+    .done       (packer_done[0]),
+    .done_half  (packer_done_half[0]),
+    .done_bits  (packer_done_bits[0]),
+    .done_over  (packer_done_over[0])
   );
 
   bit_packer u_bit_packer_1 (
-    .clk       (cclk),
-    .rst_n     (rst_n),
-    .sym_valid (sym_valid[1]),
-    .sym_len   (sym_len[1]),
-    .sym_bits  (sym_bits[1]),
-    .sym_first (sym_first[1]),
-    .sym_last  (sym_last[1]),
-    .sym_half  (sym_half[1]),
-    .st_we     (st_we[1]),
-    .st_addr   (st_addr[1]),
-    .st_wdata  (st_wdata[1]),
-    .done      (packer_done[1]),
-    .done_half (packer_done_half[1]),
-    .done_bits (packer_done_bits[1]),
-    .done_over (packer_done_over[1])
+    .clk        (cclk),
+    .rst_n      (rst_n),
+    .sym_valid  (sym_valid[1]),
+    .sym_len    (sym_len[1]),
+    .sym_bits   (sym_bits[1]),
+    .sym_first  (sym_first[1]),
+    .sym_last   (sym_last[1]),
+    .sym_half   (sym_half[1]),
+    .force_over (lossless),
+    .st_we      (st_we[1]),
+    .st_addr    (st_addr[1]),
+    .st_wdata   (st_wdata[1]),
+    .done       (packer_done[1]),
+    .done_half  (packer_done_half[1]),
+    .done_bits  (packer_done_bits[1]),
+    .done_over  (packer_done_over[1])
   );
 
   staging u_staging_0 (
@@ -770,6 +776,7 @@ module voghera_enc (
     .bus_rdata   (bus_rdata),
     .bus_error   (bus_error),
     .enable      (enable),
+    .lossless    (lossless),
     .edge_level  (edge_level),
     .edge_count  (edge_count),
     .busy        (busy),
@@ -780,6 +787,8 @@ module voghera_enc (
     .count_mixed (count_mixed),
     .count_raw   (count_raw),
     .tile_sent   (tile_sent),
+    .dropped_0   (dropped[0]),
+    .dropped_1   (dropped[1]),
     .qt_a_en     (qt_a_en),
     .qt_a_we     (qt_a_we),
     .qt_a_addr   (qt_a_addr),

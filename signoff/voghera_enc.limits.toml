@@ -80,8 +80,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # SRAM POWER FOR IR DROP
+# Power is taken over the whole workload run, in func at TT, for release 2.0 as for release 1.4.
 [power]
 macro_mw = { fakeram7_128x64 = 1.0, fakeram_256x64 = 1.5, fakeram7_64x28 = 0.4 }
+mode = "func"
+corner = "TT"
+workload = "test=workload"
+from_ns = 0
 
 [routing]
 top_layer = "M7"
@@ -97,3 +102,21 @@ min = 1055
 [[goal]]
 figure = "die_area_um2"
 max = 21551
+
+# WORKLOAD POWER
+# Release 1.4 took 47.1 mW on the workload: 33.9 mW in the SRAM macros, 23.9 mW of it in their
+# clock pins at enable duties of 4 to 26%, and 13.3 mW in the cells, 11.7 mW of it in register
+# clock pins and the clock tree. Release 2.0 takes at most 27 mW in all and 11.5 mW outside the
+# macros, over the same whole run.
+[[goal]]
+figure = "power_mw"
+max = 27.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.5
+
+[[goal]]
+figure = "workload_ns"
+min = 32000

@@ -13,13 +13,13 @@ models=$(ls rtl/models/*.sv rtl/models/*.v 2>/dev/null || true)
 # BUILD
 stale=1
 if [ -x "$model/Vvoghera_enc_tb" ]; then
-  newer=$(find $sources $models tb/voghera_enc_tb.sv tests/cases -newer "$model/Vvoghera_enc_tb" | head -1)
+  newer=$(find $sources $models tb/voghera_enc_tb.sv tb/voghera_enc_checks.sv tests/cases -newer "$model/Vvoghera_enc_tb" | head -1)
   [ -z "$newer" ] && stale=0
 fi
 if [ $stale = 1 ]; then
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -Itests/cases \
     --top-module voghera_enc_tb -j 4 --Mdir "$model" \
-    $models $sources tb/voghera_enc_tb.sv > "$build/build.log" 2>&1 || {
+    $models $sources tb/voghera_enc_tb.sv tb/voghera_enc_checks.sv > "$build/build.log" 2>&1 || {
       grep -E '%Error' "$build/build.log" | head -20
       echo "build failed, see $build/build.log"
       exit 1

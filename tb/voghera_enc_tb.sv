@@ -3,21 +3,24 @@
 module voghera_enc_tb;
 
 `include "library.svh"
+`include "lossless.svh"
 
   // REGISTER MAP
-  localparam logic [11:0] ADDR_CTRL        = 12'h000;
-  localparam logic [11:0] ADDR_STATUS      = 12'h004;
-  localparam logic [11:0] ADDR_EDGE        = 12'h008;
-  localparam logic [11:0] ADDR_FLAT_TILES  = 12'h010;
-  localparam logic [11:0] ADDR_TEXT_TILES  = 12'h014;
-  localparam logic [11:0] ADDR_IMAGE_TILES = 12'h018;
-  localparam logic [11:0] ADDR_MIXED_TILES = 12'h01C;
-  localparam logic [11:0] ADDR_RAW_TILES   = 12'h020;
-  localparam logic [11:0] ADDR_SENT_TILES  = 12'h024;
-  localparam logic [11:0] ADDR_QUANT       = 12'h400;
-  localparam logic [11:0] ADDR_HUFF        = 12'h800;
-  localparam logic [31:0] EDGE_RESET       = 32'h0040_0020;
-  localparam logic [31:0] EDGE_BITS        = 32'h01FF_00FF;
+  localparam logic [11:0] ADDR_CTRL           = 12'h000;
+  localparam logic [11:0] ADDR_STATUS         = 12'h004;
+  localparam logic [11:0] ADDR_EDGE           = 12'h008;
+  localparam logic [11:0] ADDR_FLAT_TILES     = 12'h010;
+  localparam logic [11:0] ADDR_TEXT_TILES     = 12'h014;
+  localparam logic [11:0] ADDR_IMAGE_TILES    = 12'h018;
+  localparam logic [11:0] ADDR_MIXED_TILES    = 12'h01C;
+  localparam logic [11:0] ADDR_RAW_TILES      = 12'h020;
+  localparam logic [11:0] ADDR_SENT_TILES     = 12'h024;
+  localparam logic [11:0] ADDR_DROPPED_TILES0 = 12'h028;
+  localparam logic [11:0] ADDR_DROPPED_TILES1 = 12'h02C;
+  localparam logic [11:0] ADDR_QUANT          = 12'h400;
+  localparam logic [11:0] ADDR_HUFF           = 12'h800;
+  localparam logic [31:0] EDGE_RESET          = 32'h0040_0020;
+  localparam logic [31:0] EDGE_BITS           = 32'h01FF_00FF;
 
   // FORMATS
   localparam int WORDS_PER_TILE  = 193;
@@ -43,6 +46,12 @@ module voghera_enc_tb;
   localparam int FATE_MANDATORY = 0;   // must come out
   localparam int FATE_OPTIONAL  = 1;   // may be lost to a reset
   localparam int FATE_DROPPED   = 2;   // must never come out
+
+  // DROP KINDS
+  localparam int DROP_NONE     = 0;
+  localparam int DROP_SURE     = 1;   // counted
+  localparam int DROP_POSSIBLE = 2;   // counted or not, as the synchronizers fall
+  localparam int DROP_IF_LOST  = 3;   // counted exactly when the tile never comes out
 
   localparam real THROUGHPUT_GOAL = 1055.0;
 
@@ -208,17 +217,27 @@ module voghera_enc_tb;
     return 1;
   endfunction
 
-  function automatic int payload_bits(input int tile);
-    return int'(expect_words[EXPECT_LINES * tile][52:40]);
+  // Expected words of a tile judged with CTRL.LOSSLESS 0 or 1
+  function automatic logic [63:0] case_word(input int tile, input bit lossless, input int index);
+    return lossless ? EXPECT_LOSSLESS[EXPECT_LINES * tile + index] : expect_words[EXPECT_LINES * tile + index];
   endfunction
 
-  function automatic int tile_coding(input int tile);
-    return int'(expect_words[EXPECT_LINES * tile][33:32]);
+  function automatic int case_length(input int tile, input bit lossless);
+    return lossless ? EXPECT_LOSSLESS_LENGTH[tile] : int'(expect_length[tile]);
+  endfunction
+
+  function automatic int payload_bits(input int tile, input bit lossless);
+    return int'(case_word(tile, lossless, 0)[52:40]);
+  endfunction
+
+  function automatic int tile_coding(input int tile, input bit lossless);
+    return int'(case_word(tile, lossless, 0)[33:32]);
   endfunction
 
   task automatic load_cases();
     string names [5];
     int    length;
+    int    coding;
 
     names = '{"tests/cases/tiles.hex", "tests/cases/expect.hex", "tests/cases/expect_len.hex",
               "tests/cases/quant.hex", "tests/cases/huffman.hex"};
@@ -237,18 +256,22 @@ module voghera_enc_tb;
     $readmemh("tests/cases/huffman.hex", huffman_table);
 
     // The case files must agree with each other, so a damaged set fails here.
-    for (int tile = 0; tile < TILE_COUNT; tile++) begin
-      length = int'(expect_length[tile]);
-      if ($isunknown(expect_length[tile]) || length < 1 || length > EXPECT_LINES)
-        error($sformatf("case tile %0d has word count %0d", tile, length));
-      if (int'(expect_words[EXPECT_LINES * tile][35:34]) != TILE_CLASS[tile]
-          || tile_coding(tile) != TILE_CODING[tile])
-        error($sformatf("case tile %0d: class or coding in expect.hex differs from library.svh", tile));
-      if (TILE_CLASS[tile] == CLASS_FLAT && length != 1)
-        error($sformatf("case tile %0d is flat but has %0d words", tile, length));
-      if (TILE_CLASS[tile] != CLASS_FLAT && length != 1 + (payload_bits(tile) + 63) / 64)
-        error($sformatf("case tile %0d: %0d words for %0d payload bits", tile, length, payload_bits(tile)));
-    end
+    for (int tile = 0; tile < TILE_COUNT; tile++)
+      for (int lossless = 0; lossless < 2; lossless++) begin
+        length = case_length(tile, 1'(lossless));
+        coding = lossless ? TILE_CODING_LOSSLESS[tile] : TILE_CODING[tile];
+        if ((!lossless && $isunknown(expect_length[tile])) || length < 1 || length > EXPECT_LINES)
+          error($sformatf("case tile %0d has word count %0d with LOSSLESS %0d", tile, length, lossless));
+        if (int'(case_word(tile, 1'(lossless), 0)[35:34]) != TILE_CLASS[tile]
+            || tile_coding(tile, 1'(lossless)) != coding)
+          error($sformatf("case tile %0d: class or coding with LOSSLESS %0d differs from the tile list",
+                          tile, lossless));
+        if (TILE_CLASS[tile] == CLASS_FLAT && length != 1)
+          error($sformatf("case tile %0d is flat but has %0d words", tile, length));
+        if (TILE_CLASS[tile] != CLASS_FLAT && length != 1 + (payload_bits(tile, 1'(lossless)) + 63) / 64)
+          error($sformatf("case tile %0d: %0d words for %0d payload bits with LOSSLESS %0d", tile, length,
+                          payload_bits(tile, 1'(lossless)), lossless));
+      end
   endtask
 
   // RANDOM NUMBERS
@@ -283,6 +306,30 @@ module voghera_enc_tb;
     return (lane_random_next(lane) % 100) < percent;
   endfunction
 
+  // CLOCK EDGE HISTORY
+  // Delays are rounded to 1 ps, so an edge within EDGE_MARGIN of an event may fall on either side of it.
+  localparam real EDGE_MARGIN = 0.002;
+
+  real cclk_rise_time [32];
+  int  cclk_rises;
+  real lane_rise_time [2][8];
+  int  lane_rises [2];
+
+  // Rising edges of a lane clock (0, 1) or cclk (2) in (from, to].
+  function automatic void rises_between(input int clock, input real from, input real to,
+                                        output int least, output int most);
+    real moment;
+    least = 0;
+    most = 0;
+    for (int index = 0; index < (clock == 2 ? 32 : 8); index++) begin
+      moment = clock == 2 ? cclk_rise_time[index] : lane_rise_time[clock][index];
+      if (moment > from + EDGE_MARGIN && moment <= to - EDGE_MARGIN)
+        least++;
+      if (moment > from - EDGE_MARGIN && moment <= to + EDGE_MARGIN)
+        most++;
+    end
+  endfunction
+
   // CLOCKS
   task automatic run_cclk();
     real edge_time;
@@ -290,6 +337,10 @@ module voghera_enc_tb;
     forever begin
       #(edge_time - $realtime);
       cclk = ~cclk;
+      if (cclk) begin
+        cclk_rise_time[cclk_rises % 32] = $realtime;
+        cclk_rises++;
+      end
       edge_time += cclk_period / 2.0;
     end
   endtask
@@ -315,7 +366,16 @@ module voghera_enc_tb;
     bit          complete;
     real         start_time;
     real         end_time;
+    real         header_time;   // tclkN edge that completes the header word
+    bit          header_rising;
+    bit          drop_pending;  // counted if it never comes out
   } expect_t;
+
+  typedef struct {
+    int          kind;
+    real         arrival;       // latest time at which a counted drop reaches the counter
+    logic [31:0] header;
+  } drop_t;
 
   expect_t     expected [2][$];
   int          lane_queue [2][$];
@@ -342,6 +402,8 @@ module voghera_enc_tb;
   real         window_start;
   real         window_end;
   longint      window_bits;
+  drop_t       drops [2][$];
+  bit          drop_seen;       // a counter check had a sure drop
 
   function automatic logic [31:0] make_header(input int lane, input int serial, input int tile);
     return {1'(lane), 15'(serial), 4'hA, 12'(tile)} ^ header_mask;
@@ -367,6 +429,9 @@ module voghera_enc_tb;
     entry.complete = 0;
     entry.start_time = $realtime;
     entry.end_time = 0.0;
+    entry.header_time = 0.0;
+    entry.header_rising = 0;
+    entry.drop_pending = 0;
     entry.fate = FATE_OPTIONAL;
     entry.normal = 1;
 
@@ -392,6 +457,140 @@ module voghera_enc_tb;
     end
     lane_tile[lane] = -1;
     lane_tiles_sent[lane]++;
+  endfunction
+
+  // DROP SCOREBOARD
+  function automatic void add_drop(input int lane, input int kind, input real arrival, input logic [31:0] header);
+    drop_t drop;
+    if (kind == DROP_NONE)
+      return;
+    drop.kind = kind;
+    drop.arrival = arrival;
+    drop.header = header;
+    drops[lane].push_back(drop);
+  endfunction
+
+  function automatic void drop_resolved(input int lane, input logic [31:0] header, input bit lost);
+    foreach (drops[lane][index])
+      if (drops[lane][index].kind == DROP_IF_LOST && drops[lane][index].header == header) begin
+        if (lost)
+          drops[lane][index].kind = DROP_SURE;
+        else
+          drops[lane].delete(index);
+        return;
+      end
+  endfunction
+
+  function automatic int drop_kind(input int lane, input logic [31:0] header);
+    foreach (drops[lane][index])
+      if (drops[lane][index].header == header)
+        return drops[lane][index].kind;
+    return DROP_NONE;
+  endfunction
+
+  function automatic void drop_settled(input int lane, input logic [31:0] header, input bit counted);
+    foreach (drops[lane][index])
+      if (drops[lane][index].kind == DROP_POSSIBLE && drops[lane][index].header == header) begin
+        if (counted)
+          drops[lane][index].kind = DROP_SURE;
+        else
+          drops[lane].delete(index);
+        return;
+      end
+  endfunction
+
+  // Counts that a read may return when the slave takes its address at the given time
+  function automatic void drop_bounds(input int lane, input real moment, output int least, output int most);
+    least = 0;
+    most = drops[lane].size();
+    foreach (drops[lane][index])
+      if (drops[lane][index].kind == DROP_SURE && drops[lane][index].arrival < moment)
+        least++;
+  endfunction
+
+  // A held header's drop reaches cclk on the third or fourth edge after it and counts unless that is before
+  // the second or third edge after the release. The lane stays held until its own second or third rising
+  // edge after the release, so a header completing between those two is either counted or coded.
+  function automatic void held_header(input int lane, input int index);
+    real header_time;
+    int  least;
+    int  most;
+    int  kind;
+    header_time = expected[lane][index].header_time;
+    kind = DROP_NONE;
+    if (header_time <= core_release_time + EDGE_MARGIN) begin
+      rises_between(2, header_time, core_release_time, least, most);
+      if (most == 0)
+        kind = DROP_SURE;
+      else if (least < 3)
+        kind = DROP_POSSIBLE;
+    end else begin
+      rises_between(lane, core_release_time, header_time, least, most);
+      if (header_time > $realtime && expected[lane][index].header_rising) begin
+        least++;
+        most++;
+      end
+      if (most <= 1) begin
+        kind = DROP_SURE;
+        expected[lane][index].fate = FATE_DROPPED;
+        expected[lane][index].normal = 0;
+      end else if (least <= 3) begin
+        kind = DROP_IF_LOST;
+        expected[lane][index].fate = FATE_OPTIONAL;
+        expected[lane][index].normal = 0;
+        expected[lane][index].drop_pending = 1;
+      end
+    end
+    add_drop(lane, kind, header_time + 4.0 * cclk_period + EDGE_MARGIN, expected[lane][index].header);
+  endfunction
+
+  function automatic void header_driven(input int lane, input bit rising);
+    int index;
+    index = expected[lane].size() - 1;
+    if (index < 0 || expected[lane][index].header != lane_header[lane])
+      return;
+    expected[lane][index].header_time = $realtime + lane_period[lane] / 4.0;
+    expected[lane][index].header_rising = rising;
+    if (cclk_rst_n && core_release_time > core_reset_time
+        && expected[lane][index].header_time < core_release_time + 4.0 * lane_period[lane])
+      held_header(lane, index);
+  endfunction
+
+  // The writer takes a header from the lane FIFO a few cycles after it reaches cclk, so a recent header may or
+  // may not count. A tile's last word is written 7 or 8 cycles after its capture and classified 2 cycles
+  // later, so a tile that ended within 5 cycles surely counts, and one that ended within 30 ns counts exactly
+  // when it never comes out.
+  function automatic void lane_reset_drops(input int lane);
+    int  least;
+    int  most;
+    int  kind;
+    real capture;
+    foreach (expected[lane][index]) begin
+      kind = DROP_NONE;
+      if (expected[lane][index].fate == FATE_DROPPED || expected[lane][index].drop_pending)
+        continue;
+      if (!expected[lane][index].complete) begin
+        if (expected[lane][index].header_time > 0.0 && expected[lane][index].header_time <= $realtime) begin
+          rises_between(2, expected[lane][index].header_time, $realtime, least, most);
+          if (least >= 16)
+            kind = DROP_SURE;
+          else if (most >= 2)
+            kind = DROP_POSSIBLE;
+        end
+      end else begin
+        capture = expected[lane][index].end_time + lane_period[lane] / 4.0;
+        rises_between(2, capture, $realtime, least, most);
+        if (most < 5) begin
+          kind = DROP_SURE;
+          expected[lane][index].fate = FATE_DROPPED;
+          expected[lane][index].normal = 0;
+        end else if ($realtime - capture < 30.0) begin
+          kind = DROP_IF_LOST;
+          expected[lane][index].drop_pending = 1;
+        end
+      end
+      add_drop(lane, kind, $realtime + 2.0 * cclk_period, expected[lane][index].header);
+    end
   endfunction
 
   // One half for the next edge, driven a quarter period ahead of it.
@@ -422,6 +621,8 @@ module voghera_enc_tb;
         word = tile_words[WORDS_PER_TILE * lane_tile[lane] + half / 2];
       data = half[0] ? word[31:16] : word[15:0];
       control = {half < 2, 1'b1};
+      if (half == 1)
+        header_driven(lane, rising);
       if (half >= 2 && $realtime >= window_start && $realtime < window_end)
         window_bits += 16;
       lane_half[lane] = half + 1;
@@ -440,6 +641,8 @@ module voghera_enc_tb;
       quarter = lane_period[lane] / 4.0;
       #(edge_time - $realtime);
       lane_clock[lane] = 1'b1;
+      lane_rise_time[lane][lane_rises[lane] % 8] = $realtime;
+      lane_rises[lane]++;
       if (lane_reset_n[lane])
         lane_rose[lane] = 1;
       edge_time += quarter;
@@ -504,6 +707,8 @@ module voghera_enc_tb;
   // RESETS
   task automatic lane_reset_assert(input int lane);
     lane_reset_n[lane] = 1'b0;
+    if (cclk_rst_n)
+      lane_reset_drops(lane);
     lane_released[lane] = 0;
     lane_toggled[lane] = 0;
     lane_tile[lane] = -1;
@@ -533,6 +738,9 @@ module voghera_enc_tb;
   task automatic core_reset_assert();
     cclk_rst_n = 1'b0;
     core_reset_time = $realtime;
+    lossless_reset();
+    drops[0].delete();
+    drops[1].delete();
     for (int head = 0; head < 2; head++)
       foreach (expected[head][index]) begin
         expected[head][index].fate = FATE_DROPPED;
@@ -544,6 +752,10 @@ module voghera_enc_tb;
   task automatic core_reset_release();
     cclk_rst_n = 1'b1;
     core_release_time = $realtime;
+    for (int lane = 0; lane < 2; lane++)
+      foreach (expected[lane][index])
+        if (expected[lane][index].header_time > core_reset_time)
+          held_header(lane, index);
   endtask
 
   // EAST PORT
@@ -566,6 +778,7 @@ module voghera_enc_tb;
   logic [31:0] out_header;
   int          out_index;
   int          out_length;
+  bit          out_lossless;
   int          out_seq;
   int          out_class_count [4];
   int          out_raw_count;
@@ -584,14 +797,14 @@ module voghera_enc_tb;
     out_sent_count = 0;
   endfunction
 
-  function automatic logic [63:0] expected_word(input int tile, input int head, input logic [31:0] header,
-                                                input int index);
+  function automatic logic [63:0] expected_word(input int tile, input bit lossless, input int head,
+                                                input logic [31:0] header, input int index);
     if (index == 0)
-      return expect_words[EXPECT_LINES * tile] | {27'd0, 1'(head), 4'd0, header};
-    return expect_words[EXPECT_LINES * tile + index];
+      return case_word(tile, lossless, 0) | {27'd0, 1'(head), 4'd0, header};
+    return case_word(tile, lossless, index);
   endfunction
 
-  function automatic void tile_begins(input int head, input logic [31:0] header);
+  function automatic void tile_begins(input int head, input logic [31:0] header, input int coding);
     int      index;
     expect_t entry;
     index = find_expected(head, header);
@@ -604,9 +817,13 @@ module voghera_enc_tb;
       if (entry.fate == FATE_MANDATORY)
         error($sformatf("head %0d tile %0d (header %h, sent %0.3f to %0.3f ns) lost: tile %h came out after it",
                         head, entry.tile, entry.header, entry.start_time, entry.end_time, header));
+      if (entry.drop_pending)
+        drop_resolved(head, entry.header, 1);
       out_lost++;
     end
     entry = expected[head].pop_front();
+    if (entry.drop_pending)
+      drop_resolved(head, entry.header, 0);
     if (entry.fate == FATE_DROPPED)
       error($sformatf("head %0d tile %0d (header %h, sent %0.3f ns) came out but must have been dropped by a reset",
                       head, entry.tile, entry.header, entry.start_time));
@@ -618,14 +835,15 @@ module voghera_enc_tb;
     out_head = head;
     out_header = header;
     out_index = 0;
-    out_length = int'(expect_length[entry.tile]);
+    out_lossless = tile_setting(entry.tile, entry.end_time, coding);
+    out_length = case_length(entry.tile, out_lossless);
   endfunction
 
   function automatic void tile_ends();
     out_in_tile = 0;
     out_seq = (out_seq + 1) % 32;
     out_class_count[TILE_CLASS[out_tile]]++;
-    if (tile_coding(out_tile) == CODING_RAW)
+    if (tile_coding(out_tile, out_lossless) == CODING_RAW)
       out_raw_count++;
     out_sent_count++;
     out_total++;
@@ -642,14 +860,14 @@ module voghera_enc_tb;
       if (stream_data[36] !== stream_sideband[2])
         error($sformatf("header word bit 36 is %b but sideband head is %b", stream_data[36], stream_sideband[2]));
       out_in_tile = 0;
-      tile_begins(int'(stream_sideband[2]), stream_data[31:0]);
+      tile_begins(int'(stream_sideband[2]), stream_data[31:0], int'(stream_data[33:32]));
       if (!out_in_tile)
         return;
     end else if (!out_in_tile) begin
       error($sformatf("payload word %h with sideband %h outside a tile", stream_data, stream_sideband));
       return;
     end
-    want_data = expected_word(out_tile, out_head, out_header, out_index);
+    want_data = expected_word(out_tile, out_lossless, out_head, out_header, out_index);
     want_sideband = {5'(out_seq), 1'(out_head), out_index == out_length - 1, out_index == 0};
     if (stream_data !== want_data)
       error($sformatf("head %0d tile %0d (header %h) word %0d: expected %h, seen %h",
@@ -867,6 +1085,167 @@ module voghera_enc_tb;
     bus_access(write, address, size, value, CHECK_ERROR);
   endtask
 
+  // COUNTER CHECKS
+  task automatic expect_dropped(input int lane);
+    logic [31:0] value;
+    int          least;
+    int          most;
+    reg_read(lane == 0 ? ADDR_DROPPED_TILES0 : ADDR_DROPPED_TILES1, value);
+    if (bus_response != RESPONSE_OKAY)
+      return;
+    drop_bounds(lane, ahb_address_time, least, most);
+    if ($isunknown(value) || value < 32'(least) || value > 32'(most))
+      error($sformatf("DROPPED_TILES%0d reads %h, expected %0d to %0d", lane, value, least, most));
+    else if (most > 0)
+      note($sformatf("DROPPED_TILES%0d reads %0d, expected %0d to %0d", lane, value, least, most));
+    if (least > 0)
+      drop_seen = 1;
+  endtask
+
+  task automatic dropped_reads(input int first);
+    expect_dropped(first);
+    expect_dropped(1 - first);
+  endtask
+
+  // The slave sees the cclk reset released on the second rising edge of hclk after it, or on the third when
+  // the release comes just ahead of an edge. The reads start in the cycle after that.
+  task automatic dropped_after_core_release(input int first);
+    @(posedge hclk);
+    if ($realtime - core_release_time < 0.05)
+      @(posedge hclk);
+    @(posedge hclk);
+    dropped_reads(first);
+  endtask
+
+  // LOSSLESS SETTING
+  // Image and mixed tiles judge CTRL.LOSSLESS late in their coding, in start order, which is the order
+  // in which they come out. A write of LOSSLESS while such a tile may be coding opens a switch. Until
+  // it closes, a tile whose coding differs between the two settings may come out with either, but
+  // never with the old one after a tile with the new one, and a tile whose last half reached the pins
+  // after the write had ended takes the new one and closes the switch. A write with no tile in flight
+  // is exact, and so is one made while CTRL.ENABLE is 0 and SENT_TILES equals the tiles started.
+  bit  ctrl_enable;             // CTRL as last written
+  bit  ctrl_lossless;
+  bit  lossless_start;          // LOSSLESS that start_up and enable_coding write
+  bit  lossless_value;          // setting of every tile judged outside an open switch
+  bit  switch_open;
+  bit  switch_written;          // the write of the open switch has ended at the port
+  real switch_end;
+  bit  switch_new_seen;
+  int  switch_tiles [2];        // tiles of the open switch that came out with the old and the new setting
+  int  lossless_out [2];        // tiles out judged with LOSSLESS 0 and 1, of those it changes
+
+  function automatic void lossless_reset();
+    ctrl_enable = 0;
+    ctrl_lossless = 0;
+    lossless_value = 0;
+    switch_open = 0;
+  endfunction
+
+  function automatic bit lossless_quiet();
+    return expected[0].size() == 0 && expected[1].size() == 0 && lane_idle(0) && lane_idle(1);
+  endfunction
+
+  function automatic void close_switch(input string reason);
+    note($sformatf("LOSSLESS %0d to %0d settled (%s): %0d tiles came out with %0d and %0d with %0d meanwhile",
+                   lossless_value, !lossless_value, reason, switch_tiles[0], lossless_value, switch_tiles[1],
+                   !lossless_value));
+    lossless_value = !lossless_value;
+    switch_open = 0;
+  endfunction
+
+  // Setting that a tile coming out was judged with, from the coding field of its header word.
+  function automatic bit tile_setting(input int tile, input real end_time, input int coding);
+    bit old_value;
+    bit shown;
+    old_value = lossless_value;
+    if (TILE_CODING[tile] == TILE_CODING_LOSSLESS[tile])
+      return switch_open ? old_value ^ switch_new_seen : old_value;
+    if (!switch_open) begin
+      lossless_out[old_value]++;
+      return old_value;
+    end
+    shown = coding == TILE_CODING_LOSSLESS[tile];
+    if (switch_written && end_time >= switch_end) begin
+      if (shown == old_value)
+        error($sformatf("tile %0d sent %0.3f ns after the LOSSLESS write ended came out with LOSSLESS %0d",
+                        tile, end_time - switch_end, old_value));
+      close_switch("a tile sent after the write");
+      lossless_out[!old_value]++;
+      return !old_value;
+    end
+    if (shown == old_value && switch_new_seen) begin
+      error($sformatf("tile %0d came out with LOSSLESS %0d after an earlier tile came out with %0d",
+                      tile, old_value, !old_value));
+      shown = !old_value;
+    end
+    if (shown != old_value)
+      switch_new_seen = 1;
+    switch_tiles[shown != old_value]++;
+    lossless_out[shown]++;
+    return shown;
+  endfunction
+
+  // Waits until the open switch has closed, or closes it once nothing is in flight.
+  task automatic settle_switch(input real limit);
+    real start;
+    start = $realtime;
+    while (switch_open) begin
+      if (lossless_quiet()) begin
+        close_switch("nothing in flight");
+      end else if ($realtime - start > limit) begin
+        error($sformatf("LOSSLESS switch still open %0.0f ns after the next write was due", limit));
+        close_switch("time-out");
+      end else begin
+        #20;
+      end
+    end
+  endtask
+
+  task automatic ctrl_write(input bit enable, input bit lossless, input logic [31:0] unlisted = 32'd0);
+    if (lossless != ctrl_lossless) begin
+      settle_switch(20000.0);
+      if (lossless_quiet()) begin
+        lossless_value = lossless;
+      end else begin
+        switch_open = 1;
+        switch_written = 0;
+        switch_new_seen = 0;
+        switch_tiles = '{0, 0};
+      end
+    end
+    reg_write(ADDR_CTRL, (unlisted & ~32'd3) | {30'd0, lossless, enable});
+    ctrl_enable = enable;
+    ctrl_lossless = lossless;
+    if (switch_open && !switch_written) begin
+      switch_written = 1;
+      switch_end = ahb_end_time;
+    end
+  endtask
+
+  // No tile can judge LOSSLESS between the checks and the write: none starts while CTRL.ENABLE is 0,
+  // and every tile that has started has been sent.
+  task automatic ctrl_write_idle(input bit enable, input bit lossless);
+    logic [31:0] sent;
+    logic [31:0] count;
+    logic [31:0] started;
+    if (ctrl_enable)
+      error("bench: exact LOSSLESS write asked for while CTRL.ENABLE is 1");
+    settle_switch(20000.0);
+    reg_read(ADDR_SENT_TILES, sent);
+    started = 32'd0;
+    for (int index = 0; index < 4; index++) begin
+      reg_read(ADDR_FLAT_TILES + 12'(4 * index), count);
+      started += count;
+    end
+    if (sent !== started)
+      error($sformatf("%0d tiles started and %0d sent while CTRL.ENABLE is 0 and the port is idle", started, sent));
+    lossless_value = lossless;
+    reg_write(ADDR_CTRL, {30'd0, lossless, enable});
+    ctrl_enable = enable;
+    ctrl_lossless = lossless;
+  endtask
+
   // RUN STEPS
   function automatic logic [31:0] case_edge();
     return {7'd0, 9'(EDGE_COUNT), 8'd0, 8'(EDGE_LEVEL)};
@@ -883,7 +1262,7 @@ module voghera_enc_tb;
 
   task automatic enable_coding();
     reg_write(ADDR_EDGE, case_edge());
-    reg_write(ADDR_CTRL, 32'd1);
+    ctrl_write(1, lossless_start);
   endtask
 
   task automatic start_up(input bit enable);
@@ -975,6 +1354,7 @@ module voghera_enc_tb;
     reg_expect(ADDR_MIXED_TILES, 32'(out_class_count[CLASS_MIXED]));
     reg_expect(ADDR_RAW_TILES, 32'(out_raw_count));
     reg_expect(ADDR_SENT_TILES, 32'(out_sent_count));
+    dropped_reads(0);
   endtask
 
   task automatic finish_run();
@@ -984,9 +1364,13 @@ module voghera_enc_tb;
     wait_lanes_idle(3000.0);
     drain(40000.0);
     wait_credits(4000.0);
+    if (switch_open)
+      close_switch("end of the run");
+    note($sformatf("tiles that LOSSLESS changes came out %0d times judged with 0 and %0d times with 1",
+                   lossless_out[0], lossless_out[1]));
     reg_expect(ADDR_STATUS, 32'd0);
     check_counters();
-    reg_expect(ADDR_CTRL, 32'd1);
+    reg_expect(ADDR_CTRL, {30'd0, ctrl_lossless, ctrl_enable});
   endtask
 
   task automatic queue_tiles(input int lane, input int tiles [$]);
@@ -1014,6 +1398,21 @@ module voghera_enc_tb;
       error("a lane ran out of tiles inside the measurement window");
     if (rate < THROUGHPUT_GOAL)
       error($sformatf("%0.1f Mpixel/s on both lanes, below the goal of %0.0f", rate, THROUGHPUT_GOAL));
+
+    // SAME WORKLOAD WITH LOSSLESS
+    // Written while both lanes stream, and measured over a window of the same length. The figure is
+    // reported only.
+    queue_workload(0, 24, 32);
+    queue_workload(1, 24, 38);
+    ctrl_write(1, 1);
+    window_bits = 0;
+    window_start = $realtime + 2000.0;
+    window_end = window_start + 8000.0;
+    #(window_end - $realtime + 1.0);
+    rate = real'(window_bits) / 24.0 / (window_end - window_start) * 1000.0;
+    $display("FIGURE mpixels_per_s_lossless %0.1f", rate);
+    if (lane_queue[0].size() == 0 || lane_queue[1].size() == 0)
+      error("a lane ran out of tiles inside the LOSSLESS measurement window");
     lane_queue[0].delete();
     lane_queue[1].delete();
   endtask
@@ -1025,6 +1424,20 @@ module voghera_enc_tb;
     end
     start_up(1);
     wait_queues_sent(60000.0);
+
+    // LIBRARY WITH LOSSLESS
+    // The first pass is out before the write, so every tile of the second is judged with LOSSLESS 1.
+    drain(40000.0);
+    ctrl_write(1, 1);
+    for (int tile = 0; tile < TILE_COUNT; tile++) begin
+      lane_queue[0].push_back(TILE_COUNT - 1 - tile);
+      lane_queue[1].push_back(tile);
+    end
+    wait_queues_sent(60000.0);
+    drain(40000.0);
+    if (lossless_out[0] == 0 || lossless_out[1] == 0)
+      error($sformatf("tiles that LOSSLESS changes came out %0d times with 0 and %0d times with 1",
+                      lossless_out[0], lossless_out[1]));
   endtask
 
   task automatic test_backpressure();
@@ -1061,6 +1474,147 @@ module voghera_enc_tb;
     wait_queues_sent(40000.0);
   endtask
 
+  // TWO BUFFERS OF ONE HEAD AT A LANE RESET
+  // Both buffers are dropped in one cycle only when the reset comes after the writer has taken the second header
+  // and before the first tile is classified. That window is a cycle or less and moves with internal latencies
+  // and with the header's place in the cclk cycle. Resets near it can drop the two tiles in different cycles,
+  // which the counter cannot tell apart, so the header's cclk phase is stepped and the reset is asserted in the
+  // middle of each of several cycles after it. Neither the header edge nor the reset meets a cclk edge, so the
+  // outcome does not hang on the order of events at one instant.
+  localparam int  SWEEP_PHASES  = 8;
+  localparam int  SWEEP_CYCLES  = 3;
+  localparam int  SWEEP_STEPS   = SWEEP_PHASES * SWEEP_CYCLES;
+  localparam int  SWEEP_FIRST   = 4;     // whole cclk cycles from the header to the first reset
+
+  task automatic wait_lane_ready(input int lane, input real limit);
+    real start;
+    start = $realtime;
+    while (!(lane_idle(lane) && lane_credits[lane] == 2)) begin
+      #5;
+      if ($realtime - start > limit) begin
+        error($sformatf("lane %0d holds %0d credits %0.0f ns after its last tile, expected 2",
+                        lane, lane_credits[lane], limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_head_out(input int head, input real limit);
+    real start;
+    start = $realtime;
+    while (expected[head].size() > 0 || lane_queue[head].size() > 0 || !lane_idle(head)) begin
+      #5;
+      if ($realtime - start > limit) begin
+        error($sformatf("head %0d still has %0d tiles to come out after %0.0f ns",
+                        head, expected[head].size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic real cclk_phase(input real moment);
+    real phase;
+    phase = moment - cclk_rise_time[(cclk_rises - 1) % 32];
+    return phase - cclk_period * $floor(phase / cclk_period);
+  endfunction
+
+  // Drive time within the next 32 halves at which a pair of tiles puts its second header edge nearest to the
+  // given cclk phase. The second header is completed 387 halves and a quarter period after the pair starts.
+  function automatic real pair_start(input int lane, input real phase);
+    real half;
+    real moment;
+    real best;
+    real distance;
+    real best_distance;
+    int  index;
+    half = lane_period[lane] / 2.0;
+    index = int'($floor(($realtime - lane_phase[lane]) / half)) + 2;
+    best = 0.0;
+    best_distance = cclk_period;
+    for (int count = 0; count < 32; count++) begin
+      moment = lane_phase[lane] + (real'(index + count) + 0.5) * half;
+      distance = cclk_phase(moment + 387.0 * half + lane_period[lane] / 4.0) - phase;
+      distance = distance - cclk_period * $floor(distance / cclk_period + 0.5);
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance < best_distance) begin
+        best = moment;
+        best_distance = distance;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic two_buffer_sweep(input int lane);
+    logic [31:0] counts [SWEEP_STEPS + 1];
+    logic [31:0] first_headers [SWEEP_STEPS];
+    logic [31:0] second_headers [SWEEP_STEPS];
+    real         phases [SWEEP_STEPS];
+    real         offsets [SWEEP_STEPS];
+    real         start;
+    real         header_time;
+    int          first_kind;
+    int          second_kind;
+    int          increase;
+    int          least;
+    int          most;
+    string       label;
+    string       doubles;
+    logic [11:0] address;
+
+    address = lane == 0 ? ADDR_DROPPED_TILES0 : ADDR_DROPPED_TILES1;
+    wait_queues_sent(20000.0);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      wait_lane_ready(lane, 4000.0);
+      reg_read(address, counts[step]);
+
+      // Back to back, so the second header follows the first tile's last word.
+      start = pair_start(lane, cclk_period * (real'(step % SWEEP_PHASES) + 0.5) / real'(SWEEP_PHASES));
+      #(start - 0.1 - $realtime);
+      queue_tiles(lane, '{TILE_TEXT_3_COLORS, TILE_IMAGE_SKY});
+      wait (lane_queue[lane].size() == 0 && lane_tile[lane] >= 0 && lane_half[lane] >= 2);
+      first_headers[step] = expected[lane][expected[lane].size() - 2].header;
+      second_headers[step] = lane_header[lane];
+      header_time = expected[lane][expected[lane].size() - 1].header_time;
+      phases[step] = cclk_phase(header_time);
+      offsets[step] = cclk_period - phases[step] + (real'(SWEEP_FIRST + step / SWEEP_PHASES) + 0.5) * cclk_period;
+      #(header_time + offsets[step] - $realtime);
+      lane_reset_assert(lane);
+      #(10.0 * lane_period[lane] + 0.21);
+      lane_reset_release(lane);
+    end
+    wait_lane_ready(lane, 4000.0);
+    reg_read(address, counts[SWEEP_STEPS]);
+
+    // A first tile that has not come out before a later one is lost, so one more tile settles them all.
+    queue_tiles(lane, '{TILE_FLAT_BLACK});
+    wait_head_out(lane, 6000.0);
+
+    doubles = "";
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      first_kind = drop_kind(lane, first_headers[step]);
+      second_kind = drop_kind(lane, second_headers[step]);
+      least = int'(first_kind == DROP_SURE) + int'(second_kind == DROP_SURE);
+      most = int'(first_kind != DROP_NONE) + int'(second_kind != DROP_NONE);
+      increase = int'(counts[step + 1] - counts[step]);
+      label = $sformatf("lane reset %0.2f ns after a second header at cclk phase %0.3f ns",
+                        offsets[step], phases[step]);
+      if ($isunknown(counts[step]) || $isunknown(counts[step + 1]) || increase < least || increase > most)
+        error($sformatf("%s: DROPPED_TILES%0d went up by %0d, expected %0d to %0d", label, lane, increase, least, most));
+      else
+        note($sformatf("%s: DROPPED_TILES%0d up by %0d, expected %0d to %0d", label, lane, increase, least, most));
+      if (second_kind == DROP_POSSIBLE)
+        drop_settled(lane, second_headers[step], increase > least);
+      if (increase == 2)
+        doubles = {doubles, $sformatf(" %0.2f/%0.3f", offsets[step], phases[step])};
+    end
+
+    if (doubles == "")
+      error($sformatf("no lane reset of the sweep dropped two tiles of lane %0d", lane));
+    else
+      note($sformatf("two tiles of lane %0d dropped by one lane reset at offset/phase (ns)%s", lane, doubles));
+  endtask
+
   task automatic test_lane_reset();
     int   credits_before;
     real  released;
@@ -1078,15 +1632,19 @@ module voghera_enc_tb;
     lane_reset_release(0);
     released = $realtime;
     credits_before = lane_credit_count[0];
-    while (lane_credit_count[0] == credits_before) begin
-      #5;
-      if ($realtime - released > 3000.0) begin
-        error("no credit on lane 0 within 3 us of its reset");
-        break;
+    fork
+      dropped_reads(0);
+      while (lane_credit_count[0] == credits_before) begin
+        #5;
+        if ($realtime - released > 3000.0) begin
+          error("no credit on lane 0 within 3 us of its reset");
+          break;
+        end
       end
-    end
+    join
     note($sformatf("first lane 0 credit %0.3f ns after its reset", $realtime - released));
     #3000;
+    dropped_reads(1);
 
     // LANE 1 JUST AFTER A HEADER HALF
     while (!(lane_tile[1] >= 0 && lane_half[1] == 1))
@@ -1094,7 +1652,20 @@ module voghera_enc_tb;
     lane_reset_assert(1);
     #27.1;
     lane_reset_release(1);
+    dropped_reads(1);
     #3000;
+    dropped_reads(0);
+
+    // COUNTS KEPT THROUGH AN HCLK RESET
+    bus_reset_during(0, ADDR_DROPPED_TILES0, 32'd0, 2);
+    dropped_reads(1);
+
+    // BOTH BUFFERS OF HEAD 0 AT ONE RESET
+    two_buffer_sweep(0);
+    two_buffer_sweep(1);
+
+    if (!drop_seen)
+      error("no counter check expected a sure drop");
   endtask
 
   task automatic test_core_reset();
@@ -1110,7 +1681,11 @@ module voghera_enc_tb;
     queue_workload(0, 30, 0);
     queue_workload(1, 4, 6);
     start_up(1);
-    #2000;
+
+    // LOSSLESS SET, FOR THE RESET TO CLEAR
+    #1000;
+    ctrl_write(1, 1);
+    #1000;
 
     // LANE 1 IDLE WITH BOTH CREDITS
     lane_pause[1] = 1;
@@ -1201,12 +1776,21 @@ module voghera_enc_tb;
     reg_expect(ADDR_EDGE, value_okay);
     reg_expect(ADDR_CTRL, 32'd0);
     reg_expect(ADDR_SENT_TILES, 32'd0);
+    dropped_reads(1);
 
     // RESUME
     enable_coding();
     lane_pause[0] = 0;
     lane_pause[1] = 0;
     #3000;
+    dropped_reads(0);
+
+    // HEADERS AT THE RELEASE
+    header_at_release(0, 0);
+    header_at_release(1, 1);
+    lane_pause[0] = 0;
+    lane_pause[1] = 0;
+    #2000;
 
     // SHORTEST RESET, BOTH LANES IN THE MIDDLE OF A TILE
     while (!(lane_tile[0] >= 0 && lane_half[0] > 40 && lane_tile[1] >= 0 && lane_half[1] > 40))
@@ -1216,6 +1800,7 @@ module voghera_enc_tb;
     core_reset_assert();
     #(8.0 * 2.51 + 0.17);
     core_reset_release();
+    dropped_after_core_release(1);
     wait_lanes_idle(2000.0);
     enable_coding();
     lane_pause[0] = 0;
@@ -1229,6 +1814,56 @@ module voghera_enc_tb;
     drain(20000.0);
     for (int step = 0; step < 14; step++)
       header_before_reset(step % 2, 1.0 + 0.5 * real'(step));
+    if (!drop_seen)
+      error("no counter check expected a sure drop");
+  endtask
+
+  task automatic start_tile(input int lane, output real start);
+    int started;
+    lane_queue[lane].push_front(TILE_FLAT_BLACK);
+    started = lane_tiles_started[lane];
+    lane_pause[lane] = 0;
+    while (lane_tiles_started[lane] == started)
+      #0.05;
+    lane_pause[lane] = 1;
+    start = expected[lane][expected[lane].size() - 1].start_time;
+  endtask
+
+  // The header of one lane completes just after the release, while its receive path is still held, so its drop
+  // counts. With other_early the other lane's header completes 1 ns ahead of the release, one or two cclk edges
+  // before it, where the count may go either way.
+  task automatic header_at_release(input int lane, input bit other_early);
+    real start;
+    real release_time;
+    lane_pause[0] = 1;
+    lane_pause[1] = 1;
+    wait_lanes_idle(2000.0);
+    drain(20000.0);
+    wait_credits(4000.0);
+    core_reset_assert();
+    #(8.0 * 2.51 + 0.17);
+    if (other_early) begin
+      start_tile(1 - lane, start);
+      release_time = start + 0.75 * lane_period[1 - lane] + 1.0;
+      #(release_time - 1.3 - $realtime);
+      fork
+        start_tile(lane, start);
+        begin
+          #1.3;
+          core_reset_release();
+          dropped_after_core_release(lane);
+        end
+      join
+    end else begin
+      start_tile(lane, start);
+      #(start + 0.75 * lane_period[lane] - 0.3 - $realtime);
+      core_reset_release();
+      dropped_after_core_release(lane);
+    end
+    wait_lanes_idle(2000.0);
+    enable_coding();
+    #1000;
+    dropped_reads(1 - lane);
   endtask
 
   task automatic wait_lanes_idle_one(input int lane);
@@ -1265,6 +1900,7 @@ module voghera_enc_tb;
     core_reset_release();
     released = $realtime;
     tiles_out = out_total;
+    dropped_after_core_release(lane);
     wait_lanes_idle_one(lane);
     enable_coding();
 
@@ -1323,6 +1959,8 @@ module voghera_enc_tb;
     end
     bus_reset_during(0, ADDR_SENT_TILES, 32'd0, 1);
     reg_expect(ADDR_CTRL, 32'd1);
+    bus_reset_during(0, ADDR_DROPPED_TILES1, 32'd0, 2);
+    dropped_reads(0);
 
     // LANES PAUSED, CODER BUSY, DISTINCT VALUES
     lane_queue[0].delete();
@@ -1380,7 +2018,7 @@ module voghera_enc_tb;
     reg_expect(ADDR_EDGE, EDGE_RESET);
     check_counters();
     reg_expect(12'h00C, 32'd0);
-    reg_expect(12'h028, 32'd0);
+    reg_expect(12'h030, 32'd0);
     reg_expect(12'h3FC, 32'd0);
     reg_expect(12'h500, 32'd0);
     reg_expect(12'h7FC, 32'd0);
@@ -1389,16 +2027,35 @@ module voghera_enc_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_write(ADDR_FLAT_TILES, 32'h1234_5678);
     reg_write(ADDR_SENT_TILES, 32'hFFFF_FFFF);
+    reg_write(ADDR_DROPPED_TILES0, 32'hFFFF_FFFF);
+    reg_write(ADDR_DROPPED_TILES1, 32'h0000_0001);
     reg_write(12'h00C, 32'hFFFF_FFFF);
     reg_write(12'h500, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, 32'd0);
     reg_expect(ADDR_FLAT_TILES, 32'd0);
     reg_expect(ADDR_SENT_TILES, 32'd0);
+    dropped_reads(1);
     reg_expect(12'h00C, 32'd0);
     reg_expect(12'h500, 32'd0);
     reg_write(ADDR_EDGE, 32'hFFFF_FFFF);
     reg_expect(ADDR_EDGE, EDGE_BITS);
-    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+
+    // CTRL BITS
+    // ENABLE and LOSSLESS in all four combinations, each reached from every other one, the first write
+    // of each pair with the unlisted bits set. No tile is queued, so ENABLE starts nothing.
+    for (int from = 0; from < 4; from++)
+      for (int to = 0; to < 4; to++)
+        if (to != from) begin
+          ctrl_write(from[0], from[1], 32'hFFFF_FFFC);
+          reg_expect(ADDR_CTRL, 32'(from));
+          ctrl_write(to[0], to[1]);
+          reg_expect(ADDR_CTRL, 32'(to));
+        end
+    ctrl_write(0, 1, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'd2);
+    reg_write(ADDR_EDGE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CTRL, 32'd2);
+    ctrl_write(0, 0, 32'hFFFF_FFFC);
     reg_expect(ADDR_CTRL, 32'd0);
 
     // TRANSFERS OTHER THAN WORDS
@@ -1461,7 +2118,7 @@ module voghera_enc_tb;
       reg_read(ADDR_STATUS, status);
     if (!status[0])
       error("STATUS.BUSY never rose while image tiles were coded");
-    reg_write(ADDR_CTRL, 32'd0);
+    ctrl_write(0, 0);
     reg_read(ADDR_STATUS, status);
     bus_access(1, ADDR_QUANT + 12'd20, 3'd2, {4'd0, ~quant_table[5]});
     response = bus_response;
@@ -1503,9 +2160,16 @@ module voghera_enc_tb;
     reg_expect(ADDR_HUFF + 12'(8 * 1 + 4), huffman_table[1][63:32]);
     reg_expect(ADDR_HUFF + 12'(8 * 17 + 4), huffman_table[17][63:32]);
 
-    // RESUME
-    reg_write(ADDR_CTRL, 32'd1);
+    // RESUME WITH LOSSLESS
+    // The held tiles of both lanes and the rest of their queues are all judged with LOSSLESS 1.
+    note($sformatf("resume with LOSSLESS 1 and %0d and %0d tiles of head 0 and 1 held",
+                   tiles_held(0), tiles_held(1)));
+    if (tiles_held(0) == 0 || tiles_held(1) == 0)
+      error("no tile of one head waited while CTRL.ENABLE was 0");
+    ctrl_write_idle(1, 1);
     wait_queues_sent(30000.0);
+    if (lossless_out[1] == 0)
+      error("no tile that LOSSLESS changes came out after the resume");
   endtask
 
   task automatic test_near_raw();
@@ -1526,11 +2190,21 @@ module voghera_enc_tb;
     queue_tiles(1, '{TILE_IMAGE_EDGE_BELOW, TILE_IMAGE_NOISE, TILE_IMAGE_SKY, TILE_IMAGE_RAW,
                      TILE_IMAGE_DENSE, TILE_IMAGE_NOISE, TILE_IMAGE_EDGE_BELOW, TILE_IMAGE_NOISE});
     start_up(1);
+
+    // LOSSLESS WHILE CODING
+    #2500;
+    ctrl_write(1, 1);
+    #2500;
+    ctrl_write(1, 0);
     wait_queues_sent(40000.0);
+    if (lossless_out[0] == 0 || lossless_out[1] == 0)
+      error($sformatf("image tiles came out %0d times judged with LOSSLESS 0 and %0d times with 1",
+                      lossless_out[0], lossless_out[1]));
   endtask
 
   task automatic test_random();
     int  tiles;
+    int  step;
     real stop_time;
     logic [31:0] status;
     for (int lane = 0; lane < 2; lane++) begin
@@ -1544,9 +2218,16 @@ module voghera_enc_tb;
                      lane, lane_period[lane], lane_phase[lane], lane_idle_percent[lane],
                      lane_gap_percent[lane], tiles));
     end
+
+    // Even seeds start with LOSSLESS 1, and the fourth step of each run writes the other value.
+    lossless_start = seed % 2 == 0;
     start_up(1);
     stop_time = $realtime + 30000.0;
+    step = 0;
     while ((lane_queue[0].size() > 0 || lane_queue[1].size() > 0) && $realtime < stop_time) begin
+      step++;
+      if (step == 4)
+        ctrl_write(1, !ctrl_lossless);
       case (random_range(0, 4))
         0, 1: ready_mode = READY_HIGH;
         2, 3: begin
@@ -1712,7 +2393,26 @@ module voghera_enc_tb;
     held_data = 64'd0;
     held_sideband = 8'd0;
     clear_output_counts();
+    out_lossless = 0;
+    ctrl_enable = 0;
+    ctrl_lossless = 0;
+    lossless_start = 0;
+    lossless_value = 0;
+    switch_open = 0;
+    switch_written = 0;
+    switch_end = 0.0;
+    switch_new_seen = 0;
+    switch_tiles = '{0, 0};
+    lossless_out = '{0, 0};
+    drop_seen = 0;
+    cclk_rises = 0;
+    foreach (cclk_rise_time[index])
+      cclk_rise_time[index] = -1.0e9;
     for (int lane = 0; lane < 2; lane++) begin
+      lane_rises[lane] = 0;
+      foreach (lane_rise_time[lane][index])
+        lane_rise_time[lane][index] = -1.0e9;
+      drops[lane].delete();
       lane_clock[lane] = 1'b0;
       lane_reset_n[lane] = 1'b0;
       lane_data[lane] = 16'd0;

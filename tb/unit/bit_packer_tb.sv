@@ -16,6 +16,7 @@ module bit_packer_tb;
   logic        sym_first = 1'b0;
   logic        sym_last = 1'b0;
   logic        sym_half = 1'b0;
+  logic        force_over = 1'b0;
   logic        st_we;
   logic [7:0]  st_addr;
   logic [63:0] st_wdata;
@@ -25,21 +26,22 @@ module bit_packer_tb;
   logic        done_over;
 
   bit_packer u_bit_packer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sym_valid (sym_valid),
-    .sym_len   (sym_len),
-    .sym_bits  (sym_bits),
-    .sym_first (sym_first),
-    .sym_last  (sym_last),
-    .sym_half  (sym_half),
-    .st_we     (st_we),
-    .st_addr   (st_addr),
-    .st_wdata  (st_wdata),
-    .done      (done),
-    .done_half (done_half),
-    .done_bits (done_bits),
-    .done_over (done_over)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sym_valid  (sym_valid),
+    .sym_len    (sym_len),
+    .sym_bits   (sym_bits),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .sym_half   (sym_half),
+    .force_over (force_over),
+    .st_we      (st_we),
+    .st_addr    (st_addr),
+    .st_wdata   (st_wdata),
+    .done       (done),
+    .done_half  (done_half),
+    .done_bits  (done_bits),
+    .done_over  (done_over)
   );
 
   // REFERENCE
@@ -52,6 +54,10 @@ module bit_packer_tb;
   int   checked_tiles = 0;
   int   pad_single_cases = 0;
   int   over_tiles = 0;
+  bit   tile_forced [TILES];
+  int   forced_tiles = 0;
+  int   forced_short_tiles = 0;
+  int   judged_tiles = 0;
 
   function automatic int expected_words(int t);
     int words = (tile_size[t] + 63) / 64;
@@ -136,6 +142,28 @@ module bit_packer_tb;
     endcase
   endtask
 
+  // FORCED RESULTS
+  // A tile takes force_over in the second cycle after its last code is on the bus, the cycle whose
+  // end registers the result 3 cycles before done. Every other cycle drives a random value, so
+  // a packer that samples it in any other cycle is caught.
+  logic [1:0] last_code;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      last_code <= 2'b00;
+    else
+      last_code <= {last_code[0], sym_valid & sym_last};
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && last_code[1]) begin
+      force_over = tile_forced[judged_tiles];
+      judged_tiles++;
+    end else begin
+      force_over = 1'($urandom);
+    end
+  end
+
   // WRITE AND DONE MONITOR
   // Tiles alternate halves, so each half is checked on its own.
   logic [63:0] staging [256];
@@ -164,10 +192,11 @@ module bit_packer_tb;
       automatic int t = checked_tiles;
       automatic int h = tile_half[t];
       automatic int bits = tile_size[t];
-      automatic int expected_bits = bits > 6144 ? 6145 : bits;
+      automatic bit over = bits > 6144 || tile_forced[t];
+      automatic int expected_bits = over ? 6145 : bits;
       automatic int words = expected_words(t);
       automatic int wrong = 0;
-      if (done_half !== 1'(h) || done_bits !== 13'(expected_bits) || done_over !== (bits > 6144)) begin
+      if (done_half !== 1'(h) || done_bits !== 13'(expected_bits) || done_over !== over) begin
         errors++;
         $display("ERROR tile %0d: done half %b bits %0d over %b, expected half %0d bits %0d", t, done_half, done_bits, done_over, h, expected_bits);
       end
@@ -185,6 +214,10 @@ module bit_packer_tb;
         errors++;
       if (bits > 6144)
         over_tiles++;
+      if (tile_forced[t])
+        forced_tiles++;
+      if (tile_forced[t] && bits <= 6144)
+        forced_short_tiles++;
       for (int a = 0; a < 128; a++)
         written[{1'(h), 7'(a)}] = 1'b0;
       write_count[h] = 0;
@@ -203,6 +236,7 @@ module bit_packer_tb;
       // A single code right after a tile that needs a padded last word.
       if (t > 0 && shape == 3 && tile_size[t - 1] % 64 != 0)
         pad_single_cases++;
+      tile_forced[t] = $urandom_range(3) == 0;
       send_tile(t, shape, t % 3 == 0 ? 20 : 0);
       sent_tiles++;
       if ($urandom_range(3) == 0)
@@ -215,8 +249,10 @@ module bit_packer_tb;
     while (checked_tiles < sent_tiles)
       idle(1);
     idle(10);
-    $display("tiles %0d, over raw %0d, single codes after a padded tile %0d", checked_tiles, over_tiles, pad_single_cases);
-    if (errors == 0 && pad_single_cases > 0 && over_tiles > 0)
+    $display("tiles %0d, over raw %0d, forced over %0d (%0d of them short), single codes after a padded tile %0d",
+             checked_tiles, over_tiles, forced_tiles, forced_short_tiles, pad_single_cases);
+    if (errors == 0 && pad_single_cases > 0 && over_tiles > 0 && forced_short_tiles > 0
+        && judged_tiles == checked_tiles)
       $display("UNIT PASS");
     else
       $display("UNIT FAIL (%0d errors)", errors);

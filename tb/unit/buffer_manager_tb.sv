@@ -84,6 +84,8 @@ module buffer_manager_tb;
   logic        count_image;
   logic        count_mixed;
   logic        count_raw;
+  logic [1:0]  dropped_0;
+  logic [1:0]  dropped_1;
 
   // WRITTEN HEADER COUNTS
   // Every header in this bench starts a tile, so the lane's count follows tile_start.

@@ -76,21 +76,22 @@ module palette_coder_tb;
   );
 
   bit_packer u_bit_packer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sym_valid (sym_valid),
-    .sym_len   (sym_len),
-    .sym_bits  (sym_bits),
-    .sym_first (sym_first),
-    .sym_last  (sym_last),
-    .sym_half  (sym_half),
-    .st_we     (st_we),
-    .st_addr   (st_addr),
-    .st_wdata  (st_wdata),
-    .done      (done),
-    .done_half (done_half),
-    .done_bits (done_bits),
-    .done_over (done_over)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sym_valid  (sym_valid),
+    .sym_len    (sym_len),
+    .sym_bits   (sym_bits),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .sym_half   (sym_half),
+    .force_over (1'b0),
+    .st_we      (st_we),
+    .st_addr    (st_addr),
+    .st_wdata   (st_wdata),
+    .done       (done),
+    .done_half  (done_half),
+    .done_bits  (done_bits),
+    .done_over  (done_over)
   );
 
   staging u_staging (

@@ -53,6 +53,7 @@ module reg_bridge_tb;
   logic        bus_error;
 
   logic        enable;
+  logic        lossless;
   logic [7:0]  edge_level;
   logic [8:0]  edge_count;
   logic        busy = 1'b0;
@@ -134,6 +135,7 @@ module reg_bridge_tb;
     .bus_rdata   (bus_rdata),
     .bus_error   (bus_error),
     .enable      (enable),
+    .lossless    (lossless),
     .edge_level  (edge_level),
     .edge_count  (edge_count),
     .busy        (busy),
@@ -144,6 +146,8 @@ module reg_bridge_tb;
     .count_mixed (count_pulse[3]),
     .count_raw   (count_pulse[4]),
     .tile_sent   (count_pulse[5]),
+    .dropped_0   (2'd0),
+    .dropped_1   (2'd0),
     .qt_a_en     (qt_a_en),
     .qt_a_we     (qt_a_we),
     .qt_a_addr   (qt_a_addr),
@@ -205,6 +209,7 @@ module reg_bridge_tb;
 
   // REFERENCE STATE
   logic        enable_model;
+  logic        lossless_model;
   logic [31:0] edge_model;
   logic [31:0] counter_model [6];
   logic [27:0] quant_model [64];
@@ -225,7 +230,7 @@ module reg_bridge_tb;
       return {4'd0, quant_model[addr[7:2]]};
     end
     case (word)
-      10'd0: return {31'd0, enable_model};
+      10'd0: return {30'd0, lossless_model, enable_model};
       10'd1: return {24'd0, buffer_busy, 3'd0, busy};
       10'd2: return edge_model;
       10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9: return counter_model[3'(word - 10'd4)];
@@ -245,7 +250,8 @@ module reg_bridge_tb;
   always @(posedge cclk) begin
     if (rst_n) begin
       // control outputs
-      if (enable != enable_model || {7'd0, edge_count, 8'd0, edge_level} != edge_model) begin
+      if (enable != enable_model || lossless != lossless_model
+          || {7'd0, edge_count, 8'd0, edge_level} != edge_model) begin
         fail("control outputs differ from the registers");
       end
 
@@ -318,6 +324,7 @@ module reg_bridge_tb;
         end
         if (bus_write && bus_addr[11:2] == 10'd0) begin
           enable_model = bus_wdata[0];
+          lossless_model = bus_wdata[1];
         end
         if (bus_write && bus_addr[11:2] == 10'd2) begin
           edge_model = {7'd0, bus_wdata[24:16], 8'd0, bus_wdata[7:0]};
@@ -336,6 +343,7 @@ module reg_bridge_tb;
     // reset
     if (!rst_n) begin
       enable_model = 1'b0;
+      lossless_model = 1'b0;
       edge_model = EDGE_RESET;
       for (int k = 0; k < 6; k++) begin
         counter_model[k] = 32'd0;
@@ -774,8 +782,10 @@ module reg_bridge_tb;
     write_register(12'h008, 32'h0123_4567);
     expect_read(12'h008, 32'h0123_0067);
     write_register(12'h000, 32'hFFFF_FFFF);
-    expect_read(12'h000, 32'd1);
+    expect_read(12'h000, 32'd3);
     write_register(12'h000, 32'hFFFF_FFFE);
+    expect_read(12'h000, 32'd2);
+    write_register(12'h000, 32'hFFFF_FFFC);
     expect_read(12'h000, 32'd0);
 
     // STATUS
@@ -791,15 +801,19 @@ module reg_bridge_tb;
     write_register(12'h004, 32'hFFFF_FFFF);
     write_register(12'h010, 32'h1234_5678);
     write_register(12'h024, 32'h1234_5678);
+    write_register(12'h028, 32'h1234_5678);
+    write_register(12'h02C, 32'h1234_5678);
     expect_read(12'h010, 32'd0);
     expect_read(12'h024, 32'd0);
+    expect_read(12'h028, 32'd0);
+    expect_read(12'h02C, 32'd0);
     write_register(12'h000, 32'd1);
     for (int k = 0; k < 8; k++) begin
       logic [11:0] unlisted;
       case (k)
         0: unlisted = 12'h00C;
-        1: unlisted = 12'h028;
-        2: unlisted = 12'h02C;
+        1: unlisted = 12'h030;
+        2: unlisted = 12'h03C;
         3: unlisted = 12'h3FC;
         4: unlisted = 12'h100;
         5: unlisted = 12'h500;
