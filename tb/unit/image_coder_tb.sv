@@ -1,9 +1,12 @@
 // Unit testbench of the image coder at both transform widths against a reference of the specification's arithmetic.
 module image_coder_tb;
 
-  localparam int TILES = 20;
+  localparam int TILES = 33;
   localparam int SMOOTH_TILES = 5;            // tiles under 256 symbols that must pass without a hold at width 2
   localparam int READ_LATENCY = 2;            // buffer read and register stage of the tile reader
+  localparam int CHANGE_START = 20;           // first tile of the class-change sequences
+  localparam int SLOT = 256;                  // cycles of one read pass
+  localparam int QUIET_LIMIT = 128;           // two blocks of a transform pass at width 1
 
   typedef struct packed {
     logic        first;
@@ -19,6 +22,12 @@ module image_coder_tb;
 
   always #1 clk = ~clk;
 
+  int cycle = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
   // TABLES AND TILES
   logic [27:0] quant_word [64];
   logic [63:0] huffman_entry [256];
@@ -27,6 +36,8 @@ module image_coder_tb;
   logic        tile_image [TILES];            // 0: a pass the image coder must ignore
   int          tile_gap [TILES];              // idle cycles of the reader before the tile
   int          tile_symbols [TILES];
+  int          tile_chroma [TILES];            // index of the tile's first Cb symbol in the expected stream
+  int          tile_end [TILES];               // expected symbols up to the tile's last
   int          zero_runs = 0;
   symbol_t     expected [$];
   int          zigzag_order [64];
@@ -171,6 +182,9 @@ module image_coder_tb;
       int last_nonzero;
       chroma = index >= 4;
       component = (index < 4) ? 0 : index - 3;
+      if (index == 4) begin
+        tile_chroma[tile] = expected.size();
+      end
 
       // forward DCT
       for (int y = 0; y < 8; y++) begin
@@ -352,13 +366,26 @@ module image_coder_tb;
 
     // textured tiles under 256 symbols, saturated colors, three noise tiles that hold the reader, a pass for
     // the other coder, detail, smooth, noise, black, white, textured tiles after an idle gap, and single cosines
-    kind = '{0, 0, 0, 0, 0, 2, 1, 1, 1, 0, 3, 0, 1, 4, 4, 0, 3, 0, 5, 6};
-    texture = '{40, 48, 56, 44, 52, 0, 0, 0, 0, 30, 0, 0, 0, 0, 255, 48, 0, 24, 80, 100};
-    for (int tile = 0; tile < TILES; tile++) begin
+    kind[0:19] = '{0, 0, 0, 0, 0, 2, 1, 1, 1, 0, 3, 0, 1, 4, 4, 0, 3, 0, 5, 6};
+    texture[0:19] = '{40, 48, 56, 44, 52, 0, 0, 0, 0, 30, 0, 0, 0, 0, 255, 48, 0, 24, 80, 100};
+    for (int tile = 0; tile < CHANGE_START; tile++) begin
       make_tile(tile, kind[tile], texture[tile]);
       tile_half[tile] = 1'(tile % 2 ^ (tile / 3) % 2);
       tile_image[tile] = tile != 9;
       tile_gap[tile] = (tile == 15) ? 100 : 0;
+    end
+
+    // CLASS-CHANGE SEQUENCES
+    // Text passes and image tiles alternate back to back, then one noise tile is followed by text passes
+    // only. Text passes carry saturated colors or noise, image tiles noise, a Cr block ending on position
+    // 63, texture and detail. The staging half follows tile parity, text passes included.
+    kind[20:32] = '{2, 1, 1, 6, 2, 0, 1, 3, 1, 2, 1, 2, 1};
+    texture[20:32] = '{0, 0, 0, 100, 0, 60, 0, 0, 0, 0, 0, 0, 0};
+    for (int tile = CHANGE_START; tile < TILES; tile++) begin
+      make_tile(tile, kind[tile], texture[tile]);
+      tile_half[tile] = 1'(tile % 2);
+      tile_image[tile] = tile < 28 ? tile % 2 == 1 : tile == 28;
+      tile_gap[tile] = 0;
     end
 
     for (int tile = 0; tile < TILES; tile++) begin
@@ -367,6 +394,7 @@ module image_coder_tb;
       end else begin
         tile_symbols[tile] = 0;
       end
+      tile_end[tile] = expected.size();
     end
   end
 
@@ -475,6 +503,8 @@ module image_coder_tb;
     int          scan = 0;
     int          idle = 0;
     int          holds [TILES];
+    int          last_pixel [TILES];           // cycle in which the coder takes the tile's last pixel
+    int          finish [TILES];               // cycle in which the tile's last code arrives
 
     assign pix_valid = read_valid[READ_LATENCY - 1];
     assign pix_data = read_data[READ_LATENCY - 1];
@@ -490,6 +520,8 @@ module image_coder_tb;
       end
       for (int index = 0; index < TILES; index++) begin
         holds[index] = 0;
+        last_pixel[index] = -1;
+        finish[index] = -1;
       end
     end
 
@@ -516,6 +548,7 @@ module image_coder_tb;
           read_half[0] <= tile_half[tile];
           read_image[0] <= tile_image[tile];
           if (scan == 255) begin
+            last_pixel[tile] = cycle + READ_LATENCY;
             scan = 0;
             idle = 0;
             tile++;
@@ -530,6 +563,7 @@ module image_coder_tb;
 
     // SYMBOL CHECK
     int received = 0;
+    int pending = 0;                           // oldest tile with codes still to come
 
     always @(posedge clk) begin
       if (rst_n && sym_valid) begin
@@ -548,8 +582,32 @@ module image_coder_tb;
           failures++;
         end
         received++;
+        while (pending < TILES && received >= tile_end[pending]) begin
+          finish[pending] = cycle;
+          pending++;
+        end
         if (received == expected.size()) begin
           finished++;
+        end
+      end
+    end
+
+    // CLASS-CHANGE PROGRESS
+    // From the last pixel of a class-change image tile to its last code, Cb and Cr included, a code must
+    // leave at least every QUIET_LIMIT cycles, whatever class the passes after it have.
+    int quiet = 0;
+
+    always @(negedge clk) begin
+      if (rst_n && sym_valid) begin
+        quiet = 0;
+      end else if (pending >= CHANGE_START && pending < TILES && last_pixel[pending] >= 0 && cycle > last_pixel[pending]) begin
+        quiet++;
+        if (quiet == QUIET_LIMIT) begin
+          $display("width %0d: tile %0d has %0d of its %0d codes, %0d of %0d Cb and Cr, and none for %0d cycles", width,
+                   pending, received - tile_end[pending] + tile_symbols[pending], tile_symbols[pending],
+                   received > tile_chroma[pending] ? received - tile_chroma[pending] : 0,
+                   tile_end[pending] - tile_chroma[pending], QUIET_LIMIT);
+          failures++;
         end
       end
     end
@@ -560,14 +618,23 @@ module image_coder_tb;
     int total;
     wait (rst_n);
     fork
-      wait (finished == 2);
+      wait (finished == 2 && g_width[1].tile == TILES && g_width[2].tile == TILES);
       repeat (40000) @(posedge clk);
     join_any
-    repeat (20) @(posedge clk);
+    repeat (SLOT) @(posedge clk);
     total = 0;
     for (int tile = 0; tile < TILES; tile++) begin
-      $display("tile %2d: image %0d symbols %3d holds at width 2: %4d, at width 1: %4d", tile, tile_image[tile],
-               tile_symbols[tile], g_width[2].holds[tile], g_width[1].holds[tile]);
+      if (tile >= CHANGE_START && tile_image[tile] && g_width[2].finish[tile] >= 0 && g_width[1].finish[tile] >= 0) begin
+        $display("tile %2d: image %0d symbols %3d holds at width 2: %4d, at width 1: %4d, last code after %0d and %0d cycles",
+                 tile, tile_image[tile], tile_symbols[tile], g_width[2].holds[tile], g_width[1].holds[tile],
+                 g_width[2].finish[tile] - g_width[2].last_pixel[tile], g_width[1].finish[tile] - g_width[1].last_pixel[tile]);
+      end else if (tile >= CHANGE_START && tile_image[tile]) begin
+        $display("tile %2d: image %0d symbols %3d holds at width 2: %4d, at width 1: %4d, codes incomplete", tile,
+                 tile_image[tile], tile_symbols[tile], g_width[2].holds[tile], g_width[1].holds[tile]);
+      end else begin
+        $display("tile %2d: image %0d symbols %3d holds at width 2: %4d, at width 1: %4d", tile, tile_image[tile],
+                 tile_symbols[tile], g_width[2].holds[tile], g_width[1].holds[tile]);
+      end
       total += tile_symbols[tile];
     end
     $display("zero-run symbols %0d", zero_runs);

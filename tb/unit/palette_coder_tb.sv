@@ -7,6 +7,7 @@ module palette_coder_tb;
   localparam int MIXED = 1;
   localparam int IMAGE = 2;
   localparam int RAW_READ = 3;
+  localparam int SLOT = 256;                       // cycles of one read pass
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -109,12 +110,15 @@ module palette_coder_tb;
 
   // TILE LIBRARY
   int          tile_count = 0;
+  int          change_start = MAX_TILES;           // first tile of the class-change sequences
   int          tile_kind [MAX_TILES];
   int          tile_colors [MAX_TILES];
   logic [23:0] tile_palette [MAX_TILES][8];
   logic [23:0] tile_pixel [MAX_TILES][256];        // scan order
   int          tile_gap [MAX_TILES];               // idle cycles before the tile
   int          tile_stall [MAX_TILES];             // percent of pixels with an idle cycle before
+  int          tile_buffer [MAX_TILES];
+  int          tile_half [MAX_TILES];
   string       tile_name [MAX_TILES];
 
   logic [23:0] raster [16][16];
@@ -133,6 +137,15 @@ module palette_coder_tb;
     return 24'($urandom);
   endfunction
 
+  // The class-change tiles draw from a generator of their own, so that the
+  // random stalls of the tiles before them stay as they were.
+  int unsigned sequence_state = 32'h2545_F491;
+
+  function automatic int unsigned sequence_random(int range);
+    sequence_state = sequence_state * 32'd1664525 + 32'd1013904223;
+    return (sequence_state >> 8) % range;
+  endfunction
+
   function automatic logic [23:0] escape_color();
     escape_serial++;
     return {8'hE5, 16'(escape_serial)};
@@ -140,7 +153,7 @@ module palette_coder_tb;
 
   // Turns the raster image into a tile: scan order, palette of the first
   // eight distinct colors in raster order, and the class from the count.
-  function automatic void add_tile(string name, int kind, int gap, int stall);
+  function automatic void add_tile(string name, int kind, int gap, int stall, bit own_random = 1'b0);
     int t;
     int distinct;
     logic [23:0] seen [$];
@@ -158,13 +171,15 @@ module palette_coder_tb;
       end
     distinct = seen.size();
     for (int i = 0; i < 8; i++)
-      tile_palette[t][i] = i < distinct ? seen[i] : random_color();
+      tile_palette[t][i] = i < distinct ? seen[i] : own_random ? 24'(sequence_random(1 << 24)) : random_color();
     for (int s = 0; s < 256; s++)
       tile_pixel[t][s] = raster[scan_y(s)][scan_x(s)];
     tile_kind[t] = kind;
     tile_colors[t] = distinct > 8 ? 8 : distinct;
     tile_gap[t] = gap;
     tile_stall[t] = stall;
+    tile_buffer[t] = t % 4;
+    tile_half[t] = t % 2;
     tile_name[t] = name;
     if (kind == TEXT && (distinct < 2 || distinct > 8))
       $fatal(1, "tile %s is not text (%0d colors)", name, distinct);
@@ -328,6 +343,65 @@ module palette_coder_tb;
     raster = best;
   endfunction
 
+  // CLASS-CHANGE TILES
+  // Text tiles take their colors from one set, each starting three colors
+  // further on, and list them in order along the first row.
+  typedef enum int {GLYPHS, LONG_END, SINGLE_END} ending_t;
+
+  logic [23:0] shared_colors [8];
+
+  function automatic void make_shared_colors();
+    for (int i = 0; i < 8; i++) begin
+      bit unique_color;
+      do begin
+        shared_colors[i] = 24'(sequence_random(1 << 24));
+        unique_color = 1;
+        for (int j = 0; j < i; j++)
+          if (shared_colors[j] == shared_colors[i])
+            unique_color = 0;
+      end while (!unique_color);
+    end
+  endfunction
+
+  function automatic void text_glyphs(int count, int offset, ending_t ending);
+    logic [23:0] colors [8];
+    for (int i = 0; i < count; i++)
+      colors[i] = shared_colors[(offset + i) % 8];
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x++)
+        raster[y][x] = colors[0];
+    for (int stroke = 0; stroke < 14; stroke++) begin
+      int x0 = sequence_random(16);
+      int y0 = sequence_random(16);
+      int w = 1 + sequence_random(stroke % 2 == 0 ? 6 : 2);
+      int h = 1 + sequence_random(stroke % 2 == 0 ? 2 : 6);
+      int c = 1 + sequence_random(count - 1);
+      for (int y = y0; y < y0 + h && y < 16; y++)
+        for (int x = x0; x < x0 + w && x < 16; x++)
+          raster[y][x] = colors[c];
+    end
+
+    // The last block is one run of 64, or the last four pixels are runs of one.
+    if (ending == LONG_END)
+      for (int y = 8; y < 16; y++)
+        for (int x = 8; x < 16; x++)
+          raster[y][x] = colors[1];
+    if (ending == SINGLE_END)
+      for (int s = 252; s < 256; s++)
+        raster[scan_y(s)][scan_x(s)] = colors[s % 2];
+    for (int c = 0; c < count; c++)
+      raster[0][c] = colors[c];
+  endfunction
+
+  // Image tiles open with the text colors in reverse order, so that a
+  // palette copy left over from an image tile gives the next text tile's
+  // first color an index other than 0.
+  function automatic void image_noise();
+    for (int y = 0; y < 16; y++)
+      for (int x = 0; x < 16; x++)
+        raster[y][x] = y == 0 && x < 8 ? shared_colors[7 - x] : 24'(sequence_random(1 << 24));
+  endfunction
+
   // REFERENCE PAYLOAD
   bit expect_bits [$];
   int expect_total;
@@ -418,6 +492,8 @@ module palette_coder_tb;
   int history_scan [5];
   bit history_valid [5];
   int bound_checks = 0;
+  int cycle = 0;
+  int last_pixel_cycle [MAX_TILES];
 
   task automatic step(input bit valid, input int t, input int s);
     @(negedge clk);
@@ -443,11 +519,13 @@ module palette_coder_tb;
       pix_first = s == 0;
       pix_last = s == 255;
       pix_index = 8'(s);
+      if (s == 255)
+        last_pixel_cycle[t] = cycle;
       if (s == 0) begin
         pix_class = tile_kind[t] == TEXT ? 2'd1 : tile_kind[t] == IMAGE ? 2'd2 : 2'd3;
         pix_colors = 4'(tile_colors[t]);
-        pix_buffer = 2'(t % 4);
-        pix_half = 1'(t % 2);
+        pix_buffer = 2'(tile_buffer[t]);
+        pix_half = 1'(tile_half[t]);
         pix_raw = tile_kind[t] == IMAGE || tile_kind[t] == RAW_READ;
       end
     end else begin
@@ -458,8 +536,8 @@ module palette_coder_tb;
 
   task automatic drive_tiles();
     for (int t = 0; t < tile_count; t++) begin
-      palette_bank[t % 4] = {tile_palette[t][7], tile_palette[t][6], tile_palette[t][5], tile_palette[t][4],
-                             tile_palette[t][3], tile_palette[t][2], tile_palette[t][1], tile_palette[t][0]};
+      palette_bank[tile_buffer[t]] = {tile_palette[t][7], tile_palette[t][6], tile_palette[t][5], tile_palette[t][4],
+                                      tile_palette[t][3], tile_palette[t][2], tile_palette[t][1], tile_palette[t][0]};
       repeat (tile_gap[t])
         step(1'b0, 0, 0);
       for (int s = 0; s < 256; s++) begin
@@ -491,9 +569,11 @@ module palette_coder_tb;
   int done_queue_half [$];
   int done_queue_bits [$];
   int done_queue_over [$];
+  int done_queue_cycle [$];
 
   always @(negedge clk)
     if (rst_n && done) begin
+      done_queue_cycle.push_back(cycle);
       done_queue_half.push_back(int'(done_half));
       done_queue_bits.push_back(int'(done_bits));
       done_queue_over.push_back(int'(done_over));
@@ -532,13 +612,28 @@ module palette_coder_tb;
       int over;
       int words;
       int wrong;
-      while (done_queue_bits.size() == 0)
+      int latency;
+
+      // A class-change tile must finish within one slot of its last pixel,
+      // so that a code held until a later tile of its class is seen.
+      while (done_queue_bits.size() == 0) begin
         @(negedge clk);
+        if (done_tile >= change_start && last_pixel_cycle[done_tile] >= 0 && cycle - last_pixel_cycle[done_tile] > SLOT) begin
+          errors++;
+          $display("ERROR tile %s: no result within %0d cycles of its last pixel", tile_name[done_tile], SLOT);
+          return;
+        end
+      end
+      latency = done_queue_cycle.pop_front() - last_pixel_cycle[done_tile];
       half = done_queue_half.pop_front();
       bits = done_queue_bits.pop_front();
       over = done_queue_over.pop_front();
       build_payload(done_tile);
-      if (half != done_tile % 2 || bits != (expect_total > 6144 ? 6145 : expect_total) || over != int'(expect_total > 6144)) begin
+      if (done_tile >= change_start && latency > SLOT) begin
+        errors++;
+        $display("ERROR tile %s: result %0d cycles after its last pixel", tile_name[done_tile], latency);
+      end
+      if (half != tile_half[done_tile] || bits != (expect_total > 6144 ? 6145 : expect_total) || over != int'(expect_total > 6144)) begin
         errors++;
         $display("ERROR tile %s: done half %0d bits %0d over %0d, expected bits %0d", tile_name[done_tile], half, bits, over, expect_total);
       end
@@ -561,7 +656,11 @@ module palette_coder_tb;
       end
       if (wrong > 0)
         errors++;
-      $display("tile %2d %-18s bits %4d words %2d %s", done_tile, tile_name[done_tile], expect_total, words, wrong == 0 ? "ok" : "WRONG");
+      if (done_tile >= change_start)
+        $display("tile %2d %-18s bits %4d words %2d %s, head %0d half %0d, result %0d cycles after the last pixel", done_tile,
+                 tile_name[done_tile], expect_total, words, wrong == 0 ? "ok" : "WRONG", tile_buffer[done_tile] / 2, half, latency);
+      else
+        $display("tile %2d %-18s bits %4d words %2d %s", done_tile, tile_name[done_tile], expect_total, words, wrong == 0 ? "ok" : "WRONG");
       done_tile++;
     end
   endtask
@@ -610,6 +709,52 @@ module palette_coder_tb;
 
   int library_size;
 
+  // CLASS-CHANGE SEQUENCES
+  // Text and image tiles alternate back to back on alternating heads, then
+  // one image tile is followed by text tiles only. Each head alternates its
+  // two buffers and the staging half follows tile parity. Value is the
+  // color count of a text tile.
+  localparam int CHANGE_COUNT = 13;
+  localparam string CHANGE_NAME [CHANGE_COUNT] = '{
+    "swap_text8_lane0", "swap_image_lane1", "swap_text5_lane0", "swap_image_lane1", "swap_text4_lane0",
+    "swap_image_lane1", "swap_text6_lane0", "swap_image_lane1", "last_image_lane0", "after_text8_lane1",
+    "after_text2_lane0", "after_text7_lane1", "after_text3_lane0"};
+  localparam int CHANGE_KIND [CHANGE_COUNT] = '{
+    TEXT, IMAGE, TEXT, IMAGE, TEXT,
+    IMAGE, TEXT, IMAGE, IMAGE, TEXT,
+    TEXT, TEXT, TEXT};
+  localparam int CHANGE_HEAD [CHANGE_COUNT] = '{
+    0, 1, 0, 1, 0,
+    1, 0, 1, 0, 1,
+    0, 1, 0};
+  localparam int CHANGE_VALUE [CHANGE_COUNT] = '{
+    8, 0, 5, 0, 4,
+    0, 6, 0, 0, 8,
+    2, 7, 3};
+  localparam ending_t CHANGE_ENDING [CHANGE_COUNT] = '{
+    LONG_END, GLYPHS, SINGLE_END, GLYPHS, GLYPHS,
+    GLYPHS, LONG_END, GLYPHS, GLYPHS, SINGLE_END,
+    LONG_END, GLYPHS, SINGLE_END};
+
+  function automatic void build_class_changes();
+    int head_tiles [2] = '{0, 0};
+    int offset = 0;
+    change_start = tile_count;
+    make_shared_colors();
+    for (int i = 0; i < CHANGE_COUNT; i++) begin
+      int t = tile_count;
+      if (CHANGE_KIND[i] == TEXT) begin
+        text_glyphs(CHANGE_VALUE[i], offset, CHANGE_ENDING[i]);
+        offset += 3;
+      end else begin
+        image_noise();
+      end
+      add_tile(CHANGE_NAME[i], CHANGE_KIND[i], 0, 0, 1'b1);
+      tile_buffer[t] = 2 * CHANGE_HEAD[i] + head_tiles[CHANGE_HEAD[i]] % 2;
+      head_tiles[CHANGE_HEAD[i]]++;
+    end
+  endfunction
+
   function automatic void build_library(int count);
     for (int i = 0; i < count; i++) begin
       unique case (SPEC_SHAPE[i])
@@ -635,6 +780,9 @@ module palette_coder_tb;
     search_triples = 2;
     library_size = SPEC_COUNT;
     build_library(library_size);
+    build_class_changes();
+    for (int t = 0; t < tile_count; t++)
+      last_pixel_cycle[t] = -1;
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -659,5 +807,9 @@ module palette_coder_tb;
     $display("UNIT FAIL (time-out)");
     $finish;
   end
+
+  // The counter comes after the other processes, which keeps their random seeds.
+  always @(posedge clk)
+    cycle++;
 
 endmodule
