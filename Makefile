@@ -223,8 +223,9 @@ SIGNOFF := build/signoff
 # The release (make signoff): the whole sign-off run, the hand-off views with their checks and
 # their damaged copies (the context check against that run, and the lane check from the
 # hand-off folder), the pins against release 1.4's, then the project's own checks on the same
-# layout with that run's extracted parasitics, and the damaged copies of the spare, scan and
-# property checks. Each step runs even after one has failed, and any failure fails the target.
+# layout with that run's extracted parasitics, the damaged copies of the spare, scan and property
+# checks, and the power breakdown of the run. Each step runs even after one has failed, and any
+# failure fails the target.
 # SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
@@ -245,7 +246,16 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory check-spares-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory check-scan-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory check-properties-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
+
+# Power of the sign-off run by class, unit, SRAM and register clock, into BREAKDOWN
+BREAKDOWN ?= $(SIGNOFF_RUN)/breakdown
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@python3 checks/power_breakdown.py $(SIGNOFF_RUN) --config signoff/$(TOP).toml --clock cclk --out $(BREAKDOWN)
 
 timing-signoff: $(FINAL).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF)/timing_only
