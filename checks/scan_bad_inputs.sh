@@ -30,16 +30,17 @@ expect_failure() {
 
 # NETLIST COPY
 # The link through the named flop is cut: the flop after it in the record takes its scan input
-# from the net that feeds the named flop.
+# from the net that feeds the named flop. Synthesis may add a suffix to a register's name
+# (lossless_q$_DFFE_PP_), so the name matches with or without one.
 following=$(awk -v flop="$SCAN_FLOP" '
   { name = $4; gsub(/^\{|\}$/, "", name); gsub(/\\/, "", name) }
   found && $1 == chain { print name; exit }
-  name == flop { found = 1; chain = $1 }' "$SCAN_CHAINS")
+  name == flop || index(name, flop "$") == 1 { found = 1; chain = $1 }' "$SCAN_CHAINS")
 [ -n "$following" ] || { echo "scan bad inputs: $SCAN_FLOP has no successor in $SCAN_CHAINS"; exit 1; }
 awk -v flop="$SCAN_FLOP" -v following="$following" '
   /^ *[A-Za-z0-9_]+ +[^ (]+ +\(/ { name = $2; sub(/^\\/, "", name) }
   FNR == NR {
-    if (name == flop && match($0, /\.SI\([^)]*\)/)) feed = substr($0, RSTART + 4, RLENGTH - 5)
+    if ((name == flop || index(name, flop "$") == 1) && match($0, /\.SI\([^)]*\)/)) feed = substr($0, RSTART + 4, RLENGTH - 5)
     next
   }
   name == following && feed != "" { sub(/\.SI\([^)]*\)/, ".SI(" feed ")") }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
@@ -142,14 +143,18 @@ class Design:
 
 
 # CHAIN RECORD
+# Flops of each chain with their edges, and the clock of every flop
 def read_chains(path):
     chains = defaultdict(list)
+    clock_of = {}
     for number, line in enumerate(open(path), 1):
         words = line.split(None, 3)
         if len(words) != 4 or not words[0].isdigit() or words[2] not in ("rise", "fall"):
             raise Unreadable(f"{path}:{number} is not a row of chain, clock, edge and instance")
-        chains[int(words[0])].append((words[2], plain(words[3].strip().strip("{}"))))
-    return chains
+        name = plain(words[3].strip().strip("{}"))
+        chains[int(words[0])].append((words[2], name))
+        clock_of[name] = words[1]
+    return chains, clock_of
 
 
 # STATE THAT THE LOAD DOES NOT SET
@@ -186,7 +191,7 @@ def unset_state(design, chained):
 
 def prepare(args):
     design = Design(args.netlist, args.cells, args.macros)
-    chains = read_chains(args.chains)
+    chains, _ = read_chains(args.chains)
     chained = {name for flops in chains.values() for _, name in flops}
     unset, settled, silent, memories = unset_state(design, chained)
 
@@ -223,38 +228,119 @@ def prepare(args):
 
 
 # BENCH LOG
-# Scan streams of every chain, and the values of the design's nets just before the falling
-# edge, just before the rising edge and after the capture
+# Every capture run, named "all" or after the clock pulsed alone: the scan streams of every chain,
+# and the values of the design's nets just before the falling edge, just before the rising edge
+# and after the capture
 def read_log(path, nets):
-    streams = {"sent": {}, "seen": {}}
-    snapshots = {}
-    done = False
+    runs = {}
+    run = None
     for line in open(path):
         words = line.split()
-        if words[:2] in (["CAPTURE", "sent"], ["CAPTURE", "seen"]) and len(words) == 4:
-            streams[words[1]][int(words[2])] = words[3]
+        if words[:2] == ["CAPTURE", "run"] and len(words) == 3:
+            if words[2] in runs:
+                raise Unreadable(f"{path} holds two runs named {words[2]}")
+            run = runs[words[2]] = {"sent": {}, "seen": {}, "snapshots": {}, "done": False}
+        elif words[:1] == ["CAPTURE"] and run is None:
+            raise Unreadable(f"{path} gives bench lines before the first run")
+        elif words[:2] in (["CAPTURE", "sent"], ["CAPTURE", "seen"]) and len(words) == 4:
+            run[words[1]][int(words[2])] = words[3]
         elif words[:2] == ["CAPTURE", "nets"] and len(words) == 4:
             if len(words[3]) != len(nets):
                 raise Unreadable(f"{path} gives {len(words[3])} net values for {len(nets)} nets")
-            snapshots[words[2]] = {net: "x" if value in "xz" else value for net, value in zip(nets, words[3])}
+            run["snapshots"][words[2]] = {net: "x" if value in "xz" else value
+                                          for net, value in zip(nets, words[3])}
         elif words[:2] == ["CAPTURE", "done"]:
-            done = True
-    if not done or set(snapshots) != {"fall", "rise", "after"} or len(streams["sent"]) != CHAINS \
-            or len(streams["seen"]) != CHAINS:
-        raise Unreadable(f"{path} holds no complete run")
-    return snapshots, streams["sent"], streams["seen"]
+            run["done"] = True
+    complete = {}
+    for name, run in runs.items():
+        if not run["done"] or set(run["snapshots"]) != {"fall", "rise", "after"} \
+                or len(run["sent"]) != CHAINS or len(run["seen"]) != CHAINS:
+            raise Unreadable(f"{path} holds no complete run {name}")
+        complete[name] = (run["snapshots"], run["sent"], run["seen"])
+    return complete
+
+
+# The flop under test by its RTL name, which synthesis may have given a suffix ($_DFFE_PP_)
+def find_flop(design, name, netlist):
+    name = plain(name)
+    if name in design.cells:
+        found = [name]
+    else:
+        found = [cell for cell in design.cells if cell.startswith(name + "$")]
+    if len(found) != 1 or not design.is_flop(found[0]) or design.output_net(found[0]) is None:
+        raise Unreadable(f"{name} is not a flop of {netlist} with a connected output"
+                         + (f" ({len(found)} instances match)" if len(found) > 1 else ""))
+    return found[0]
 
 
 def judge(args):
     design = Design(args.netlist, args.cells, args.macros)
-    chains = read_chains(args.chains)
+    chains, clock_of = read_chains(args.chains)
     nets = open(args.nets).read().split()
     if nets != design.nets():
         raise Unreadable(f"{args.nets} does not list the nets of {args.netlist}")
-    snapshots, sent, seen = read_log(args.log, nets)
+    runs = read_log(args.log, nets)
+    clocks = list(dict.fromkeys(clock_of[name] for index in sorted(chains) for _, name in chains[index]))
+    missing = [run for run in ["all"] + clocks if run not in runs]
+    if missing:
+        raise Unreadable(f"{args.log} holds no capture run with {' or '.join(missing)}")
+    flop = find_flop(design, args.flop, args.netlist)
+
+    # BIT PACKER RESULT FLOPS
+    # The flops of the packer that the flop under test reaches through logic alone in one capture
+    fed = set()
+    stack = [design.output_net(flop)]
+    visited = set()
+    while stack:
+        net = stack.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for name in design.loads[net]:
+            if design.is_state(name):
+                fed.add(name)
+            else:
+                cell, pins = design.cells[name]
+                stack.extend(n for pin in design.outputs[cell] for n in pins.get(pin, []))
+    packer = plain(args.packer).rstrip(".")
+    results = sorted(name for name in fed if name.startswith(packer + "."))
+
+    failed = []
+    if not judge_run(design, chains, clock_of, runs, "all", flop, packer, results, args.chains, args.report):
+        failed.append("every clock")
+    stem, suffix = os.path.splitext(args.report)
+    for clock in clocks:
+        print(f"scan capture with {clock} alone:")
+        if not judge_run(design, chains, clock_of, runs, clock, flop, packer, results, args.chains,
+                         f"{stem}_{clock}{suffix}"):
+            failed.append(f"{clock} alone")
+
+    if failed:
+        print(f"FAIL scan capture: {len(failed)} of {1 + len(clocks)} captures failed ({', '.join(failed)})")
+        return 1
+    print(f"PASS scan capture: every clock together and each of {', '.join(clocks)} alone")
+    return 0
+
+
+# With one clock pulsed, every flop of the other clocks must see no clock edge and be unloaded as
+# loaded. The flop under test is judged in the run of its own clock as well.
+def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_record, report_path):
+    snapshots, sent, seen = runs[run]
     before = snapshots["fall"]
     after = snapshots["after"]
+    alone = run != "all"
+    every = runs["all"][0]
     failures = []
+
+    def clock_values(name):
+        nets = design.cells[name][1].get("CLK", [])
+        if not nets or nets[0] == CONSTANT:
+            return ("0", "0", "0")
+        return tuple(snapshots[label][nets[0]] for label in ("fall", "rise", "after"))
+
+    def still(name):
+        values = clock_values(name)
+        return "x" not in values and len(set(values)) == 1
 
     # LOAD AND UNLOAD
     # With falling-edge flops at the head of a chain, every rising-edge flop holds the bit sent one
@@ -264,6 +350,8 @@ def judge(args):
     edge_of = {}
     loaded = {}
     read = {}
+    pulsed_read = 0
+    kept_count = 0
     for index in range(CHAINS):
         flops = chains.get(index, [])
         length = len(flops)
@@ -276,7 +364,13 @@ def judge(args):
             continue
         load_wrong = []
         read_wrong = []
+        unreached = []
+        moved = []
+        changed = []
         unknown = 0
+        clocked = 0
+        held = 0
+        would_change = 0
         for place, (edge, name) in enumerate(flops):
             position[name] = (index, place)
             edge_of[name] = edge
@@ -291,27 +385,65 @@ def judge(args):
                 load_wrong.append(name)
             captured = after[net]
             unknown += captured == "x"
-            if edge == "fall" and place == falling - 1:
-                continue
+            pulsed = not alone or clock_of[name] == run
+            readable = not (edge == "fall" and place == falling - 1)
             cycle = length - 1 - place - (1 if edge == "fall" else 0)
+
+            # A flop of the pulsed clock must see that clock fall, and may be gated off before it rises.
+            if alone and pulsed:
+                values = clock_values(name)
+                if "x" in values[:2] or values[0] == values[1]:
+                    unreached.append(name)
+                if (edge == "fall" and values[:2] == ("1", "0")) or (edge == "rise" and values[1:] == ("0", "1")):
+                    clocked += 1
+            if not pulsed:
+                if still(name):
+                    held += 1
+                else:
+                    moved.append(name)
+                would_change += every["after"][net] != every["fall"][net]
+                unloaded = not readable or seen[index][cycle] == str((1 - state) ^ ((length - 1 - place) & 1))
+                if captured != before[net] or not unloaded:
+                    changed.append(name)
+                continue
+            if not readable:
+                continue
             expected = "x" if captured == "x" else str(int(captured) ^ ((length - 1 - place) & 1))
             read[name] = seen[index][cycle] == expected
             if not read[name]:
                 read_wrong.append(name)
-        print(f"  chain {index}: {length} flops, {length - len(load_wrong)} loaded as sent, "
-              f"{length - len(read_wrong) - (1 if falling else 0)} read out as captured, {unknown} captured X")
+
+        clock = clock_of[flops[0][1]]
+        if not alone:
+            print(f"  chain {index}: {length} flops, {length - len(load_wrong)} loaded as sent, "
+                  f"{length - len(read_wrong) - (1 if falling else 0)} read out as captured, {unknown} captured X")
+        elif clock == run:
+            pulsed_read += length - len(read_wrong) - (1 if falling else 0)
+            print(f"  chain {index} ({clock}, pulsed): {length} flops, {length - len(load_wrong)} loaded as sent, "
+                  f"{clocked} clocked, {length - len(read_wrong) - (1 if falling else 0)} read out as captured, "
+                  f"{unknown} captured X")
+        else:
+            kept_count += length - len(changed)
+            print(f"  chain {index} ({clock}, held): {length} flops, {length - len(load_wrong)} loaded as sent, "
+                  f"{held} with a still clock, {length - len(changed)} kept and unloaded as loaded "
+                  f"({would_change} changed in the capture with every clock)")
+        label = f"flops of chain {index}" if not alone else f"{clock} flops of chain {index}"
         if load_wrong:
-            failures.append(f"{len(load_wrong)} flops of chain {index} are not loaded as sent, first {load_wrong[0]}")
+            failures.append(f"{len(load_wrong)} {label} are not loaded as sent, first {load_wrong[0]}")
         if read_wrong:
-            failures.append(f"{len(read_wrong)} flops of chain {index} are not read out as captured, "
-                            f"first {read_wrong[0]}")
+            failures.append(f"{len(read_wrong)} {label} are not read out as captured, first {read_wrong[0]}")
+        if unreached:
+            failures.append(f"{len(unreached)} {label} see no {run} edge, first {unreached[0]}")
+        if moved:
+            failures.append(f"{len(moved)} {label} see a clock edge with {run} alone, first {moved[0]}")
+        if changed:
+            failures.append(f"{len(changed)} {label} are not unloaded as loaded with {run} alone, first {changed[0]}")
 
     # FLOP UNDER TEST
-    flop = plain(args.flop)
-    if flop not in design.cells or not design.is_flop(flop) or design.output_net(flop) is None:
-        raise Unreadable(f"{flop} is not a flop of {args.netlist} with a connected output")
+    # A flop in no chain belongs to the clock that moved its clock pin.
+    judged = not alone or clock_of.get(flop, None if still(flop) else run) == run
     flop_net = design.output_net(flop)
-    if flop in position:
+    if judged and flop in position:
         index, place = position[flop]
         length = len(chains[index])
         cycle = length - 1 - place
@@ -320,14 +452,15 @@ def judge(args):
               f"{seen[index][cycle]} in unload cycle {cycle} ({'as captured' if read.get(flop) else 'not as captured'})")
         if not loaded.get(flop) or not read.get(flop):
             failures.append(f"{flop} is not loaded and read by shift")
-    else:
+    elif judged:
         print(f"  {flop}: in no chain, QN {before[flop_net]} after the load, {after[flop_net]} after the capture")
-        failures.append(f"{flop} is in no chain of {args.chains}")
+        failures.append(f"{flop} is in no chain of {chain_record}")
 
     # SOURCES OF X
     # An unknown at a flop is followed back along unknown nets to the flops, SRAM outputs and
     # ports where it starts. A gate whose inputs are all known but whose output is not (the latch
-    # of a clock gate) is a source itself.
+    # of a clock gate) is a source itself. With one clock pulsed, a flop whose clock stood still
+    # captured nothing.
     memo = {}
 
     def sources(start, label):
@@ -378,7 +511,8 @@ def judge(args):
 
     unknown_flops = {}
     for name in design.cells:
-        if design.is_flop(name) and design.output_net(name) is not None and after[design.output_net(name)] == "x":
+        if design.is_flop(name) and design.output_net(name) is not None and after[design.output_net(name)] == "x" \
+                and not (alone and still(name)):
             unknown_flops[name] = capture_sources(name)
 
     def kind(source):
@@ -406,47 +540,37 @@ def judge(args):
     for name in sorted(by_kind):
         print(f"    {name}: {by_kind[name][0]} sources reach {len(by_kind[name][1])} flops")
 
-    with open(args.report, "w") as report:
+    with open(report_path, "w") as report:
         for source in sorted(reach, key=lambda s: (kind(s), s)):
             report.write(f"source {kind(source)} {source} {reach[source]}\n")
         for name in sorted(unknown_flops):
             where = f"chain {position[name][0]} flop {position[name][1] + 1}" if name in position else "no chain"
             report.write(f"flop {name} ({where}) {' '.join(sorted(unknown_flops[name]))}\n")
 
-    # BIT PACKER RESULT FLOPS
-    # The flops of the packer that the flop under test reaches through logic alone in one capture
-    fed = set()
-    stack = [flop_net]
-    visited = set()
-    while stack:
-        net = stack.pop()
-        if net in visited:
-            continue
-        visited.add(net)
-        for name in design.loads[net]:
-            if design.is_state(name):
-                fed.add(name)
-            else:
-                cell, pins = design.cells[name]
-                stack.extend(n for pin in design.outputs[cell] for n in pins.get(pin, []))
-    packer = plain(args.packer).rstrip(".")
-    results = sorted(name for name in fed if name.startswith(packer + "."))
-    tainted = [name for name in results if flop in unknown_flops.get(name, ())]
-    print(f"  {packer}: {len(results)} result flops fed by {flop}, {len(tainted)} capture X from it")
-    if not results:
-        failures.append(f"{flop} feeds no flop of {packer}")
-    if tainted:
-        failures.append(f"X from {flop} reaches {len(tainted)} result flops of {packer}, such as {tainted[0]}")
-    if flop in reach:
-        failures.append(f"{flop} is a source of X at {reach[flop]} flops")
+    # PACKER VERDICT
+    if judged:
+        tainted = [name for name in results if flop in unknown_flops.get(name, ())]
+        print(f"  {packer}: {len(results)} result flops fed by {flop}, {len(tainted)} capture X from it")
+        if not results:
+            failures.append(f"{flop} feeds no flop of {packer}")
+        if tainted:
+            failures.append(f"X from {flop} reaches {len(tainted)} result flops of {packer}, such as {tainted[0]}")
+        if flop in reach:
+            failures.append(f"{flop} is a source of X at {reach[flop]} flops")
 
+    verdict = f"scan capture with {run} alone" if alone else "scan capture"
     if failures:
         for failure in failures:
-            print(f"FAIL scan capture: {failure}")
-        return 1
-    print(f"PASS scan capture: {flop} loaded and read by shift and the source of no X, "
-          f"{len(unknown_flops)} flops capture X from {len(reach)} other sources")
-    return 0
+            print(f"FAIL {verdict}: {failure}")
+        return False
+    if not alone:
+        print(f"PASS scan capture: {flop} loaded and read by shift and the source of no X, "
+              f"{len(unknown_flops)} flops capture X from {len(reach)} other sources")
+        return True
+    under_test = f"{flop} loaded and read by shift and the source of no X, " if judged else ""
+    print(f"PASS {verdict}: {under_test}{pulsed_read} {run} flops read out as captured, {kept_count} flops "
+          f"of the other clocks kept their loaded value, {len(unknown_flops)} flops capture X from {len(reach)} sources")
+    return True
 
 
 def main():
