@@ -2,6 +2,7 @@
 module staging (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
@@ -26,7 +27,8 @@ module staging (
   end
 
   sram_256x64 u_sram (
-    .clk     (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .a_en    (wr_en),
     .a_we    (1'b1),
     .a_addr  (wr_addr),

@@ -290,7 +290,8 @@ module voghera_enc (
   assign buffer_read_select[3] = rd_en & (rd_id == 2'd3);
 
   sram_128x64 u_tile_buffer_0 (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (buffer_write_select[0]),
     .a_we    (1'b1),
     .a_addr  (buf_addr[0]),
@@ -301,7 +302,8 @@ module voghera_enc (
   );
 
   sram_128x64 u_tile_buffer_1 (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (buffer_write_select[1]),
     .a_we    (1'b1),
     .a_addr  (buf_addr[0]),
@@ -312,7 +314,8 @@ module voghera_enc (
   );
 
   sram_128x64 u_tile_buffer_2 (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (buffer_write_select[2]),
     .a_we    (1'b1),
     .a_addr  (buf_addr[1]),
@@ -323,7 +326,8 @@ module voghera_enc (
   );
 
   sram_128x64 u_tile_buffer_3 (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (buffer_write_select[3]),
     .a_we    (1'b1),
     .a_addr  (buf_addr[1]),
@@ -568,7 +572,8 @@ module voghera_enc (
   );
 
   sram_64x28 u_quant_table (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (qt_a_en),
     .a_we    (qt_a_we),
     .a_addr  (qt_a_addr),
@@ -579,7 +584,8 @@ module voghera_enc (
   );
 
   sram_256x64 u_huffman_table (
-    .clk     (cclk),
+    .clk       (cclk),
+    .test_mode (test_mode),
     .a_en    (ht_a_en),
     .a_we    (ht_a_we),
     .a_addr  (ht_a_addr),
@@ -639,8 +645,9 @@ module voghera_enc (
   );
 
   staging u_staging_0 (
-    .clk      (cclk),
-    .rst_n    (rst_n),
+    .clk       (cclk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en    (st_we[0]),
     .wr_addr  (st_addr[0]),
     .wr_data  (st_wdata[0]),
@@ -652,8 +659,9 @@ module voghera_enc (
   );
 
   staging u_staging_1 (
-    .clk      (cclk),
-    .rst_n    (rst_n),
+    .clk       (cclk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .wr_en    (st_we[1]),
     .wr_addr  (st_addr[1]),
     .wr_data  (st_wdata[1]),

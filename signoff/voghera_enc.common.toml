@@ -119,11 +119,6 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "AHB-Lite HTRANS[0] only tells SEQ from NONSEQ, which this slave handles alike, so only HTRANS[1] is read"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "test mode is held at 0 in the functional mode and 1 in shift; scan shift and the clock gates' test enables follow scan_enable alone, so the RTL reads nothing from it"
-
 # SCAN
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
