@@ -12,7 +12,7 @@ foreach lef $::env(LEF_FILES) {
 }
 
 # Flops with only a Q output have no scan twin, so every register maps to a QN flop that the scan swap can replace.
-set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4_* DFFLQx4_* SDF* ICG*}]
+set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4_* DFFLQx4_* SDF*}]
 
 # REGISTERS
 # Keep every register under its own name and polarity, so the sign-off RTL check can pair them.
@@ -35,6 +35,12 @@ if {[llength $clock_gates]} {
 set_layout_estimate -figures {leak_price 0.15}
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# CLOCK GATES
+# A group of at least eight registers that shares a load enable gets a clock gate. The enable
+# is the condition under which the registers take a new value, so a synchronous reset that
+# they obey opens the gate too.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # The scan swap after synthesis gives every flop about 20 ps more setup time, so synthesis
 # aims at a core clock 20 ps shorter than the constraints.
