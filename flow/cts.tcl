@@ -41,18 +41,29 @@ set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set middle_y [expr {$core_bottom + $core_height / 2}]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, clocked well before the flops
-# round them, so their clock pins are taken off for the tree and hung on its leaves after it.
-set sram_clock_pins {}
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a clock gate of its own. The tree builder would put the gates on
+# a tree of their own, clocked well before the flops round them, so their clock pins are taken
+# off for the tree and hung on its leaves after it.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne $core_clock_port} {
-    error "clock: [$inst getName] is not clocked from $core_clock_port"
+  set net [[$inst findITerm clk] getNet]
+  set gate ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
   }
-  $pin disconnect
-  lappend sram_clock_pins $pin
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "clock: [$inst getName] is not clocked by a clock gate of its own"
+  }
+  set gate_clock [$gate findITerm CLK]
+  if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne $core_clock_port} {
+    error "clock: the clock gate of [$inst getName] is not clocked from $core_clock_port"
+  }
+  $gate_clock disconnect
+  lappend sram_gates [list $inst $gate]
 }
 
 # CORE CLOCK TRUNK
@@ -98,12 +109,21 @@ dict for {tap count} [lsort -stride 2 -integer -index 0 $tap_loads] {
 }
 
 # Branches behind the clock gates get trees of their own, balanced against the taps.
+# A gate with few registers drives them itself: a tree of its own would add a buffer that runs
+# whenever the gate is open and saves nothing.
 set gated_nets {}
+set small_gates 0
+set sram_gate_names [lmap entry $sram_gates { [lindex $entry 1] getName }]
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  lappend gated_nets [[$inst findITerm GCLK] getNet]
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [clock_sinks $net]] <= $gate_direct_sinks} {
+    incr small_gates
+    continue
+  }
+  lappend gated_nets $net
 }
-puts "clock: [llength $gated_nets] gated branches of $core_clock_port"
+puts "clock: [llength $gated_nets] gated branches of $core_clock_port with trees, $small_gates gates that drive their registers directly"
 
 # LANE CLOCKS
 # Each lane clock drives two buffers at its pin: one for the capture flops alone, so they see
@@ -220,11 +240,11 @@ for {set round 0} {$round < $tap_balance_rounds} {incr round} {
 set_dont_touch [get_nets [lmap name $trunk_cells { expr {[regexp {_tap_\d+$} $name] ? [continue] : $name} }]]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own beside its clock pin, so the pin's 25 fF and its wire
-# load no register leaf. Its latency is planned against its data partners (the registers that
-# launch into its inputs and capture its read data): the buffer is first fed from the input of
-# the nearest leaf's driver, and then moved to the tree net, at that level or one above it
-# among the nearest leaves, that brings the SRAM nearest the partners' mean arrival at the slow
+# Each SRAM's clock gate stands beside its clock pin, so the pin's 25 fF and its wire load no
+# register leaf. Its latency is planned against its data partners (the registers that launch
+# into its inputs and capture its read data): the gate is first fed from the input of the
+# nearest leaf's driver, and then moved to the tree net, at that level or one above it among
+# the nearest leaves, that brings the SRAM nearest the partners' mean arrival at the slow
 # corner.
 proc leaf_nets {net} {
   set leaves {}
@@ -292,8 +312,9 @@ proc inst_name {inst} { string map {\\ {}} [$inst getName] }
 
 set sram_clock_buffers {}
 set sram_plan {}
-foreach pin $sram_clock_pins {
-  set inst [$pin getInst]
+foreach entry $sram_gates {
+  lassign $entry inst copy
+  set pin [$inst findITerm clk]
   lassign [partner_arrival $inst] target partners
   if {$target eq ""} {
     error "clock: no register exchanges data with [$inst getName]"
@@ -306,18 +327,14 @@ foreach pin $sram_clock_pins {
     lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $driver]
   }
   set nearest [lmap entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$sram_leaf_choices - 1}]] { lindex $entry 1 }]
-  set name [string map {. _} [$inst getName]]_clock
-  set master [[ord::get_db] findMaster $clock_buffer]
-  set copy [odb::dbInst_create $block $master ${name}_buffer]
+  set master [[ord::get_db] findMaster $sram_gate_cell]
+  $copy setDoNotTouch 0
+  $copy swapMaster $master
   set offset [expr {[$inst getOrient] eq "R0" ? -2 * [$master getWidth] : [$master getWidth]}]
   $copy setLocation [expr {$pin_x + $offset}] $pin_y
   $copy setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[[lindex $nearest 0] findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  lappend sram_clock_buffers ${name}_buffer
+  [$copy findITerm CLK] connect [[[lindex $nearest 0] findITerm A] getNet]
+  lappend sram_clock_buffers [inst_name $copy]
   lappend sram_plan [list $inst $copy $target $partners $nearest]
 }
 detailed_placement
@@ -330,12 +347,13 @@ foreach round {0 1} {
   foreach entry $sram_plan {
     lassign $entry inst copy target partners nearest
     set copy_name [inst_name $copy]
-    set stage [expr {[pin_arrival "[inst_name $inst]/clk"] - [pin_arrival $copy_name/A]}]
+    set stage [expr {[pin_arrival "[inst_name $inst]/clk"] - [pin_arrival $copy_name/CLK]}]
     set best ""
     foreach driver $nearest {
       set parent [driver_of [[$driver findITerm A] getNet]]
       foreach feed [list $driver $parent] {
         if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} continue
+        if {[[[$feed findITerm A] getNet] isDoNotTouch]} continue
         set arrival [expr {[pin_arrival "[inst_name $feed]/A"] + $stage}]
         if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
           set best $feed
@@ -343,8 +361,8 @@ foreach round {0 1} {
         }
       }
     }
-    [$copy findITerm A] disconnect
-    [$copy findITerm A] connect [[$best findITerm A] getNet]
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect [[$best findITerm A] getNet]
     puts [format "clock: round %d, %s fed beside %s, planned at %.1f ps; its %d partners at %.1f ps" \
       $round [$inst getName] [$best getName] $best_arrival $partners $target]
   }
@@ -374,11 +392,21 @@ foreach {port pattern count} $reset_delays {
   if {![llength $pins]} {
     error "reset: $port reaches no synchronizer named $pattern"
   }
-  for {set index 0} {$index < $count} {incr index} {
-    lappend reset_delay_cells [insert_buffer -buffer_cell $reset_delay_buffer -load_pins $pins \
-      -buffer_name ${port}_delay -net_name ${port}_delay]
+  # Port buffers may have split the flops over several nets; each net gets its own delays.
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  puts "reset: $count delay buffers from $port to [llength $pins] synchronizer flops"
+  set group 0
+  dict for {net group_pins} $groups {
+    set suffix [expr {[dict size $groups] > 1 ? "_$group" : ""}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend reset_delay_cells [insert_buffer -buffer_cell $reset_delay_buffer -load_pins $group_pins \
+        -buffer_name ${port}_delay$suffix -net_name ${port}_delay$suffix]
+    }
+    incr group
+  }
+  puts "reset: $count delay buffers from $port to [llength $pins] synchronizer flops on [dict size $groups] nets"
 }
 
 detailed_placement

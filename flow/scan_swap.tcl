@@ -59,6 +59,26 @@ if {[llength $refused]} {
 }
 puts "scan: $swapped flops swapped, [llength $kept] synchronizer flops kept off the chains"
 
+# CLOCK GATES OF SYNTHESIS
+# Synthesis ties the test enable of the gates that it adds low. In shift every register must
+# be clocked, so those gates open on scan_enable, as the RTL's own gates do.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $enable_net} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} continue
+  $test_enable disconnect
+  $test_enable connect $enable_net
+  incr opened
+}
+puts "scan: $opened clock gates of synthesis take scan_enable as test enable"
+
 global_connect
 check_supplies $block $supply_nets
 
