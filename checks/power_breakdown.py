@@ -815,9 +815,17 @@ def breakdown(args, run, power_folder, out):
           out, "clock_rates.tsv")
     totals = [[root, count, full_flops[root], f"{100 * full_flops[root] / count:.1f}%"] for root, count in root_flops.most_common()]
     table("Registers by clock root", ["root", "flops", "every cycle", "share"], totals, out, "register_roots.tsv")
+    # A gate that synthesis added has no hierarchical name, so it counts with the unit of its flops.
+    gate_units = defaultdict(Counter)
+    for net, root, gate, count, rate, units in leaf_rows:
+        if gate != "-":
+            for unit in units.split(","):
+                gate_units[gate][unit] += count
     grouped = defaultdict(list)
     for gate, duties in gate_flops.items():
-        grouped[unit_of(gate)].append(duties)
+        votes = gate_units.get(gate)
+        unit = gate.split(".", 1)[0] if "." in gate else (min(votes, key=lambda name: (-votes[name], name)) if votes else "top")
+        grouped[unit].append(duties)
     gate_rows = []
     for unit, lists in sorted(grouped.items()):
         duties = [duty for duty_list in lists for duty in duty_list]
