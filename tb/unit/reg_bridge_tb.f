@@ -1,3 +1,5 @@
+rtl/models/ICGx1_ASAP7_75t_R.sv
+rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/sram_64x28.sv
