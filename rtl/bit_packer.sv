@@ -29,6 +29,7 @@ module bit_packer (
   // add from flops. The code is aligned to the top of a 48-bit field in the
   // same stage, and placed into the word by the next stage from registered
   // positions.
+  logic         symbol_valid_q;
   logic         symbol_first_q;
   logic         symbol_last_q;
   logic         symbol_half_q;
@@ -44,6 +45,7 @@ module bit_packer (
   logic [7:0]   word_q;
   logic         tile_half_q;
 
+  logic         code_valid_q;
   logic [47:0]  code_q;                // code at the top, zeros below
   logic [5:0]   code_start_q;
   logic [6:0]   code_end_q;
@@ -55,6 +57,7 @@ module bit_packer (
   logic [63:0]  upper;
   logic         word_done;
   logic         write_now;
+  logic         write_word;
   logic [7:0]   final_word;
   logic [13:0]  total;
   logic         total_over;
@@ -75,10 +78,12 @@ module bit_packer (
   // BUS REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      symbol_valid_q <= 1'b0;
       symbol_first_q <= 1'b0;
       symbol_last_q <= 1'b0;
       symbol_len_q <= 6'd0;
     end else begin
+      symbol_valid_q <= sym_valid;
       symbol_first_q <= sym_valid & sym_first;
       symbol_last_q <= sym_valid & sym_last;
       symbol_len_q <= sym_valid ? sym_len : 6'd0;
@@ -86,8 +91,10 @@ module bit_packer (
   end
 
   always_ff @(posedge clk) begin
-    symbol_bits_q <= sym_bits;
-    symbol_half_q <= sym_half;
+    if (sym_valid) begin
+      symbol_bits_q <= sym_bits;
+      symbol_half_q <= sym_half;
+    end
   end
 
   // FILL LEVEL
@@ -100,27 +107,33 @@ module bit_packer (
     if (!rst_n) begin
       fill_q <= 6'd0;
       code_end_q <= 7'd0;
+      code_valid_q <= 1'b0;
       code_first_q <= 1'b0;
       code_last_q <= 1'b0;
     end else begin
       fill_q <= end_fill[5:0];
       code_end_q <= end_fill;
+      code_valid_q <= symbol_valid_q;
       code_first_q <= symbol_first_q;
       code_last_q <= symbol_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    word_q <= start_word + {7'd0, end_fill[6]};
-    code_q <= aligned;
-    code_start_q <= start_fill;
-    code_word_q <= start_word;
+    if (symbol_valid_q) begin
+      word_q <= start_word + {7'd0, end_fill[6]};
+      code_q <= aligned;
+      code_start_q <= start_fill;
+      code_word_q <= start_word;
+    end
     if (symbol_first_q)
       tile_half_q <= symbol_half_q;
   end
 
   // WORD ASSEMBLY
-  // An idle cycle is a code of length 0, so the accumulator needs no enable.
+  // Between codes the code registers hold the last code, so the accumulator
+  // loads only with a code. word_done stays clear between codes, since the
+  // code end is then the fill level.
   assign window = {code_q, 80'd0} >> code_start_q;
   assign upper = (code_first_q ? 64'd0 : accumulator_q) | window[127:64];
   assign word_done = code_end_q[6];
@@ -130,7 +143,8 @@ module bit_packer (
   assign total_over = (total > RAW_BITS) | force_over;
 
   always_ff @(posedge clk) begin
-    accumulator_q <= word_done ? window[63:0] : upper;
+    if (code_valid_q)
+      accumulator_q <= word_done ? window[63:0] : upper;
   end
 
   // FINAL WORD
@@ -143,26 +157,34 @@ module bit_packer (
       final_q <= code_last_q;
   end
 
-  // These hold for one cycle only, which is all the next stage needs.
+  // Taken with the last code and read only while final_q is set.
   always_ff @(posedge clk) begin
-    pad_q <= (code_end_q[5:0] != 6'd0) & (final_word <= LAST_WORD);
-    pad_word_q <= final_word[6:0];
-    final_half_q <= tile_half_q;
-    final_bits_q <= total_over ? OVER_BITS : total[12:0];
-    final_over_q <= total_over;
+    if (code_last_q) begin
+      pad_q <= (code_end_q[5:0] != 6'd0) & (final_word <= LAST_WORD);
+      pad_word_q <= final_word[6:0];
+      final_half_q <= tile_half_q;
+      final_bits_q <= total_over ? OVER_BITS : total[12:0];
+      final_over_q <= total_over;
+    end
   end
 
   // STAGING WRITE
+  // Address and data change only with a write. The macro ignores them in
+  // other cycles.
+  assign write_word = write_now | (final_q & pad_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       st_we <= 1'b0;
     else
-      st_we <= write_now | (final_q & pad_q);
+      st_we <= write_word;
   end
 
   always_ff @(posedge clk) begin
-    st_addr <= write_now ? {tile_half_q, code_word_q[6:0]} : {final_half_q, pad_word_q};
-    st_wdata <= write_now ? upper : accumulator_q;
+    if (write_word) begin
+      st_addr <= write_now ? {tile_half_q, code_word_q[6:0]} : {final_half_q, pad_word_q};
+      st_wdata <= write_now ? upper : accumulator_q;
+    end
   end
 
   // DONE REPORT
@@ -177,12 +199,16 @@ module bit_packer (
   end
 
   always_ff @(posedge clk) begin
-    report_half_q <= final_half_q;
-    report_bits_q <= final_bits_q;
-    report_over_q <= final_over_q;
-    done_half <= report_half_q;
-    done_bits <= report_bits_q;
-    done_over <= report_over_q;
+    if (final_q) begin
+      report_half_q <= final_half_q;
+      report_bits_q <= final_bits_q;
+      report_over_q <= final_over_q;
+    end
+    if (report_q) begin
+      done_half <= report_half_q;
+      done_bits <= report_bits_q;
+      done_over <= report_over_q;
+    end
   end
 
   // CHECKS

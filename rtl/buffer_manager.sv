@@ -473,12 +473,16 @@ module buffer_manager (
     end
   end
 
+  // A retry decision loads them too. They are unread then, since desc_done and
+  // decide_release_q stay low, and the retry compare stays out of the enable.
   always_ff @(posedge clk) begin
-    desc_done_half_q <= decide_half;
-    desc_coding_q <= decide_coding;
-    desc_bits_q <= decide_bits;
-    desc_palette_size_q <= decide_palette_size;
-    decide_buffer_q <= record_buffer_q[decide_half];
+    if (decide_any) begin
+      desc_done_half_q <= decide_half;
+      desc_coding_q <= decide_coding;
+      desc_bits_q <= decide_bits;
+      desc_palette_size_q <= decide_palette_size;
+      decide_buffer_q <= record_buffer_q[decide_half];
+    end
   end
 
   assign desc_done = desc_done_q;

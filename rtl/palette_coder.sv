@@ -56,6 +56,7 @@ module palette_coder (
   logic         tile_half_q;
   logic [1:0]   tile_buffer_q;
   logic [1:0]   bank_select;
+  logic [191:0] bank_palette;
   logic [191:0] palette_q;
 
   logic [2:0]   width;
@@ -83,6 +84,7 @@ module palette_coder (
   logic [4:0]   golomb_length;
   logic [5:0]   item_len;
   logic [12:0]  reserve_q;
+  logic         margin_valid_q;        // a pixel was looked up last cycle
   logic [12:0]  margin_q;
 
   // STAGE 2 SIGNALS
@@ -113,6 +115,7 @@ module palette_coder (
   logic [47:0]  chunk_pair;
   logic [47:0]  chunk_bits;
   logic         serve_palette;
+  logic         send;
 
   entry_t       entry_q [DEPTH];
   logic [2:0]   count_q;
@@ -124,9 +127,20 @@ module palette_coder (
   logic [2:0]   tail;
 
   // STAGE 1 INPUT
-  // The palette copy reloads every cycle from the bank of the current tile,
-  // which holds while its buffer is being coded.
+  // The palette copy loads with each pixel from the bank of the current tile.
+  // That bank holds while its buffer is being coded, and the palette symbols
+  // of a tile go out within a few cycles of its start, so the copy still
+  // matches the bank when they are served between pixels.
   assign bank_select = (pix_valid & pix_first) ? pix_buffer : tile_buffer_q;
+
+  always_comb begin
+    unique case (bank_select)
+      2'd0: bank_palette = palette_b0;
+      2'd1: bank_palette = palette_b1;
+      2'd2: bank_palette = palette_b2;
+      2'd3: bank_palette = palette_b3;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,13 +155,10 @@ module palette_coder (
   end
 
   always_ff @(posedge clk) begin
-    in_pixel_q <= pix_data;
-    unique case (bank_select)
-      2'd0: palette_q <= palette_b0;
-      2'd1: palette_q <= palette_b1;
-      2'd2: palette_q <= palette_b2;
-      2'd3: palette_q <= palette_b3;
-    endcase
+    if (pix_valid) begin
+      in_pixel_q <= pix_data;
+      palette_q <= bank_palette;
+    end
     if (pix_valid & pix_first) begin
       tile_raw_q <= pix_raw;
       tile_mixed_q <= pix_class == CLASS_MIXED;
@@ -229,24 +240,30 @@ module palette_coder (
   end
 
   always_ff @(posedge clk) begin
-    item_color_q <= open_color_q;
-    item_code_q <= open_code_q;
-    item_escape_q <= open_escape_q;
-    item_length_q <= open_length_q;
-    item_msb_q <= length_msb;
-    item_len_q <= item_len;
-    item_raw_q <= open_raw_q;
-    item_last_q <= open_last_q;
-    item_first_q <= open_first_q;
+    if (close) begin
+      item_color_q <= open_color_q;
+      item_code_q <= open_code_q;
+      item_escape_q <= open_escape_q;
+      item_length_q <= open_length_q;
+      item_msb_q <= length_msb;
+      item_len_q <= item_len;
+      item_raw_q <= open_raw_q;
+      item_last_q <= open_last_q;
+      item_first_q <= open_first_q;
+    end
   end
 
   // RELEASE BOUND
   // bits_q plus margin_q is one consistent snapshot: closed runs, the open
   // run at its longest, and 29 bits for every pixel not yet looked up.
+  // The sum changes only in the cycle after a looked-up pixel, so margin_q
+  // loads then and keeps the same value as a register loaded every cycle.
   always_ff @(posedge clk) begin
     if (in_valid_q)
       reserve_q <= in_first_q ? FIRST_RESERVE : reserve_q - PIXEL_RESERVE;
-    margin_q <= reserve_q + {10'd0, open_width_q} + (open_escape_q ? 13'd41 : 13'd17);
+    margin_valid_q <= in_valid_q;
+    if (margin_valid_q)
+      margin_q <= reserve_q + {10'd0, open_width_q} + (open_escape_q ? 13'd41 : 13'd17);
   end
 
   always_ff @(posedge clk) begin
@@ -335,29 +352,33 @@ module palette_coder (
   end
 
   // SYMBOL BUS
+  assign send = serve_palette | (count_q != 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
       sym_first <= 1'b0;
       sym_last <= 1'b0;
     end else begin
-      sym_valid <= serve_palette | (count_q != 3'd0);
+      sym_valid <= send;
       sym_first <= serve_palette ? (palette_chunk_q == 2'd0) : (count_q != 3'd0) & entry_q[0].open;
       sym_last <= ~serve_palette & (count_q != 3'd0) & (merge ? entry_q[1].last : entry_q[0].last);
     end
   end
 
   always_ff @(posedge clk) begin
-    sym_half <= tile_half_q;
-    if (serve_palette) begin
-      sym_bits <= chunk_bits;
-      sym_len <= chunk_single ? 6'd24 : 6'd48;
-    end else if (merge) begin
-      sym_bits <= merged_bits;
-      sym_len <= entry_q[0].len + entry_q[1].len;
-    end else begin
-      sym_bits <= {3'd0, entry_q[0].bits};
-      sym_len <= entry_q[0].len;
+    if (send) begin
+      sym_half <= tile_half_q;
+      if (serve_palette) begin
+        sym_bits <= chunk_bits;
+        sym_len <= chunk_single ? 6'd24 : 6'd48;
+      end else if (merge) begin
+        sym_bits <= merged_bits;
+        sym_len <= entry_q[0].len + entry_q[1].len;
+      end else begin
+        sym_bits <= {3'd0, entry_q[0].bits};
+        sym_len <= entry_q[0].len;
+      end
     end
   end
 

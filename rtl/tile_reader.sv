@@ -177,7 +177,8 @@ module tile_reader (
   end
 
   always_ff @(posedge clk) begin
-    pix_data <= odd_q ? word_q[47:24] : word_q[23:0];
+    if (emit)
+      pix_data <= odd_q ? word_q[47:24] : word_q[23:0];
     if (even_q & (pix_index == 8'd255)) begin
       pix_class <= pass_class_q;
       pix_colors <= pass_colors_q;
