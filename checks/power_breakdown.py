@@ -407,7 +407,8 @@ def read_instances(path):
             values = [float(value) for value in fields[2:]]
         except ValueError:
             raise Broken(f"{path} line {number} cannot be read: '{line[:100]}'")
-        if any(value != value or value < 0 for value in values) or abs(sum(values[:3]) - values[3]) > 1e-6 * values[3] + 1e-15:
+        # The timer's internal power tables can give an idle cell a few attowatts below zero.
+        if any(value != value or value < -1e-12 for value in values) or abs(sum(values[:3]) - values[3]) > 1e-6 * abs(values[3]) + 1e-15:
             raise Broken(f"{path} line {number}: the parts do not add up to the total, or one is negative")
         rows[fields[0]] = (fields[1], *values[:3])
     if not rows:
