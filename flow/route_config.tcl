@@ -11,7 +11,7 @@ set delay_buffer_step 20           ;# ps, one delay buffer at the slow corner
 set tap_balance_rounds 3
 set sram_leaf_choices 6            ;# nearest register leaves an SRAM clock may copy
 set sram_gate_cell ICGx4_ASAP7_75t_L  ;# drives the SRAM's 25 fF clock pin like a tree buffer
-set gate_direct_sinks 12           ;# registers that a clock gate drives without a tree
+set gate_direct_sinks 24           ;# registers that a clock gate drives without a tree
 
 # RESET DELAYS
 # Shift removal at the reset synchronizers missed by up to 45 ps at SS without them, and one
