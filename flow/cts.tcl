@@ -109,15 +109,27 @@ dict for {tap count} [lsort -stride 2 -integer -index 0 $tap_loads] {
 }
 
 # Branches behind the clock gates get trees of their own, balanced against the taps.
-# A gate with few registers drives them itself: a tree of its own would add a buffer that runs
-# whenever the gate is open and saves nothing.
+# A gate with few registers close together drives them itself: a tree of its own would add a
+# buffer that runs whenever the gate is open and saves nothing. Registers spread wider need the
+# tree's buffer for the clock slew.
 set gated_nets {}
 set small_gates 0
 set sram_gate_names [lmap entry $sram_gates { [lindex $entry 1] getName }]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {[llength [clock_sinks $net]] <= $gate_direct_sinks} {
+  set sinks [clock_sinks $net]
+  set xs {}
+  set ys {}
+  foreach sink [concat $sinks [list [$inst findITerm CLK]]] {
+    lassign [centre [$sink getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $sinks] <= $gate_direct_sinks && $span <= $gate_direct_span} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $direct_gate_cell]
     incr small_gates
     continue
   }

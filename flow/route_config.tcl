@@ -11,7 +11,9 @@ set delay_buffer_step 20           ;# ps, one delay buffer at the slow corner
 set tap_balance_rounds 3
 set sram_leaf_choices 6            ;# nearest register leaves an SRAM clock may copy
 set sram_gate_cell ICGx4_ASAP7_75t_L  ;# drives the SRAM's 25 fF clock pin like a tree buffer
-set gate_direct_sinks 24           ;# registers that a clock gate drives without a tree
+set gate_direct_sinks 12           ;# registers that a clock gate drives without a tree
+set gate_direct_span 20.0          ;# um, half perimeter of such a gate and its registers
+set direct_gate_cell ICGx2_ASAP7_75t_L  ;# such a gate, sized for the clock slew at its registers
 
 # RESET DELAYS
 # Shift removal at the reset synchronizers missed by up to 45 ps at SS without them, and one
@@ -20,6 +22,8 @@ set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delays {
   cclk_rst_n u_rst_cclk.* 4
   hclk_rst_n u_rst_hclk.* 3
+  tclk0_rst_n u_rst_tclk0.* 2
+  tclk1_rst_n u_rst_tclk1.* 2
 }
 
 # REPAIR
