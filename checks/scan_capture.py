@@ -384,6 +384,11 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
             if not loaded[name]:
                 load_wrong.append(name)
             captured = after[net]
+            # A flop whose clock is unknown at the capture edge holds an unknown value, though the
+            # simulator keeps its old one where D equals Q. A clock gate with an unknown enable
+            # gives such a clock.
+            if clock_values(name)[2] == "x":
+                captured = "x"
             unknown += captured == "x"
             pulsed = not alone or clock_of[name] == run
             readable = not (edge == "fall" and place == falling - 1)
@@ -410,6 +415,9 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
                 continue
             expected = "x" if captured == "x" else str(int(captured) ^ ((length - 1 - place) & 1))
             read[name] = seen[index][cycle] == expected
+            # Behind an unknown clock the unload may also show the value that the simulator kept.
+            if captured == "x" and after[net] != "x":
+                read[name] = read[name] or seen[index][cycle] == str(int(after[net]) ^ ((length - 1 - place) & 1))
             if not read[name]:
                 read_wrong.append(name)
 
@@ -507,11 +515,15 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
             for net in nets:
                 if net != CONSTANT and values[net] == "x":
                     found |= sources(net, label)
+        clock = design.cells[name][1].get("CLK", [])
+        if clock and clock[0] != CONSTANT and snapshots["after"][clock[0]] == "x":
+            found |= sources(clock[0], "after")
         return found or {name}
 
     unknown_flops = {}
     for name in design.cells:
-        if design.is_flop(name) and design.output_net(name) is not None and after[design.output_net(name)] == "x" \
+        if design.is_flop(name) and design.output_net(name) is not None \
+                and (after[design.output_net(name)] == "x" or clock_values(name)[2] == "x") \
                 and not (alone and still(name)):
             unknown_flops[name] = capture_sources(name)
 
