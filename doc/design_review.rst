@@ -157,3 +157,67 @@ Second review
      - Only the request is reset; the payload changes only while no
        request is up and the synchronized acknowledge is low.
      - bench ``bus_reset``; AHB unit test
+
+Release 2.0 review
+------------------
+
+The release 2.0 section of the plan, a full-layer revision for power, was
+reviewed once before the power work by one reviewer who had the
+requirements, the plan and the locked limits. The fixes are in the
+specification (Power), and the figures in the last column are those of the
+release run of release 2.0 (runs/release_2_0.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - Functional registers reset synchronously, so a group behind a clock
+       gate driven by its load enable gets no edge in a reset and keeps its
+       old value. After a cclk reset in mid-traffic the buffer manager's
+       states stay coding and filling, and no buffer is freed again.
+     - high
+     - Each register gate's enable is the group's load enable ORed with
+       every reset that the group obeys, the lanes' synchronized resets
+       included. Synthesis derives the gates from the registers' next-state
+       logic, so a reset that loads the group opens its gate.
+     - bench ``core_reset``, ``lane_reset`` and ``bus_reset`` on the RTL and,
+       in the sign-off's gate-level run, on the routed netlist with its
+       gates; equivalence of the netlist with the RTL; four-state reset
+       check on the netlist (``check-x``)
+   * - R12
+     - ``DROPPED_TILES0/1`` and the status bits are set by the hardware.
+       Gated on the AHB write strobe, a lane reset in mid-tile drops a tile
+       that the counter never counts.
+     - medium
+     - Only the configuration registers are gated on their write strobe
+       (ORed with reset). Counters and status bits are gated on their own
+       enable, which is their increment or set condition.
+     - bench ``registers`` and ``lane_reset``; register-file unit bench
+   * - R13
+     - A palette coder held from the first read of the next tile loses the
+       last pixels of the previous one, which are still in the read
+       pipeline. A gate that follows the buffer state stops an image tile's
+       chroma code, which runs into the next tile's slot.
+     - high
+     - A coder stage holds its inputs, or its gate stops, only while it
+       holds no valid data, following the valid bit carried with the data.
+       Per-tile state advances on tiles that a coder skips.
+     - palette and image coder unit benches: alternating text and image
+       tiles across the heads, and one image tile followed only by text
+       tiles, against the model; bench ``library`` and ``random``
+   * - R14
+     - Tying an SRAM gate's enable to 1 clocks the macro every cycle, and
+       the macro still acts only on ``ce_in``, so no port and no checker
+       sees it. The same holds for a register gate whose load enable is
+       kept under it.
+     - low
+     - None in the design: such a mutant changes no output. The mutant
+       check replaces a mutant that a proof shows changes no output, and
+       lists one that stays undecided as a survivor with its reason.
+     - mutant check of release 2.0, its survivors listed in the run record

@@ -10,182 +10,78 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-The block is signed off. Release 1.4 is the layout of release 1.3 with a
-metal-only change that joins the LOSSLESS register to a scan chain, release
-1.3 that of release 1.2 with a metal-only change that adds a lossless mode,
-release 1.2 that of release 1.1
-with groups of spare cells for such changes, and release 1.1 that of
-release 1.0 with a functional ECO that adds two dropped-tile counters. The
-whole sign-off run on the layout of release 1.4 ended in SIGNOFF PASS, with
-the project's own checks passing on the same layout with that run's
-extracted parasitics. The README names the commit and the run, and the run
-records in ``runs/`` hold the report lines. The port budgets, the lane and
-stream protocols and the registers are in the interface document
+Release 2.0 is a full-layer revision of release 1.4 for power, with release
+1.4's function, ports, pins, outline, clocks, modes and port budgets. The
+README states its sign-off state and names the commit and the run, and the
+run records in ``runs/`` hold the report lines. The port budgets, the lane
+and stream protocols and the registers are in the interface document
 (Voghera-ENC interface).
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 makes the LOSSLESS register of release 1.3 testable by scan. It
-joins cclk chain 3 between ``u_reg_file.read_data_q[7]`` and
-``u_reg_file.read_data_q[5]``, and takes its scan enable from the
-``scan_enable`` tree. Function, ports, pins, tile, credit and stream timing
-are those of release 1.3. The change is wired in metal alone: no cell is
-added, removed, moved or resized, and every base layer is that of releases
-1.3 and 1.2 (the specification's Floorplan section, Metal-only change of
-release 1.4, has the map). It reroutes 4 nets on M2 to M4. For the chip this
-changes:
+Each SRAM is clocked through a clock gate of its own, open only in the
+cycles of its accesses, and synthesis gates the clock of every group of
+eight or more registers that share a load enable. The coders, bit packers
+and tile reader load their data registers only with the valid bit of the
+data. The specification derives the power budget (Power). For the chip
+this changes:
 
-* the scan chains: chain 3 has 2,484 flops, one more than in releases 1.1
-  to 1.3, and the LOSSLESS register follows ``read_data_q[7]`` in it; the
-  other seven chains are unchanged. The chain record of release 1.4 gives
-  the order. The test program's patterns must be generated again for
-  release 1.4, and chain 3, now of even length, no longer inverts a bit
-  that crosses it whole;
-* the GDS on M1, V1, M2, V2, M3, V3 and M4 only, against release 1.3's and
-  against release 1.2's; V4 and every layer above are theirs, and the cell
-  instances are the same;
-* the netlist, where the register's SI and SE leave their tie net for
-  ``_00077_`` and ``net176``, and ``read_data_q[5]``'s SI moves to the
-  register's output;
-* the SPEF, for the 4 rerouted nets, and the Liberty models, whose arcs
-  follow;
-* how the timing views are written, for every release that is built
-  again: the SPEF is now the sign-off's extraction, each model is timed
-  with every cell arc on its own, and the SDC comes as one file a mode and
-  corner, so that each corner's budgets count from that corner's reference
-  register. Every port of the SS and FF models now lies within 1.5 ps of
-  the block-level sign-off run (Timing model, below);
-* nothing in the pin order or the LEF, which are byte for byte release
-  1.2's. The LEF writer now lists the pins by name, signal pins first, for
-  every release, so release 1.3's LEF, rebuilt, is also release 1.2's.
+* every layer of the GDS, the netlist, the SPEF and the Liberty models. The
+  LEF holds the same pin shapes at the same places as release 1.4's, the
+  pin order file is release 1.4's byte for byte, and the outline is the
+  same;
+* the block's power on the workload (Power and IR drop, below);
+* ``test_mode`` is now read: it holds every SRAM clock gate open, as
+  ``scan_enable`` holds the register gates open in shift;
+* the scan chains, which are stitched again and balanced, with the
+  LOSSLESS register in a chain like any other register. The test
+  program's patterns must be generated again for release 2.0 (Scan,
+  below);
+* the spare cells, which the flow now places itself: 32 groups of 21 cells
+  on a grid of 2 rows by 16 columns, named ``spare_gNN_*``, with every placed
+  cell within 30 um of a whole group (the specification's Floorplan, Spare
+  cells). A metal-only change uses them as in release 1.2.
 
-With the register in a chain, a capture that follows no reset no longer
-sees it as unknown, and its faults and those of its seven gates are
-testable. The flops that still capture an unknown value in a capture
-without reset come from the SRAM outputs and from the synchronizer flops,
-which are plain flops (Scan, below).
+Earlier releases
+----------------
 
-The views of release 1.4 are written from ``build/eco3/6_final`` into
-``build/eco3/handoff`` (``make handoff-eco3``, or ``make signoff``).
-Releases 1.3 to 1.0 stay buildable from the same checkout: ``make
-handoff-eco2`` and ``make signoff-eco2`` write and sign off release 1.3,
-and the targets of the earlier releases are given under Release 1.3.
+Each earlier release is built from a commit of its own, where ``make``
+with the target below rebuilds it from a clean checkout.
 
-Release 1.3
------------
+.. list-table::
+   :header-rows: 1
 
-Release 1.3 adds ``CTRL.LOSSLESS`` (bit 1 of CTRL at 0x000, read-write,
-cleared by the cclk reset). While it is set, no tile is coded as DCT: image
-tiles go raw and mixed tiles palette or raw, so every tile reaches the
-display bit for bit. The interface document gives the rule and when a write
-takes effect (Lossless mode). Software that never sets the bit sees release
-1.2's behaviour, and ports, pins, tile, credit and stream timing are those
-of release 1.2.
+   * - Release
+     - Change
+     - Release run
+     - Build at 11a8a45
+   * - 1.0
+     - first tape-out
+     - 48191ad
+     - ``make signoff-base``
+   * - 1.1
+     - functional ECO: read-only counters DROPPED_TILES0 and 1, 639 cells
+       added and 227 removed
+     - 3f5efc5
+     - ``make signoff-eco1``
+   * - 1.2
+     - 33 groups of spare cells, 693 cells on free sites
+     - 987b315
+     - ``make signoff-spares``
+   * - 1.3
+     - metal-only change: ``CTRL.LOSSLESS`` from eight spare cells, 20 nets
+     - 3608320
+     - ``make signoff-eco2``
+   * - 1.4
+     - metal-only change: the LOSSLESS register joins cclk scan chain 3,
+       4 nets
+     - 0bfe38c
+     - ``make signoff``
 
-The change uses seven spare gates and one spare flop of groups g32 and g28
-and is wired in metal alone: no cell is added, removed, moved or resized,
-and every base layer, fill included, is that of release 1.2 (the
-specification's Floorplan section, Metal-only change of release 1.3, has
-the map). It reroutes 20 nets on M2 to M4. For the chip this changes:
-
-* the GDS on M1, V1, M2, V2, M3, V3 and M4 only; V4 and every layer above
-  are those of release 1.2, and the cell instances are the same;
-* the netlist, where the eight spare cells leave their tie nets for eight
-  new nets and eight release nets, and the clock leaf
-  ``clknet_leaf_27_cclk_tap_4`` gains the LOSSLESS flop as a sink;
-* the SPEF, for the 20 rerouted nets, and the Liberty models, whose arcs
-  follow;
-* nothing in the pin order, which is byte for byte release 1.2's, and
-  nothing in the LEF's content: it holds the same pins and shapes, but its
-  PIN statements come in another order (VDD and VSS first), since release
-  1.3's database is read from DEF.
-
-For the chip's test, the scan chains and their lengths are those of
-release 1.2, and the LOSSLESS flop is in none. It is set only by the cclk
-reset in test, and if it is unknown at a capture, the unknown reaches bit
-packer 1's result flops, so the test program resets the block before
-capture or masks those flops. The faults of the flop and its gates cannot
-be tested by scan. The other 65 spare flops' clock pins stay tied, and the
-timer lists them as unclocked register pins.
-
-The views of release 1.3 are written from ``build/eco2/6_final`` into
-``build/eco2/handoff`` (``make handoff-eco2``, or ``make signoff``).
-Releases 1.2, 1.1 and 1.0 stay buildable from the same checkout: ``make
-handoff-spares`` and ``make signoff-spares`` write and sign off release 1.2,
-``make handoff-eco1`` and ``make signoff-eco1`` release 1.1, and ``make
-handoff`` and ``make signoff-base`` release 1.0.
-
-Release 1.2
------------
-
-Release 1.2 has the function, ports, pins, outline, placed cells and clock
-tree of release 1.1. It adds 33 groups of spare cells, 693 cells in all,
-placed on free sites of release 1.1's routed database with every release
-cell locked; the specification gives the set, its spread and its ties
-(Floorplan, Spare cells). Every placed cell of the release lies within
-30 um of a whole group. All spare cells are named ``spare_gNN_*``, their
-inputs and the spare flops' clock pins are on tie nets of their own group,
-and their outputs are open. For the chip this changes:
-
-* the netlist, with the 693 spare and tie cells and 99 tie nets;
-* the GDS, where the spares take sites that fill held in release 1.1;
-* the SPEF, where the router moved the wires of 45 release nets aside for
-  the tie nets, three of them gated cclk leaf nets (runs/spares.rst), and
-  the Liberty models, whose arcs follow;
-* nothing in the LEF or the pin order, which are byte for byte those of
-  release 1.1, and nothing in the hand-off SDC files but the clock arrivals
-  in their header comments.
-
-Using a group. A metal-only change takes the cells it needs from the
-nearest group: it cuts each input it uses from its tie net (a NAND2 or
-AND2 input from the group's TIEHI net, any other input from a TIELO net),
-joins it and the cell's output to the functional nets, and leaves the
-unused cells as they are. A freed input that must stay constant goes to the
-tie net of the level it needs, since every group has both. A spare flop's
-clock pin is tied low: a change that uses the flop joins it to a nearby
-cclk leaf net, which adds one sink to that leaf, and the change's own
-sign-off judges that leaf's skew and slew. The spare flops are in no scan
-chain; a change can join one by its SI and SE, which are on tie nets.
-
-For the chip's test, the spare cells cannot be observed and their inputs
-are constant, so their stuck-at faults are untestable: the ATPG should
-class the faults of the ``spare_*`` instances as untestable rather than
-count them as undetected. The scan chains, their order and their lengths
-are those of release 1.1. The timer lists the 66 spare flops' clock pins as
-unclocked register pins; they clock nothing and need no constraint.
-
-The views of release 1.2 are written from ``build/spares/6_final`` into
-``build/spares/handoff`` (``make handoff-spares``, or ``make signoff-spares``).
-
-Release 1.1
------------
-
-Release 1.1 adds DROPPED_TILES0 (0x028) and DROPPED_TILES1 (0x02C), read-only
-counters of the tiles that each lane loses without coding: tiles still
-filling a buffer at a lane reset, and headers dropped while the cclk reset
-holds the receive path. The interface document gives exactly which drops
-count (Dropped tiles). Tile, credit and stream timing are those of release
-1.0, and no port, pin, outline, placed cell of release 1.0 or clock tree
-cell changed.
-
-The ECO added 639 cells and removed 227, all in the register file's read
-path, the two counters and the buffer manager's drop counts, and rerouted
-1,369 nets (runs/eco1.rst). For the chip this changes:
-
-* the netlist, the SPEF and the GDS, with 68 new flops, all in cclk scan
-  chain 3, which grows to 2,483 flops (chain record
-  ``build/eco1/5_4_functional_scan_chains.txt``);
-* the Liberty models, whose arcs moved by the new loads (the context check
-  holds them to the sign-off run of release 1.1);
-* the reference pins of the stream and AHB budgets in the hand-off SDC
-  files, because the mean clock arrival moved by a few hundredths of a ps
-  and another register lies nearest it; the budgets are the same;
-* nothing in the LEF or the pin order, which are byte for byte those of
-  release 1.0.
-
-The views of release 1.1 are written from ``build/eco1/6_final`` into
-``build/eco1/handoff`` (``make handoff-eco1``, or ``make signoff-eco1``).
+Releases 1.1 to 1.4 changed the RTL only through patches and the layout
+only through stages on the previous release's database. Release 2.0 holds
+their function as ordinary RTL and builds the block in one flow.
 
 Hand-off views
 --------------
@@ -217,11 +113,11 @@ Hand-off views
 
 ``make handoff`` writes the views and checks each one. It takes them from
 the layout that ``HANDOFF_FINAL`` names (``build/flow/6_final`` unless
-given), so that the views of another layout, such as an ECO's, come from
-the same targets. ``make signoff`` (and ``signoff-spares``, ``signoff-eco1``
-and ``signoff-base`` for the earlier releases) adds the two checks that need the whole
-sign-off run or the views in place: the timing model in a chip context,
-and the skew script run from the hand-off folder.
+given), so that the views of another layout, such as a metal-only
+change's, come from the same targets. ``make signoff`` adds the checks that
+need the whole sign-off run or the views in place: the timing model in a
+chip context, the skew script run from the hand-off folder, and the pins
+against release 1.4's.
 
 Constraints
 ~~~~~~~~~~~
@@ -285,8 +181,8 @@ hand-off SDC of their corner, as a chip would read them, and compares the
 port slacks with the block-level sign-off run of the same layout. It fails
 when a tile, stream, AHB or reset port reads more than 5 ps better in
 context than at block level, or a credit output more than 5 ps better or
-worse. On release 1.4 every port agrees within 1.5 ps at SS and FF (run
-record of release 1.4):
+worse. On release 2.0 every port agrees within 1.3 ps at SS and FF (run
+record of release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -295,23 +191,23 @@ record of release 1.4):
      - Largest difference at SS
      - At FF
    * - tile lanes
-     - 0.3 ps
-     - 0.3 ps
+     - 0.4 ps
+     - 0.4 ps
    * - stream
-     - 1.5 ps (hold)
-     - 0.9 ps (setup)
+     - 1.2 ps (setup)
+     - 1.2 ps (hold)
    * - AHB
      - 0.8 ps
-     - 0.5 ps
+     - 0.6 ps
    * - credit
-     - 0.4 ps
+     - 0.3 ps
      - 0.1 ps
    * - reset
-     - 0.5 ps
+     - 0.4 ps
      - 0.3 ps
    * - test, not judged
-     - 1.5 ps
-     - 0.5 ps
+     - 1.0 ps
+     - 1.3 ps
 
 What remains on the stream outputs is mostly the reference register. The
 router that writes the views and the sign-off's timer pick two registers
@@ -652,12 +548,17 @@ If the chip's bumps over the block differ from the points above, the
 block's drop must be run again with the chip's feed points, which are the
 power sources of the sign-off configuration.
 
-The release run gave a static drop of 1.76% (12.3 mV) on VDD and 1.40% (9.8 mV) on VSS,
-at the workload power of 46.4 mW (typical corner, the bench's workload run
-for activity), of which 33.9 mW is in the SRAM macros. The SRAM figures
-come from the macros' views and the specification's figures (1.0 mW for
-each 128x64 macro, 1.5 mW for each 256x64 macro and 0.4 mW for the
-quantization table), so power and drop are estimates.
+The release run of release 2.0 gave a static drop of 0.76% (5.3 mV) on VDD
+and 0.74% (5.2 mV) on VSS, at the workload power of 23.5 mW (typical
+corner, the bench's workload run for activity), of which 13.6 mW is in the
+SRAM macros; release 1.4 took 47.1 mW, 33.9 mW of it in the macros, and
+dropped 1.77% and 1.41%. The SRAM figures come from the macros' views and
+the specification's figures (1.0 mW for each 128x64 macro, 1.5 mW for each
+256x64 macro and 0.4 mW for the quantization table), so power and drop are
+estimates. Most of release 2.0's saving is in the SRAMs' clock pins, whose
+views charge every clock edge alike: a compiled SRAM that charges an idle
+edge less would save less, and the chip's power budget should carry that
+margin.
 
 Scan
 ----
@@ -674,7 +575,7 @@ the strip in columns.
      - Flops in the release netlist
    * - 0 to 4
      - cclk
-     - 2,415 or 2,416 each
+     - 2,430 each, 2,431 in chain 4
    * - 5
      - tclk0
      - 327, the 18 falling-edge capture flops first
@@ -687,13 +588,10 @@ the strip in columns.
 
 The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
-instance). In release 1.1 chain 3 holds 2,483 flops, with the 68 flops of
-the ECO, each just ahead of the nearest rising-edge flop of the chain.
-Releases 1.2 and 1.3 keep these chains. The 66 spare flops of release 1.2
-are in none. In release 1.3 the one that it uses as the LOSSLESS register
-is in none either, and release 1.4 joins it to chain 3, which then holds
-2,484 flops (Release 1.4, above). The other 65 spare flops stay out of the
-chains.
+instance). The LOSSLESS register (``u_reg_file.lossless_q``) is in chain 3
+like any other register, and the 64 spare flops are in none. The chains
+differ from release 1.4's in every position, so the test program's
+patterns must be generated again.
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
@@ -703,15 +601,22 @@ chains.
 * The 36 synchronizer flops and the 18 reset-synchronizer flops are plain
   flops and stay off the chains. In a capture that follows no reset, the
   synchronizer flops and the SRAM outputs are the sources of every unknown
-  value captured: on release 1.4, 235 flops from 40 sources in the capture
-  check's run (run record of release 1.4), none from the LOSSLESS
-  register.
+  value captured, none of them the LOSSLESS register. The scan capture
+  check lists the flops and sources for a capture of every clock at once
+  and of each clock alone (run record of release 2.0).
+* Some clock gates that synthesis added take their enable from the
+  synchronizers, so in such a capture about 30 flops of the lanes, the
+  bridge and the AHB slave see an unknown clock edge and must be masked, or
+  the synchronizers set by a first capture.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
-  flop and every clock gate's test enable through a buffer tree. Case
+  flop and every register clock gate's test enable through a buffer tree,
+  so every register is clocked in shift. Case
   analysis holds it in both modes, so its transitions are timed in neither,
   and the test program must let it settle before the next clock pulse.
-* ``test_mode`` is read by no logic. It is 0 in the functional mode and 1
-  in shift, for the constraints.
+* ``test_mode`` holds the eight SRAM clock gates open. It is 0 in the
+  functional mode and 1 in shift and in capture, so the SRAMs are clocked
+  in every test cycle and act on their ``ce_in`` as in the functional
+  mode.
 * In shift every clock port runs at 10 ns from the same tester edge. Paths
   between domains are checked for setup at that period and their hold is
   cut, because each clock tree is balanced only within its own domain.
@@ -737,24 +642,11 @@ Open items and estimates
    * - SRAM layouts
      - not in the kit; the chip's GDS merge must supply them
    * - DRC
-     - the kit's deck judges a draw of windows in each run; on release
-       1.0 four draws judged 124 of the die's 231 windows, with no marker
-       in the judged rules (record ``drc_draws``); on release 1.1 five
-       draws judged 143 windows, 14 of the 16 that hold the ECO's cells,
-       with no marker (record ``eco1``); on release 1.2 the whole
-       run and 17 further draws judged 204 windows, 52 of the 53 that hold
-       spare cells, with no marker; no draw of 54 seeds reaches the other
-       27, most of them over the SRAM macros, and window 31.1, with spare
-       group g14 (record ``spares``); those were not checked; on release
-       1.3 six draws judged all 21 windows that hold a used spare cell or a
-       changed wire, with no marker (record ``eco2``); on release 1.4 two
-       draws judged both windows that hold a changed wire, with no marker
-       (record ``eco3``)
-   * - FF hold in the flow's repair
-     - the flow's two-corner sessions drop one FF arc of the RVT XOR2 and
-       XNOR2 cells (STA-1122), so repair saw those paths up to 8.7 ps
-       optimistic; sign-off times every arc, and the worst FF hold through
-       them is 36.1 ps
+     - the kit's deck judges a draw of windows in each run; on release 2.0
+       the whole run's draw and five more judged every window that holds an
+       SRAM clock gate, with no marker in the judged rules (run record of
+       release 2.0); the windows that no draw reaches, most of them over the
+       SRAM macros, were not checked
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
@@ -765,13 +657,16 @@ Open items and estimates
        hand-off SDC's 0.9 ns bounds (above)
    * - TT timing model and SDC
      - written like the SS and FF views, but not checked in context
-   * - mutants 21 and 109
-     - survive the sign-off's mutant check, since no port can see either;
-       from release 1.4 the project's own bench checkers, which the
-       sign-off's bench may not hold, catch both (record
-       ``mutant_survivors``)
+   * - mutant 21
+     - survives the sign-off's mutant check, since no port can see it; the
+       project's own bench checkers, which the sign-off's bench may not
+       hold, catch it (record ``mutant_survivors``)
+   * - capture with unknown clock gate enables
+     - synthesis's clock gates take some enables from the synchronizers,
+       which are unknown after a load, so about 30 flops see an unknown
+       clock at a capture; the test program must mask them (Scan, above)
    * - spare cells in the chip's test
      - the unused ones' stuck-at faults are untestable, since their inputs
-       are tied and their outputs open (Release 1.2, above)
+       are tied and their outputs open (the specification's Spare cells)
    * - throughput, both lanes
      - 1061.2 Mpixel/s in the bench's workload run, against a goal of 1055

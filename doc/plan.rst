@@ -529,7 +529,7 @@ Let P be the palette payload's length in bits and I the image payload's.
 A coder stops writing a result once it passes 6144 bits, so a result takes
 at most 97 words of staging.
 
-Release 1.3 adds ``CTRL.LOSSLESS``. While it is 1, packer 1 reports every
+``CTRL.LOSSLESS`` keeps every tile lossless. While it is 1, packer 1 reports every
 result as over raw (6145 bits), whatever its length, and its staging writes
 do not change. The decision above then never takes DCT. An image tile goes
 raw from the copy that its pass put into staging SRAM 0. A mixed tile goes
@@ -853,14 +853,14 @@ power only. Each SRAM's M4 supply pins are crossed by M5 straps.
 Spare cells
 ~~~~~~~~~~~
 
-From release 1.2 the block carries groups of spare cells, so that a change
-after the chip's base masks are made can be wired in metal alone. Spare
-cells and their tie cells are the one kind of cell in the block that serves
-no function of the release: their inputs are held at constants and their
-outputs drive nothing, and they stand in the rows only to be rewired later.
-All are named ``spare_gNN_*`` after their group. They are added to the
-routed database of release 1.1 before fill by a stage of their own, with
-every release cell locked, and none is in a scan chain.
+The block carries groups of spare cells, so that a change after the chip's
+base masks are made can be wired in metal alone. Spare cells and their tie
+cells are the one kind of cell in the block that serves no function: their
+inputs are held at constants and their outputs drive nothing, and they
+stand in the rows only to be rewired later. All are named ``spare_gNN_*``
+after their group. The flow adds them to the routed database before fill,
+in a stage of its own with every other cell locked, and none is in a scan
+chain.
 
 The set of one group follows the changes that this block has needed. The
 credit fix after RTL freeze took one two-input AND per head, two in all.
@@ -959,20 +959,20 @@ and tie it either way in metal alone. The spare flops' D, SI and SE are tied
 low.
 
 Spare flop clocks. Each spare flop's clock pin is tied low with its other
-inputs, so the spare flops are no sinks of the cclk tree, and the tree of
-release 1.1 keeps its cells, places and sinks; only the wires of three
-gated leaf nets were moved aside by the router for tie nets. Joining each spare flop to its
-nearest cclk leaf buffer now, the other choice, was built first: it
-rerouted 36 leaf nets, since a net that gains a pin is routed again whole,
-moved the stream outputs' slack at block level by up to 7 ps, and left the
-timing model's hold arcs on eight stream outputs 5.1 to 6.5 ps more
-optimistic than the block, over the hand-off check's 5 ps. A later change
+inputs, so the spare flops are no sinks of the cclk tree, and the tree
+keeps its cells, places and sinks when the groups are added. Joining each
+spare flop to its nearest cclk leaf buffer, the other choice, was built
+first in release 1.2: it rerouted 36 leaf nets, since a net that gains a pin
+is routed again whole, moved the stream outputs' slack at block level by up
+to 7 ps, and left the timing model's hold arcs on eight stream outputs 5.1
+to 6.5 ps more optimistic than the block, over the hand-off check's 5 ps.
+A later change
 that uses a spare flop joins its clock pin to a nearby cclk leaf in metal,
 which adds one sink to that leaf, and its own sign-off judges the leaf's
 skew and slew. The timer lists the tied clock pins as unclocked register
 pins; the flow's final stage allows these, and only these.
 
-Spread. Every placed standard cell of release 1.1 lies within 30 um
+Spread. Every placed standard cell lies within 30 um
 (Manhattan, centre to centre) of every cell of at least one group. The
 groups stand on a grid: two rows at a quarter of the core height (15.66 um)
 from the core's north and south edges, and 16 columns at a pitch of
@@ -981,7 +981,7 @@ group spans about 2 um about its centre, so half the pitch may be at most
 28 - 15.66 - 2 = 10.3 um: 16 columns. A grid point in a keep-out moves to
 the nearest place 3 um clear of it, and is dropped where it lands within
 half a pitch of a group already placed. A group is then added at each
-release cell that is still out of reach. Keep-outs are the macros' halos
+cell that is still out of reach. Keep-outs are the macros' halos
 (whose rows are cut) and their pin channels, the lane capture column (so
 the capture flops' window paths stay as they are) and a 2.16 um strip
 along the core's edges, for the pins' buffers. The scan columns are the
@@ -995,203 +995,6 @@ observed, so their faults are untestable in the chip's test. A change that
 uses a spare flop leaves it out of the chains unless the change also joins
 it, which metal alone can do, since its SI and SE are on tie nets.
 
-Metal-only change of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 adds ``CTRL.LOSSLESS`` (Mode decision) from the spare cells of
-release 1.2 alone. No cell is added, removed, moved or resized, and every
-base layer, fill included, stays as it is. In gates the change is one
-register and seven gates:
-
-* The register is a spare flop clocked by cclk. It has no reset pin, so
-  the synchronous reset and the write of CTRL form its D input, as for
-  ``CTRL.ENABLE``: D = w ? (rst_n & wdata[1]) : q, where w is the existing
-  strobe of the ENABLE flop (the CTRL write, or the reset).
-* Read-back ORs ``control_hit & q`` into bit 1 of the register read value
-  ahead of the read data flop.
-* Bit packer 1's over-raw term (``~total_over`` in gates) is ANDed with
-  the flop's inverted output, so the packer reports over raw while the bit
-  is 1.
-
-Groups. Group g32 (202.7, 7.5 um) lies among the register file's write and
-read logic, 1 to 17 um from every net that the register part joins, and
-takes it all. Group g28 (269.7, 49.2 um) is the nearest to packer 1's
-result stage, 14 um from the gate that it cuts into.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare cell
-     - Function
-     - Inputs
-     - Output
-   * - g32 SDFHx1 (sdf_0)
-     - LOSSLESS register; SE and SI stay on their tie net
-     - D ``eco2_lossless_next``, CLK ``clknet_leaf_27_cclk_tap_4``
-     - QN ``eco2_lossless_n``
-   * - g32 INVx1 (inv_0)
-     - LOSSLESS
-     - ``eco2_lossless_n``
-     - ``eco2_lossless``
-   * - g32 INVx1 (inv_1)
-     - write data bit 1
-     - ``_00372_`` (QN of ``u_reg_bridge.write_data_q[1]``)
-     - ``eco2_write_data``
-   * - g32 AND2x2 (and2_0)
-     - write value, 0 in reset
-     - ``net2296`` (rst_n), ``eco2_write_data``
-     - ``eco2_write_value``
-   * - g32 AO22x1 (ao22_0)
-     - the register's D mux
-     - ``_41423_`` (w) with ``eco2_write_value``, ``_41424_`` (not w) with
-       ``eco2_lossless``
-     - ``eco2_lossless_next``
-   * - g32 OA21x2 (oa21_0)
-     - read-back
-     - ``eco1_net_eco1_281_Y`` (not ``control_hit``), ``eco2_lossless_n``,
-       ``eco1_net_eco1_380_Y``
-     - ``eco2_read_value``, which takes over the input of ``eco1_381``
-   * - g32 BUFx2 (buf_0)
-     - drives the long net to g28
-     - ``eco2_lossless_n``
-     - ``eco2_lossless_far``
-   * - g28 AND2x2 (and2_0)
-     - forces packer 1's result over raw
-     - ``net3714``, ``eco2_lossless_far``
-     - ``eco2_packer_over_n``, which takes over input B of ``remap3914``
-
-Two release connections are cut: the input of ``eco1_381`` leaves
-``eco1_net_eco1_380_Y`` and input B of ``remap3914`` leaves ``net3714``.
-Six release nets gain a load (``_00372_``, ``net2296``, ``_41423_``,
-``_41424_``, ``eco1_net_eco1_281_Y`` and the clock leaf), and the group's
-tie nets give up the inputs that the change takes.
-
-Nets. A net whose pins change is routed again whole, so the change touches
-20 nets: the 8 new ones, the 8 release nets above and 4 tie nets. It is
-routed on M2 to M4, and every metal and via layer from V4 up is held. Each
-release net that it reroutes lay on M4 or below before, so nothing above M4
-moves. The lengths, and the delays at SS on the extracted wires of release
-1.3's sign-off run (run record of release 1.3), are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Length
-     - Driver delay, wire delay, far-end slew
-   * - ``eco2_lossless_far``
-     - 110.3 um (61 on M4)
-     - 80.6, 33.5, 174.1 ps
-   * - ``eco2_packer_over_n``
-     - 14.5 um
-     - 48.2, 1.0, 35.6 ps
-   * - ``net3714``
-     - 16.0 um, 1.0 before
-     - 46.1, 1.1, 50.8 ps
-   * - ``eco2_read_value``
-     - 6.1 um
-     - 40.3, 0.4, 21.6 ps
-   * - ``eco2_lossless``, ``eco2_lossless_n``, ``eco2_lossless_next``,
-       ``eco2_write_data``, ``eco2_write_value``
-     - 0.1 to 1.3 um
-     - wire delay under 0.3 ps
-
-The flop's QN first drove the 110 um net itself, and its far end slewed at
-307 ps. The group's buffer now drives it, and the flop sees 45 ps. The
-packer's path gains the AND2 and 30 um of wire, about 50 ps, and keeps
-133.5 ps of setup slack at SS.
-
-Clock. The flop's clock pin joins ``clknet_leaf_27_cclk_tap_4``, the cclk
-leaf whose nearest sink lies 0.8 um from the flop. The leaf is routed again whole with
-its 21 sinks, and the flop counts in the cclk skew and insertion checks.
-
-Scan. In release 1.3 the flop joins no chain, so that the chains and the
-test program of release 1.2 stay as they are. The register is then set in
-test only by the cclk reset, a capture that follows no reset sees it as
-unknown, and the unknown reaches packer 1's result flops through g28's
-AND2. The register and its seven gates cannot be tested by scan. Release
-1.4 joins the flop to a chain in metal (below). Software reads the bit
-back through CTRL, which the bench checks.
-
-Partly used groups. A group that a change has drawn on counts for the
-reach with its unused cells only, and only while those still hold every
-kind of the set. Group g28 keeps its second AND2 and stays whole. Group g32
-has no AO22 or OA21 left and no longer counts. The reach is then 28.49 um
-(bound 30 um), at a release cell near g32 whose nearest whole group is g10.
-
-Metal-only change of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.4 joins the LOSSLESS register (``spare_g32_sdf_0``) to scan
-chain 3 by metal alone. No cell is added, removed, moved or resized, the
-base layers stay as they are, and the RTL is that of release 1.3.
-
-Chain and place. Chain 3 is the cclk chain that passes through group g32.
-Two of its consecutive flops lie next to the register, both on its clock
-leaf ``clknet_leaf_27_cclk_tap_4``: ``u_reg_file.read_data_q[7]`` at
-2.2 um and ``u_reg_file.read_data_q[5]`` at 0.9 um, which follows it in
-the chain. The link between them is cut and the register goes in between.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Release 1.3
-     - Release 1.4
-   * - ``spare_g32_sdf_0`` SI
-     - ``spare_g32_tielo_1_net``
-     - ``_00077_``, the QN of ``read_data_q[7]``
-   * - ``spare_g32_sdf_0`` SE
-     - ``spare_g32_tielo_1_net``
-     - ``net176``, the ``scan_enable`` leaf that serves ``read_data_q[5]``
-   * - ``read_data_q[5]`` SI
-     - ``_00077_``
-     - ``eco2_lossless_n``, the register's QN
-
-``net176`` is the leaf nearest the register, since one of its sinks lies
-0.9 um away, and it carries ``scan_enable`` true, as its 14 other scan
-flops show. The tie net keeps five inputs of the group's second spare flop
-and its AO21.
-
-Nets. The change reroutes 4 nets whole on M2 to M4, and every metal and
-via layer from V4 up is held. Each lay on M4 or below before. Lengths and
-delays on the extracted wires of release 1.4's sign-off run (run record of
-release 1.4):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Length
-     - Driver delay, wire delay, far-end slew at SS
-     - The same at FF
-   * - ``_00077_``
-     - 3.55 um
-     - 101.4, 0.2, 49.3 ps
-     - 47.8, 0.2, 24.2 ps
-   * - ``eco2_lossless_n``
-     - 2.00 um
-     - 103.8, 0.2, 51.7 ps
-     - 49.2, 0.3, 26.0 ps
-
-``net176`` is 10.29 um long and ``spare_g32_tielo_1_net`` 2.76 um. The
-first is held by case analysis in both modes and the second is a tie net,
-so neither has a timed delay.
-
-Shift timing. The two new links are timed in shift at 10 ns, between
-flops of one leaf. Their hold slack is 68.3 and 69.1 ps at SS and 23.3 and
-24.2 ps at FF (into ``spare_g32_sdf_0`` SI and ``read_data_q[5]`` SI), so
-they need no delay cells, and setup has more than 9.6 ns. ``net176`` gains
-one SE pin (0.9 fF); the ``scan_enable`` tree is held by case analysis in
-both modes and must settle before the next clock pulse, as before.
-
-Test. Chain 3 has 2,484 flops in release 1.4, one more than before, and
-the register now follows ``read_data_q[7]`` in it. Every other chain is
-unchanged. The chip's test program must have its patterns generated again
-for release 1.4's chain record. With the register in a chain, a capture
-that follows no reset no longer sees it as unknown, and its faults and
-those of its seven gates become testable.
-
 Clock structure
 ---------------
 
@@ -1199,28 +1002,116 @@ Clock structure
   along the strip's mid height, split at x = 150 um, then 75 and 225 um,
   into 8 taps at equal wire length. Leaf trees grow from the taps. Targets:
   skew within 80 ps, insertion at most 350 ps.
-* The SRAM clock pins are kept off the tree builder, which would give them
-  a tree of their own clocked well before the registers. Each gets a
-  BUFx12f of its own beside its pin instead, so the pin's 25 fF and its wire
-  load no register leaf (on a leaf they had slowed the clock edge at the
-  typical corner past the 60 ps limit). The buffer is fed from the tree net,
-  at the level of one of the six nearest register leaves or one above it,
-  whose arrival plus the buffer's own stage comes nearest the mean arrival
-  of the SRAM's data partners (the registers that launch into its inputs
-  and those that capture its read data) at SS.
+* Each SRAM is clocked through a clock gate of its own (Power). The gates'
+  clock pins are kept off the tree builder, which would give them a tree of
+  their own clocked well before the registers. Each gate is sized to
+  ICGx4 and placed beside its SRAM's clock pin, so the pin's 25 fF and its
+  wire load no register leaf (on a leaf they had slowed the clock edge at
+  the typical corner past the 60 ps limit). The gate is fed from the tree
+  net, at the level of one of the six nearest register leaves or one above
+  it, whose arrival plus the gate's own stage comes nearest the mean
+  arrival of the SRAM's data partners (the registers that launch into its
+  inputs and those that capture its read data) at SS.
+* A register clock gate with 12 registers or fewer, which together with
+  the gate span at most 20 um (half perimeter), drives them directly as an
+  ICGx2, because a tree below it adds a buffer that runs whenever the gate
+  is open. Every other gate gets a tree of its own, built ahead of the
+  taps' trees so that each tap's tree reaches the gate early by the
+  insertion behind it. Registers spread wider need the tree's buffer: at
+  up to 24 registers on an ICGx1 the clock slew reached 212 ps at TT
+  against 60 ps.
 * In shift every port is timed from the mean clock arrival, and a reset
   reaches its own domain's synchronizer ahead of the clock, so removal
-  fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n`` and three
-  on ``hclk_rst_n`` ahead of their synchronizers add the delay. The
-  functional bound of 0.9 ns on the reset inputs has room for it.
+  fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n``, three on
+  ``hclk_rst_n`` and two on each lane reset ahead of their synchronizers
+  add the delay. The functional bound of 0.9 ns on the reset inputs has
+  room for it.
 * Each tclk drives a small balanced tree from its pin with the capture
   flops on the shortest branch. Targets: insertion to the capture flops at
   most 120 ps, and the spread of pin-to-flop data delay minus clock
   insertion within 60 ps at SS and FF.
 * hclk drives a small tree near the south pins.
 
-The SRAM clock buffers and the reset delays are built in the clock-tree
+The SRAM clock gates' places and the reset delays are set in the clock-tree
 stage, ahead of timing repair and routing.
+
+Power
+-----
+
+Power is judged on the bench's whole workload run (32.26 us), in the
+functional mode at TT, on the routed netlist with its extracted
+parasitics. The SRAMs count with the specification's powers (1.0 mW for
+each 128x64 macro, 1.5 mW for each 256x64 macro and 0.4 mW for the
+quantization table, 8.9 mW in all) and with what their typical-only views
+charge, 1.345 pJ for each edge at the clock pin. The goals are at most
+27 mW in all and 11.5 mW outside the macros.
+
+The SRAM clock pins dominate. Clocked every cycle, each takes
+2 x 1.345 pJ x 1.11 GHz = 2.99 mW, 23.9 mW for eight, though each macro is
+enabled in a small share of the cycles on the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Enable duty
+     - Clock pin, gated
+   * - tile buffers 0 to 3
+     - 14.3% each
+     - 0.43 mW each
+   * - Huffman table
+     - 16.0%
+     - 0.48 mW
+   * - quantization table
+     - 25.9%
+     - 0.77 mW
+   * - staging 0, staging 1
+     - 17.8%, 3.9%
+     - 0.53, 0.12 mW
+
+Each SRAM wrapper therefore clocks its macro through a clock gate enabled
+by the macro's ``ce_in``, the OR of its two ports' enables, so the clock
+pins take 3.6 mW. ``ce_in`` is unchanged, so the macro acts as before, and
+the gate's enable is a cclk path that ends at the gate's latch, with a
+cycle less the gate's setup. ``test_mode`` holds the gate open in test.
+With the rest of their views and the stated powers (10.0 mW) the macros
+take 13.6 mW, which leaves 13.4 mW under the total goal and 11.5 mW for the
+cells by the second goal.
+
+Before gating, the cells took 13.8 mW: 6.5 mW in register clock pins,
+0.7 mW in register data, 5.0 mW in the clock tree, 1.5 mW in other logic
+and 0.1 mW in leakage. 4,348 of the 12,186 cclk registers were clocked
+every cycle, and each costs about 1.3 uW of clock pin power at the workload
+(6.5 mW over 4,990 registers clocked at the cclk rate, counting each
+gated register by its clock duty and the lane and bus registers at their
+clock ratio). The register clocks are cut in two ways:
+
+* Synthesis gates the clock of every group of at least eight registers
+  that share a load enable. The enable is the condition under which the
+  group takes a new value, so it includes every synchronous reset that the
+  group obeys, the lanes' synchronized resets among them (design review
+  R11). In the register file this gates each configuration register on its
+  write strobe and each counter on its own increment (R12).
+* Data registers that were written every cycle load only with the valid
+  bit that travels with their data: the palette coder's pixel, palette and
+  symbol registers, the bit packers' symbol, code, accumulator and staging
+  registers, and the tile reader's pixel. A stage never holds on the class
+  of the tile being read or on a buffer's state, because a tile's last
+  pixels are still in the read pipeline after its last read and an image
+  tile's chroma is coded in the next tile's slot (R13).
+
+Taking 2,900 of the 4,348 registers off the every-cycle clock, at clock
+duties of a few percent to a half, saves about 3.5 mW of register clock
+power, and the clock tree's buffers below the gates stop with them. The
+gates themselves take about 0.2 mW, and a tree below a small gate would
+cost more than it saves (Clock structure). The cells then come to about
+10 mW and the total to about 23.5 mW, within both goals with about 1.5 mW
+to spare. The SRAM part of the saving rests on the macros' typical-only
+view, which charges every clock edge alike, so it is an estimate: a
+compiled SRAM that charges an idle edge less would save less. The image
+coder's pipeline registers, 1,000 of those still clocked every cycle, can
+take the same holds on their valid bits if a later release needs the
+margin.
 
 Test
 ----
@@ -1230,43 +1121,42 @@ clock domain a chain: chains 0 to 4 cclk, 5 tclk0, 6 tclk1 and 7 hclk.
 Falling-edge capture flops come first in the tclk chains, and no chain
 ends on a synchronizer's first stage. Reset synchronizer flops are left
 off. ASAP7's scan flop has only an inverted output, so the chains invert.
-Clock gates are ICG cells whose test enable is ``scan_enable``.
+Register clock gates are ICG cells whose test enable is ``scan_enable``, so
+every register is clocked in shift. The SRAM clock gates' test enable is
+``test_mode``, which holds the SRAMs clocked in every test cycle.
 
-Chain lengths of each release:
+Chain lengths, against release 1.4's:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Release 1.0
-     - Releases 1.1 to 1.3
+     - Clock
+     - Release 2.0
      - Release 1.4
-   * - 0, 1
-     - 2,415
-     - 2,415
-     - 2,415
-   * - 2, 4
+   * - 0 to 3
+     - cclk
+     - 2,430
+     - 2,415 (chains 0, 1), 2,416 (2), 2,484 (3)
+   * - 4
+     - cclk
+     - 2,431
      - 2,416
-     - 2,416
-     - 2,416
-   * - 3
-     - 2,415
-     - 2,483, with the ECO's 68 flops
-     - 2,484, with the LOSSLESS register
    * - 5, 6
-     - 327
+     - tclk0, tclk1
      - 327
      - 327
    * - 7
-     - 92
+     - hclk
      - 92
      - 92
 
-The spare flops of release 1.2 join no chain. In release 1.4 the LOSSLESS
-register, the one spare flop in use, joins chain 3 (Floorplan, metal-only
-change of release 1.4).
+The cclk chains differ by one flop at most. The LOSSLESS register is an
+ordinary register of the register file and lies in chain 3 by its place,
+and no spare flop is in a chain.
 
 A capture that follows no reset sees every flop outside the chains as
 unknown: the synchronizer and reset synchronizer flops, which are plain
-flops. The scan capture check of the run record of release 1.4 lists each
-flop that captures an unknown value in such a run, with its source.
+flops, and every SRAM output. The scan capture check lists each flop that
+captures an unknown value in such a run, with its source, for a capture of
+every clock at once and of each clock alone.
