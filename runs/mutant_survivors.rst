@@ -196,3 +196,22 @@ the root instead. The bench's fault runs
 ``tb/voghera_enc_faults.sv`` has no tile buffers for the binding to reach. The class check
 allows ``class_valid`` from the cycle after the last pixel, one cycle earlier than the class
 can be ready.
+
+Release 2.0
+-----------
+
+Release 2.0's whole run with ``--record`` (``build/signoff/full``) drew 30 mutants and 20 in
+control logic from the new RTL and caught 29 and 20, with no mutant replaced as equivalent:
+
+* Survivor 21 is the same change as in every release, ``buffer_read_select[0]`` inverted at
+  ``rtl/voghera_enc.sv``. The tile buffer checker of the bench catches it in all 12 runs
+  (``make check-properties-bad-inputs``, run in ``make signoff`` and in CI).
+* The control draw's mutant at the classifier's reset value, a survivor in releases 1.0 to
+  1.4, was not drawn this time.
+* Design review R14 expects a mutant that ties an SRAM gate's enable to 1, or keeps a
+  register gate's load enable under it, to survive or be replaced as equivalent, since the
+  macro acts on ``ce_in`` and the register on its own data. The draw reached the clock gates
+  twice: mutant 8 inverted a classifier gate's test enable and mutant 24 the write enable at
+  a tile buffer's macro, and the ``bus_reset`` run caught both. No mutant of an SRAM gate's
+  enable was drawn, so R14's case stays untried by the sign-off's check. The SRAM gate's enable
+  is ``ce_in`` itself, which the tile buffer checker holds to each buffer's own accesses.
