@@ -249,6 +249,20 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	exit $$status
 
+# DRC draws that, with the whole run's, judge every window that holds an SRAM clock gate: window
+# 3.6 by seed 59, 3.2 by 49, 4.2 and 29.4 by 40, 23.4 by 6 and 4.6 by 16, and 12.0 and 28.4 by
+# the whole run (run record of release 2.0). Each seed runs with its own output folder.
+DRC_SEEDS := 59 49 40 6 16
+
+.PHONY: drc-seeds
+
+drc-seeds: $(FINAL).gds
+	@failed=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(TOP).toml --only drc --seed $$seed -j $(THREADS) --out $(SIGNOFF)/drc_seed_$$seed || failed=1; \
+	done; \
+	test $$failed -eq 0
+
 # Power of the sign-off run by class, unit, SRAM and register clock, into BREAKDOWN
 BREAKDOWN ?= $(SIGNOFF_RUN)/breakdown
 
