@@ -605,9 +605,10 @@ patterns must be generated again.
   check lists the flops and sources for a capture of every clock at once
   and of each clock alone (run record of release 2.0).
 * Some clock gates that synthesis added take their enable from the
-  synchronizers, so in such a capture about 30 flops of the lanes, the
-  bridge and the AHB slave see an unknown clock edge and must be masked, or
-  the synchronizers set by a first capture.
+  synchronizers, so in such a capture 109 flops see an unknown clock edge
+  (66 word registers of the lane receivers' cclk side and 43 of the
+  register bridge) and must be masked, or the synchronizers set by a first
+  capture.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
   flop and every register clock gate's test enable through a buffer tree,
   so every register is clocked in shift. Case
@@ -663,8 +664,8 @@ Open items and estimates
        hold, catch it (record ``mutant_survivors``)
    * - capture with unknown clock gate enables
      - synthesis's clock gates take some enables from the synchronizers,
-       which are unknown after a load, so about 30 flops see an unknown
-       clock at a capture; the test program must mask them (Scan, above)
+       which are unknown after a load, so 109 flops see an unknown clock
+       at a capture; the test program must mask them (Scan, above)
    * - spare cells in the chip's test
      - the unused ones' stuck-at faults are untestable, since their inputs
        are tied and their outputs open (the specification's Spare cells)

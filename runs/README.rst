@@ -46,6 +46,10 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_1_2`_          release 1.2, whole PASS +22.1    0        +9.4      0        0    8,590
 `eco2`_                 change, whole, PASS     +22.1    0        +9.4      0        0    8,590
 `release_1_3`_          release 1.3, whole PASS +22.1    0        +9.4      0        0    8,590
+`eco3`_                 change, whole, PASS     +22.1    0        +9.4      0        0    8,590
+`release_1_4`_          release 1.4, whole PASS +22.1    0        +9.4      0        0    8,590
+`power`_                base and 2.0, whole     +33.3    0        +8.8      0        0    8,424
+`release_2_0`_          release 2.0, whole PASS +33.3    0        +8.8      0        0    8,424
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -74,13 +78,15 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _release_1_2: release_1_2.rst
 .. _eco2: eco2.rst
 .. _release_1_3: release_1_3.rst
+.. _eco3: eco3.rst
+.. _release_1_4: release_1_4.rst
+.. _power: power.rst
+.. _release_2_0: release_2_0.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
-trunk, with the power grid and signal wiring hidden) is written by ``make picture`` and
-``voghera_enc_routed.png`` (all signal and clock wiring) by ``make routed-picture``, both from
-the final DEF of the release 1.0 layout, to which the ECO added 639 cells and from which it
-removed 227. ``voghera_enc_spares.png`` (the spare groups of release 1.2 among the macros) is
-written by ``make picture-spares`` from the final DEF of release 1.2, and ``voghera_enc_eco2.png``
-(the 20 nets of release 1.3's change and the cells on them) by ``make picture-eco2`` from the
-final DEF of release 1.3.
+trunk, with the power grid and signal wiring hidden) is written by ``make picture`` from the final
+DEF of release 2.0. ``voghera_enc_routed.png`` (all signal and clock wiring, release 1.0),
+``voghera_enc_spares.png`` (the spare groups of release 1.2), ``voghera_enc_eco2.png`` (the 20
+nets of release 1.3's change) and ``voghera_enc_eco3.png`` (the 4 nets of release 1.4's) were
+written from those releases' final DEFs, at the commits that built them.

@@ -115,8 +115,13 @@ lane reset fix that in every variant after C.
 
 Image coder holds. The image coder's DCT, quantizer and Huffman stages still hold 1,000 of
 the 1,444 cclk registers clocked every cycle. The same holds as in the palette coder and the
-packers were written for them on a branch of their own, but they were not finished and
-checked in time for the release run, so the release does not take them.
+packers were written for 679 of their bits, on the valid bits that travel with the data
+(duties of 15 to 34% on the workload, about 0.6 mW at 1.3 uW a register). Their ports were
+equal to the old RTL's in every cycle of the 12 bench runs and of the unit bench, and proofs
+of equivalence closed for the Huffman coder and the row transform, but not for the colour
+conversion, the quantizers or the whole coder. They were ready after the release run had
+started, and the release does not take them, since the goals hold with 1.6 mW to spare and
+taking them means a new layout and sign-off.
 
 Before and after
 ----------------
@@ -169,7 +174,8 @@ Not done
 
 * The SRAM part of the saving, 20.3 mW, rests on the macros' typical-only views, which charge
   every clock edge alike. A compiled SRAM that charges an idle edge less saves less.
-* The holds of the image coder's data registers were not taken (Fixes, above).
+* The holds of the image coder's data registers, about 0.6 mW, were not taken (Fixes,
+  above).
 * The predictions of the register fixes use each gate's duty in the gated run, since the
   gates' enables do not exist as nets in the base.
 * The fixes were judged on routed layouts with the sign-off's power run, not with an estimate
