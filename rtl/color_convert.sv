@@ -26,17 +26,25 @@ module color_convert (
   logic        input_first;
   logic        input_last;
   logic        input_staging;
+  logic        input_load;
+
+  assign input_load = pix_valid & pix_image;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= pix_valid & pix_image;
+      input_valid <= input_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    input_pixel <= pix_data;
+    if (input_load) begin
+      input_pixel <= pix_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     input_index <= pix_index;
     input_first <= pix_first;
     input_last <= pix_last;
@@ -79,9 +87,14 @@ module color_convert (
   end
 
   always_ff @(posedge clk) begin
+    if (input_valid) begin
+      sample_blue <= blue_difference;
+      sample_red <= red_difference;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     sample_luma <= luma;
-    sample_blue <= blue_difference;
-    sample_red <= red_difference;
     sample_index <= input_index;
     sample_first <= input_first;
     sample_last <= input_last;

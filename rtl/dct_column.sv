@@ -172,45 +172,57 @@ module dct_column #(
     logic [2:0]         odd_output;
 
     always_ff @(posedge clk) begin
-      even_operand <= folded;
-      odd_operand <= difference;
+      if (operand_valid) begin
+        even_operand <= folded;
+        odd_operand <= difference;
+      end
     end
 
     assign even_output = {product_phase, 1'b0};
     assign odd_output = {product_phase, 1'b1};
 
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 2; i++) begin
-        even_product[i] <= 25'(even_operand[i]) * 25'(COEFFICIENT[even_output][i]);
-      end
-      for (int i = 0; i < 4; i++) begin
-        odd_product[i] <= 25'(odd_operand[i]) * 25'(COEFFICIENT[odd_output][i]);
+      if (product_valid) begin
+        for (int i = 0; i < 2; i++) begin
+          even_product[i] <= 25'(even_operand[i]) * 25'(COEFFICIENT[even_output][i]);
+        end
+        for (int i = 0; i < 4; i++) begin
+          odd_product[i] <= 25'(odd_operand[i]) * 25'(COEFFICIENT[odd_output][i]);
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      sum[0] <= 26'(even_product[0]) + 26'(even_product[1]) + 26'sd8192;
-      sum[1] <= 26'(odd_product[0]) + 26'(odd_product[1]) + 26'(odd_product[2]) + 26'(odd_product[3]) + 26'sd8192;
+      if (sum_valid) begin
+        sum[0] <= 26'(even_product[0]) + 26'(even_product[1]) + 26'sd8192;
+        sum[1] <= 26'(odd_product[0]) + 26'(odd_product[1]) + 26'(odd_product[2]) + 26'(odd_product[3]) + 26'sd8192;
+      end
     end
   end else begin : g_one_lane
     logic signed [13:0] operand [4];
     logic signed [24:0] product [4];
 
     always_ff @(posedge clk) begin
-      operand[0] <= operand_phase[0] ? 14'(difference[0]) : folded[0];
-      operand[1] <= operand_phase[0] ? 14'(difference[1]) : folded[1];
-      operand[2] <= 14'(difference[2]);
-      operand[3] <= 14'(difference[3]);
-    end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 4; i++) begin
-        product[i] <= 25'(operand[i]) * 25'(COEFFICIENT[product_phase][i]);
+      if (operand_valid) begin
+        operand[0] <= operand_phase[0] ? 14'(difference[0]) : folded[0];
+        operand[1] <= operand_phase[0] ? 14'(difference[1]) : folded[1];
+        operand[2] <= 14'(difference[2]);
+        operand[3] <= 14'(difference[3]);
       end
     end
 
     always_ff @(posedge clk) begin
-      sum[0] <= 26'(product[0]) + 26'(product[1]) + 26'(product[2]) + 26'(product[3]) + 26'sd8192;
+      if (product_valid) begin
+        for (int i = 0; i < 4; i++) begin
+          product[i] <= 25'(operand[i]) * 25'(COEFFICIENT[product_phase][i]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        sum[0] <= 26'(product[0]) + 26'(product[1]) + 26'(product[2]) + 26'(product[3]) + 26'sd8192;
+      end
     end
   end
 

@@ -129,24 +129,32 @@ module huffman_coder (
   logic        symbol_staging;
   logic        symbol_half;
   logic [11:0] symbol_difference;
+  logic        symbol_load;
+
+  assign symbol_load = dc_symbol | coding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbol_valid <= 1'b0;
       symbol_kind <= KIND_END;
     end else begin
-      symbol_valid <= dc_symbol | coding;
+      symbol_valid <= symbol_load;
       symbol_kind <= dc_symbol ? KIND_DC : value_symbol ? KIND_VALUE : zeros_symbol ? KIND_ZEROS : KIND_END;
     end
   end
 
   always_ff @(posedge clk) begin
-    symbol_select <= next_nonzero;
+    if (symbol_load) begin
+      symbol_select <= next_nonzero;
+      symbol_difference <= dc_difference;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     symbol_block_end <= ~dc_symbol & block_end;
     symbol_index <= dc_symbol ? start_index : block_index;
     symbol_staging <= dc_symbol ? start_staging : block_staging;
     symbol_half <= dc_symbol ? start_half : block_half;
-    symbol_difference <= dc_difference;
   end
 
   assign read_half = symbol_half;
@@ -197,6 +205,8 @@ module huffman_coder (
   end
 
   // SIZE STAGE
+  // The size, table and code stages load in every cycle. sym_len and sym_bits follow them while sym_valid
+  // is 0 too, and after a reset in mid-symbol a held amplitude would reach sym_bits.
   logic        size_valid;
   kind_t       size_kind;
   logic [3:0]  size_run;

@@ -59,8 +59,10 @@ module quantizer #(
 
   if (TRANSFORM_WIDTH == 2) begin : g_two_fields
     always_ff @(posedge clk) begin
-      reciprocal[0] <= qt_data[13:0];
-      reciprocal[1] <= qt_data[27:14];
+      if (coefficient_valid) begin
+        reciprocal[0] <= qt_data[13:0];
+        reciprocal[1] <= qt_data[27:14];
+      end
     end
   end else begin : g_one_field
     logic odd_row;
@@ -74,7 +76,9 @@ module quantizer #(
     end
 
     always_ff @(posedge clk) begin
-      reciprocal[0] <= odd_row ? qt_data[27:14] : qt_data[13:0];
+      if (coefficient_valid) begin
+        reciprocal[0] <= odd_row ? qt_data[27:14] : qt_data[13:0];
+      end
     end
   end
 
@@ -90,19 +94,25 @@ module quantizer #(
     assign coefficient = coefficients[12 * lane +: 12];
 
     always_ff @(posedge clk) begin
-      magnitude <= coefficient[11] ? 11'(-coefficient) : 11'(coefficient);
-      magnitude_sign <= coefficient[11];
+      if (coefficient_valid) begin
+        magnitude <= coefficient[11] ? 11'(-coefficient) : 11'(coefficient);
+        magnitude_sign <= coefficient[11];
+      end
     end
 
     always_ff @(posedge clk) begin
-      scaled <= 12'((25'(magnitude) * 25'(reciprocal[lane]) + 25'd4096) >> 13);
-      scaled_sign <= magnitude_sign;
+      if (magnitude_valid) begin
+        scaled <= 12'((25'(magnitude) * 25'(reciprocal[lane]) + 25'd4096) >> 13);
+        scaled_sign <= magnitude_sign;
+      end
     end
 
     assign clamped = (scaled[11:10] != 2'b00) ? 10'd1023 : scaled[9:0];
 
     always_ff @(posedge clk) begin
-      values[12 * lane +: 12] <= {clamped != 10'd0, scaled_sign, clamped};
+      if (scaled_valid) begin
+        values[12 * lane +: 12] <= {clamped != 10'd0, scaled_sign, clamped};
+      end
     end
   end
 
