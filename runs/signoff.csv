@@ -1,17 +1,17 @@
 name,figure,value
 voghera_enc,bench_mpixels_per_s,1061.2
 voghera_enc,bench_mpixels_per_s_lossless,1060.9
-voghera_enc,cell_area_um2,8424.22
-voghera_enc,cell_power_mw,9.91497
+voghera_enc,cell_area_um2,8497.87
+voghera_enc,cell_power_mw,9.36204
 voghera_enc,core_area_um2,19889.5
 voghera_enc,die_area_um2,21550.4
 voghera_enc,excepted_endpoints,912
 voghera_enc,exceptions,21
-voghera_enc,hold_slack_ns,0.008798
+voghera_enc,hold_slack_ns,0.011682
 voghera_enc,max_delays_ns,0.9
 voghera_enc,period_ns,0.9009
-voghera_enc,power_mw,23.5062
-voghera_enc,setup_slack_ns,0.033263
-voghera_enc,synth_cells,40419
-voghera_enc,timed_endpoints,53988
-voghera_enc,wire_length_um,271444
+voghera_enc,power_mw,22.9562
+voghera_enc,setup_slack_ns,0.024145
+voghera_enc,synth_cells,40535
+voghera_enc,timed_endpoints,54164
+voghera_enc,wire_length_um,275206
