@@ -181,7 +181,7 @@ hand-off SDC of their corner, as a chip would read them, and compares the
 port slacks with the block-level sign-off run of the same layout. It fails
 when a tile, stream, AHB or reset port reads more than 5 ps better in
 context than at block level, or a credit output more than 5 ps better or
-worse. On release 2.0 every port agrees within 1.3 ps at SS and FF (run
+worse. On release 2.0 every port agrees within 1.4 ps at SS and FF (run
 record of release 2.0):
 
 .. list-table::
@@ -191,23 +191,23 @@ record of release 2.0):
      - Largest difference at SS
      - At FF
    * - tile lanes
-     - 0.4 ps
-     - 0.4 ps
-   * - stream
-     - 1.2 ps (setup)
-     - 1.2 ps (hold)
-   * - AHB
-     - 0.8 ps
-     - 0.6 ps
-   * - credit
      - 0.3 ps
+     - 0.3 ps
+   * - stream
+     - 1.3 ps (setup)
+     - 1.4 ps (setup)
+   * - AHB
+     - 0.6 ps
+     - 0.5 ps
+   * - credit
+     - 0.4 ps
      - 0.1 ps
    * - reset
-     - 0.4 ps
-     - 0.3 ps
+     - 0.9 ps
+     - 0.7 ps
    * - test, not judged
-     - 1.0 ps
-     - 1.3 ps
+     - 0.5 ps
+     - 0.9 ps
 
 What remains on the stream outputs is mostly the reference register. The
 router that writes the views and the sign-off's timer pick two registers
@@ -548,8 +548,8 @@ If the chip's bumps over the block differ from the points above, the
 block's drop must be run again with the chip's feed points, which are the
 power sources of the sign-off configuration.
 
-The release run of release 2.0 gave a static drop of 0.76% (5.3 mV) on VDD
-and 0.74% (5.2 mV) on VSS, at the workload power of 23.5 mW (typical
+The release run of release 2.0 gave a static drop of 0.70% (4.9 mV) on VDD
+and 0.66% (4.7 mV) on VSS, at the workload power of 23.0 mW (typical
 corner, the bench's workload run for activity), of which 13.6 mW is in the
 SRAM macros; release 1.4 took 47.1 mW, 33.9 mW of it in the macros, and
 dropped 1.77% and 1.41%. The SRAM figures come from the macros' views and
@@ -605,9 +605,9 @@ patterns must be generated again.
   check lists the flops and sources for a capture of every clock at once
   and of each clock alone (run record of release 2.0).
 * Some clock gates that synthesis added take their enable from the
-  synchronizers, so in such a capture 109 flops see an unknown clock edge
-  (66 word registers of the lane receivers' cclk side and 43 of the
-  register bridge) and must be masked, or the synchronizers set by a first
+  synchronizers, so in such a capture 98 flops see an unknown clock edge
+  (66 word registers of the lane receivers' cclk side and 32 of the
+  register file) and must be masked, or the synchronizers set by a first
   capture.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
   flop and every register clock gate's test enable through a buffer tree,
@@ -664,7 +664,7 @@ Open items and estimates
        hold, catch it (record ``mutant_survivors``)
    * - capture with unknown clock gate enables
      - synthesis's clock gates take some enables from the synchronizers,
-       which are unknown after a load, so 109 flops see an unknown clock
+       which are unknown after a load, so 98 flops see an unknown clock
        at a capture; the test program must mask them (Scan, above)
    * - spare cells in the chip's test
      - the unused ones' stuck-at faults are untestable, since their inputs

@@ -1095,23 +1095,21 @@ clock ratio). The register clocks are cut in two ways:
 * Data registers that were written every cycle load only with the valid
   bit that travels with their data: the palette coder's pixel, palette and
   symbol registers, the bit packers' symbol, code, accumulator and staging
-  registers, and the tile reader's pixel. A stage never holds on the class
+  registers, the tile reader's pixel, and the image coder's colour
+  conversion, transform, quantizer and symbol registers. A stage never holds on the class
   of the tile being read or on a buffer's state, because a tile's last
   pixels are still in the read pipeline after its last read and an image
   tile's chroma is coded in the next tile's slot (R13).
 
-Taking 2,900 of the 4,348 registers off the every-cycle clock, at clock
-duties of a few percent to a half, saves about 3.5 mW of register clock
+Taking 3,600 of the 4,348 registers off the every-cycle clock, at clock
+duties of a few percent to a half, saves about 4 mW of register clock
 power, and the clock tree's buffers below the gates stop with them. The
 gates themselves take about 0.2 mW, and a tree below a small gate would
 cost more than it saves (Clock structure). The cells then come to about
-10 mW and the total to about 23.5 mW, within both goals with about 1.5 mW
+9.5 mW and the total to about 23 mW, within both goals with about 2 mW
 to spare. The SRAM part of the saving rests on the macros' typical-only
 view, which charges every clock edge alike, so it is an estimate: a
-compiled SRAM that charges an idle edge less would save less. The image
-coder's pipeline registers, 1,000 of those still clocked every cycle, can
-take the same holds on their valid bits if a later release needs the
-margin.
+compiled SRAM that charges an idle edge less would save less.
 
 Test
 ----

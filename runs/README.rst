@@ -48,8 +48,8 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_1_3`_          release 1.3, whole PASS +22.1    0        +9.4      0        0    8,590
 `eco3`_                 change, whole, PASS     +22.1    0        +9.4      0        0    8,590
 `release_1_4`_          release 1.4, whole PASS +22.1    0        +9.4      0        0    8,590
-`power`_                base and 2.0, whole     +33.3    0        +8.8      0        0    8,424
-`release_2_0`_          release 2.0, whole PASS +33.3    0        +8.8      0        0    8,424
+`power`_                base and 2.0, whole     +24.1    0        +11.7     0        0    8,498
+`release_2_0`_          release 2.0, whole PASS +24.1    0        +11.7     0        0    8,498
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst

@@ -200,8 +200,9 @@ can be ready.
 Release 2.0
 -----------
 
-Release 2.0's whole run with ``--record`` (``build/signoff/full``) drew 30 mutants and 20 in
-control logic from the new RTL and caught 29 and 20, with no mutant replaced as equivalent:
+Release 2.0's whole runs with ``--record`` (``build/signoff/full``), before and after the image
+coder's holds, each drew 30 mutants and 20 in control logic from the new RTL and caught 29 and
+20, with no mutant replaced as equivalent:
 
 * Survivor 21 is the same change as in every release, ``buffer_read_select[0]`` inverted at
   ``rtl/voghera_enc.sv``. The tile buffer checker of the bench catches it in all 12 runs
@@ -212,6 +213,7 @@ control logic from the new RTL and caught 29 and 20, with no mutant replaced as 
   register gate's load enable under it, to survive or be replaced as equivalent, since the
   macro acts on ``ce_in`` and the register on its own data. The draw reached the clock gates
   twice: mutant 8 inverted a classifier gate's test enable and mutant 24 the write enable at
-  a tile buffer's macro, and the ``bus_reset`` run caught both. No mutant of an SRAM gate's
+  a tile buffer's macro, and the bench caught both (``bus_reset`` in the run of variant E,
+  ``near_raw`` in the run with the image coder's holds, whose draw was otherwise the same). No mutant of an SRAM gate's
   enable was drawn, so R14's case stays untried by the sign-off's check. The SRAM gate's enable
   is ``ce_in`` itself, which the tile buffer checker holds to each buffer's own accesses.

@@ -14,14 +14,14 @@ closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
 
 This is **release 2.0**, a full-layer revision of release 1.4 for power,
 and the block is **signed off**. It has release 1.4's function, ports, pins,
-outline, clocks, modes and port budgets, and takes 23.5 mW on the
-workload against release 1.4's 47.1 mW (goal 27 mW), 9.9 mW of it
-outside the SRAM macros (goal 11.5 mW). On a clean checkout of commit 98ebd24 with an
+outline, clocks, modes and port budgets, and takes 23.0 mW on the
+workload against release 1.4's 47.1 mW (goal 27 mW), 9.4 mW of it
+outside the SRAM macros (goal 11.5 mW). On a clean checkout of commit 67a253a with an
 empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the block
 from synthesis to GDS, ran the whole sign-off with the release bars, which
 ended in SIGNOFF PASS with every goal met, wrote the hand-off views and
 passed every view check, the pins against release 1.4's and the project's
-own checks on that layout with that run's extracted parasitics, in 1,811 s
+own checks on that layout with that run's extracted parasitics, in 1,725 s
 (runs/release_2_0.rst). The block is flat,
 so the sign-off command's own timing is its flat timing. The views and how
 to use them are in the integration notes (doc/integration.rst).
@@ -43,14 +43,14 @@ Power section for the budget):
   takes a new value, so every synchronous reset that the group obeys opens
   its gate (design review R11). The scan swap gives these gates
   `scan_enable` as test enable.
-- The palette coder, the bit packers, the tile reader and the buffer
-  manager load their data registers only with the valid bit of their data,
-  never on a tile's class or a buffer's state (R13). 1,001 registers so
-  take about a quarter of their former clock edges.
+- The palette coder, the bit packers, the tile reader, the buffer manager
+  and the image coder load their data registers only with the valid bit of
+  their data, never on a tile's class or a buffer's state (R13). 1,680
+  registers so take a sixth to a third of their former clock edges.
 
 A gate with 12 registers or fewer within 20 um drives them directly as an
 ICGx2; every other gate gets a tree of its own. The cclk registers clocked
-every cycle fell from 4,348 of 12,186 to 1,444.
+every cycle fell from 4,348 of 12,186 to 765.
 
 The base of the release is release 1.4 in ordinary form: the changes of
 releases 1.1 and 1.3 are written into the RTL (`DROPPED_TILES0/1`, and
@@ -73,7 +73,7 @@ change is a patch or a stage on the previous release's database.
 
 | Release | Change | Commit | Command | Release run |
 |---|---|---|---|---|
-| 2.0 | power revision, every layer | 98ebd24 | `make signoff` | runs/release_2_0.rst |
+| 2.0 | power revision, every layer | 67a253a | `make signoff` | runs/release_2_0.rst |
 | 1.4 | LOSSLESS register joins a scan chain, metal only | 11a8a45 | `make signoff` | runs/release_1_4.rst (0bfe38c) |
 | 1.3 | `CTRL.LOSSLESS` from spare cells, metal only | 11a8a45 | `make signoff-eco2` | runs/release_1_3.rst (3608320) |
 | 1.2 | 33 groups of spare cells | 11a8a45 | `make signoff-spares` | runs/release_1_2.rst (987b315) |
@@ -93,34 +93,34 @@ column repeats its release run (runs/release_1_4.rst). The base is release
 
 | Target | Limit | Release 2.0 | Release 1.4 | Run |
 |---|---|---|---|---|
-| Power, whole workload, func at TT | at most 27 mW | 23.506 mW (base 47.681) | 47.1 mW | release `goals` |
-| Power outside the SRAM macros | at most 11.5 mW | 9.915 mW (base 13.809) | 13.3 mW | release `goals` |
+| Power, whole workload, func at TT | at most 27 mW | 22.956 mW (base 47.681) | 47.1 mW | release `goals` |
+| Power outside the SRAM macros | at most 11.5 mW | 9.362 mW (base 13.809) | 13.3 mW | release `goals` |
 | Workload run | at least 32,000 ns | 32,259 ns | 32,259 ns | release `goals` |
 | Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 (1060.9 with LOSSLESS set) | 1061.2 (1060.9) | release, bench `+test=workload` |
-| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.86% and 99.83%; the property checkers pass all 12 runs | 12 of 12; 99.85% and 99.82% | release; checks `check-properties` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.86% and 99.84%; the property checkers pass all 12 runs | 12 of 12; 99.85% and 99.82% | release; checks `check-properties` |
 | Gate-level runs | all pass | 24 of 24 (synthesized and routed netlists, 12 runs each) | 24 of 24 | release `gatesim` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; survivor 21, which the property checkers catch | 29 of 30, 19 of 20 | release; runs/mutant_survivors.rst |
-| Cells | at most 96,000 (plan 48,000) | 40,419 synthesized, 49,468 placed | 42,330, 51,097 | release |
+| Cells | at most 96,000 (plan 48,000) | 40,535 synthesized, 50,272 placed | 42,330, 51,097 | release |
 | Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um) | same | release |
 | Pins | release 1.4's | the pin order file equals release 1.4's; 282 LEF pin shapes equal | n/a | hand-off `handoff-pins-check` |
-| Setup slack / hold slack, every mode and corner | not negative | +33.3 ps / +8.8 ps | +22.1 ps / +9.4 ps | release |
+| Setup slack / hold slack, every mode and corner | not negative | +24.1 ps / +11.7 ps | +22.1 ps / +9.4 ps | release |
 | Per-lane window spread, SS and FF | within 60 ps | 3.1 ps worst (SS) | 3.7 ps | checks `check-window`; hand-off skew script |
-| tclk insertion to capture flops | at most 120 ps | 44.8 ps (SS) | 43.8 ps | checks `check-window` |
-| Tile-port window in the timing model | setup + hold within 400 ps | 166.8 ps worst (SS) | 161.2 ps | hand-off `handoff-window` |
-| Timing model in context | within 5 ps of the block-level run | every port within 1.2 ps at SS and FF | within 1.5 ps (SS), 0.9 ps (FF) | hand-off `handoff-context` |
-| cclk skew | within 80 ps | 32.5 ps SS, 26.3 ps FF | 30.7 ps, 21.9 ps | checks `check-skew` |
-| cclk insertion | at most 350 ps | 318.2 ps SS, 193.6 ps FF | 307.1 ps, 186.5 ps | checks `check-skew` |
-| Clock slew at registers, TT | at most 60 ps | 31.1 ps | 28.4 ps | release `clocks` |
-| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,203 buffers, 568 gates (base 1,240 and 84) | 1,182, 84 | runs/power.rst |
-| SLVT share | at most 25% of cells | 5.1% | 5.9% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 0.76% VDD, 0.74% VSS | 1.77%, 1.41% | release `ir` |
+| tclk insertion to capture flops | at most 120 ps | 43.7 ps (SS) | 43.8 ps | checks `check-window` |
+| Tile-port window in the timing model | setup + hold within 400 ps | 161.1 ps worst (SS) | 161.2 ps | hand-off `handoff-window` |
+| Timing model in context | within 5 ps of the block-level run | every port within 1.4 ps at SS and FF | within 1.5 ps (SS), 0.9 ps (FF) | hand-off `handoff-context` |
+| cclk skew | within 80 ps | 29.4 ps SS, 25.9 ps FF | 30.7 ps, 21.9 ps | checks `check-skew` |
+| cclk insertion | at most 350 ps | 318.3 ps SS, 193.2 ps FF | 307.1 ps, 186.5 ps | checks `check-skew` |
+| Clock slew at registers, TT | at most 60 ps | 32.2 ps | 28.4 ps | release `clocks` |
+| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,209 buffers, 656 gates (base 1,240 and 84) | 1,182, 84 | runs/power.rst |
+| SLVT share | at most 25% of cells | 5.6% | 5.9% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 0.70% VDD, 0.66% VSS | 1.77%, 1.41% | release `ir` |
 | Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | 4 and 1 | checks `check-latency` |
 | DRC | no marker beyond a stock block's | 0 in the judged rules; the whole run's draw and seeds 59, 49, 40, 6 and 16 judge every window that holds an SRAM clock gate | 0 | release; runs/release_2_0.rst |
 | LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | clean | release |
 | Scan shift through every chain | passes | 8 of 8 chains, cclk chains of 2,430 and 2,431 flops; capture check passes with every clock and each alone | 8 of 8 | checks `check-scan`, `check-capture` |
 | Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | 0 | checks `check-x` |
-| Starting utilization | 52% | 51.6% at the floorplan, 61.1% placed | 52.2%, 62.0% | checks `check-utilization` |
-| Spare reach | every placed cell within 30 um of a whole group | 27.43 um; 32 groups | 28.49 um; 33 groups | checks `check-spares` |
+| Starting utilization | 52% | 51.7% at the floorplan, 61.5% placed | 52.2%, 62.0% | checks `check-utilization` |
+| Spare reach | every placed cell within 30 um of a whole group | 27.22 um; 32 groups | 28.49 um; 33 groups | checks `check-spares` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
@@ -130,12 +130,7 @@ edge alike; a compiled SRAM that charges an idle edge less would save less.
 
 Open, each with its record:
 
-- The image coder's DCT, quantizer and Huffman stages still hold 1,000 of
-  the 1,444 cclk registers clocked every cycle. Holds of their data
-  registers on the valid bit, about 0.6 mW, were written and checked by
-  simulation after the release run had started, and the release does not
-  take them (runs/power.rst).
-- The clock buffers (1,203) are 21 more than release 1.4's 1,182. Fewer
+- The clock buffers (1,209) are 27 more than release 1.4's 1,182. Fewer
   came only with clock gates driving registers spread too far, which broke
   the 60 ps clock slew limit (runs/power.rst).
 - Mutant 21 survives the sign-off's mutant check, as in every release,
@@ -147,7 +142,7 @@ Open, each with its record:
 - The scan capture check takes every SRAM output and every synchronizer as
   unknown after a load, and its list of flops that capture an unknown
   depends on the load pattern. Synthesis's clock gates take some enables
-  from the synchronizers, so 109 of their flops see an unknown clock at a
+  from the synchronizers, so 98 of their flops see an unknown clock at a
   capture; the test program must mask them or set the synchronizers first
   (runs/release_2_0.rst).
 - DRC: the windows that no draw reaches, most of them over the SRAM
