@@ -173,8 +173,8 @@ bench, coverage and mutant checks, the bench's property checkers with
 their planted mutants, the flow through placement with the floorplan and
 scan check, equivalence of the placed netlist with the RTL, and the
 sign-off command's early run on the placed design: 7 steps, all passed,
-in 428 s on a fresh clone of 27ac243 with an empty HOME and FLOW_HOME unset,
-beside the release run of release 2.0 (function took 209 s).
+in 402 s on a fresh clone of 9c4a564 with an empty HOME and FLOW_HOME unset
+(function took 175 s).
 
 | Target | Result |
 |---|---|
