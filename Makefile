@@ -7,6 +7,15 @@ endif
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
+# GRADE
+# One layout serves two grades of cclk: it is signed off as level voghera_enc at 1.11 GHz and as
+# level voghera_enc_1250 at 1.25 GHz. The flow implements it at the faster grade: its stages
+# read the functional constraints with CCLK_GRADE set to FLOW_GRADE. CCLK_GRADE is given to the
+# flow's stages only, never exported, so each sign-off level reads the grade of its own file.
+FLOW_GRADE := 1250
+GRADE_DESIGN_JSON := design_1250.json
+GRADE_PERIOD_NS := 0.8
+
 # KIT
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -82,7 +91,7 @@ FORCE:
 define run_stage
 	@echo "$(1): started"
 	@start=$$(date +%s); \
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(REPORTS)/$(1)_ $(3) > $(LOGS)/$(1).log 2>&1 \
+	CCLK_GRADE=$(FLOW_GRADE) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(REPORTS)/$(1)_ $(3) > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -25 $(LOGS)/$(1).log; echo "$(1): FAILED, see $(LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
@@ -90,7 +99,7 @@ endef
 # SYNTHESIS
 $(STAMPS)/1_synth: FORCE tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) | $(STAMPS) $(LOGS) $(REPORTS)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, $(DESIGN_JSON) is missing or empty"; exit 1; }
-	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS) CCLK_GRADE=$(FLOW_GRADE)
 
 $(NETLIST): $(STAMPS)/1_synth
 	$(call run_stage,1_synth,,RTL_FILES="$(RTL_FILES)" $(SYNTH_RUN))
@@ -99,7 +108,7 @@ $(NETLIST): $(STAMPS)/1_synth
 
 # FLOORPLAN AND POWER GRID
 $(STAMPS)/2_1_floorplan: FORCE $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl
-	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(LIB_FILES) $(LEF_FILES) CCLK_GRADE=$(FLOW_GRADE)
 
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
 	$(call run_stage,2_1_floorplan,,$(PNR_RUN) flow/floorplan.tcl)
@@ -146,7 +155,7 @@ final: $(FINAL).odb
 gds: $(FINAL).gds
 
 $(STAMPS)/4_cts: FORCE $(PLACED).odb $(BACK_END) flow/cts.tcl flow/report_clocks.tcl flow/report_corners.tcl flow/report_timing.tcl
-	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(FAST_LIB_FILES)
+	@flow/stamp.sh $@ $(filter-out FORCE,$^) -- $(FAST_LIB_FILES) CCLK_GRADE=$(FLOW_GRADE)
 
 $(CLOCKED).odb: $(STAMPS)/4_cts
 	$(call run_stage,4_cts,$(PLACED).odb,$(PNR_RUN) flow/cts.tcl)
@@ -315,7 +324,7 @@ clean-flow:
 # CONTINUOUS INTEGRATION
 # Every step runs even after one has failed, so that a run reports all of them.
 CI := build/ci
-CI_STEPS := model unit function properties ci-flow equiv early
+CI_STEPS := grade-check model unit function properties ci-flow equiv early
 comma := ,
 
 .PHONY: model unit function equiv
@@ -332,6 +341,21 @@ ci:
 	test -z "$$failed" || echo "ci: failed:$$failed"; \
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
+
+# The 1.25 GHz level's design file against its generator, and against a damaged copy, which
+# must fail
+.PHONY: grade-check grade-files
+
+grade-check:
+	@mkdir -p $(CI)
+	@python3 flow/grade_design.py $(DESIGN_JSON) --period-ns $(GRADE_PERIOD_NS) --check $(GRADE_DESIGN_JSON)
+	@sed 's/"period_ns": $(GRADE_PERIOD_NS)/"period_ns": 0.81/' $(GRADE_DESIGN_JSON) > $(CI)/grade_damaged.json
+	@if python3 flow/grade_design.py $(DESIGN_JSON) --period-ns $(GRADE_PERIOD_NS) --check $(CI)/grade_damaged.json > $(CI)/grade_damaged.log; \
+	  then echo "grade-check: FAIL, a damaged design file passed"; exit 1; \
+	  else echo "grade-check: the damaged copy fails as it must"; fi
+
+grade-files:
+	python3 flow/grade_design.py $(DESIGN_JSON) --period-ns $(GRADE_PERIOD_NS) --out $(GRADE_DESIGN_JSON)
 
 # Reference model self-check, and the test cases against what it generates
 model:
@@ -585,7 +609,7 @@ $(CHANGE_LOGS) $(CHANGE_REPORTS) $(CHANGE_STAMPS):
 define run_change_stage
 	@echo "$(1): started"
 	@start=$$(date +%s); \
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(CHANGE_REPORTS)/$(1)_ $(3) > $(CHANGE_LOGS)/$(1).log 2>&1 \
+	CCLK_GRADE=$(FLOW_GRADE) STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_PREFIX=$(CHANGE_REPORTS)/$(1)_ $(3) > $(CHANGE_LOGS)/$(1).log 2>&1 \
 	  || { tail -25 $(CHANGE_LOGS)/$(1).log; echo "$(1): FAILED, see $(CHANGE_LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef

@@ -1,10 +1,28 @@
+# GRADE
+# One layout is signed off at two grades of cclk, 1.11 GHz and 1.25 GHz. CCLK_GRADE, as a Tcl
+# variable or in the environment, chooses the grade (1110 unless set). The grade sets cclk's
+# period, its setup uncertainty (2% of the period) and the bound on crossings and asynchronous
+# ports (one cclk period); all else is the same at both grades.
+if {[info exists ::CCLK_GRADE]} {
+  set cclk_grade $::CCLK_GRADE
+} elseif {[info exists ::env(CCLK_GRADE)]} {
+  set cclk_grade $::env(CCLK_GRADE)
+} else {
+  set cclk_grade 1110
+}
+switch -- $cclk_grade {
+  1110 { set cclk_period 900.9; set cclk_setup_uncertainty 18; set crossing_bound 900 }
+  1250 { set cclk_period 800; set cclk_setup_uncertainty 16; set crossing_bound 800 }
+  default { error "CCLK_GRADE is $cclk_grade, not 1110 or 1250" }
+}
+
 # CLOCKS
-create_clock -name cclk -period 900.9 [get_ports cclk]
+create_clock -name cclk -period $cclk_period [get_ports cclk]
 create_clock -name tclk0 -period 2500 [get_ports tclk0]
 create_clock -name tclk1 -period 2500 [get_ports tclk1]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
-set_clock_uncertainty -setup 18 [get_clocks cclk]
+set_clock_uncertainty -setup $cclk_setup_uncertainty [get_clocks cclk]
 set_clock_uncertainty -setup 50 [get_clocks {tclk0 tclk1 hclk}]
 set_clock_uncertainty -hold 10 [all_clocks]
 
@@ -85,22 +103,22 @@ set_false_path -to [get_ports scan_out*]
 
 # Lane 0 Gray pointer and drop count into their synchronizers, and the FIFO words that the
 # synchronized pointer qualifies
-set_max_delay 900 -ignore_clock_latency -from [get_clocks tclk0] -to [get_clocks cclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tclk0] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks tclk0] -to [get_clocks cclk] ;# asynchronous clocks, no hold relation
 
 # Lane 1 Gray pointer and drop count into their synchronizers, and the FIFO words that the
 # synchronized pointer qualifies
-set_max_delay 900 -ignore_clock_latency -from [get_clocks tclk1] -to [get_clocks cclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tclk1] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks tclk1] -to [get_clocks cclk] ;# asynchronous clocks, no hold relation
 
 # Register bridge request into its synchronizer, and the address and data held stable while
 # the request is up
-set_max_delay 900 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks cclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks cclk] ;# asynchronous clocks, no hold relation
 
 # Register bridge acknowledge into its synchronizer, and the read data held stable while the
 # acknowledge is up
-set_max_delay 900 -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks hclk] ;# asynchronous clocks, no hold relation
 
 # ASYNCHRONOUS PORTS
@@ -114,10 +132,10 @@ set_output_delay -clock cclk 0 [get_ports {tile0_credit tile1_credit}]
 
 set reset_inputs [get_ports {cclk_rst_n tclk0_rst_n tclk1_rst_n hclk_rst_n}]
 # Resets are asserted asynchronously and released through reset synchronizers
-set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs ;# asynchronous input, no hold relation
 
 set credit_outputs [get_ports {tile0_credit tile1_credit}]
 # Credit toggles are sampled by the front end through its own synchronizer
-set_max_delay 900 -ignore_clock_latency -to $credit_outputs
+set_max_delay $crossing_bound -ignore_clock_latency -to $credit_outputs
 set_false_path -hold -to $credit_outputs ;# asynchronous output, no hold relation

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram7_128x64"
@@ -110,7 +101,7 @@ modes = ["func"]
 reason = "asynchronous AHB reset (HRESETn), released through reset_sync in hclk"
 
 # The credit toggles drive tileN_credit straight from their cclk flops. The constraints time
-# those outputs against cclk under the 0.9 ns bound, so the search finds no crossing there for
+# those outputs against cclk under the bound of one cclk period, so the search finds no crossing there for
 # an entry to take.
 
 # UNREAD INPUTS
