@@ -43,8 +43,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # The scan swap after synthesis gives every flop about 20 ps more setup time, so synthesis
-# aims at a core clock 20 ps shorter than the constraints.
-set_clock_uncertainty -setup 38 [get_clocks cclk]
+# aims at a core clock 20 ps shorter than the constraints: their setup uncertainty at the grade
+# that CCLK_GRADE names (18 ps at 1.11 GHz, 16 ps at 1.25 GHz) and 20 ps more.
+if {[info exists ::env(CCLK_GRADE)] && $::env(CCLK_GRADE) eq "1250"} {
+  set_clock_uncertainty -setup 36 [get_clocks cclk]
+} else {
+  set_clock_uncertainty -setup 38 [get_clocks cclk]
+}
 
 # SYNTHESIS
 synthesize
