@@ -427,24 +427,34 @@ CHECK_STAGE = $(basename $(lastword $(PLACED).odb $(wildcard $(CLOCKED).odb $(GL
 CHECK_NETLIST = $(lastword $(PLACED).v $(wildcard $(CLOCKED).v $(GLOBAL_ROUTED).v $(ROUTED).v $(FINAL).v))
 SCAN_CHAINS := $(BUILD)/3_1_global_place_scan_chains.txt
 CHECK_SYNTH = $(NETLIST)
-CHECK_DESIGN = $(DESIGN_JSON)
+# The checks whose result depends on cclk's period run at each grade: CHECK_GRADE chooses the
+# functional constraints' grade and the design file whose period the benches take.
+CHECK_GRADE ?= 1110
+CHECK_DESIGN = $(if $(filter $(FLOW_GRADE),$(CHECK_GRADE)),$(GRADE_DESIGN_JSON),$(DESIGN_JSON))
 CHECK_BENCH = tb/voghera_enc_tb.sv
 SCAN_SPARE_PREFIX := spare_
 SPEF_SS ?=
 SPEF_FF ?=
 CHECK_TARGETS := check-window check-skew check-slvt check-utilization check-latency check-x check-scan \
   check-spares check-capture check-properties
+GRADE_CHECK_TARGETS := check-window check-skew check-latency check-x check-properties
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
 
-# Every check runs even after one has failed.
+# Every check runs even after one has failed: all of them at 1.11 GHz, then those that depend on
+# the period again at 1.25 GHz, in a folder of their own.
 checks:
 	@failed=""; \
 	for check in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_GRADE=1110 || failed="$$failed $$check"; \
+	done; \
+	for check in $(GRADE_CHECK_TARGETS); do \
+	  echo "$$check at the $(FLOW_GRADE) grade"; \
+	  $(MAKE) --no-print-directory $$check CHECK_GRADE=$(FLOW_GRADE) CHECKS=$(CHECKS)/grade_$(FLOW_GRADE) \
+	    || failed="$$failed $$check@$(FLOW_GRADE)"; \
 	done; \
 	test -z "$$failed" || { echo "checks: failed:$$failed"; exit 1; }; \
-	echo "checks: all $(words $(CHECK_TARGETS)) passed"
+	echo "checks: all $(words $(CHECK_TARGETS) $(GRADE_CHECK_TARGETS)) passed"
 
 $(CHECKS):
 	@mkdir -p $@
@@ -458,7 +468,7 @@ define timing_check
 	    FF) libs="$(FAST_LIB_FILES)"; spef="$(SPEF_FF)" ;; \
 	  esac; \
 	  log=$(CHECKS)/$(1)_$$corner.log; status=0; \
-	  DESIGN=$(CHECK_STAGE).odb SDC_FILE=$(FUNC_SDC) CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE="$$spef" \
+	  DESIGN=$(CHECK_STAGE).odb SDC_FILE=$(FUNC_SDC) CCLK_GRADE=$(CHECK_GRADE) CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE="$$spef" \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/$(1).tcl > $$log 2>&1 || status=$$?; \
 	  grep -E "^(PASS|FAIL) |: (PASS|FAIL)" $$log; \
 	  if [ $$status -ne 0 ] || ! grep -q ": PASS$$" $$log || grep -q "^FAIL" $$log; then \
@@ -491,10 +501,12 @@ check-utilization: | $(CHECKS)
 	test $$failed -eq 0
 
 check-latency:
-	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" DESIGN_JSON=$(CHECK_DESIGN) BENCH=$(CHECK_BENCH) checks/decision_latency.sh
+	@CHECK_BUILD=$(CHECKS)/latency SIMULATE="$(SIM_CHECK) voghera_enc_tb" DESIGN_JSON=$(CHECK_DESIGN) BENCH=$(CHECK_BENCH) \
+	  checks/decision_latency.sh
 
 check-x:
-	@SIMULATE="$(SIM_CHECK) reset_x_tb" SIM_NETLIST="$(SIM_NETLIST)" NETLIST=$(CHECK_SYNTH) DESIGN_JSON=$(CHECK_DESIGN) \
+	@CHECK_BUILD=$(CHECKS)/reset_x SIMULATE="$(SIM_CHECK) reset_x_tb" SIM_NETLIST="$(SIM_NETLIST)" NETLIST=$(CHECK_SYNTH) \
+	  DESIGN_JSON=$(CHECK_DESIGN) \
 	  checks/reset_x.sh
 
 check-scan:
@@ -560,9 +572,10 @@ check-properties-bad-inputs: $(CHECK_SOURCE)/design.json
 	@SIMULATE="$(SIM_CHECK) voghera_enc_tb" SOURCE_ROOT=$(CHECK_SOURCE) BAD=$(CHECKS)/bad_properties \
 	  checks/bench_properties_bad.sh
 
-# The bench's property checkers on the RTL and on the planted mutants, for CI
+# The bench's property checkers on the RTL at both grades and on the planted mutants, for CI
 properties:
 	@$(MAKE) --no-print-directory check-properties CHECKS=$(CI)/checks
+	@$(MAKE) --no-print-directory check-properties CHECK_GRADE=$(FLOW_GRADE) CHECKS=$(CI)/checks/grade_$(FLOW_GRADE)
 	@$(MAKE) --no-print-directory check-properties-bad-inputs CHECKS=$(CI)/checks
 
 # The scan checks on a copy of the final netlist with the LOSSLESS register's scan link cut

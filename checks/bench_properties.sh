@@ -23,6 +23,8 @@ bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
   fail "$design names no bench"
 includes=$(python3 -c 'import json, sys; print(" ".join("+incdir+" + path for path in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design") ||
   fail "$design names no bench include folders"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") ||
+  fail "$design names no clock period"
 for file in $sources $bench "$checkers"; do
   [ -f "$file" ] || fail "$file is missing"
 done
@@ -38,7 +40,7 @@ failed=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/+//g; s/ /_/g; s/=/-/g')
   log=$build/$name.log
-  timeout 600 $SIMULATE $includes $models $sources $bench "$checkers" $plusargs +period_ns=0.9009 > "$log" 2>&1
+  timeout 600 $SIMULATE $includes $models $sources $bench "$checkers" $plusargs +period_ns=$period > "$log" 2>&1
   status=$?
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if [ $status -eq 0 ] && [ "$verdict" = "BENCH PASS" ]; then
@@ -51,7 +53,7 @@ while read -r plusargs; do
 done < "$build/runs.txt"
 
 if [ $failed -eq 0 ]; then
-  echo "PASS bench properties: $passed runs with the tile buffer and classifier checkers"
+  echo "PASS bench properties: $passed runs with the tile buffer and classifier checkers at cclk $period ns"
   echo "bench properties: PASS"
 else
   echo "bench properties: FAIL, $failed of $((passed + failed)) runs failed"

@@ -31,8 +31,10 @@ done
 # RUN
 includes=$(python3 -c 'import json, sys; print(" ".join("+incdir+" + path for path in json.load(open(sys.argv[1]))["bench"]["inc"]))' "$design") ||
   fail "$design names no bench include folders"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") ||
+  fail "$design names no clock period"
 timeout 1200 $SIMULATE $includes rtl/models/*.sv $sources $bench_file checks/decision_probe.sv \
-  +test=workload +period_ns=0.9009 > "$log" 2>&1
+  +test=workload +period_ns=$period > "$log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "the workload run timed out after 20 minutes, see $log"
 
@@ -71,5 +73,5 @@ if [ "$bench" != "BENCH PASS" ] || [ $status -ne 0 ]; then
   verdict=FAIL
 fi
 
-echo "decision latency: $verdict"
+echo "decision latency: $verdict at cclk $period ns"
 [ $verdict = PASS ]

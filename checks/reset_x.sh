@@ -24,6 +24,8 @@ for replacement in "$@"; do
   [ -f "$replacement" ] || fail "$replacement is missing"
   sources=$(echo "$sources" | tr ' ' '\n' | sed "s#^.*/$(basename "$replacement")\$#$replacement#" | tr '\n' ' ')
 done
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") ||
+  fail "$design names no clock period"
 for file in $sources $netlist checks/reset_x_tb.sv; do
   [ -f "$file" ] || fail "$file is missing"
 done
@@ -56,8 +58,8 @@ run() {
   verdict=FAIL
 }
 
-run rtl $SIMULATE rtl/models/*.sv $sources checks/reset_x_tb.sv
-run netlist $SIMULATE $SIM_NETLIST rtl/models/fakeram*.sv $cells $netlist checks/reset_x_tb.sv
+run rtl $SIMULATE rtl/models/*.sv $sources checks/reset_x_tb.sv +period_ns=$period
+run netlist $SIMULATE $SIM_NETLIST rtl/models/fakeram*.sv $cells $netlist checks/reset_x_tb.sv +period_ns=$period
 
-echo "reset x: $verdict"
+echo "reset x: $verdict at cclk $period ns"
 [ $verdict = PASS ]

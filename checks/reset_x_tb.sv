@@ -3,7 +3,6 @@
 
 module reset_x_tb;
 
-  localparam real CCLK_PERIOD = 0.9009;
   localparam real TCLK0_PERIOD = 2.502;
   localparam real TCLK1_PERIOD = 2.498;
   localparam real HCLK_PERIOD = 2.5;
@@ -58,10 +57,15 @@ module reset_x_tb;
   );
 
   // CLOCKS
-  // Odd phases and periods, so that the clocks drift against each other
+  // Odd phases and periods, so that the clocks drift against each other. cclk runs at the
+  // grade's period, given as +period_ns.
+  real cclk_period;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", cclk_period))
+      $fatal(1, "RESET_X FAIL no +period_ns given");
     #0.13;
-    forever #(CCLK_PERIOD / 2) cclk = ~cclk;
+    forever #(cclk_period / 2) cclk = ~cclk;
   end
   initial begin
     #0.41;
