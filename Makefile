@@ -71,7 +71,7 @@ export SDC_FILE := $(FUNC_SDC)
 include tools/tools.mk
 include tools/views.mk
 
-FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
+FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/repair.tcl flow/open_design.tcl $(FUNC_SDC) tools/tools.mk
 
 .PHONY: all ci synth floorplan place ci-flow modes-check floorplan-check early picture clean-flow FORCE
 all: gds handoff
@@ -136,7 +136,7 @@ $(PLACED).odb: $(STAMPS)/3_2_detail_place
 	@cat $(REPORTS)/3_2_detail_place_timing_summary.rpt
 
 # CLOCK TREES AND REPAIR
-BACK_END := flow/config.tcl flow/route_config.tcl flow/checks.tcl flow/back_end_checks.tcl flow/open_corners.tcl flow/hold_repair.tcl $(FUNC_SDC) tools/tools.mk \
+BACK_END := flow/config.tcl flow/route_config.tcl flow/checks.tcl flow/repair.tcl flow/back_end_checks.tcl flow/open_corners.tcl flow/hold_repair.tcl $(FUNC_SDC) tools/tools.mk \
   $(SS_SIMPLE_RVT_COPY)
 CLOCKED := $(BUILD)/4_cts
 GLOBAL_ROUTED := $(BUILD)/5_1_global_route

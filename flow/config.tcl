@@ -69,7 +69,7 @@ set grid_pin_layer M9
 set synchronizer_patterns {*sync*stage1_q* *sync*stage2_q*}
 set reset_synchronizer_cells {DFFASR*}   ;# the only flops with an asynchronous clear
 set scan_enable_port scan_enable
-set case_ports {scan_enable test_mode}
+set case_ports {scan_enable test_mode}   ;# held at 0 by the functional constraints
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set scan_chains {
   0 cclk  1 cclk  2 cclk  3 cclk  4 cclk
@@ -79,4 +79,5 @@ set scan_column 2.16               ;# width of the serpentine columns a chain ru
 
 # PLACEMENT
 set place_density 0.62
+set slew_margin 10                 ;# percent below the slew limits, held in every repair_design
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}

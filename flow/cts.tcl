@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/route_config.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 source flow/open_corners.tcl
@@ -431,7 +432,7 @@ source flow/report_clocks.tcl
 file rename -force ${report_prefix}clocks.rpt ${report_prefix}clocks_built.rpt
 
 # REPAIR
-repair_design
+repair_design_all_nets $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

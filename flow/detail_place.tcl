@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 set stage_input $::env(STAGE_INPUT)
 source flow/open_design.tcl
 set stage_output $::env(STAGE_OUTPUT)
@@ -21,10 +22,10 @@ foreach port $case_ports {
 }
 
 # REPAIR
-# The scan enable is held by case analysis in the functional mode, so its net is buffered only
-# when case ports are named. Its tree comes from the same repair as every other net.
+# The scan enable is held by case analysis in the functional mode, so its tree comes from a
+# repair that lifts it (flow/repair.tcl).
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_nets $slew_margin
 
 # LEGAL PLACEMENT
 detailed_placement

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/route_config.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 set clock_tree_built 1
@@ -18,9 +19,10 @@ foreach {layer adjustment} $layer_adjustments {
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
+set electrical [electrical_misses]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" $setup $hold $electrical]
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "eco: nothing misses, the routed database is passed on unchanged"
   write_db $stage_output.odb
   write_def $stage_output.def
@@ -29,6 +31,9 @@ if {$setup >= 0 && $hold >= 0} {
 
 # REPAIR AND ROUTE THE EDITS
 global_route -start_incremental
+if {$electrical > 0} {
+  repair_design_all_nets $slew_margin
+}
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }

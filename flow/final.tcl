@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/route_config.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 set clock_tree_built 1
@@ -53,4 +54,7 @@ if {[catch {check_constraints_routed $block ${report_prefix}check_setup.rpt} mes
 }
 source flow/report_corners.tcl
 source flow/report_timing.tcl
+set summary [open ${report_prefix}timing_summary.rpt a]
+puts $summary "electrical: [electrical_misses] slew or capacitance misses, held nets included"
+close $summary
 source flow/report_clocks.tcl

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/route_config.tcl
 source flow/checks.tcl
+source flow/repair.tcl
 source flow/back_end_checks.tcl
 set stage_input $::env(STAGE_INPUT)
 set clock_tree_built 1
@@ -25,7 +26,7 @@ global_route -congestion_report_file ${report_prefix}congestion.rpt -congestion_
 # REPAIR ON THE ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_nets $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
