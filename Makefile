@@ -229,22 +229,25 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 # SIGN-OFF
 SIGNOFF := build/signoff
 
-# The release (make signoff): the whole sign-off run, the hand-off views with their checks and
-# their damaged copies (the context check against that run, and the lane check from the
-# hand-off folder), the pins against release 1.4's, then the project's own checks on the same
-# layout with that run's extracted parasitics, the damaged copies of the spare, scan and property
-# checks, and the power breakdown of the run. Each step runs even after one has failed, and any
-# failure fails the target.
+# The release (make signoff): the whole sign-off runs of both levels on the same layout, one
+# after the other, the hand-off views with their checks and their damaged copies (the context
+# check against both levels' runs, and the lane check from the hand-off folder), the pins against
+# release 1.4's, then the project's own checks on the same layout with the extracted parasitics
+# of the 1.11 GHz run, the damaged copies of the spare, scan and property checks, and the power
+# breakdown of both runs. Each step runs even after one has failed, and any failure fails the
+# target.
 # SIGNOFF_FLAGS takes --release or --record.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN ?= $(SIGNOFF)/full
+SIGNOFF_RUN_1250 ?= $(SIGNOFF)/full_1250
 
 .PHONY: signoff
 
 signoff: $(FINAL).gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/$(TOP)_1250.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_1250) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-context || status=1; \
 	$(MAKE) --no-print-directory handoff-skew || status=1; \
@@ -256,6 +259,7 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory check-scan-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory check-properties-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory power-breakdown SIGNOFF_RUN=$(SIGNOFF_RUN_1250) LEVEL=$(TOP)_1250 || status=1; \
 	exit $$status
 
 # DRC draws that, with the whole run's, judge every window that holds an SRAM clock gate: window
@@ -277,8 +281,10 @@ BREAKDOWN ?= $(SIGNOFF_RUN)/breakdown
 
 .PHONY: power-breakdown
 
+LEVEL ?= $(TOP)
+
 power-breakdown:
-	@python3 checks/power_breakdown.py $(SIGNOFF_RUN) --config signoff/$(TOP).toml --clock cclk --out $(BREAKDOWN)
+	@python3 checks/power_breakdown.py $(SIGNOFF_RUN) --config signoff/$(LEVEL).toml --clock cclk --out $(BREAKDOWN)
 
 timing-signoff: $(FINAL).gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical,clocks --out $(SIGNOFF)/timing_only
@@ -671,9 +677,19 @@ HANDOFF_LIBS_SS := $(LIB_FILES)
 HANDOFF_LIBS_TT := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_FF := $(FAST_LIB_FILES)
 HANDOFF_MODES := func shift
-HANDOFF_SDC := $(HANDOFF)/$(TOP)_views.sdc
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+
+# The block is handed off at both grades of cclk, each under the name of its sign-off level. The
+# models and the functional constraints are written once a grade and corner, the SPEF and the
+# shift constraints, which have no grade, once a corner under the 1.11 GHz name.
+HANDOFF_GRADES := 1110 1250
+HANDOFF_LEVEL_1110 := $(TOP)
+HANDOFF_LEVEL_1250 := $(TOP)_1250
+HANDOFF_MODELS_1110 := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_LEVEL_1110)_$(corner).lib)
+HANDOFF_MODELS_1250 := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_LEVEL_1250)_$(corner).lib)
+HANDOFF_MODELS := $(HANDOFF_MODELS_1110) $(HANDOFF_MODELS_1250)
+HANDOFF_TIMING := $(HANDOFF_MODELS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDCS := $(foreach corner,$(HANDOFF_CORNERS),\
+  $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF)/$(HANDOFF_LEVEL_$(grade))_func_$(corner).sdc) $(HANDOFF)/$(TOP)_shift_$(corner).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_TIMING) $(HANDOFF)/$(TOP).v \
   $(HANDOFF_SDCS) $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl
 
@@ -702,14 +718,20 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_FINAL).odb | $(HANDOFF)
 # Each mode's constraints are written out again for each corner, with the sign-off helper's words
 # resolved on the final layout with that corner alone loaded, so that they read without it. The
 # helper then picks each budget's reference register at that corner alone, as the sign-off does.
-# A file is named MODE_CORNER, and its session takes the corner's libraries and SPEF.
+# A file is named LEVEL_MODE_CORNER, and its session takes the corner's libraries and SPEF and
+# the level's grade.
 handoff_corner_env = VIEW_CORNERS=$(1) VIEW_LIBS_$(1)="$(HANDOFF_LIBS_$(1))" VIEW_SPEF_$(1)=$(HANDOFF)/$(TOP)_$(1).spef
+
+# Mode, corner and grade of a file, from the words of its name
+handoff_mode = $(filter $(HANDOFF_MODES),$(subst _, ,$(1)))
+handoff_corner = $(filter $(HANDOFF_CORNERS),$(subst _, ,$(1)))
+handoff_grade = $(or $(filter $(HANDOFF_GRADES),$(subst _, ,$(1))),$(firstword $(HANDOFF_GRADES)))
 
 $(HANDOFF_SDCS): $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_FINAL).odb flow/handoff_sdc.tcl \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
   | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_sdc_$*,$(HANDOFF_FINAL).odb,SDC_FILE=constraints/$(firstword $(subst _, ,$*)).sdc \
-	  $(call handoff_corner_env,$(lastword $(subst _, ,$*))) $(PNR_RUN) flow/handoff_sdc.tcl)
+	$(call run_stage,handoff_sdc_$*,$(HANDOFF_FINAL).odb,SDC_FILE=constraints/$(call handoff_mode,$*).sdc \
+	  CCLK_GRADE=$(call handoff_grade,$*) $(call handoff_corner_env,$(call handoff_corner,$*)) $(PNR_RUN) flow/handoff_sdc.tcl)
 
 # The lane check sources its helper from its own folder.
 $(HANDOFF)/lane_window.tcl $(HANDOFF)/open_timing.tcl: $(HANDOFF)/%.tcl: checks/%.tcl | $(HANDOFF)
@@ -721,9 +743,13 @@ $(HANDOFF)/$(TOP).lef: $(HANDOFF_FINAL).odb flow/handoff_abstract.tcl flow/confi
 
 # Timing views
 # The timing model counts a port's driving cell into every arc, and the level above adds its own
-# driver again, so the views are written from a copy of the constraints without it.
-$(HANDOFF_SDC): $(FUNC_SDC) | $(HANDOFF)
-	@grep -v -w set_driving_cell $< > $@
+# driver again, so the views are written from a copy of the constraints without it, one a grade
+# with the grade set in its first line.
+# The models of the two grades differ in cclk's minimum_period arc alone, into which the writer
+# counts the setup uncertainty, so it is 2 ps longer at 1.11 GHz (18 against 16 ps) at every
+# corner of release 2.0. Each level therefore gets models of its own.
+$(HANDOFF)/%_views.sdc: $(FUNC_SDC) | $(HANDOFF)
+	@{ echo "set ::CCLK_GRADE $(call handoff_grade,$*)"; grep -v -w set_driving_cell $<; } > $@
 
 # The SPEF is OpenROAD's extraction of the final DEF, as the sign-off's is, because the router's
 # own extraction put some port paths up to 7 ps away from the sign-off. The router writes the
@@ -734,10 +760,19 @@ $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FINAL).odb flow/handoff.tcl | $(HANDOFF) $(L
 	$(call run_stage,handoff_spef_$*,$(HANDOFF_FINAL).def,HANDOFF_STEP=parasitics HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" \
 	  $(HANDOFF_EXTRACT_RUN) flow/handoff.tcl)
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_FINAL).odb $(HANDOFF_SDC) flow/handoff.tcl flow/checks.tcl \
-  $(PNR_VIEW_SETUP) | $(HANDOFF) $(LOGS)
-	$(call run_stage,handoff_$*,$(HANDOFF_FINAL).odb,HANDOFF_STEP=model HANDOFF_VIEW=$* LIB_FILES="$(HANDOFF_LIBS_$*)" \
-	  SPEF_FILE=$< SDC_FILE=$(HANDOFF_SDC) TIMER_SETUP=$(PNR_VIEW_SETUP) $(PNR_RUN) flow/handoff.tcl)
+# A model's library is named after its level and corner (voghera_enc_1250_SS), its cell after the block.
+HANDOFF_MODEL_INPUTS := $(HANDOFF_FINAL).odb flow/handoff.tcl flow/checks.tcl $(PNR_VIEW_SETUP)
+handoff_model = $(call run_stage,handoff_$(notdir $(basename $@)),$(HANDOFF_FINAL).odb,HANDOFF_STEP=model \
+  HANDOFF_VIEW=$(patsubst $(TOP)_%,%,$(notdir $(basename $@))) LIB_FILES="$(HANDOFF_LIBS_$(1))" SPEF_FILE=$< \
+  SDC_FILE=$(word 2,$^) TIMER_SETUP=$(PNR_VIEW_SETUP) $(PNR_RUN) flow/handoff.tcl)
+
+$(HANDOFF_MODELS_1110): $(HANDOFF)/$(HANDOFF_LEVEL_1110)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(HANDOFF_LEVEL_1110)_views.sdc \
+  $(HANDOFF_MODEL_INPUTS) | $(HANDOFF) $(LOGS)
+	$(call handoff_model,$*)
+
+$(HANDOFF_MODELS_1250): $(HANDOFF)/$(HANDOFF_LEVEL_1250)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(HANDOFF_LEVEL_1250)_views.sdc \
+  $(HANDOFF_MODEL_INPUTS) | $(HANDOFF) $(LOGS)
+	$(call handoff_model,$*)
 
 # Pin order
 # One line a signal pin, with its edge and its place along it in um, each edge read from its
@@ -784,10 +819,10 @@ handoff: $(HANDOFF_VIEWS) | $(LOGS)
 	  awk -v view=$(HANDOFF)/$(TOP)_pins.txt '$(HANDOFF_PORTS) \
 	    FILENAME != ARGV[1] && !/^#/ { seen[$$1] = 1 } \
 	    END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(HANDOFF_FINAL).def $(HANDOFF)/$(TOP)_pins.txt || failed=1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    awk -v view=$(HANDOFF)/$(TOP)_$$corner.lib '$(HANDOFF_PORTS) \
+	  for model in $(HANDOFF_MODELS); do \
+	    awk -v view=$$model '$(HANDOFF_PORTS) \
 	      FILENAME != ARGV[1] && /^ *pin *\(/ { name = $$0; sub(/^ *pin *\( *"?/, "", name); sub(/"? *\).*/, "", name); seen[name] = 1 } \
-	      END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(HANDOFF_FINAL).def $(HANDOFF)/$(TOP)_$$corner.lib || failed=1; \
+	      END { for (name in supply) skip[name] = 1; $(HANDOFF_COMPARE) }' $(HANDOFF_FINAL).def $$model || failed=1; \
 	  done; \
 	  exit $$failed ) > $(LOGS)/handoff_check.log 2>&1; status=$$?; \
 	  grep "^FAIL" $(LOGS)/handoff_check.log; grep "holds the" $(LOGS)/handoff_check.log; \
@@ -853,16 +888,17 @@ handoff-skew: $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF
 # HAND-OFF TIMING
 # Each hand-off SDC is read alone on the final layout and the hand-off SPEF of its corner, that
 # corner alone loaded as when it was written, and must give the clocks and the worst slacks (by
-# check and clock, and at every port) of the committed constraints, read the same way, within
-# 0.5 ps. Each model must have setup and hold from every tile port to both edges of its own
-# clock, within the tile port window. The context check, which needs a whole sign-off run of
-# the same layout (SIGNOFF_RUN) and so runs in make signoff, puts the SS and FF models under a
-# wrapper with the hand-off SDC of their corner and holds their port slacks to that block-level
-# run.
+# check and clock, and at every port) of the committed constraints, read the same way at the
+# file's grade, within 0.5 ps. Each model must have setup and hold from every tile port to both
+# edges of its own clock, within the tile port window. The context check, which needs whole
+# sign-off runs of the same layout at both levels and so runs in make signoff, puts each model
+# under a wrapper with the functional hand-off SDC of its corner and level, and holds its port
+# slacks to that level's block-level run at that corner.
 # sta repeats that run from its own constraints and parasitics, because the router's timer
 # counts an output budget's reference register early for setup where sign-off's counts it late.
 CONTEXT_WRAPPER := tests/cases/handoff_context
 HANDOFF_TIMING_CHECKS := handoff-sdc-check handoff-window
+SIGNOFF_RUN_1110 = $(SIGNOFF_RUN)
 
 .PHONY: handoff-timing handoff-bad-inputs $(HANDOFF_TIMING_CHECKS)
 
@@ -875,67 +911,84 @@ handoff-timing:
 	test -z "$$failed" || { echo "handoff timing: failed:$$failed"; exit 1; }; \
 	echo "handoff timing: all $(words $(HANDOFF_TIMING_CHECKS)) checks passed"
 
+# One NAME:MODE:CORNER:GRADE a hand-off SDC, NAME being its file name without .sdc
+HANDOFF_SDC_CASES := $(foreach name,$(notdir $(HANDOFF_SDCS:.sdc=)),\
+  $(name):$(call handoff_mode,$(name)):$(call handoff_corner,$(name)):$(call handoff_grade,$(name)))
+
 handoff-sdc-check: | $(LOGS) $(REPORTS)
 	@failed=0; \
-	for mode in $(HANDOFF_MODES); do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    case $$corner in $(foreach corner,$(HANDOFF_CORNERS),($(corner)) libs="$(HANDOFF_LIBS_$(corner))" ;;) esac; \
-	    block=$(REPORTS)/handoff_sdc_$${mode}_$${corner}_block; own=$(REPORTS)/handoff_sdc_$${mode}_$$corner; status=0; \
-	    env VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
-	      DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv \
-	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
-	    if [ $$status -ne 0 ]; then \
-	      echo "handoff sdc $$mode $$corner: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
-	    fi; \
-	    env VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
-	      DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=$(HANDOFF)/$(TOP)_$${mode}_$$corner.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv \
-	      timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
-	    grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
-	    if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
-	      echo "handoff sdc $$mode $$corner: failed with exit status $$status, see $$own.log"; failed=1; \
-	    fi; \
-	  done; \
+	for case in $(HANDOFF_SDC_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); name=$$1; mode=$$2; corner=$$3; grade=$$4; \
+	  case $$corner in $(foreach corner,$(HANDOFF_CORNERS),($(corner)) libs="$(HANDOFF_LIBS_$(corner))" ;;) esac; \
+	  block=$(REPORTS)/handoff_sdc_$${name}_block; own=$(REPORTS)/handoff_sdc_$$name; status=0; \
+	  env CCLK_GRADE=$$grade VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
+	    DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=constraints/$$mode.sdc FIGURES=$$block.tsv \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$block.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "handoff sdc $$name: the committed constraints' run failed, see $$block.log"; failed=1; continue; \
+	  fi; \
+	  env CCLK_GRADE=$$grade VIEW_CORNERS=$$corner "VIEW_LIBS_$$corner=$$libs" VIEW_SPEF_$$corner=$(HANDOFF)/$(TOP)_$$corner.spef \
+	    DESIGN=$(HANDOFF_FINAL).odb SDC_FILE=$(HANDOFF)/$$name.sdc FIGURES=$$own.tsv REFERENCE=$$block.tsv \
+	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl > $$own.log 2>&1 || status=$$?; \
+	  grep -E "^FAIL |^handoff sdc .*: (PASS|FAIL)" $$own.log; \
+	  if [ $$status -ne 0 ] || ! grep -q ": PASS," $$own.log; then \
+	    echo "handoff sdc $$name: failed with exit status $$status, see $$own.log"; failed=1; \
+	  fi; \
 	done; \
 	test $$failed -eq 0
 
 handoff-window:
-	@python3 checks/handoff_window.py $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(TOP)_$(corner).lib)
+	@python3 checks/handoff_window.py $(foreach model,$(HANDOFF_MODELS),$(patsubst $(TOP)_%,%,$(notdir $(basename $(model))))=$(model))
+
+# One LEVEL:CORNER:RUN a context run, RUN being the level's sign-off run. Each run must hold
+# timing/func/CORNER at every corner.
+HANDOFF_CONTEXT_CASES := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_LEVEL_$(grade)):$(corner):$(SIGNOFF_RUN_$(grade))))
 
 handoff-context: | $(LOGS) $(REPORTS)
 	@failed=0; \
-	for corner in SS FF; do \
-	  case $$corner in \
-	    SS) libs="$(HANDOFF_LIBS_SS)" ;; \
-	    FF) libs="$(HANDOFF_LIBS_FF)" ;; \
-	  esac; \
-	  block=$(REPORTS)/handoff_context_block_$$corner; chip=$(REPORTS)/handoff_context_$$corner; status=0; \
-	  CORNER=$$corner MODE=func SIGNOFF_RUN=$(SIGNOFF_RUN) NETLIST=$(HANDOFF_FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
+	for case in $(HANDOFF_CONTEXT_CASES); do \
+	  set -- $$(echo $$case | tr : ' '); level=$$1; corner=$$2; run=$$3; \
+	  case $$corner in $(foreach corner,$(HANDOFF_CORNERS),($(corner)) libs="$(HANDOFF_LIBS_$(corner))" ;;) esac; \
+	  block=$(REPORTS)/handoff_context_block_$${level}_$$corner; chip=$(REPORTS)/handoff_context_$${level}_$$corner; status=0; \
+	  CORNER=$$corner MODE=func SIGNOFF_RUN=$$run NETLIST=$(HANDOFF_FINAL).v LIB_FILES="$$libs" FIGURES=$$block.tsv \
 	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/handoff_block.tcl > $$block.log 2>&1 || status=$$?; \
-	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$(TOP)_$$corner.lib SDC_FILE=$(HANDOFF)/$(TOP)_func_$$corner.sdc \
+	  CORNER=$$corner LIB_FILES="$$libs" MODEL=$(HANDOFF)/$${level}_$$corner.lib SDC_FILE=$(HANDOFF)/$${level}_func_$$corner.sdc \
 	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block FIGURES=$$chip.tsv \
 	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl > $$chip.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ]; then \
-	    tail -3 $$block.log $$chip.log; echo "handoff context $$corner: a run failed, see $$block.log and $$chip.log"; \
+	    tail -3 $$block.log $$chip.log; echo "handoff context $$level $$corner: a run failed, see $$block.log and $$chip.log"; \
 	    failed=1; continue; \
 	  fi; \
-	  python3 checks/handoff_context.py --corner $$corner --signoff $(SIGNOFF_RUN)/timing/func/$$corner/sta.tsv \
+	  python3 checks/handoff_context.py --level $$level --corner $$corner --signoff $$run/timing/func/$$corner/sta.tsv \
 	    --block $$block.tsv --context $$chip.tsv || failed=1; \
 	done; \
 	test $$failed -eq 0
 
 # Each check must fail on a damaged copy of its input, made in $(REPORTS)/handoff_bad: an SDC
-# without a clock, with a budget changed or still calling the helper, a model without a tile
-# arc or with a setup outside the window, a model with the old underated output arcs, and models
-# whose reset recovery arc takes the clock insertion off again, whose credit arcs carry it or
-# whose credit arcs are 7.5 ps short. The damaged SDC and models are those of SS.
+# without a clock, with a budget changed or still calling the helper, the other grade's SDC in
+# place of the right one or the right one with the other grade's crossing bound, a model without
+# a tile arc or with a setup outside the window, a model with the old underated output arcs, and
+# models whose reset recovery arc takes the clock insertion off again, whose credit arcs carry it
+# or whose credit arcs are 7.5 ps short. The damaged SDC are those of SS at both grades, the
+# damaged models those of SS and TT, each timed in context at the grade named.
+handoff_bad_run = $(call handoff_corner_env,$(2)) python3 checks/handoff_bad_inputs.py --corner $(2) --groups $(3) \
+  --sdc $(HANDOFF)/$(HANDOFF_LEVEL_$(1))_func_$(2).sdc \
+  --other-grade-sdc $(HANDOFF)/$(HANDOFF_LEVEL_$(filter-out $(1),$(HANDOFF_GRADES)))_func_$(2).sdc \
+  --model $(HANDOFF)/$(HANDOFF_LEVEL_$(1))_$(2).lib --work $(REPORTS)/handoff_bad/$(HANDOFF_LEVEL_$(1))_$(2) \
+  --reference $(REPORTS)/handoff_sdc_$(HANDOFF_LEVEL_$(1))_func_$(2)_block.tsv \
+  --requires $(REPORTS)/handoff_context_block_$(HANDOFF_LEVEL_$(1))_$(2).tsv \
+  --sdc-check "CCLK_GRADE=$(1) DESIGN=$(HANDOFF_FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
+  --window-check "python3 checks/handoff_window.py" \
+  --context-run "CORNER=$(2) LIB_FILES='$(HANDOFF_LIBS_$(2))' SDC_FILE=$(HANDOFF)/$(HANDOFF_LEVEL_$(1))_func_$(2).sdc \
+    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block \
+    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl" \
+  --context-compare "python3 checks/handoff_context.py --corner $(2) --signoff $(SIGNOFF_RUN_$(1))/timing/func/$(2)/sta.tsv \
+    --block $(REPORTS)/handoff_context_block_$(HANDOFF_LEVEL_$(1))_$(2).tsv --context \$$FIGURES"
+
 handoff-bad-inputs: | $(REPORTS)
-	@$(call handoff_corner_env,SS) python3 checks/handoff_bad_inputs.py --handoff $(HANDOFF) --top $(TOP) --corner SS \
-	  --work $(REPORTS)/handoff_bad --reference $(REPORTS)/handoff_sdc_func_SS_block.tsv \
-	  --requires $(REPORTS)/handoff_context_block_SS.tsv \
-	  --sdc-check "DESIGN=$(HANDOFF_FINAL).odb timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_sdc.tcl" \
-	  --window-check "python3 checks/handoff_window.py" \
-	  --context-run "CORNER=SS LIB_FILES='$(HANDOFF_LIBS_SS)' SDC_FILE=$(HANDOFF)/$(TOP)_func_SS.sdc \
-	    WRAPPER=$(CONTEXT_WRAPPER).v WRAPPER_TOP=$(TOP)_context BLOCK_INSTANCE=u_block \
-	    timeout $(CHECK_TIMEOUT) $(PNR_RUN) checks/handoff_context.tcl" \
-	  --context-compare "python3 checks/handoff_context.py --corner SS --signoff $(SIGNOFF_RUN)/timing/func/SS/sta.tsv \
-	    --block $(REPORTS)/handoff_context_block_SS.tsv --context \$$FIGURES"
+	@failed=0; \
+	$(call handoff_bad_run,1110,SS,sdc window context) || failed=1; \
+	$(call handoff_bad_run,1250,SS,sdc context) || failed=1; \
+	$(call handoff_bad_run,1110,TT,window context) || failed=1; \
+	test $$failed -eq 0

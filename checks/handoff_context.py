@@ -67,11 +67,13 @@ def group_of(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--level", default="", help="sign-off level of the run, for the verdict lines")
     parser.add_argument("--signoff", required=True, help="the sign-off's sta.tsv of the mode and corner")
     parser.add_argument("--block", required=True, help="figures of the repeated block-level run")
     parser.add_argument("--context", required=True, help="figures of the model in its wrapper")
     options = parser.parse_args()
     corner = options.corner
+    title = f"{options.level} {corner}".strip()
 
     try:
         ends, starts, worst = read_signoff(options.signoff)
@@ -79,7 +81,7 @@ def main():
         context = read_figures(options.context)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL {error}")
-        print(f"handoff context {corner}: FAIL, an input cannot be read")
+        print(f"handoff context {title}: FAIL, an input cannot be read")
         return 1
 
     # REPEATED BLOCK-LEVEL RUN
@@ -104,7 +106,7 @@ def main():
         if abs(own - slack) > REPEAT_PS:
             print(f"FAIL worst {side} slack {own:.1f} ps in the repeated run, {slack:.1f} ps in the sign-off's")
             failures += 1
-    print(f"{'PASS' if not failures else 'FAIL'} {corner} repeated block-level run: {compared} sign-off port "
+    print(f"{'PASS' if not failures else 'FAIL'} {title} repeated block-level run: {compared} sign-off port "
           f"figures within {REPEAT_PS} ps (largest {largest:.3f} ps), worst setup {worst['max']:.1f} ps and "
           f"hold {worst['min']:.1f} ps")
 
@@ -138,7 +140,7 @@ def main():
             print(f"FAIL {key.split(' ', 3)[3]}: a figure in context, none at block level")
             failures += 1
 
-    print(f"{corner} slack in ps, model in context against the block-level run (difference = context - block)")
+    print(f"{title} slack in ps, model in context against the block-level run (difference = context - block)")
     print(f"{'ports':<12} {'side':<5} {'count':>5} {'block':>9} {'context':>9} {'difference':>22}  limit")
     limits = {group: "none" if limit is None else f"{'+/-' if either_way else '+'}{limit:g}"
               for group, _, limit, either_way in GROUPS}
@@ -151,7 +153,7 @@ def main():
         print(f"{'FAIL' if failed else 'NOTE'} {corner} {name} {side}: {abs(gap):.1f} ps {kind} in context "
               f"({slack:.1f} ps at block level, {own:.1f} ps in context)")
 
-    print(f"handoff context {corner}: {'PASS' if not failures else f'FAIL, {failures} items'}")
+    print(f"handoff context {title}: {'PASS' if not failures else f'FAIL, {failures} items'}")
     return 1 if failures else 0
 
 

@@ -35,7 +35,7 @@ set constraint_commands {
   set_min_delay group_path set_max_time_borrow set_min_pulse_width set_clock_gating_check
   set_units
 }
-set tcl_commands {set foreach if source lappend unset}
+set tcl_commands {set foreach if switch error source lappend unset}
 
 proc command_words {script} {
   set words {}
@@ -61,6 +61,21 @@ proc command_words {script} {
       if {[catch {llength $part}]} continue
       if {$word eq "foreach"} {
         lappend words {*}[command_words [lindex $part end]]
+      } elseif {$word eq "switch"} {
+        set at 1
+        while {[string index [lindex $part $at] 0] eq "-"} {
+          incr at
+          if {[lindex $part $at-1] eq "--"} break
+        }
+        set branches [lrange $part $at+1 end]
+        if {[llength $branches] == 1} {
+          set branches [lindex $branches 0]
+        }
+        foreach {pattern body} $branches {
+          if {$body ne "-"} {
+            lappend words {*}[command_words $body]
+          }
+        }
       } elseif {$word eq "if"} {
         set at 2
         while {$at < [llength $part]} {
@@ -81,6 +96,16 @@ proc command_words {script} {
 set channel [open $source_sdc]
 set source_lines [split [read $channel] \n]
 close $channel
+
+# A source that reads CCLK_GRADE is written at the grade that the environment names, never at its
+# default, so that the head of every such file states its grade.
+set grade_note ""
+if {[regexp {\mCCLK_GRADE\M} [join $source_lines \n]]} {
+  if {![info exists ::env(CCLK_GRADE)]} {
+    error "handoff sdc: $source_sdc reads CCLK_GRADE, which is not set"
+  }
+  set grade_note " at CCLK_GRADE $::env(CCLK_GRADE)"
+}
 foreach word [lsort -unique [command_words [join $source_lines \n]]] {
   if {$word ni $constraint_commands && $word ni $tcl_commands} {
     error "handoff sdc: $source_sdc uses $word, which is neither a constraint command nor plain Tcl"
@@ -247,7 +272,7 @@ set time_unit [unit_name time {ps 1e-12 ns 1e-9}]
 set capacitance_unit [unit_name capacitance {fF 1e-15 pF 1e-12}]
 
 set output [open $stage_output.sdc.tmp w]
-puts $output "# [file rootname [file tail $source_sdc]] mode of $top, written from $source_sdc on [file tail $::env(STAGE_INPUT)]"
+puts $output "# [file rootname [file tail $source_sdc]] mode of $top$grade_note, written from $source_sdc on [file tail $::env(STAGE_INPUT)]"
 puts $output "set_units -time $time_unit -capacitance $capacitance_unit"
 if {[dict size $references]} {
   puts $output ""
@@ -259,6 +284,40 @@ if {[dict size $references]} {
   puts $output "# block's sign-off counts them ($time_unit, early:late, the clock's mean in parentheses)."
   foreach line $reference_lines {
     puts $output $line
+  }
+}
+
+# A comment paragraph that heads plain Tcl alone, such as the choice of grade, describes code that
+# this file holds resolved, so it is left out.
+set recorded_lines [dict create]
+foreach record $records {
+  lassign $record - line text
+  for {set number $line} {$number < $line + [llength [split $text \n]]} {incr number} {
+    dict set recorded_lines $number 1
+  }
+}
+set dropped_lines [dict create]
+set last_number [llength $source_lines]
+for {set number 1} {$number <= $last_number} {incr number} {
+  if {[string index [string trim [lindex $source_lines $number-1]] 0] ne "#"} continue
+  set first $number
+  while {$number < $last_number && [string index [string trim [lindex $source_lines $number]] 0] eq "#"} {
+    incr number
+  }
+  set code 0
+  set heads_constraint 0
+  for {set below [expr {$number + 1}]} {$below <= $last_number} {incr below} {
+    set source_line [string trim [lindex $source_lines $below-1]]
+    if {$source_line eq "" || [string index $source_line 0] eq "#"} break
+    incr code
+    if {[dict exists $recorded_lines $below]} {
+      set heads_constraint 1
+    }
+  }
+  if {$code && !$heads_constraint} {
+    for {set dropped $first} {$dropped <= $number} {incr dropped} {
+      dict set dropped_lines $dropped 1
+    }
   }
 }
 
@@ -275,7 +334,7 @@ foreach record $records {
       set source_line [string trim [lindex $source_lines $number-1]]
       if {$source_line eq ""} {
         set blank_pending 1
-      } elseif {[string index $source_line 0] eq "#"} {
+      } elseif {[string index $source_line 0] eq "#" && ![dict exists $dropped_lines $number]} {
         if {$blank_pending} { puts $output "" }
         set blank_pending 0
         puts $output $source_line
