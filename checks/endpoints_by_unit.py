@@ -63,7 +63,7 @@ def main():
     print(f"{sum(count.values())} of {endpoints} {options.check} endpoints under {options.below_ns * 1000:.1f} ps")
     print(f"{'unit':40} {'endpoints':>9} {'worst_ps':>9} {'missed_ns':>9}")
     for unit in sorted(count, key=lambda name: worst[name]):
-        print(f"{unit:40} {count[unit]:9d} {worst[unit] * 1000:9.1f} {-total[unit]:9.3f}")
+        print(f"{unit:40} {count[unit]:9d} {worst[unit] * 1000:9.1f} {max(0.0, -total[unit]):9.3f}")
     return 0
 
 
