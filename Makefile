@@ -521,15 +521,18 @@ check-scan:
 
 # Load, one capture and unload of every chain. CAPTURE_FLOP, the LOSSLESS register, must be loaded
 # and read by shift and be the source of no unknown at the result flops of the bit packer that it
-# feeds.
+# feeds. No flop may see an unknown clock edge, and at most CAPTURE_MOST_X flops (release 2.0's
+# count) may capture an unknown value in any one capture.
 CAPTURE_FLOP := u_reg_file.lossless_q
 CAPTURE_PACKER := u_bit_packer_1
+CAPTURE_MOST_X := 207
 
 .PHONY: check-capture check-properties
 
 check-capture:
 	@CHECK_BUILD=$(CHECKS)/capture SIMULATE="$(SIM_CHECK) scan_capture_tb $(SIM_NETLIST)" \
-	  CAPTURE_FLOP=$(CAPTURE_FLOP) CAPTURE_PACKER=$(CAPTURE_PACKER) checks/scan_capture.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
+	  CAPTURE_FLOP=$(CAPTURE_FLOP) CAPTURE_PACKER=$(CAPTURE_PACKER) CAPTURE_MOST_X=$(CAPTURE_MOST_X) \
+	  checks/scan_capture.sh $(CHECK_NETLIST) $(SCAN_CHAINS)
 
 # Every bench run with the property checkers that PROPERTY_CHECKERS names bound into the design
 PROPERTY_CHECKERS := tb/voghera_enc_checks.sv
@@ -584,7 +587,8 @@ properties:
 	@$(MAKE) --no-print-directory check-properties CHECK_GRADE=$(FLOW_GRADE) CHECKS=$(CI)/checks/grade_$(FLOW_GRADE)
 	@$(MAKE) --no-print-directory check-properties-bad-inputs CHECKS=$(CI)/checks
 
-# The scan checks on a copy of the final netlist with the LOSSLESS register's scan link cut
+# The scan checks on a copy of the final netlist with the LOSSLESS register's scan link cut, and
+# the capture check on a copy whose first clock gate takes its enable from a synchronizer
 check-scan-bad-inputs: $(FINAL).odb
 	@BAD=$(CHECKS)/bad_scan SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(SCAN_CHAINS) SCAN_FLOP=$(CAPTURE_FLOP) \
 	  SPARE_PREFIX=$(SCAN_SPARE_PREFIX) CAPTURE_PACKER=$(CAPTURE_PACKER) SIM_CHECK="$(SIM_CHECK)" \

@@ -50,11 +50,31 @@ if cmp -s "$SCAN_NETLIST" "$bad/cut_link.v"; then
   exit 1
 fi
 
+# The first clock gate of synthesis takes its enable from the last stage of the first synchronizer
+# in the netlist, which the load leaves unknown, so its flops see an unknown clock edge.
+awk '
+  FNR == NR {
+    if ($0 ~ /^ *[A-Za-z0-9_]+ +[^ (]+ +\(/) inside = ($2 ~ /sync.*stage2_q/)
+    if (inside && net == "" && match($0, /\.QN\([^)]*\)/)) net = substr($0, RSTART + 4, RLENGTH - 5)
+    next
+  }
+  !done && net != "" && /^ *ICG[A-Za-z0-9_]+ +\\clockgate\$_[0-9]+ +\(\.ENA\(/ {
+    sub(/\.ENA\([^)]*\)/, ".ENA(" net ")")
+    done = 1
+  }
+  { print }' "$SCAN_NETLIST" "$SCAN_NETLIST" > "$bad/blind_gate.v"
+if cmp -s "$SCAN_NETLIST" "$bad/blind_gate.v"; then
+  echo "scan bad inputs: $bad/blind_gate.v came out unchanged, so its damage no longer applies"
+  exit 1
+fi
+
 # RUNS
 expect_failure scan_shift env CHECK_BUILD=$bad/scan SIMULATE="$SIM_CHECK scan_shift_tb $SIM_NETLIST" \
   SPARE_PREFIX="$SPARE_PREFIX" checks/scan_shift.sh "$bad/cut_link.v" "$SCAN_CHAINS"
 expect_failure scan_capture env CHECK_BUILD=$bad/capture SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" \
   CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" checks/scan_capture.sh "$bad/cut_link.v" "$SCAN_CHAINS"
+expect_failure scan_capture_clock env CHECK_BUILD=$bad/capture_clock SIMULATE="$SIM_CHECK scan_capture_tb $SIM_NETLIST" \
+  CAPTURE_FLOP="$SCAN_FLOP" CAPTURE_PACKER="$CAPTURE_PACKER" checks/scan_capture.sh "$bad/blind_gate.v" "$SCAN_CHAINS"
 
 if [ -n "$missed" ]; then
   echo "scan bad inputs: FAIL,$missed"

@@ -306,14 +306,26 @@ def judge(args):
     results = sorted(name for name in fed if name.startswith(packer + "."))
 
     failed = []
-    if not judge_run(design, chains, clock_of, runs, "all", flop, packer, results, args.chains, args.report):
+    figures = {}
+    passed, figures["every clock"] = judge_run(design, chains, clock_of, runs, "all", flop, packer, results,
+                                               args.chains, args.report, args.most_x)
+    if not passed:
         failed.append("every clock")
     stem, suffix = os.path.splitext(args.report)
     for clock in clocks:
         print(f"scan capture with {clock} alone:")
-        if not judge_run(design, chains, clock_of, runs, clock, flop, packer, results, args.chains,
-                         f"{stem}_{clock}{suffix}"):
+        passed, figures[f"{clock} alone"] = judge_run(design, chains, clock_of, runs, clock, flop, packer, results,
+                                                      args.chains, f"{stem}_{clock}{suffix}", args.most_x)
+        if not passed:
             failed.append(f"{clock} alone")
+
+    # FIGURES
+    bound = f"at most {args.most_x}" if args.most_x is not None else "no bound given"
+    print(f"scan capture figures: flops that capture X ({bound}), their sources, flops with an unknown "
+          f"clock edge (none allowed) and the clock gates in front of them")
+    for name, (unknown, sources, blind, gates) in figures.items():
+        print(f"  {name}: {unknown} capture X from {sources} sources, {blind} with an unknown clock edge "
+              f"behind {gates} gates")
 
     if failed:
         print(f"FAIL scan capture: {len(failed)} of {1 + len(clocks)} captures failed ({', '.join(failed)})")
@@ -324,7 +336,7 @@ def judge(args):
 
 # With one clock pulsed, every flop of the other clocks must see no clock edge and be unloaded as
 # loaded. The flop under test is judged in the run of its own clock as well.
-def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_record, report_path):
+def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_record, report_path, most_x):
     snapshots, sent, seen = runs[run]
     before = snapshots["fall"]
     after = snapshots["after"]
@@ -523,9 +535,52 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
     unknown_flops = {}
     for name in design.cells:
         if design.is_flop(name) and design.output_net(name) is not None \
-                and (after[design.output_net(name)] == "x" or clock_values(name)[2] == "x") \
+                and (after[design.output_net(name)] == "x" or "x" in clock_values(name)) \
                 and not (alone and still(name)):
             unknown_flops[name] = capture_sources(name)
+
+    # UNKNOWN CLOCK EDGES
+    # A flop whose clock pin is unknown in any sample of the capture has no known edge, and a test
+    # program would have to mask it for that clock. Its clock net is followed back through buffers
+    # and inverters to the gate in front of it, whose enable is judged while its latch is open
+    # (clock low, before the rising edge).
+    def clock_gate(name):
+        nets = design.cells[name][1].get("CLK", [])
+        net = nets[0] if nets else CONSTANT
+        while net in design.driver:
+            driver = design.driver[net]
+            cell = design.cells[driver][0]
+            inputs = [n for nets in design.inputs(driver).values() for n in nets if n != CONSTANT]
+            if cell.startswith("ICG") or len(inputs) != 1:
+                return driver
+            net = inputs[0]
+        return f"port {net}" if net in design.ports else f"undriven {net}"
+
+    blind = sorted(name for name in unknown_flops if "x" in clock_values(name))
+    gates = defaultdict(list)
+    for name in blind:
+        gates[clock_gate(name)].append(name)
+    enable_sources = {}
+    for gate in gates:
+        found = set()
+        if gate in design.cells:
+            values = snapshots["rise"]
+            for pin, nets in design.inputs(gate).items():
+                if pin != "CLK":
+                    for net in nets:
+                        if net != CONSTANT and values[net] == "x":
+                            found |= sources(net, "rise")
+        enable_sources[gate] = sorted(found) or [gate]
+    print(f"  {len(blind)} flops see an unknown clock edge, behind {len(gates)} clock gates")
+    for gate in sorted(gates, key=lambda g: (-len(gates[g]), g)):
+        listed = enable_sources[gate]
+        more = f" and {len(listed) - 3} more" if len(listed) > 3 else ""
+        print(f"    {gate}: {len(gates[gate])} flops, such as {gates[gate][0]}, enable unknown from "
+              f"{', '.join(listed[:3])}{more}")
+    if blind:
+        gate = clock_gate(blind[0])
+        failures.append(f"{len(blind)} flops see an unknown clock edge behind {len(gates)} clock gates, "
+                        f"first {blind[0]} behind {gate}, whose enable is unknown from {enable_sources[gate][0]}")
 
     def kind(source):
         if source not in design.cells:
@@ -558,6 +613,12 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
         for name in sorted(unknown_flops):
             where = f"chain {position[name][0]} flop {position[name][1] + 1}" if name in position else "no chain"
             report.write(f"flop {name} ({where}) {' '.join(sorted(unknown_flops[name]))}\n")
+        for gate in sorted(gates):
+            for name in gates[gate]:
+                report.write(f"clock {name} {gate} {' '.join(enable_sources[gate])}\n")
+
+    if most_x is not None and len(unknown_flops) > most_x:
+        failures.append(f"{len(unknown_flops)} flops capture X, more than {most_x}")
 
     # PACKER VERDICT
     if judged:
@@ -571,18 +632,20 @@ def judge_run(design, chains, clock_of, runs, run, flop, packer, results, chain_
             failures.append(f"{flop} is a source of X at {reach[flop]} flops")
 
     verdict = f"scan capture with {run} alone" if alone else "scan capture"
+    figures = (len(unknown_flops), len(reach), len(blind), len(gates))
     if failures:
         for failure in failures:
             print(f"FAIL {verdict}: {failure}")
-        return False
+        return False, figures
     if not alone:
         print(f"PASS scan capture: {flop} loaded and read by shift and the source of no X, "
-              f"{len(unknown_flops)} flops capture X from {len(reach)} other sources")
-        return True
+              f"{len(unknown_flops)} flops capture X from {len(reach)} other sources, every clock edge known")
+        return True, figures
     under_test = f"{flop} loaded and read by shift and the source of no X, " if judged else ""
     print(f"PASS {verdict}: {under_test}{pulsed_read} {run} flops read out as captured, {kept_count} flops "
-          f"of the other clocks kept their loaded value, {len(unknown_flops)} flops capture X from {len(reach)} sources")
-    return True
+          f"of the other clocks kept their loaded value, {len(unknown_flops)} flops capture X from {len(reach)} sources, "
+          f"every clock edge known")
+    return True, figures
 
 
 def main():
@@ -601,6 +664,7 @@ def main():
     judging.add_argument("--flop", required=True, help="flop that must be loaded and read by shift and send no X")
     judging.add_argument("--packer", required=True, help="instance of the bit packer that the flop feeds")
     judging.add_argument("--report", required=True, help="flops that capture X, with their sources")
+    judging.add_argument("--most-x", type=int, help="most flops that may capture X in any one capture")
     args = parser.parse_args()
     try:
         return prepare(args) if args.step == "prepare" else judge(args)

@@ -7,6 +7,7 @@ netlist=${1:-}
 chains=${2:-}
 flop=${CAPTURE_FLOP:-}
 packer=${CAPTURE_PACKER:-}
+most_x=${CAPTURE_MOST_X:-}
 log=$build/capture.log
 mkdir -p "$build"
 
@@ -50,9 +51,11 @@ status=$?
 [ $status -eq 0 ] || fail "the simulator ended with status $status, see $log"
 
 # VERDICT
+# Any flop with an unknown clock edge fails the capture. CAPTURE_MOST_X bounds the flops that
+# capture an unknown value in any one capture.
 python3 checks/scan_capture.py judge --netlist "$netlist" --chains "$chains" --cells $cells --macros $macros \
   --nets "$build/nets.txt" --log "$log" --flop "$flop" --packer "$packer" --report "$build/x_sources.rpt" \
-  > "$build/judge.log" 2>&1
+  ${most_x:+--most-x "$most_x"} > "$build/judge.log" 2>&1
 status=$?
 cat "$build/judge.log"
 result=$(grep -E '^(PASS|FAIL) scan capture' "$build/judge.log" | tail -1)

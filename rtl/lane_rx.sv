@@ -8,6 +8,7 @@ module lane_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        lane_rst_n,
+  input  logic        test_mode,
   output logic        word_valid,
   output logic [31:0] word_data,
   output logic        word_header,
@@ -192,8 +193,10 @@ module lane_rx (
     .q     (write_gray_sync)
   );
 
+  // The scan load leaves the synchronizer unknown, so in test the FIFO never reads as empty and
+  // the word register's clock gate takes its enable from scan flops alone.
   assign read_gray = read_binary_q ^ (read_binary_q >> 1);
-  assign fifo_empty = write_gray_sync == read_gray;
+  assign fifo_empty = !test_mode && write_gray_sync == read_gray;
   assign output_load = !fifo_empty && (!word_valid_q || word_ready);
 
   always_ff @(posedge clk) begin
@@ -232,13 +235,14 @@ module lane_rx (
   assign fifo_level = write_binary_sync - read_binary_q;
 
   always_ff @(posedge clk) begin
-    if (read_rst_n) begin
+    if (read_rst_n && !test_mode) begin
       assert (fifo_level <= 4'd8);
     end
   end
 
   // DROP PULSE
   logic [1:0] drop_gray_sync;
+  logic [1:0] drop_gray_known;
   logic [1:0] drop_seen_q;
   logic       drop_pulse_q;
 
@@ -251,13 +255,16 @@ module lane_rx (
     .q     (drop_gray_sync)
   );
 
+  // Held at zero in test, since the scan load leaves the synchronizer unknown.
+  assign drop_gray_known = drop_gray_sync & {2{!test_mode}};
+
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       drop_seen_q <= '0;
       drop_pulse_q <= 1'b0;
     end else begin
-      drop_seen_q <= drop_gray_sync;
-      drop_pulse_q <= drop_gray_sync != drop_seen_q;
+      drop_seen_q <= drop_gray_known;
+      drop_pulse_q <= drop_gray_known != drop_seen_q;
     end
   end
 
@@ -265,6 +272,7 @@ module lane_rx (
 
   // HEADER COUNT IN CCLK
   logic [1:0] header_gray_sync;
+  logic [1:0] header_gray_known;
 
   sync_2ff #(
     .WIDTH (2)
@@ -275,6 +283,8 @@ module lane_rx (
     .q     (header_gray_sync)
   );
 
-  assign header_count = {header_gray_sync[1], header_gray_sync[1] ^ header_gray_sync[0]};
+  // Held at zero in test, as the drop count is.
+  assign header_gray_known = header_gray_sync & {2{!test_mode}};
+  assign header_count = {header_gray_known[1], header_gray_known[1] ^ header_gray_known[0]};
 
 endmodule

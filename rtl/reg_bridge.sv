@@ -23,7 +23,10 @@ module reg_bridge (
   output logic [31:0] bus_wdata,
   input  logic        bus_done,
   input  logic [31:0] bus_rdata,
-  input  logic        bus_error
+  input  logic        bus_error,
+
+  // TEST
+  input  logic        test_mode
 );
 
   logic        request_q;
@@ -34,7 +37,9 @@ module reg_bridge (
   logic [31:0] write_data_q;
 
   logic request_seen;
+  logic request_known;
   logic acknowledge_seen;
+  logic acknowledge_known;
   logic launch;
 
   // ACKNOWLEDGE INTO HCLK
@@ -46,16 +51,20 @@ module reg_bridge (
     .q     (acknowledge_seen)
   );
 
+  // The scan load leaves the synchronizer unknown, so in test the acknowledge reads low and the
+  // payload's clock gates take their enable from scan flops alone.
+  assign acknowledge_known = acknowledge_seen & ~test_mode;
+
   // REQUEST
   // A request is raised only once the acknowledge of the previous one has been seen low
-  assign launch = acc_req & ~acc_abort & ~request_q & ~acknowledge_seen;
-  assign acc_done = request_q & acknowledge_seen;
+  assign launch = acc_req & ~acc_abort & ~request_q & ~acknowledge_known;
+  assign acc_done = request_q & acknowledge_known;
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       request_q <= 1'b0;
     end else begin
-      request_q <= launch | (request_q & ~acknowledge_seen & ~acc_abort);
+      request_q <= launch | (request_q & ~acknowledge_known & ~acc_abort);
     end
   end
 
@@ -81,18 +90,22 @@ module reg_bridge (
     .q     (request_seen)
   );
 
+  // In test the request reads high, so that bus_valid follows taken_q and the register file's
+  // clock gates see an access or none as the scan load sets it.
+  assign request_known = request_seen | test_mode;
+
   // CCLK HANDSHAKE
   // The acknowledge rises only while the request is still up, so a request dropped by an hclk
   // reset completes in the register file without an acknowledge.
-  assign bus_valid = request_seen & ~taken_q;
+  assign bus_valid = request_known & ~taken_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_q <= 1'b0;
       acknowledge_q <= 1'b0;
     end else begin
-      taken_q <= request_seen;
-      acknowledge_q <= request_seen & (acknowledge_q | bus_done);
+      taken_q <= request_known;
+      acknowledge_q <= request_known & (acknowledge_q | bus_done);
     end
   end
 

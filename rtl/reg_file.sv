@@ -120,15 +120,38 @@ module reg_file (
   assign edge_count = edge_count_q;
 
   // TILE COUNTERS
-  // FLAT, TEXT, IMAGE, MIXED, RAW and SENT at words 4 to 9
+  // FLAT, TEXT, IMAGE, MIXED, RAW and SENT at words 4 to 9. Each byte is incremented from the
+  // register alone and taken when the event comes with every lower byte all ones, so that the
+  // carry into the top byte is one wide AND and not a 32-bit chain.
+  logic [7:0] counter_byte_up [COUNTERS][4];
+  logic [2:0] counter_ones [COUNTERS];
+  logic [3:0] counter_carry [COUNTERS];
+
   assign counter_event = {tile_sent, count_raw, count_mixed, count_image, count_text, count_flat};
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        counter_byte_up[k][b] = counter_q[k][8 * b +: 8] + 8'd1;
+      end
+      for (int b = 0; b < 3; b++) begin
+        counter_ones[k][b] = &counter_q[k][8 * b +: 8];
+      end
+      counter_carry[k][0] = counter_event[k];
+      for (int b = 1; b < 4; b++) begin
+        counter_carry[k][b] = counter_carry[k][b - 1] & counter_ones[k][b - 1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < COUNTERS; k++) begin
-      if (!rst_n) begin
-        counter_q[k] <= '0;
-      end else if (counter_event[k]) begin
-        counter_q[k] <= counter_q[k] + 32'd1;
+      for (int b = 0; b < 4; b++) begin
+        if (!rst_n) begin
+          counter_q[k][8 * b +: 8] <= '0;
+        end else if (counter_carry[k][b]) begin
+          counter_q[k][8 * b +: 8] <= counter_byte_up[k][b];
+        end
       end
     end
   end

@@ -127,6 +127,7 @@ module voghera_enc (
     .clk          (cclk),
     .rst_n        (rst_n),
     .lane_rst_n   (lane_rst_n[0]),
+    .test_mode    (test_mode),
     .word_valid   (word_valid[0]),
     .word_data    (word_data[0]),
     .word_header  (word_header[0]),
@@ -144,6 +145,7 @@ module voghera_enc (
     .clk          (cclk),
     .rst_n        (rst_n),
     .lane_rst_n   (lane_rst_n[1]),
+    .test_mode    (test_mode),
     .word_valid   (word_valid[1]),
     .word_data    (word_data[1]),
     .word_header  (word_header[1]),
@@ -770,7 +772,8 @@ module voghera_enc (
     .bus_wdata (bus_wdata),
     .bus_done  (bus_done),
     .bus_rdata (bus_rdata),
-    .bus_error (bus_error)
+    .bus_error (bus_error),
+    .test_mode (test_mode)
   );
 
   reg_file u_reg_file (

@@ -40,6 +40,8 @@ module lane_rx_tb;
   logic        word_header;
   logic        word_ready = 1'b0;
   logic        drop_pulse;
+  logic [1:0]  header_count;
+  logic        test_mode = 1'b0;
 
   lane_rx u_dut (
     .tclk        (tclk),
@@ -50,11 +52,13 @@ module lane_rx_tb;
     .clk         (cclk),
     .rst_n       (rst_n),
     .lane_rst_n  (lane_rst_n),
+    .test_mode   (test_mode),
     .word_valid  (word_valid),
     .word_data   (word_data),
     .word_header (word_header),
     .word_ready  (word_ready),
-    .drop_pulse  (drop_pulse)
+    .drop_pulse  (drop_pulse),
+    .header_count (header_count)
   );
 
   // HALF DRIVER
@@ -124,7 +128,7 @@ module lane_rx_tb;
   int ready_percent = 70;
 
   always @(posedge cclk) begin
-    if (word_valid && word_ready) begin
+    if (word_valid && word_ready && !test_mode) begin
       words_seen++;
       if (expect_queue.size() == 0) begin
         $display("ERROR unexpected word %h header %b", word_data, word_header);
@@ -140,7 +144,7 @@ module lane_rx_tb;
     if (drop_pulse) begin
       drops_seen++;
     end
-    word_ready <= ($urandom % 100) < ready_percent;
+    word_ready <= test_mode || ($urandom % 100) < ready_percent;
   end
 
   task automatic check_empty(input string phase);
@@ -239,6 +243,34 @@ module lane_rx_tb;
     end
     wait_drained();
     check_empty("random");
+
+    // TEST MODE
+    // The header count reads as zero and the FIFO as never empty, so the read pointer moves in
+    // every cycle while the output is taken.
+    if (header_count == 2'd0) begin
+      $display("ERROR test mode: the header count is already zero before test mode");
+      error_count++;
+    end
+    drops_seen = 0;
+    @(negedge cclk);
+    test_mode = 1'b1;
+    repeat (2) @(posedge cclk);
+    #1;
+    for (int cycle = 0; cycle < 20; cycle++) begin
+      logic [3:0] read_before;
+      read_before = u_dut.read_binary_q;
+      @(posedge cclk);
+      #1;
+      if (u_dut.read_binary_q != read_before + 4'd1 || !word_valid || header_count != 2'd0) begin
+        $display("ERROR test mode: read pointer %0d after %0d, word_valid %b, header count %0d",
+                 u_dut.read_binary_q, read_before, word_valid, header_count);
+        error_count++;
+      end
+    end
+    if (drops_seen != 0) begin
+      $display("ERROR test mode: %0d drop pulses", drops_seen);
+      error_count++;
+    end
 
     if (error_count == 0 && words_seen > 300) begin
       $display("UNIT PASS lane_rx (%0d words)", words_seen);

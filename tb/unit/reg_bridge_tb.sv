@@ -121,7 +121,8 @@ module reg_bridge_tb;
     .bus_wdata (bus_wdata),
     .bus_done  (bus_done),
     .bus_rdata (bus_rdata),
-    .bus_error (bus_error)
+    .bus_error (bus_error),
+    .test_mode (1'b0)
   );
 
   reg_file u_reg_file (

@@ -268,6 +268,9 @@ module reg_file_tb;
       dropped[1] = 2'($urandom);
     end
 
+  logic [31:0] carry_start [6] = '{32'h0000_00FF, 32'h0000_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF,
+                                  32'h0012_34FF, 32'h0000_FF10};
+
   // MAIN
   initial begin
     foreach (counter_model[index])
@@ -403,6 +406,22 @@ module reg_file_tb;
     expect_register(ADDR_DROPPED_TILES0, 32'h0000_0001);
     expect_register(ADDR_DROPPED_TILES1, 32'h0000_0000);
     read_all();
+
+    // TILE COUNTER CARRIES
+    // Each counter is preloaded as in the wrap test, a little below a byte boundary, and counts
+    // three events across it. Of the last two starts, one carries into byte 1 alone and the other
+    // does not carry although byte 1 is all ones.
+    foreach (carry_start[step]) begin
+      for (int index = 0; index < 6; index++) begin
+        u_reg_file.counter_q[index] = carry_start[step] - 32'(index % 3);
+        counter_model[index] = carry_start[step] - 32'(index % 3);
+      end
+      count_pulse = 6'h3F;
+      repeat (3) @(negedge clk);
+      count_pulse = 6'd0;
+      for (int index = 0; index < 6; index++)
+        read_register(ADDR_FLAT_TILES + 12'(4 * index));
+    end
 
     // CLEARED BY RESET
     write_register(ADDR_CTRL, 32'd3);
