@@ -14,7 +14,7 @@ module color_convert (
   output logic [2:0]  head_pairs,     // complete row pairs of the oldest block
   output logic [2:0]  head_index,     // 0 to 3 luma, 4 Cb, 5 Cr
   output logic        head_staging,
-  input  logic [2:0]  row_address,
+  input  logic [7:0]  row_select,     // one-hot row to read
   output logic [63:0] row_samples,    // eight level-shifted samples, x = 0 in bits 7:0
   input  logic        head_release
 );
@@ -51,28 +51,275 @@ module color_convert (
     input_staging <= pix_half;
   end
 
-  // COLOR SUMS
-  // Offset 128 x 256 is folded into the chroma sums so that they stay positive.
+  // COLOR PRODUCTS
+  // Each sum is rows of shifted colors: Y = 77 R + 150 G + 29 B + 128, Cb = 128 B - 43 R - 85 G + 32896
+  // and Cr = 128 R - 107 G - 21 B + 32896, with 107 as 128 - 16 - 4 - 1. A subtracted row holds the
+  // complement of its color, which is 255 less the color, and the constant row takes that back. The
+  // product stage reduces each sum to three rows.
+  localparam int COLOR_BITS = 17;
+  localparam int COLOR_ROWS = 13;
+  localparam int COMPONENTS = 3;              // 0 Y, 1 Cb, 2 Cr
+
+  typedef logic [COLOR_BITS-1:0] color_word_t;
+  typedef color_word_t color_rows_t [COLOR_ROWS];
+
+  function automatic color_word_t complemented(input logic [7:0] color, input int shift);
+    logic [7:0] inverted;
+    inverted = ~color;
+    return color_word_t'(inverted) << shift;
+  endfunction
+
+  // The offset of a complemented row shifted by k is 2^k - 2^(8 + k).
+  function automatic color_word_t offset(input int shift);
+    return (color_word_t'(1) << shift) - (color_word_t'(1) << (8 + shift));
+  endfunction
+
+  function automatic color_rows_t compress(input color_rows_t rows, input int count, input int target);
+    color_rows_t next;
+    int          kept;
+    for (int level = 0; level < 8; level++) begin
+      if (count > target) begin
+        kept = 0;
+        for (int group = 0; group < COLOR_ROWS / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
+                              (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+            kept = kept + 2;
+          end
+        end
+        for (int line = 0; line < COLOR_ROWS; line++) begin
+          if (line >= count - count % 3 && line < count) begin
+            next[kept] = rows[line];
+            kept = kept + 1;
+          end
+        end
+        for (int line = 0; line < COLOR_ROWS; line++) begin
+          rows[line] = (line < kept) ? next[line] : '0;
+        end
+        count = kept;
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam color_word_t BLUE_CONSTANT = color_word_t'(32896) + offset(5) + offset(3) + offset(1) + offset(0) +
+                                          offset(6) + offset(4) + offset(2) + offset(0);
+  localparam color_word_t RED_CONSTANT = color_word_t'(32896) + offset(7) + offset(4) + offset(2) + offset(0);
+
   logic [7:0]  red;
   logic [7:0]  green;
   logic [7:0]  blue;
-  logic [7:0]  luma;
-  logic [8:0]  blue_difference;
-  logic [8:0]  red_difference;
+  color_rows_t color_rows [COMPONENTS];
+  color_rows_t color_left [COMPONENTS];
 
   assign red = input_pixel[23:16];
   assign green = input_pixel[15:8];
   assign blue = input_pixel[7:0];
 
-  assign luma = 8'((16'd77 * red + 16'd150 * green + 16'd29 * blue + 16'd128) >> 8);
-  assign blue_difference = 9'((17'd128 * blue + 17'd32896 - 17'd43 * red - 17'd85 * green) >> 8);
-  assign red_difference = 9'((17'd128 * red + 17'd32896 - 17'd107 * green - 17'd21 * blue) >> 8);
+  // Rows are set one by one: a function call inside an array pattern does not simulate alike everywhere.
+  always_comb begin
+    for (int component = 0; component < COMPONENTS; component++) begin
+      color_rows[component] = '{default: '0};
+    end
+    color_rows[0][0] = color_word_t'(red) << 6;
+    color_rows[0][1] = color_word_t'(red) << 3;
+    color_rows[0][2] = color_word_t'(red) << 2;
+    color_rows[0][3] = color_word_t'(red);
+    color_rows[0][4] = color_word_t'(green) << 7;
+    color_rows[0][5] = color_word_t'(green) << 4;
+    color_rows[0][6] = color_word_t'(green) << 2;
+    color_rows[0][7] = color_word_t'(green) << 1;
+    color_rows[0][8] = color_word_t'(blue) << 4;
+    color_rows[0][9] = color_word_t'(blue) << 3;
+    color_rows[0][10] = color_word_t'(blue) << 2;
+    color_rows[0][11] = color_word_t'(blue);
+    color_rows[0][12] = color_word_t'(128);
+    color_rows[1][0] = color_word_t'(blue) << 7;
+    color_rows[1][1] = complemented(red, 5);
+    color_rows[1][2] = complemented(red, 3);
+    color_rows[1][3] = complemented(red, 1);
+    color_rows[1][4] = complemented(red, 0);
+    color_rows[1][5] = complemented(green, 6);
+    color_rows[1][6] = complemented(green, 4);
+    color_rows[1][7] = complemented(green, 2);
+    color_rows[1][8] = complemented(green, 0);
+    color_rows[1][9] = BLUE_CONSTANT;
+    color_rows[2][0] = color_word_t'(red) << 7;
+    color_rows[2][1] = complemented(green, 7);
+    color_rows[2][2] = color_word_t'(green) << 4;
+    color_rows[2][3] = color_word_t'(green) << 2;
+    color_rows[2][4] = color_word_t'(green);
+    color_rows[2][5] = complemented(blue, 4);
+    color_rows[2][6] = complemented(blue, 2);
+    color_rows[2][7] = complemented(blue, 0);
+    color_rows[2][8] = RED_CONSTANT;
+    color_left[0] = compress(color_rows[0], 13, 3);
+    color_left[1] = compress(color_rows[1], 10, 3);
+    color_left[2] = compress(color_rows[2], 9, 3);
+  end
+
+  // PRODUCT STAGE
+  logic        product_valid;
+  color_word_t product [COMPONENTS][3];
+  logic [7:0]  product_index;
+  logic        product_first;
+  logic        product_last;
+  logic        product_staging;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      for (int component = 0; component < COMPONENTS; component++) begin
+        for (int line = 0; line < 3; line++) begin
+          product[component][line] <= color_left[component][line];
+        end
+      end
+      product_index <= input_index;
+      product_first <= input_first;
+      product_last <= input_last;
+      product_staging <= input_staging;
+    end
+  end
+
+  // SEGMENT STAGE
+  // The three rows of a sum are reduced to two, which are added in segments of three bits, each both
+  // without and with a carry in: below bit 8 only the carries are kept, and above it the sums too. The
+  // sample stage picks the sums by the carries. Luma has no bit 16.
+  localparam int SHIFT = 8;
+  localparam int SEGMENT = 3;
+  localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
+
+  logic       segment_valid;
+  logic [7:0] segment_index;
+  logic       segment_first;
+  logic       segment_last;
+  logic       segment_staging;
+  logic [8:0] component_total [COMPONENTS];   // bits 16 to 8 of each sum
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_valid <= 1'b0;
+    end else begin
+      segment_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_valid) begin
+      segment_index <= product_index;
+      segment_first <= product_first;
+      segment_last <= product_last;
+      segment_staging <= product_staging;
+    end
+  end
+
+  for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
+    localparam int TOP = (component == 0) ? 16 : 17;
+    localparam int HIGH_SEGMENTS = (TOP - SHIFT + SEGMENT - 1) / SEGMENT;
+    color_rows_t three;
+    color_rows_t two;
+    /* verilator lint_off UNUSEDSIGNAL */
+    color_word_t first;                                  // luma leaves bit 16
+    color_word_t second;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        low_carry [LOW_SEGMENTS + 1];
+    logic        high_carry_plain [HIGH_SEGMENTS + 1];     // with no carry into bit 8
+    logic        high_carry_carried [HIGH_SEGMENTS + 1];   // with a carry into bit 8
+    logic [8:0]  high_total [2];
+
+    always_comb begin
+      three = '{default: '0};
+      for (int line = 0; line < 3; line++) begin
+        three[line] = product[component][line];
+      end
+      two = compress(three, 3, 2);
+    end
+
+    assign first = two[0];
+    assign second = two[1];
+    assign low_carry[0] = 1'b0;
+    assign high_carry_plain[0] = 1'b0;
+    assign high_carry_carried[0] = 1'b1;
+
+    for (genvar part = 0; part < LOW_SEGMENTS; part++) begin : g_low
+      localparam int BOTTOM = SEGMENT * part;
+      localparam int WIDTH = (SHIFT - BOTTOM < SEGMENT) ? SHIFT - BOTTOM : SEGMENT;
+      logic [WIDTH:0] plain_sum;
+      logic           plain;
+
+      assign plain_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]};
+
+      always_ff @(posedge clk) begin
+        if (product_valid) begin
+          plain <= plain_sum[WIDTH];
+        end
+      end
+
+      if (part == 0) begin : g_first
+        assign low_carry[part + 1] = plain;
+      end else begin : g_next
+        logic [WIDTH:0] carried_sum;
+        logic           carried;
+
+        assign carried_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1;
+
+        always_ff @(posedge clk) begin
+          if (product_valid) begin
+            carried <= carried_sum[WIDTH];
+          end
+        end
+
+        assign low_carry[part + 1] = low_carry[part] ? carried : plain;
+      end
+    end
+
+    for (genvar part = 0; part < HIGH_SEGMENTS; part++) begin : g_high
+      localparam int BOTTOM = SHIFT + SEGMENT * part;
+      localparam int WIDTH = (TOP - BOTTOM < SEGMENT) ? TOP - BOTTOM : SEGMENT;
+      localparam int KEPT = (part < HIGH_SEGMENTS - 1) ? WIDTH + 1 : WIDTH;   // the top segment's carry goes
+      logic [KEPT-1:0] plain;
+      logic [KEPT-1:0] carried;
+
+      always_ff @(posedge clk) begin
+        if (product_valid) begin
+          plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
+          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
+        end
+      end
+
+      assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0] : plain[WIDTH-1:0];
+      assign high_total[1][SEGMENT * part +: WIDTH] = high_carry_carried[part] ? carried[WIDTH-1:0]
+                                                                                : plain[WIDTH-1:0];
+
+      if (part < HIGH_SEGMENTS - 1) begin : g_carry
+        assign high_carry_plain[part + 1] = high_carry_plain[part] ? carried[WIDTH] : plain[WIDTH];
+        assign high_carry_carried[part + 1] = high_carry_carried[part] ? carried[WIDTH] : plain[WIDTH];
+      end
+    end
+
+    if (TOP < 17) begin : g_no_top
+      assign high_total[0][8] = 1'b0;
+      assign high_total[1][8] = 1'b0;
+    end
+
+    // The high segments run both ways while the low carry forms, so that it picks the sum at the end.
+    assign component_total[component] = low_carry[LOW_SEGMENTS] ? high_total[1] : high_total[0];
+  end
 
   // CONVERTED SAMPLES
+  // Luma never passes 255, and the chroma sums are clamped here.
   logic       sample_valid;
   logic [7:0] sample_luma;
-  logic [8:0] sample_blue;
-  logic [8:0] sample_red;
+  logic [7:0] sample_blue;
+  logic [7:0] sample_red;
   logic [7:0] sample_index;
   logic       sample_first;
   logic       sample_last;
@@ -82,29 +329,24 @@ module color_convert (
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= input_valid;
+      sample_valid <= segment_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
-      sample_blue <= blue_difference;
-      sample_red <= red_difference;
+    if (segment_valid) begin
+      sample_luma <= component_total[0][7:0];
+      sample_blue <= component_total[1][8] ? 8'd255 : component_total[1][7:0];
+      sample_red <= component_total[2][8] ? 8'd255 : component_total[2][7:0];
+      sample_index <= segment_index;
+      sample_first <= segment_first;
+      sample_last <= segment_last;
+      sample_staging <= segment_staging;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    sample_luma <= luma;
-    sample_index <= input_index;
-    sample_first <= input_first;
-    sample_last <= input_last;
-    sample_staging <= input_staging;
   end
 
   // QUAD AVERAGE
   // The rounding term 2 enters with the first pixel of each quad.
-  logic [7:0] blue_clamped;
-  logic [7:0] red_clamped;
   logic [9:0] blue_total;
   logic [9:0] red_total;
   logic [9:0] blue_accumulator;
@@ -112,12 +354,10 @@ module color_convert (
   logic       quad_start;
   logic       quad_end;
 
-  assign blue_clamped = sample_blue[8] ? 8'd255 : sample_blue[7:0];
-  assign red_clamped = sample_red[8] ? 8'd255 : sample_red[7:0];
   assign quad_start = sample_index[1:0] == 2'd0;
   assign quad_end = sample_index[1:0] == 2'd3;
-  assign blue_total = (quad_start ? 10'd2 : blue_accumulator) + {2'b00, blue_clamped};
-  assign red_total = (quad_start ? 10'd2 : red_accumulator) + {2'b00, red_clamped};
+  assign blue_total = (quad_start ? 10'd2 : blue_accumulator) + {2'b00, sample_blue};
+  assign red_total = (quad_start ? 10'd2 : red_accumulator) + {2'b00, sample_red};
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
@@ -194,11 +434,22 @@ module color_convert (
   logic [1:0] chroma_done;
   logic [1:0] slot_staging;
   logic       head_slot;
+  logic       release_pending;
   logic       release_luma;
   logic       release_chroma;
 
-  assign release_luma = head_release & ~head_index[2];
-  assign release_chroma = head_release & (head_index == 3'd5);
+  // The head block is released a cycle after the row pass takes its last row, which keeps the release
+  // off the row pass's issue path. The next block's first row starts four cycles later at the earliest.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= head_release;
+    end
+  end
+
+  assign release_luma = release_pending & ~head_index[2];
+  assign release_chroma = release_pending & (head_index == 3'd5);
 
   for (genvar half = 0; half < 2; half++) begin : g_luma_state
     logic claim;
@@ -272,17 +523,23 @@ module color_convert (
   end
 
   // HEAD BLOCK
+  // The block to read is also kept one-hot: luma halves 0 and 1, then Cb and Cr of slot 0 and of slot 1.
+  logic [2:0] next_index;
+  logic       next_slot;
+  logic [5:0] head_select;
+
+  assign next_index = (head_index == 3'd5) ? 3'd0 : head_index + 3'd1;
+  assign next_slot = (head_index == 3'd5) ? ~head_slot : head_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_index <= 3'd0;
       head_slot <= 1'b0;
-    end else if (head_release) begin
-      if (head_index == 3'd5) begin
-        head_index <= 3'd0;
-        head_slot <= ~head_slot;
-      end else begin
-        head_index <= head_index + 3'd1;
-      end
+      head_select <= 6'b000001;
+    end else if (release_pending) begin
+      head_index <= next_index;
+      head_slot <= next_slot;
+      head_select <= next_index[2] ? 6'(4'b0100 << {next_slot, next_index[0]}) : 6'(2'b01 << next_index[0]);
     end
   end
 
@@ -314,9 +571,23 @@ module color_convert (
     end
   end
 
-  for (genvar x = 0; x < 8; x++) begin : g_row_select
-    assign row_samples[8 * x +: 8] = head_index[2] ? chroma_entry[head_slot][head_index[0]][row_address][x]
-                                                   : luma_entry[head_index[0]][row_address][x];
+  always_comb begin
+    row_samples = '0;
+    for (int row = 0; row < 8; row++) begin
+      for (int x = 0; x < 8; x++) begin
+        for (int half = 0; half < 2; half++) begin
+          row_samples[8 * x +: 8] = row_samples[8 * x +: 8] |
+                                    (luma_entry[half][row][x] & {8{head_select[half] & row_select[row]}});
+        end
+        for (int slot = 0; slot < 2; slot++) begin
+          for (int component = 0; component < 2; component++) begin
+            row_samples[8 * x +: 8] = row_samples[8 * x +: 8] |
+                                      (chroma_entry[slot][component][row][x] &
+                                       {8{head_select[2 + 2 * slot + component] & row_select[row]}});
+          end
+        end
+      end
+    end
   end
 
 endmodule

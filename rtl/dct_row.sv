@@ -8,7 +8,7 @@ module dct_row #(
   input  logic [2:0]                      head_pairs,
   input  logic [2:0]                      head_index,
   input  logic                            head_staging,
-  output logic [2:0]                      row_address,
+  output logic [7:0]                      row_select,      // one-hot row to read
   input  logic [63:0]                     row_samples,
   output logic                            head_release,
   input  logic                            store_free,
@@ -24,17 +24,104 @@ module dct_row #(
   localparam int PHASE_BITS = (TRANSFORM_WIDTH == 2) ? 2 : 3;
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = '1;
 
-  // Even outputs use the folded pairs (e0 + e3, e1 + e2) or (e0 - e3, e1 - e2), odd outputs the differences.
-  localparam logic signed [11:0] COEFFICIENT [8][4] = '{
-    '{12'sd1448,  12'sd1448,  12'sd0,     12'sd0},
-    '{12'sd2009,  12'sd1703,  12'sd1138,  12'sd400},
-    '{12'sd1892,  12'sd784,   12'sd0,     12'sd0},
-    '{12'sd1703, -12'sd400,  -12'sd2009, -12'sd1138},
-    '{12'sd1448, -12'sd1448,  12'sd0,     12'sd0},
-    '{12'sd1138, -12'sd2009,  12'sd400,   12'sd1703},
-    '{12'sd784,  -12'sd1892,  12'sd0,     12'sd0},
-    '{12'sd400,  -12'sd1138,  12'sd1703, -12'sd2009}
-  };
+  localparam int SAMPLE_BITS = 8;
+  localparam int DIFFERENCE_BITS = SAMPLE_BITS + 1;
+  localparam int FOLD_BITS = SAMPLE_BITS + 2;
+  localparam int SUM_BITS = 22;
+  localparam int SHIFT = 10;
+  localparam int ROUND = 512;
+
+  // PRODUCT TERMS
+  // Output pair p = k / 2 takes the even output 2p from two slots and the odd output 2p + 1 from four.
+  // A slot multiplies by constants written as signed powers of two, so its product is a few shifted rows
+  // of its operand. The odd slots always multiply by 2009, 1703, 1138 and 400, and the operand
+  // multiplexer brings each the difference that the pair gives it. Even slot A multiplies by 1448 for
+  // p = 0 and 2 and by 1892 for p = 1 and 3, slot B by 1448 and 784, and the rows of the second
+  // constant take the lines of the first.
+  localparam int ODD_ROWS = 17;
+  localparam int EVEN_ROWS = 10;
+  localparam int ODD_SLOT [ODD_ROWS] = '{0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3};
+  localparam int ODD_SHIFT [ODD_ROWS] = '{11, 5, 3, 0, 11, 9, 7, 5, 3, 0, 10, 7, 4, 1, 9, 7, 4};
+  localparam bit ODD_MINUS [ODD_ROWS] = '{0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 1, 0, 0, 1, 0};
+  localparam int EVEN_SLOT [EVEN_ROWS] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1};
+  localparam int EVEN_SHIFT [2][EVEN_ROWS] = '{'{11, 9, 6, 4, 3, 10, 9, 6, 4, 3},
+                                               '{11, 7, 5, 2, 0,  8, 9, 4, 0, 0}};
+  localparam bit EVEN_MINUS [2][EVEN_ROWS] = '{'{0, 1, 1, 1, 1, 0, 0, 1, 1, 1},
+                                               '{0, 1, 1, 0, 0, 0, 0, 0, 0, 0}};
+  localparam bit EVEN_USED [2][EVEN_ROWS] = '{'{1, 1, 1, 1, 1, 1, 1, 1, 1, 1},
+                                              '{1, 1, 1, 1, 0, 1, 1, 1, 0, 0}};
+
+  // Operand and sign of each slot by output pair. The folds are g0, g1, h0 and h1 (0 to 3), the
+  // differences d0 to d3.
+  localparam logic [1:0] EVEN_SOURCE [4][2] = '{'{0, 1}, '{2, 3}, '{0, 1}, '{3, 2}};
+  localparam bit EVEN_NEGATE [4][2] = '{'{0, 0}, '{0, 0}, '{0, 1}, '{1, 0}};
+  localparam logic [1:0] ODD_SOURCE [4][4] = '{'{0, 1, 2, 3}, '{2, 0, 3, 1}, '{1, 3, 0, 2}, '{3, 2, 1, 0}};
+  localparam bit ODD_NEGATE [4][4] = '{'{0, 0, 0, 0}, '{1, 0, 1, 1}, '{1, 0, 0, 0}, '{1, 0, 1, 0}};
+
+  typedef logic [SUM_BITS-1:0] word_t;
+  typedef word_t rows_t [ODD_ROWS + 1];
+
+  // ROW CONSTANTS
+  // A row holds its operand with the sign bit flipped, which is the operand plus half its range, and in
+  // complement if the slot is negated or the term is negative. What that adds comes off in the constant
+  // row, with the rounding term.
+  function automatic word_t correction(input bit complement, input int width, input int shift);
+    word_t offset;
+    offset = word_t'(1) << (width - 1 + shift);
+    return complement ? (word_t'(1) << shift) - offset : -offset;
+  endfunction
+
+  function automatic word_t odd_constant(input logic [1:0] pair);
+    word_t total;
+    total = word_t'(ROUND);
+    for (int term = 0; term < ODD_ROWS; term++) begin
+      total = total + correction(ODD_MINUS[term] ^ ODD_NEGATE[pair][ODD_SLOT[term]], DIFFERENCE_BITS,
+                                 ODD_SHIFT[term]);
+    end
+    return total;
+  endfunction
+
+  function automatic word_t even_constant(input logic [1:0] pair);
+    word_t total;
+    total = word_t'(ROUND);
+    for (int term = 0; term < EVEN_ROWS; term++) begin
+      if (EVEN_USED[pair[0]][term]) begin
+        total = total + correction(EVEN_MINUS[pair[0]][term] ^ EVEN_NEGATE[pair][EVEN_SLOT[term]], FOLD_BITS,
+                                   EVEN_SHIFT[pair[0]][term]);
+      end
+    end
+    return total;
+  endfunction
+
+  // Carry-save reduction, three rows into two a level, until at most target rows are left
+  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+    rows_t next;
+    int    kept;
+    for (int level = 0; level < 8; level++) begin
+      if (count > target) begin
+        kept = 0;
+        for (int group = 0; group < (ODD_ROWS + 1) / 3; group++) begin
+          if (3 * group + 2 < count) begin
+            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
+                              (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+            kept = kept + 2;
+          end
+        end
+        for (int line = 0; line < ODD_ROWS + 1; line++) begin
+          if (line >= count - count % 3 && line < count) begin
+            next[kept] = rows[line];
+            kept = kept + 1;
+          end
+        end
+        for (int line = 0; line < ODD_ROWS + 1; line++) begin
+          rows[line] = (line < kept) ? next[line] : '0;
+        end
+        count = kept;
+      end
+    end
+    return rows;
+  endfunction
 
   // SEQUENCER
   logic [2:0]            row;
@@ -46,20 +133,23 @@ module dct_row #(
   assign row_start = phase == '0;
   assign row_available = (head_pairs > {1'b0, row[2:1]}) & ((row != 3'd0) | store_free);
   assign issue = ~row_start | row_available;
-  assign row_address = row;
   assign head_release = row_start & row_available & (row == 3'd7);
   assign store_claim = row_start & row_available & (row == 3'd0);
   assign claim_index = head_index;
   assign claim_staging = head_staging;
 
+  // The read select is kept one-hot beside the count, so that no decoder sits before the block store's
+  // multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row <= 3'd0;
+      row_select <= 8'd1;
       phase <= '0;
     end else if (issue) begin
       phase <= phase + 1'b1;
       if (phase == LAST_PHASE) begin
         row <= row + 3'd1;
+        row_select <= {row_select[6:0], row_select[7]};
       end
     end
   end
@@ -85,129 +175,385 @@ module dct_row #(
   end
 
   // PIPELINE CONTROL
-  logic                  operand_valid;
-  logic [PHASE_BITS-1:0] operand_phase;
-  logic [2:0]            operand_row;
-  logic                  operand_last;
-  logic                  product_valid;
-  logic [PHASE_BITS-1:0] product_phase;
-  logic [2:0]            product_row;
-  logic                  product_last;
-  logic                  sum_valid;
-  logic [2:0]            sum_row;
-  logic                  sum_last;
+  // The butterfly and fold stages work once a row, in its first output pair, and hold for the rest.
+  // Every stage after them works once an output pair. Control loads with the valid bit of its stage.
+  logic       butterfly_valid;
+  logic [1:0] butterfly_pair;
+  logic       butterfly_first;
+  logic [2:0] butterfly_row;
+  logic       butterfly_last;
+  logic       fold_valid;
+  logic [1:0] fold_pair;
+  logic       fold_first;
+  logic [2:0] fold_row;
+  logic       fold_last;
+  logic       operand_valid;
+  logic [1:0] operand_pair;
+  logic [2:0] operand_row;
+  logic       operand_last;
+  logic       partial_valid;
+  logic [1:0] partial_pair;
+  logic [2:0] partial_row;
+  logic       partial_last;
+  logic       segment_valid;
+  logic [2:0] segment_row;
+  logic       segment_last;
+  logic       sum_valid;
+  logic [2:0] sum_row;
+  logic       sum_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      butterfly_valid <= 1'b0;
+      fold_valid <= 1'b0;
       operand_valid <= 1'b0;
-      product_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      segment_valid <= 1'b0;
       sum_valid <= 1'b0;
-      result_valid <= 1'b0;
     end else begin
-      operand_valid <= issue;
-      product_valid <= operand_valid;
-      sum_valid <= product_valid;
-      result_valid <= sum_valid;
+      butterfly_valid <= issue;
+      fold_valid <= butterfly_valid;
+      operand_valid <= fold_valid;
+      partial_valid <= operand_valid;
+      segment_valid <= partial_valid;
+      sum_valid <= segment_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_phase <= phase;
-    operand_row <= row;
-    operand_last <= (row == 3'd7) & (phase == LAST_PHASE);
-    product_phase <= operand_phase;
-    product_row <= operand_row;
-    product_last <= operand_last;
-    sum_row <= product_row;
-    sum_last <= product_last;
-    result_row <= sum_row;
-    result_last <= sum_last;
+    if (issue) begin
+      butterfly_pair <= phase[PHASE_BITS-1 -: 2];
+      butterfly_first <= row_start;
+      butterfly_row <= row;
+      butterfly_last <= (row == 3'd7) & (phase == LAST_PHASE);
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (butterfly_valid) begin
+      fold_pair <= butterfly_pair;
+      fold_first <= butterfly_first;
+      fold_row <= butterfly_row;
+      fold_last <= butterfly_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_valid) begin
+      operand_pair <= fold_pair;
+      operand_row <= fold_row;
+      operand_last <= fold_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      partial_pair <= operand_pair;
+      partial_row <= operand_row;
+      partial_last <= operand_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      segment_row <= partial_row;
+      segment_last <= partial_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (segment_valid) begin
+      sum_row <= segment_row;
+      sum_last <= segment_last;
+    end
+  end
+
+  // The sum stage picks the sums, which the transpose store takes straight away.
+  assign result_valid = sum_valid;
+  assign result_row = sum_row;
+  assign result_last = sum_last;
+
+  // At width 1 a cycle makes one output, so only the lane of its parity loads.
+  logic operand_odd;
+  logic partial_odd;
+  logic segment_odd;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic sum_odd;                              // read at width 1 only
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  if (TRANSFORM_WIDTH == 1) begin : g_one_lane
+    logic butterfly_odd;
+    logic fold_odd;
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        butterfly_odd <= phase[0];
+      end
+      if (butterfly_valid) begin
+        fold_odd <= butterfly_odd;
+      end
+      if (fold_valid) begin
+        operand_odd <= fold_odd;
+      end
+      if (operand_valid) begin
+        partial_odd <= operand_odd;
+      end
+      if (partial_valid) begin
+        segment_odd <= partial_odd;
+      end
+      if (segment_valid) begin
+        sum_odd <= segment_odd;
+      end
+    end
+  end else begin : g_two_lanes
+    assign operand_odd = 1'b0;
+    assign partial_odd = 1'b0;
+    assign segment_odd = 1'b0;
+    assign sum_odd = 1'b0;
+  end
+
+  logic operand_load [2];
+  logic partial_load [2];
+  logic segment_load [2];
+
+  assign operand_load[0] = operand_valid & ~operand_odd;
+  assign operand_load[1] = operand_valid & ((TRANSFORM_WIDTH == 2) | operand_odd);
+  assign partial_load[0] = partial_valid & ~partial_odd;
+  assign partial_load[1] = partial_valid & ((TRANSFORM_WIDTH == 2) | partial_odd);
+  assign segment_load[0] = segment_valid & ~segment_odd;
+  assign segment_load[1] = segment_valid & ((TRANSFORM_WIDTH == 2) | segment_odd);
 
   // BUTTERFLY
-  logic              fold_minus;
-  logic signed [9:0] folded [2];
-  logic signed [8:0] difference [4];
+  // e = s[x] + s[7 - x], once a row
+  logic signed [DIFFERENCE_BITS-1:0] pair_sum [4];
 
-  assign fold_minus = operand_phase[PHASE_BITS-2];
-  assign folded[0] = fold_minus ? (10'(sample[0]) + 10'(sample[7]) - 10'(sample[3]) - 10'(sample[4]))
-                                : (10'(sample[0]) + 10'(sample[7]) + 10'(sample[3]) + 10'(sample[4]));
-  assign folded[1] = fold_minus ? (10'(sample[1]) + 10'(sample[6]) - 10'(sample[2]) - 10'(sample[5]))
-                                : (10'(sample[1]) + 10'(sample[6]) + 10'(sample[2]) + 10'(sample[5]));
-
-  for (genvar x = 0; x < 4; x++) begin : g_difference
-    assign difference[x] = 9'(sample[x]) - 9'(sample[7 - x]);
+  always_ff @(posedge clk) begin
+    if (butterfly_valid & butterfly_first) begin
+      for (int x = 0; x < 4; x++) begin
+        pair_sum[x] <= DIFFERENCE_BITS'(sample[x]) + DIFFERENCE_BITS'(sample[7 - x]);
+      end
+    end
   end
 
-  // OPERANDS, PRODUCTS AND SUMS
-  logic signed [21:0] sum [TRANSFORM_WIDTH];
+  // FOLDS
+  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2, and d = s[x] - s[7 - x] from the
+  // row register, which still holds the row, once a row
+  logic [FOLD_BITS-1:0]       fold [4];
+  logic [DIFFERENCE_BITS-1:0] difference [4];
 
-  if (TRANSFORM_WIDTH == 2) begin : g_two_lanes
-    logic signed [9:0]  even_operand [2];
-    logic signed [8:0]  odd_operand [4];
-    logic signed [20:0] even_product [2];
-    logic signed [20:0] odd_product [4];
-    logic [2:0]         even_output;
-    logic [2:0]         odd_output;
-
-    always_ff @(posedge clk) begin
-      if (operand_valid) begin
-        even_operand <= folded;
-        odd_operand <= difference;
+  always_ff @(posedge clk) begin
+    if (fold_valid & fold_first) begin
+      fold[0] <= FOLD_BITS'(pair_sum[0]) + FOLD_BITS'(pair_sum[3]);
+      fold[1] <= FOLD_BITS'(pair_sum[1]) + FOLD_BITS'(pair_sum[2]);
+      fold[2] <= FOLD_BITS'(pair_sum[0]) - FOLD_BITS'(pair_sum[3]);
+      fold[3] <= FOLD_BITS'(pair_sum[1]) - FOLD_BITS'(pair_sum[2]);
+      for (int x = 0; x < 4; x++) begin
+        difference[x] <= DIFFERENCE_BITS'(sample[x]) - DIFFERENCE_BITS'(sample[7 - x]);
       end
     end
+  end
 
-    assign even_output = {product_phase, 1'b0};
-    assign odd_output = {product_phase, 1'b1};
+  // OPERANDS
+  // Slot A takes g0, h0 for p = 1 and -h1 for p = 3; slot B takes g1, h1 for p = 1, -g1 for p = 2 and h0
+  // for p = 3. Each odd slot takes the difference that the pair gives it. A negated operand is taken in
+  // complement. The choices are decoded a stage ahead, so that no decoder sits before the multiplexers.
+  logic [FOLD_BITS-1:0]       even_operand [2];
+  logic [DIFFERENCE_BITS-1:0] odd_operand [4];
+  logic [1:0]                 even_source [2];
+  logic [1:0]                 even_negate;
+  logic [1:0]                 odd_source [4];
+  logic [3:0]                 odd_negate;
 
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        for (int i = 0; i < 2; i++) begin
-          even_product[i] <= 21'(even_operand[i]) * 21'(COEFFICIENT[even_output][i]);
+  always_ff @(posedge clk) begin
+    if (fold_valid) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        even_source[slot] <= EVEN_SOURCE[fold_pair][slot];
+        even_negate[slot] <= EVEN_NEGATE[fold_pair][slot];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        odd_source[slot] <= ODD_SOURCE[fold_pair][slot];
+        odd_negate[slot] <= ODD_NEGATE[fold_pair][slot];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_load[0]) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        even_operand[slot] <= fold[even_source[slot]] ^ {FOLD_BITS{even_negate[slot]}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (operand_load[1]) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        odd_operand[slot] <= difference[odd_source[slot]] ^ {DIFFERENCE_BITS{odd_negate[slot]}};
+      end
+    end
+  end
+
+  // PARTIAL SUMS
+  // Rows are reduced to four here and to two in the segment stage. Each even row picks the term of its
+  // pair's constant through its own copy of the choice.
+  logic [EVEN_ROWS-1:0]       partial_second;
+  logic [FOLD_BITS-1:0]       even_offset [2];
+  logic [DIFFERENCE_BITS-1:0] odd_offset [4];
+  rows_t                      lane_rows [2];
+  rows_t                      lane_left [2];
+  word_t                      partial [2][4];
+
+  always_ff @(posedge clk) begin
+    if (operand_valid) begin
+      partial_second <= {EVEN_ROWS{operand_pair[0]}};
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      even_offset[slot] = {~even_operand[slot][FOLD_BITS-1], even_operand[slot][FOLD_BITS-2:0]};
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      odd_offset[slot] = {~odd_operand[slot][DIFFERENCE_BITS-1], odd_operand[slot][DIFFERENCE_BITS-2:0]};
+    end
+    lane_rows[0] = '{default: '0};
+    lane_rows[1] = '{default: '0};
+    for (int term = 0; term < EVEN_ROWS; term++) begin
+      logic [FOLD_BITS-1:0] first_term;
+      logic [FOLD_BITS-1:0] second_term;
+      first_term = even_offset[EVEN_SLOT[term]] ^ {FOLD_BITS{EVEN_MINUS[0][term]}};
+      second_term = even_offset[EVEN_SLOT[term]] ^ {FOLD_BITS{EVEN_MINUS[1][term]}};
+      if (!partial_second[term]) begin
+        lane_rows[0][term] = word_t'(first_term) << EVEN_SHIFT[0][term];
+      end else if (EVEN_USED[1][term]) begin
+        lane_rows[0][term] = word_t'(second_term) << EVEN_SHIFT[1][term];
+      end
+    end
+    lane_rows[0][EVEN_ROWS] = even_constant(partial_pair);
+    for (int term = 0; term < ODD_ROWS; term++) begin
+      logic [DIFFERENCE_BITS-1:0] odd_term;
+      odd_term = odd_offset[ODD_SLOT[term]] ^ {DIFFERENCE_BITS{ODD_MINUS[term]}};
+      lane_rows[1][term] = word_t'(odd_term) << ODD_SHIFT[term];
+    end
+    lane_rows[1][ODD_ROWS] = odd_constant(partial_pair);
+    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 4);
+    lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (partial_load[lane]) begin
+        for (int line = 0; line < 4; line++) begin
+          partial[lane][line] <= lane_left[lane][line];
         end
-        for (int i = 0; i < 4; i++) begin
-          odd_product[i] <= 21'(odd_operand[i]) * 21'(COEFFICIENT[odd_output][i]);
+      end
+    end
+  end
+
+  // SEGMENT SUMS
+  // The last two rows are added in segments of three bits, each both without and with a carry in. Below
+  // SHIFT only the carries are kept. The sum stage picks the sums by the carries.
+  localparam int SEGMENT = 3;
+  localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
+  localparam int HIGH_SEGMENTS = (SUM_BITS - SHIFT + SEGMENT - 1) / SEGMENT;
+
+  rows_t lane_four [2];
+  rows_t lane_two [2];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_four[lane] = '{default: '0};
+      for (int line = 0; line < 4; line++) begin
+        lane_four[lane][line] = partial[lane][line];
+      end
+      lane_two[lane] = compress(lane_four[lane], 4, 2);
+    end
+  end
+
+  logic [11:0] lane_total [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic  load;
+    word_t first;
+    word_t second;
+    logic  low_carry [LOW_SEGMENTS + 1];
+    logic  high_carry_plain [HIGH_SEGMENTS + 1];     // with no carry into SHIFT
+    logic  high_carry_carried [HIGH_SEGMENTS + 1];   // with a carry into SHIFT
+    logic [11:0] high_total [2];
+
+    assign load = segment_load[lane];
+    assign first = lane_two[lane][0];
+    assign second = lane_two[lane][1];
+    assign low_carry[0] = 1'b0;
+    assign high_carry_plain[0] = 1'b0;
+    assign high_carry_carried[0] = 1'b1;
+
+    // The high segments run both ways while the low carry forms, so that it picks the sum at the end.
+    assign lane_total[lane] = low_carry[LOW_SEGMENTS] ? high_total[1] : high_total[0];
+
+    for (genvar part = 0; part < LOW_SEGMENTS; part++) begin : g_low
+      localparam int BOTTOM = SEGMENT * part;
+      localparam int WIDTH = (SHIFT - BOTTOM < SEGMENT) ? SHIFT - BOTTOM : SEGMENT;
+      logic [WIDTH:0] plain_sum;
+      logic           plain;
+
+      assign plain_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]};
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          plain <= plain_sum[WIDTH];
         end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (sum_valid) begin
-        sum[0] <= 22'(even_product[0]) + 22'(even_product[1]) + 22'sd512;
-        sum[1] <= 22'(odd_product[0]) + 22'(odd_product[1]) + 22'(odd_product[2]) + 22'(odd_product[3]) + 22'sd512;
+      if (part == 0) begin : g_first
+        assign low_carry[part + 1] = plain;
+      end else begin : g_next
+        logic [WIDTH:0] carried_sum;
+        logic           carried;
+
+        assign carried_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1;
+
+        always_ff @(posedge clk) begin
+          if (load) begin
+            carried <= carried_sum[WIDTH];
+          end
+        end
+
+        assign low_carry[part + 1] = low_carry[part] ? carried : plain;
       end
     end
-  end else begin : g_one_lane
-    logic signed [9:0]  operand [4];
-    logic signed [20:0] product [4];
 
-    always_ff @(posedge clk) begin
-      if (operand_valid) begin
-        operand[0] <= operand_phase[0] ? 10'(difference[0]) : folded[0];
-        operand[1] <= operand_phase[0] ? 10'(difference[1]) : folded[1];
-        operand[2] <= 10'(difference[2]);
-        operand[3] <= 10'(difference[3]);
-      end
-    end
+    for (genvar part = 0; part < HIGH_SEGMENTS; part++) begin : g_high
+      localparam int BOTTOM = SHIFT + SEGMENT * part;
+      localparam int WIDTH = (SUM_BITS - BOTTOM < SEGMENT) ? SUM_BITS - BOTTOM : SEGMENT;
+      localparam int KEPT = (part < HIGH_SEGMENTS - 1) ? WIDTH + 1 : WIDTH;   // the top segment's carry goes
+      logic [KEPT-1:0] plain;
+      logic [KEPT-1:0] carried;
 
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        for (int i = 0; i < 4; i++) begin
-          product[i] <= 21'(operand[i]) * 21'(COEFFICIENT[product_phase][i]);
+      always_ff @(posedge clk) begin
+        if (load) begin
+          plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
+          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
         end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (sum_valid) begin
-        sum[0] <= 22'(product[0]) + 22'(product[1]) + 22'(product[2]) + 22'(product[3]) + 22'sd512;
+      assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0]
+                                                                                   : plain[WIDTH-1:0];
+      assign high_total[1][SEGMENT * part +: WIDTH] = high_carry_carried[part] ? carried[WIDTH-1:0]
+                                                                                     : plain[WIDTH-1:0];
+
+      if (part < HIGH_SEGMENTS - 1) begin : g_carry
+        assign high_carry_plain[part + 1] = high_carry_plain[part] ? carried[WIDTH] : plain[WIDTH];
+        assign high_carry_carried[part + 1] = high_carry_carried[part] ? carried[WIDTH] : plain[WIDTH];
       end
     end
   end
 
   // OUTPUT
-  for (genvar lane = 0; lane < TRANSFORM_WIDTH; lane++) begin : g_result
-    assign result_values[12 * lane +: 12] = sum[lane][21:10];
+  if (TRANSFORM_WIDTH == 2) begin : g_two_results
+    assign result_values = {lane_total[1], lane_total[0]};
+  end else begin : g_one_result
+    assign result_values = sum_odd ? lane_total[1] : lane_total[0];
   end
 
 endmodule

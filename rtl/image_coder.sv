@@ -33,7 +33,7 @@ module image_coder #(
   logic [2:0]  head_pairs;
   logic [2:0]  head_index;
   logic        head_staging;
-  logic [2:0]  row_address;
+  logic [7:0]  row_select;
   logic [63:0] row_samples;
   logic        head_release;
 
@@ -52,7 +52,7 @@ module image_coder #(
     .head_pairs   (head_pairs),
     .head_index   (head_index),
     .head_staging (head_staging),
-    .row_address  (row_address),
+    .row_select   (row_select),
     .row_samples  (row_samples),
     .head_release (head_release)
   );
@@ -76,7 +76,7 @@ module image_coder #(
     .head_pairs    (head_pairs),
     .head_index    (head_index),
     .head_staging  (head_staging),
-    .row_address   (row_address),
+    .row_select    (row_select),
     .row_samples   (row_samples),
     .head_release  (head_release),
     .store_free    (row_store_free),
@@ -93,7 +93,7 @@ module image_coder #(
   logic        column_ready;
   logic [2:0]  column_index;
   logic        column_staging;
-  logic [2:0]  column_address;
+  logic [7:0]  column_select;
   logic [95:0] column_values;
   logic        column_release;
 
@@ -114,7 +114,7 @@ module image_coder #(
     .column_ready   (column_ready),
     .column_index   (column_index),
     .column_staging (column_staging),
-    .column_address (column_address),
+    .column_select  (column_select),
     .column_values  (column_values),
     .column_release (column_release)
   );
@@ -140,7 +140,7 @@ module image_coder #(
     .column_ready       (column_ready),
     .column_index       (column_index),
     .column_staging     (column_staging),
-    .column_address     (column_address),
+    .column_select      (column_select),
     .column_values      (column_values),
     .column_release     (column_release),
     .store_free         (zigzag_free),

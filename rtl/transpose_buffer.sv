@@ -16,7 +16,7 @@ module transpose_buffer #(
   output logic                            column_ready,
   output logic [2:0]                      column_index,
   output logic                            column_staging,
-  input  logic [2:0]                      column_address,
+  input  logic [7:0]                      column_select,   // one-hot
   output logic [95:0]                     column_values,   // row y in bits 12y+11:12y
   input  logic                            column_release
 );
@@ -25,6 +25,7 @@ module transpose_buffer #(
   logic       claim_pointer;
   logic       write_pointer;
   logic       read_pointer;
+  logic [1:0] read_select;     // one-hot copy of read_pointer for the column multiplexers
   logic [1:0] busy;
   logic [1:0] done;
   logic [2:0] block_index [2];
@@ -35,6 +36,7 @@ module transpose_buffer #(
       claim_pointer <= 1'b0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      read_select <= 2'b01;
       busy <= 2'b00;
       done <= 2'b00;
     end else begin
@@ -46,6 +48,7 @@ module transpose_buffer #(
       end
       if (column_release) begin
         read_pointer <= ~read_pointer;
+        read_select <= {read_select[0], read_select[1]};
       end
       for (int half = 0; half < 2; half++) begin
         if (store_claim & (claim_pointer == half[0])) begin
@@ -117,8 +120,16 @@ module transpose_buffer #(
     end
   end
 
-  for (genvar row = 0; row < 8; row++) begin : g_column_select
-    assign column_values[12 * row +: 12] = entry[read_pointer][column_address][row];
+  always_comb begin
+    column_values = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int column = 0; column < 8; column++) begin
+        for (int row = 0; row < 8; row++) begin
+          column_values[12 * row +: 12] = column_values[12 * row +: 12] |
+                                          (entry[half][column][row] & {12{read_select[half] & column_select[column]}});
+        end
+      end
+    end
   end
 
 endmodule

@@ -85,8 +85,6 @@ module zigzag_buffer #(
     end
   end
   assign start_ready = done[start_half];
-  assign start_index = block_index[start_half];
-  assign start_staging = block_staging[start_half];
 
   // COLUMN BANKS
   // Each column shifts in TRANSFORM_WIDTH values at a time, so row v ends in entry 7 - v.
@@ -136,7 +134,14 @@ module zigzag_buffer #(
     assign start_flags[position] = entry[start_half][position][11];
   end
 
-  assign start_dc = entry[start_half][0][10:0];
+  // The Huffman coder takes a block's DC value, index and staging half in the cycle it starts the block,
+  // and start_half has then held for a cycle at least. They are copied every cycle from the half that
+  // start_half names, so the coder's DC path starts at a register rather than across the store.
+  always_ff @(posedge clk) begin
+    start_dc <= entry[start_half][0][10:0];
+    start_index <= block_index[start_half];
+    start_staging <= block_staging[start_half];
+  end
 
   always_comb begin
     read_value = 11'd0;

@@ -1,10 +1,11 @@
 // Unit testbench of the image coder at both transform widths against a reference of the specification's arithmetic.
 module image_coder_tb;
 
-  localparam int TILES = 33;
+  localparam int TILES = 38;
   localparam int SMOOTH_TILES = 5;            // tiles under 256 symbols that must pass without a hold at width 2
   localparam int READ_LATENCY = 2;            // buffer read and register stage of the tile reader
   localparam int CHANGE_START = 20;           // first tile of the class-change sequences
+  localparam int STALL_START = 33;            // first tile of the stalled run
   localparam int SLOT = 256;                  // cycles of one read pass
   localparam int QUIET_LIMIT = 128;           // two blocks of a transform pass at width 1
 
@@ -381,10 +382,22 @@ module image_coder_tb;
     // 63, texture and detail. The staging half follows tile parity, text passes included.
     kind[20:32] = '{2, 1, 1, 6, 2, 0, 1, 3, 1, 2, 1, 2, 1};
     texture[20:32] = '{0, 0, 0, 100, 0, 60, 0, 0, 0, 0, 0, 0, 0};
-    for (int tile = CHANGE_START; tile < TILES; tile++) begin
+    for (int tile = CHANGE_START; tile < STALL_START; tile++) begin
       make_tile(tile, kind[tile], texture[tile]);
       tile_half[tile] = 1'(tile % 2);
       tile_image[tile] = tile < 28 ? tile % 2 == 1 : tile == 28;
+      tile_gap[tile] = 0;
+    end
+
+    // STALLED RUN
+    // Four noise tiles back to back on alternating staging halves keep the Huffman coder behind, so that the
+    // zig-zag and transpose stores fill and the reader waits at block starts, and a textured tile follows.
+    kind[33:37] = '{1, 1, 1, 1, 0};
+    texture[33:37] = '{0, 0, 0, 0, 44};
+    for (int tile = STALL_START; tile < TILES; tile++) begin
+      make_tile(tile, kind[tile], texture[tile]);
+      tile_half[tile] = 1'(tile % 2);
+      tile_image[tile] = 1'b1;
       tile_gap[tile] = 0;
     end
 
@@ -616,6 +629,7 @@ module image_coder_tb;
   // RESULT
   initial begin
     int total;
+    int stalled;
     wait (rst_n);
     fork
       wait (finished == 2 && g_width[1].tile == TILES && g_width[2].tile == TILES);
@@ -648,6 +662,16 @@ module image_coder_tb;
     end
     if (g_width[2].holds[7] + g_width[2].holds[8] == 0) begin
       $display("width 2 never held the reader in the noise tiles");
+      failures++;
+    end
+    stalled = 0;
+    for (int tile = STALL_START + 1; tile < TILES; tile++) begin
+      if (g_width[2].holds[tile] != 0) begin
+        stalled++;
+      end
+    end
+    if (stalled < 2) begin
+      $display("width 2 held the reader in %0d tiles of the stalled run, fewer than 2", stalled);
       failures++;
     end
     if (g_width[1].received != total || g_width[2].received != total) begin
