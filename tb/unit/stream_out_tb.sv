@@ -1,9 +1,49 @@
-// Unit bench of stream_out with random descriptors, refused staging reads and random stream_ready.
+// Unit bench of stream_out against a reference queue of the words that must leave the east port.
 `timescale 1ns/1ps
 module stream_out_tb;
 
-  localparam int TILES = 360;
-  localparam int FULL_RATE_FIRST = 240;    // from this tile on: ready and grants always 1, long payloads
+  // PHASES
+  // Each run of PHASE_TILES tiles in start order has its own ready pattern and traffic.
+  typedef enum int {
+    READY_DENSE, READY_HALF, READY_SPARSE, READY_TOGGLE, READY_STALLS,
+    ONE_IN_FLIGHT, DROP_WHEN_FULL, FULL_RATE, READY_MIXED
+  } phase_t;
+
+  localparam int PHASES = 9;
+  localparam int PHASE_TILES = 60;
+  localparam int TILES = PHASES * PHASE_TILES;
+  localparam int WATCHDOG = 400000;
+
+  function automatic phase_t phase_of(int tile);
+    return phase_t'((tile < TILES ? tile : TILES - 1) / PHASE_TILES);
+  endfunction
+
+  // Traffic, in percent a cycle for grants and pushes
+  function automatic int grant_rate(phase_t phase);
+    case (phase)
+      FULL_RATE:      return 100;
+      DROP_WHEN_FULL: return 90;
+      ONE_IN_FLIGHT:  return 5;
+      default:        return 70;
+    endcase
+  endfunction
+
+  function automatic int push_rate(phase_t phase);
+    case (phase)
+      FULL_RATE, DROP_WHEN_FULL: return 100;
+      ONE_IN_FLIGHT:             return 5;
+      default:                   return 75;
+    endcase
+  endfunction
+
+  function automatic int done_delay(phase_t phase);
+    case (phase)
+      FULL_RATE:      return 0;
+      DROP_WHEN_FULL: return $urandom_range(0, 10);
+      ONE_IN_FLIGHT:  return $urandom_range(0, 20);
+      default:        return $urandom_range(0, 300);
+    endcase
+  endfunction
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -17,55 +57,52 @@ module stream_out_tb;
   logic        desc_flat;
   logic [23:0] desc_color;
   logic        desc_half;
-  logic        desc_done;
-  logic        desc_done_half;
-  logic [1:0]  desc_coding;
-  logic [12:0] desc_bits;
-  logic [2:0]  desc_palette_size;
+  logic        desc_done = 1'b0;
+  logic        desc_done_half = 1'b0;
+  logic [1:0]  desc_coding = '0;
+  logic [12:0] desc_bits = '0;
+  logic [2:0]  desc_palette_size = '0;
   logic        desc_space;
   logic        half_free;
   logic        half_free_id;
   logic        s0_rd_req;
   logic [7:0]  s0_rd_addr;
   logic        s0_rd_grant;
-  logic        s0_rd_valid;
-  logic [63:0] s0_rd_data;
+  logic        s0_rd_valid = 1'b0;
+  logic [63:0] s0_rd_data = '0;
   logic        s1_rd_req;
   logic [7:0]  s1_rd_addr;
   logic        s1_rd_grant;
-  logic        s1_rd_valid;
-  logic [63:0] s1_rd_data;
+  logic        s1_rd_valid = 1'b0;
+  logic [63:0] s1_rd_data = '0;
   logic [63:0] stream_data;
   logic [7:0]  stream_sideband;
   logic        stream_valid;
-  logic        stream_ready;
+  logic        stream_ready = 1'b0;
   logic        tile_sent;
 
   stream_out dut (.*);
 
-  // TILE TABLE
+  // TILES
   logic        tile_flat [TILES];
   logic        tile_head [TILES];
   logic [31:0] tile_header [TILES];
   logic [1:0]  tile_class [TILES];
   logic [23:0] tile_color [TILES];
-  logic        tile_half [TILES];
   logic [1:0]  tile_coding [TILES];
   logic [12:0] tile_bits [TILES];
   logic [2:0]  tile_palette [TILES];
-  logic [63:0] payload [TILES][97];
+  logic        tile_half [TILES];
+  logic        tile_done [TILES];
   int          tile_reads [TILES];
 
-  logic [63:0] staging0 [256];
-  logic [63:0] staging1 [256];
-
-  int errors = 0;
-  int cycle = 0;
-
   function automatic int words_of(int t);
-    if (tile_flat[t])
-      return 0;
-    return (int'(tile_bits[t]) + 63) / 64;
+    return tile_flat[t] ? 0 : (int'(tile_bits[t]) + 63) / 64;
+  endfunction
+
+  // Every payload word carries its tile and index, so a stale or repeated word never matches.
+  function automatic logic [63:0] payload_of(int t, int w);
+    return {16'(t), 8'(w), 8'hA5, 32'(t * 7919 + w * 104729)};
   endfunction
 
   function automatic logic [63:0] header_of(int t);
@@ -74,247 +111,427 @@ module stream_out_tb;
     return {upper, tile_palette[t], tile_head[t], tile_class[t], tile_coding[t], tile_header[t]};
   endfunction
 
-  task automatic fail(string what);
-    errors++;
-    if (errors < 20)
-      $display("ERROR cycle %0d: %s", cycle, what);
-  endtask
-
-  // DESCRIPTOR SOURCE
-  // Pushes follow desc_space in the same cycle, as the buffer manager does.
-  int          pushed = 0;
-  logic        want_push_q = 1'b0;
-  logic        next_flat_q;
-  logic [1:0]  half_busy_q = 2'b00;
-  int          half_tile [2];
-  int          done_wait [2];
-  logic [1:0]  done_pending = 2'b00;
-  logic        full_rate;
-
-  assign full_rate = pushed >= FULL_RATE_FIRST;
-  assign desc_push = want_push_q & desc_space & (next_flat_q | ~&half_busy_q) & rst_n;
-  assign desc_flat = next_flat_q;
-  assign desc_head = tile_head[pushed % TILES];
-  assign desc_header = tile_header[pushed % TILES];
-  assign desc_class = tile_class[pushed % TILES];
-  assign desc_color = tile_color[pushed % TILES];
-  assign desc_half = half_busy_q[0];
-
   initial begin
     for (int t = 0; t < TILES; t++) begin
-      tile_flat[t] = ($urandom_range(0, 99) < 30) && (t < FULL_RATE_FIRST);
+      phase_t phase;
+      phase = phase_of(t);
+      tile_flat[t] = (phase != FULL_RATE) && ($urandom_range(0, 99) < 25);
       tile_head[t] = 1'($urandom_range(0, 1));
       tile_header[t] = $urandom();
-      tile_class[t] = tile_flat[t] ? 2'd0 : 2'($urandom_range(1, 3));
       tile_color[t] = 24'($urandom());
+      tile_class[t] = tile_flat[t] ? 2'd0 : 2'($urandom_range(1, 3));
       tile_coding[t] = tile_flat[t] ? 2'd0 : 2'($urandom_range(1, 3));
       if (tile_coding[t] == 2'd3)
         tile_bits[t] = 13'd6144;
-      else if (t >= FULL_RATE_FIRST)
+      else if (phase == FULL_RATE)
         tile_bits[t] = 13'($urandom_range(4000, 6144));
-      else if ($urandom_range(0, 3) == 0)
-        tile_bits[t] = 13'($urandom_range(1, 130));
+      else if ($urandom_range(0, 2) == 0)
+        tile_bits[t] = 13'($urandom_range(1, 200));
       else
         tile_bits[t] = 13'($urandom_range(1, 6144));
-      tile_palette[t] = (tile_coding[t] == 2'd1) ? 3'($urandom_range(1, 7)) : 3'd0;
+      tile_palette[t] = (tile_coding[t] == 2'd1) ? 3'($urandom_range(0, 7)) : 3'd0;
+      tile_half[t] = 1'b0;
+      tile_done[t] = 1'b0;
       tile_reads[t] = 0;
-      for (int w = 0; w < 97; w++)
-        payload[t][w] = {8'(t), 8'(w), 16'($urandom()), 32'($urandom())};
     end
-    next_flat_q = tile_flat[0];
   end
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      want_push_q <= 1'b0;
-    end else begin
-      if (desc_push) begin
-        tile_half[pushed] = desc_half;
-        if (!next_flat_q) begin
-          if (half_busy_q[desc_half])
-            fail("push into a busy half");
-          half_busy_q[desc_half] <= 1'b1;
-          half_tile[desc_half] = pushed;
-          done_wait[desc_half] = full_rate ? 1 : $urandom_range(1, 400);
-          done_pending[desc_half] = 1'b1;
+  // CHECK LOG
+  int errors = 0;
+  int cycle = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, what);
+  endtask
+
+  // REFERENCE QUEUE
+  // The words that must leave, headers and payload words in start order, with the tile sequence.
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  sideband;
+    int          tile;
+    int          word;
+  } word_t;
+
+  word_t expected [$];
+
+  task automatic expect_tile(int t);
+    int words;
+    words = words_of(t);
+    for (int w = 0; w <= words; w++) begin
+      word_t entry;
+      entry.data = (w == 0) ? header_of(t) : payload_of(t, w - 1);
+      entry.sideband = {5'(t), tile_head[t], w == words, w == 0};
+      entry.tile = t;
+      entry.word = w;
+      expected.push_back(entry);
+    end
+  endtask
+
+  // DESCRIPTOR SOURCE
+  // A tile starts on desc_push, which follows desc_space in the same cycle as the buffer
+  // manager's does. A coded tile needs a free staging half and holds it until half_free.
+  int          pushed = 0;
+  logic        push_want = 1'b0;
+  logic        push_half = 1'b0;
+  logic [1:0]  half_busy = 2'b00;
+  int          half_tile [2];
+  int          done_wait [2];
+  logic [1:0]  done_pending = 2'b00;
+  int          coded_pushed = 0;
+  int          halves_freed = 0;
+
+  assign desc_push = push_want & desc_space & rst_n;
+  assign desc_flat = tile_flat[pushed < TILES ? pushed : 0];
+  assign desc_head = tile_head[pushed < TILES ? pushed : 0];
+  assign desc_header = tile_header[pushed < TILES ? pushed : 0];
+  assign desc_class = tile_class[pushed < TILES ? pushed : 0];
+  assign desc_color = tile_color[pushed < TILES ? pushed : 0];
+  assign desc_half = push_half;
+
+  // STAGING
+  // Each SRAM refuses a read in a cycle that a packer write takes, and returns data one cycle
+  // after the grant. Outside those cycles the read data is noise.
+  logic [63:0] staging [2][256];
+  logic [1:0]  grant_open = 2'b00;
+  int          read_order [$];           // coded tiles in start order
+  int          read_word = 0;
+  int          reads_granted = 0;
+  int          payload_delivered = 0;
+
+  assign s0_rd_grant = s0_rd_req & grant_open[0];
+  assign s1_rd_grant = s1_rd_req & grant_open[1];
+
+  // EAST PORT STATE
+  int          payload_taken = 0;
+  int          last_taken = 0;
+  int          sent = 0;
+  int          taken = 0;
+  int          out_tile = 0;
+  logic        hold_check = 1'b0;
+  logic [63:0] hold_data;
+  logic [7:0]  hold_sideband;
+  int          last_take_cycle = -10;
+  int          last_take_tile = -1;
+  int          last_take_word = -1;
+  logic        taken_last = 1'b0;
+
+  // Pattern coverage
+  int          takes_in [PHASES];
+  int          full_drops = 0;
+  int          two_behind = 0;
+  int          long_stalls = 0;
+  int          stall_length = 0;
+  int          single_words = 0;
+  int          back_to_back = 0;
+
+  // Payload words in the output stage in the current cycle, the port word included. Headers are
+  // left out, because one waiting behind the port can't be seen from outside.
+  function automatic int payload_inside();
+    return payload_delivered - payload_taken;
+  endfunction
+
+  function automatic int words_behind_port();
+    return payload_inside() - int'(stream_valid && !stream_sideband[0]);
+  endfunction
+
+  // The skid holds every word from its arrival until the cycle after the port is seen to take
+  // it: the word taken at the last edge, the port word and those behind it.
+  function automatic int skid_fill();
+    return int'(taken_last) + int'(stream_valid) + words_behind_port();
+  endfunction
+
+  // STIMULUS
+  // Inputs change at the falling edge, from the state that the rising edge left.
+  phase_t      mixed_mode = READY_DENSE;
+  int          stall_left = 0;
+  int          run_left = 0;
+  int          low_left = 0;
+
+  always @(negedge clk) begin
+    phase_t port_phase;
+    phase_t read_phase;
+    phase_t push_phase;
+    port_phase = phase_of(out_tile);
+    read_phase = phase_of(read_order.size() > 0 ? read_order[0] : pushed);
+    push_phase = phase_of(pushed);
+
+    // Ready
+    if (cycle % 200 == 0)
+      mixed_mode = phase_t'($urandom_range(0, 3));
+    case (port_phase == READY_MIXED ? mixed_mode : port_phase)
+      READY_DENSE:  stream_ready <= $urandom_range(0, 99) < 90;
+      READY_HALF:   stream_ready <= $urandom_range(0, 99) < 50;
+      READY_SPARSE: stream_ready <= $urandom_range(0, 99) < 15;
+      READY_TOGGLE: stream_ready <= ~stream_ready;
+      READY_STALLS: begin
+        if (stall_left == 0 && run_left == 0) begin
+          stall_left = $urandom_range(20, 80);
+          run_left = $urandom_range(20, 80);
         end
-        pushed++;
-        if (pushed < TILES)
-          next_flat_q <= tile_flat[pushed];
+        if (stall_left > 0) begin
+          stall_left--;
+          stream_ready <= 1'b0;
+        end else begin
+          run_left--;
+          stream_ready <= 1'b1;
+        end
       end
-      want_push_q <= (pushed + int'(desc_push) < TILES) && (full_rate || ($urandom_range(0, 3) != 0));
-      if (half_free) begin
-        if (!half_busy_q[half_free_id])
-          fail("half freed twice");
-        else if (tile_reads[half_tile[half_free_id]] != words_of(half_tile[half_free_id]))
-          fail($sformatf("half %0d freed after %0d of %0d reads", half_free_id, tile_reads[half_tile[half_free_id]], words_of(half_tile[half_free_id])));
-        half_busy_q[half_free_id] <= 1'b0;
+      DROP_WHEN_FULL: begin
+        // Ready falls in a cycle where the skid is full, and after any low spell it comes back
+        // for at least one cycle.
+        if (low_left > 0) begin
+          low_left--;
+          stream_ready <= 1'b0;
+        end else if (!stream_ready) begin
+          stream_ready <= 1'b1;
+        end else if (skid_fill() >= 3) begin
+          full_drops++;
+          low_left = $urandom_range(0, 3);
+          stream_ready <= 1'b0;
+        end else begin
+          stream_ready <= $urandom_range(0, 99) < 70;
+        end
+      end
+      default: stream_ready <= 1'b1;
+    endcase
+
+    // Grants
+    for (int k = 0; k < 2; k++)
+      grant_open[k] <= $urandom_range(0, 99) < grant_rate(read_phase);
+
+    // Descriptor push
+    push_want <= 1'b0;
+    if (rst_n && pushed < TILES) begin
+      if ((tile_flat[pushed] || !half_busy[0] || !half_busy[1]) && $urandom_range(0, 99) < push_rate(push_phase)) begin
+        push_want <= 1'b1;
+        push_half <= half_busy[0];
+      end
+    end
+
+    // Completion report, one a cycle, with the payload in the half's staging SRAM
+    desc_done <= 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (done_pending[k] && done_wait[k] == 0) begin
+        int t;
+        int sram;
+        t = half_tile[k];
+        sram = (tile_coding[t] == 2'd2) ? 1 : 0;
+        for (int w = 0; w < 128; w++)
+          staging[sram][{1'(k), 7'(w)}] = payload_of(t, w);
+        tile_done[t] = 1'b1;
+        desc_done <= 1'b1;
+        desc_done_half <= 1'(k);
+        desc_coding <= tile_coding[t];
+        desc_bits <= tile_bits[t];
+        desc_palette_size <= tile_palette[t];
+        done_pending[k] = 1'b0;
+        break;
       end
     end
   end
 
-  // COMPLETION REPORTS
+  // CHECKS AT EACH EDGE
   always @(posedge clk) begin
-    desc_done <= 1'b0;
+    cycle++;
     if (rst_n) begin
+
+      // Descriptors
       for (int k = 0; k < 2; k++) begin
         if (done_pending[k] && done_wait[k] > 0)
           done_wait[k]--;
       end
-      for (int k = 0; k < 2; k++) begin
-        if (done_pending[k] && done_wait[k] == 0 && !desc_done) begin
-          int t;
-          t = half_tile[k];
-          for (int w = 0; w < 97; w++) begin
-            if (tile_coding[t] == 2'd2)
-              staging1[{1'(k), 7'(w)}] = payload[t][w];
-            else
-              staging0[{1'(k), 7'(w)}] = payload[t][w];
+      if (desc_push) begin
+        int t;
+        t = pushed;
+        expect_tile(t);
+        if (!tile_flat[t]) begin
+          if (half_busy[desc_half])
+            fail($sformatf("tile %0d pushed into busy half %0d", t, desc_half));
+          tile_half[t] = desc_half;
+          half_busy[desc_half] = 1'b1;
+          half_tile[desc_half] = t;
+          done_wait[desc_half] = done_delay(phase_of(t));
+          done_pending[desc_half] = 1'b1;
+          read_order.push_back(t);
+          coded_pushed++;
+        end
+        pushed++;
+      end
+
+      // Staging reads
+      if ($isunknown({s0_rd_req, s1_rd_req}))
+        fail("unknown staging read request");
+      if (s0_rd_req && s1_rd_req)
+        fail("both staging SRAMs requested");
+      s0_rd_valid <= s0_rd_grant;
+      s1_rd_valid <= s1_rd_grant;
+      s0_rd_data <= s0_rd_grant ? staging[0][s0_rd_addr] : {$urandom(), $urandom()};
+      s1_rd_data <= s1_rd_grant ? staging[1][s1_rd_addr] : {$urandom(), $urandom()};
+      if (s0_rd_grant || s1_rd_grant) begin
+        logic [7:0] address;
+        int t;
+        address = s0_rd_grant ? s0_rd_addr : s1_rd_addr;
+        if (read_order.size() == 0) begin
+          fail("staging read with no coded tile started");
+        end else begin
+          t = read_order[0];
+          if (!tile_done[t])
+            fail($sformatf("tile %0d read before its completion report", t));
+          if (s1_rd_grant != (tile_coding[t] == 2'd2))
+            fail($sformatf("tile %0d read from the wrong staging SRAM", t));
+          if (address != {tile_half[t], 7'(read_word)})
+            fail($sformatf("read address %h, expected half %0d word %0d of tile %0d", address, tile_half[t], read_word, t));
+          tile_reads[t]++;
+          reads_granted++;
+          read_word++;
+          if (read_word == words_of(t)) begin
+            read_word = 0;
+            void'(read_order.pop_front());
           end
-          desc_done <= 1'b1;
-          desc_done_half <= 1'(k);
-          desc_coding <= tile_coding[t];
-          desc_bits <= tile_bits[t];
-          desc_palette_size <= tile_palette[t];
-          done_pending[k] = 1'b0;
-          break;
         end
       end
-    end
-  end
-
-  // STAGING MODELS
-  // Grants are refused at random, as a packer write would take the port.
-  logic        grant0_q = 1'b0;
-  logic        grant1_q = 1'b0;
-  int          read_tile = 0;
-  int          read_word = 0;
-
-  assign s0_rd_grant = s0_rd_req & grant0_q;
-  assign s1_rd_grant = s1_rd_req & grant1_q;
-
-  always @(posedge clk) begin
-    grant0_q <= full_rate || ($urandom_range(0, 99) < 70);
-    grant1_q <= full_rate || ($urandom_range(0, 99) < 70);
-    s0_rd_valid <= s0_rd_grant;
-    s1_rd_valid <= s1_rd_grant;
-    if (s0_rd_grant)
-      s0_rd_data <= staging0[s0_rd_addr];
-    if (s1_rd_grant)
-      s1_rd_data <= staging1[s1_rd_addr];
-    if (s0_rd_req & s1_rd_req)
-      fail("both staging ports requested");
-    if (s0_rd_grant | s1_rd_grant) begin
-      logic [7:0] address;
-      address = s0_rd_grant ? s0_rd_addr : s1_rd_addr;
-      while (read_tile < TILES && words_of(read_tile) == 0)
-        read_tile++;
-      if (s1_rd_grant != (tile_coding[read_tile] == 2'd2))
-        fail("payload read from the wrong staging SRAM");
-      if (address != {tile_half[read_tile], 7'(read_word)})
-        fail($sformatf("read address %h, expected half %0d word %0d", address, tile_half[read_tile], read_word));
-      tile_reads[read_tile]++;
-      read_word++;
-      if (read_word == words_of(read_tile)) begin
-        read_word = 0;
-        read_tile++;
+      if (half_free) begin
+        if ($isunknown(half_free_id) || !half_busy[half_free_id])
+          fail("a free half released");
+        else if (tile_reads[half_tile[half_free_id]] != words_of(half_tile[half_free_id]))
+          fail($sformatf("half %0d released after %0d of %0d reads", half_free_id,
+                         tile_reads[half_tile[half_free_id]], words_of(half_tile[half_free_id])));
+        else begin
+          half_busy[half_free_id] = 1'b0;
+          halves_freed++;
+        end
       end
-    end
-  end
 
-  // EAST PORT
-  logic        ready_q = 1'b0;
-  int          ready_mode = 0;
-  int          out_tile = 0;
-  int          out_word = 0;
-  int          sent = 0;
-  logic        held_valid = 1'b0;
-  logic [63:0] held_data;
-  logic [7:0]  held_sideband;
-  int          gap = 0;
-  int          worst_gap = 0;
-
-  assign stream_ready = ready_q;
-
-  always @(posedge clk) begin
-    cycle++;
-    if (cycle % 500 == 0)
-      ready_mode = $urandom_range(0, 3);
-    if (full_rate)
-      ready_q <= 1'b1;
-    else if (ready_mode == 0)
-      ready_q <= $urandom_range(0, 99) < 90;
-    else if (ready_mode == 1)
-      ready_q <= $urandom_range(0, 99) < 40;
-    else if (ready_mode == 2)
-      ready_q <= (cycle % 200) > 150;
-    else
-      ready_q <= $urandom_range(0, 1);
-
-    if (rst_n) begin
-      if ($isunknown({desc_space, half_free, s0_rd_req, s1_rd_req, stream_valid, tile_sent}))
+      // Port protocol
+      if ($isunknown({desc_space, half_free, stream_valid, tile_sent}))
         fail("unknown control output");
-      if (held_valid && (!stream_valid || stream_data != held_data || stream_sideband != held_sideband))
-        fail("word changed or withdrawn while waiting");
-      held_valid <= stream_valid & ~stream_ready;
-      held_data <= stream_data;
-      held_sideband <= stream_sideband;
+      if (hold_check && (!stream_valid || stream_data !== hold_data || stream_sideband !== hold_sideband))
+        fail("waiting word changed or withdrawn");
+      hold_check = stream_valid & ~stream_ready;
+      hold_data = stream_data;
+      hold_sideband = stream_sideband;
+
+      // A payload word delivered in an earlier cycle and not yet taken must be offered now.
+      if (!stream_valid && payload_inside() > 0)
+        fail($sformatf("port empty with %0d payload words inside", payload_inside()));
+      if (phase_of(out_tile) == READY_STALLS || (phase_of(out_tile) == READY_MIXED && mixed_mode == READY_STALLS)) begin
+        if (stream_valid && !stream_ready) begin
+          stall_length++;
+        end else begin
+          if (stall_length >= 20)
+            long_stalls++;
+          stall_length = 0;
+        end
+      end
+      if (stream_valid && words_behind_port() >= 2)
+        two_behind++;
+      if (phase_of(out_tile) == ONE_IN_FLIGHT && stream_valid && stream_ready && payload_inside() == 1
+          && !stream_sideband[0])
+        single_words++;
+
+      // Transfers
+      taken_last = stream_valid & stream_ready;
       if (tile_sent)
         sent++;
-
-      if (stream_valid & stream_ready) begin
-        logic [63:0] expected_data;
-        logic [7:0]  expected_sideband;
-        int          words;
-        if (out_tile >= TILES) begin
-          fail("word after the last tile");
+      if (stream_valid && stream_ready) begin
+        taken++;
+        if (expected.size() == 0) begin
+          fail($sformatf("word %h taken with none expected", stream_data));
         end else begin
-          words = words_of(out_tile);
-          expected_data = (out_word == 0) ? header_of(out_tile) : payload[out_tile][out_word - 1];
-          expected_sideband = {5'(out_tile), tile_head[out_tile], out_word == words, out_word == 0};
-          if (stream_data != expected_data)
-            fail($sformatf("tile %0d word %0d data %h, expected %h", out_tile, out_word, stream_data, expected_data));
-          if (stream_sideband != expected_sideband)
-            fail($sformatf("tile %0d word %0d sideband %h, expected %h", out_tile, out_word, stream_sideband, expected_sideband));
-          if (out_tile >= FULL_RATE_FIRST + 4 && out_word >= 2 && gap > worst_gap)
-            worst_gap = gap;
-          gap = 0;
-          if (out_word == words) begin
-            out_word = 0;
-            out_tile++;
-          end else begin
-            out_word++;
+          word_t head;
+          head = expected.pop_front();
+          if (stream_data !== head.data || stream_sideband !== head.sideband)
+            fail($sformatf("tile %0d word %0d: data %h sideband %h, expected %h and %h", head.tile, head.word,
+                           stream_data, stream_sideband, head.data, head.sideband));
+          takes_in[phase_of(head.tile)]++;
+          if (head.word > 0)
+            payload_taken++;
+          if (head.word == words_of(head.tile)) begin
+            last_taken++;
+            out_tile = head.tile + 1;
           end
+
+          // At full rate the payload words of a tile leave on consecutive edges.
+          if (phase_of(head.tile) == FULL_RATE && head.tile >= int'(FULL_RATE) * PHASE_TILES + 4
+              && head.tile < (int'(FULL_RATE) + 1) * PHASE_TILES - 1 && head.word >= 2) begin
+            if (last_take_tile != head.tile || last_take_word != head.word - 1 || last_take_cycle != cycle - 1)
+              fail($sformatf("tile %0d word %0d left %0d cycles after word %0d at full rate", head.tile, head.word,
+                             cycle - last_take_cycle, head.word - 1));
+            back_to_back++;
+          end
+          last_take_cycle = cycle;
+          last_take_tile = head.tile;
+          last_take_word = head.word;
         end
-      end else begin
-        gap++;
       end
+      if (last_taken - sent < 0 || last_taken - sent > 1)
+        fail($sformatf("tile_sent counted %0d tiles against %0d last words taken", sent, last_taken));
+
+      // A word delivered in this cycle counts as inside from the next one. The stage holds the
+      // port word and two more, so reads granted and words not yet taken never exceed three.
+      payload_delivered += int'(s0_rd_valid) + int'(s1_rd_valid);
+      if (payload_inside() + int'(s0_rd_grant) + int'(s1_rd_grant) > 3)
+        fail($sformatf("%0d payload words granted and not yet taken", payload_inside() + 1));
+    end else if (cycle > 1 && stream_valid !== 1'b0) begin
+      fail("stream_valid not 0 in reset");
     end
   end
 
   // RUN
   initial begin
     repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     fork
+      while (pushed < TILES || expected.size() > 0)
+        @(posedge clk);
       begin
-        wait (out_tile == TILES);
-        repeat (5) @(posedge clk);
-      end
-      begin
-        repeat (200000) @(posedge clk);
-        fail("watchdog: tiles did not drain");
+        repeat (WATCHDOG) @(posedge clk);
+        fail($sformatf("watchdog: %0d of %0d tiles pushed, %0d words still expected", pushed, TILES, expected.size()));
       end
     join_any
+    disable fork;
+
+    // Nothing may follow the last word.
+    repeat (200) @(posedge clk);
+
     if (sent != TILES)
-      fail($sformatf("tile_sent counted %0d of %0d", sent, TILES));
-    if (worst_gap != 0)
-      fail($sformatf("payload words %0d cycles apart at full rate", worst_gap + 1));
-    $display("stream_out: %0d tiles in %0d cycles, %0d errors", out_tile, cycle, errors);
-    if (errors == 0)
+      fail($sformatf("tile_sent counted %0d of %0d tiles", sent, TILES));
+    if (halves_freed != coded_pushed)
+      fail($sformatf("%0d halves released for %0d coded tiles", halves_freed, coded_pushed));
+    for (int p = 0; p < PHASES; p++) begin
+      phase_t phase;
+      phase = phase_t'(p);
+      if (takes_in[p] < 100)
+        fail($sformatf("phase %s took only %0d words", phase.name(), takes_in[p]));
+    end
+    if (full_drops < 20)
+      fail($sformatf("ready fell at a full output stage only %0d times", full_drops));
+    if (two_behind < 20)
+      fail($sformatf("only %0d cycles with two words behind the port word", two_behind));
+    if (long_stalls < 5)
+      fail($sformatf("only %0d stalls of 20 cycles or more with a word waiting", long_stalls));
+    if (single_words < 50)
+      fail($sformatf("only %0d words alone in flight under ready held high", single_words));
+    if (back_to_back < 1000)
+      fail($sformatf("only %0d payload words checked at full rate", back_to_back));
+
+    $display("stream_out: %0d tiles, %0d words in %0d cycles; %0d drops at a full skid, %0d cycles with two words behind the port, %0d long stalls, %0d lone words, %0d full-rate words",
+             TILES, taken, cycle, full_drops, two_behind, long_stalls, single_words, back_to_back);
+    $display("stream_out: %0d errors", errors);
+
+    // The unit target reads the UNIT line.
+    if (errors == 0) begin
       $display("UNIT PASS");
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("UNIT FAIL");
+      $display("BENCH FAIL");
+      $fatal(1, "stream_out: %0d errors", errors);
+    end
     $finish;
   end
 
