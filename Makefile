@@ -262,19 +262,37 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory power-breakdown SIGNOFF_RUN=$(SIGNOFF_RUN_1250) LEVEL=$(TOP)_1250 || status=1; \
 	exit $$status
 
-# DRC draws that, with the whole run's, judge every window that holds an SRAM clock gate: window
-# 3.6 by seed 59, 3.2 by 49, 4.2 and 29.4 by 40, 23.4 by 6 and 4.6 by 16, and 12.0 and 28.4 by
-# the whole run (run record of release 2.0). Each seed runs with its own output folder.
-DRC_SEEDS := 59 49 40 6 16
+# DRC BEYOND ONE DRAW
+# The drc check judges a draw of 47 of the die's 231 windows, weighted by the signal wiring of
+# each window, so the draws follow the routing. drc-plan makes the default draw and those of seeds
+# 1 to 100 on the final layout (stopped once their windows are written) and prints which windows
+# each reaches and the fewest seeds that reach them all. drc-seeds runs the chosen seeds, each
+# with its own output folder, and drc-table names the windows that each run judged, against the
+# plan. DRC_SEEDS and DRC_UNREACHED are the plan of the layout named in the DRC draws run record.
+DRC_SEEDS := 77 8 24 26 19 25 55 12 3 9 45 42 74 75 89 22 23 52 53 73 96
+DRC_UNREACHED := 2.0 2.1 2.5 5.0 5.5 10.6 13.0 17.0 21.6 24.1 24.3 30.0 30.2 30.3 31.0
+DRC_DEFAULT_RUN ?= $(SIGNOFF_RUN)
+DRC_DRAWS := $(SIGNOFF)/drc_draws
+DRC_JOBS ?= 4
 
-.PHONY: drc-seeds
+.PHONY: drc-seeds drc-table drc-plan
 
 drc-seeds: $(FINAL).gds
 	@failed=0; \
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$(TOP).toml --only drc --seed $$seed -j $(THREADS) --out $(SIGNOFF)/drc_seed_$$seed || failed=1; \
+	  signoff run signoff/$(TOP).toml --only drc --seed $$seed -j $(DRC_JOBS) --out $(SIGNOFF)/drc_seed_$$seed || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+drc-table:
+	@python3 checks/drc_cover.py --def $(FINAL).def --gds $(FINAL).gds --jobs $(THREADS) \
+	  --unreached "$(DRC_UNREACHED)" default=$(DRC_DEFAULT_RUN) \
+	  $(foreach seed,$(DRC_SEEDS),$(seed)=$(SIGNOFF)/drc_seed_$(seed))
+
+drc-plan: $(FINAL).gds
+	@python3 flow/drc_windows.py --def $(FINAL).def --gds $(FINAL).gds --root $(DRC_DRAWS) draw \
+	  --config signoff/$(TOP).toml --jobs 2 --parallel 3 default $(shell seq 1 100)
+	@python3 flow/drc_windows.py --def $(FINAL).def --gds $(FINAL).gds --root $(DRC_DRAWS) plan
 
 # Power of the sign-off run by class, unit, SRAM and register clock, into BREAKDOWN
 BREAKDOWN ?= $(SIGNOFF_RUN)/breakdown
