@@ -83,6 +83,8 @@ module stream_out (
   logic        in_valid;
   logic [63:0] in_data;
   logic [7:0]  in_sideband;
+  logic [63:0] in_word_data;
+  logic [7:0]  in_word_sideband;
 
   logic [63:0] skid_data_q [3];
   logic [7:0]  skid_sideband_q [3];
@@ -252,12 +254,16 @@ module stream_out (
   // Port candidates
   // advance is the word after the port word, hold the port word again or, at an empty port, the
   // word arriving.
+  // The arriving word counts only with its valid bit, so that an empty port holds zeros, never the
+  // unloaded header or read data behind it.
+  assign in_word_data = in_valid ? in_data : '0;
+  assign in_word_sideband = in_valid ? in_sideband : '0;
   assign advance_valid = skid_waiting | in_valid;
-  assign advance_data = skid_waiting ? skid_data_q[skid_next] : in_data;
-  assign advance_sideband = skid_waiting ? skid_sideband_q[skid_next] : in_sideband;
+  assign advance_data = skid_waiting ? skid_data_q[skid_next] : in_word_data;
+  assign advance_sideband = skid_waiting ? skid_sideband_q[skid_next] : in_word_sideband;
   assign hold_valid = stream_valid_q | in_valid;
-  assign hold_data = stream_valid_q ? skid_data_q[skid_front] : in_data;
-  assign hold_sideband = stream_valid_q ? skid_sideband_q[skid_front] : in_sideband;
+  assign hold_data = stream_valid_q ? skid_data_q[skid_front] : in_word_data;
+  assign hold_sideband = stream_valid_q ? skid_sideband_q[skid_front] : in_word_sideband;
 
   // Port registers
   // Keep these out of clock gating: they have no load enable, and ready must stay a mux select.
