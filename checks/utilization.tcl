@@ -32,9 +32,13 @@ set regions [list \
 set used [dict create west 0.0 middle 0.0 east 0.0]
 set unplaced_area 0.0
 set unplaced 0
+set tap_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  if {[regexp {^TAPCELL} [$master getName]]} {
+    set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight]}]
+  }
   if {![$inst isPlaced]} {
     incr unplaced
     set unplaced_area [expr {$unplaced_area + double([$master getWidth]) * [$master getHeight]}]
@@ -51,11 +55,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {double($width) * [$core dy]}]
 set placed_area [expr {[dict get $used west] + [dict get $used middle] + [dict get $used east]}]
 
+# The starting utilization is that of the synthesized netlist's cells and the macros, as the
+# plan's outline table takes it; the tap cells that the floorplan adds count from placement on.
 if {$unplaced} {
-  set total [expr {($placed_area + $unplaced_area) / $core_area}]
+  set total [expr {($placed_area - $tap_area + $unplaced_area) / $core_area}]
   set passed [expr {abs($total - $core_utilization) <= 0.01}]
-  puts [format "%s utilization core   %5.1f%% before placement, %.0f%% planned (%d cells not placed)" \
-    [expr {$passed ? "PASS" : "FAIL"}] [expr {100 * $total}] [expr {100 * $core_utilization}] $unplaced]
+  puts [format "%s utilization core   %5.1f%% before placement, %.0f%% planned (%d cells not placed; taps add %.1f points)" \
+    [expr {$passed ? "PASS" : "FAIL"}] [expr {100 * $total}] [expr {100 * $core_utilization}] $unplaced \
+    [expr {100 * $tap_area / $core_area}]]
   puts "utilization on [file tail $design]: [expr {$passed ? "PASS" : "FAIL, 1 of 1 items"}]"
   exit [expr {!$passed}]
 }
