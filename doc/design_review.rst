@@ -162,8 +162,8 @@ Release 2.0 review
 ------------------
 
 The release 2.0 section of the plan, a full-layer revision for power, was
-reviewed once before the power work by one reviewer who had the
-requirements, the plan and the locked limits. The fixes are in the
+reviewed once before the power work against the requirements, the plan and
+the locked limits. The fixes are in the
 specification (Power), and the figures in the last column are those of the
 release run of release 2.0 (runs/release_2_0.rst).
 
@@ -221,3 +221,60 @@ release run of release 2.0 (runs/release_2_0.rst).
        check replaces a mutant that a proof shows changes no output, and
        lists one that stays undecided as a survivor with its reason.
      - mutant check of release 2.0, its survivors listed in the run record
+
+Release 2.1 review
+------------------
+
+The release 2.1 section of the plan, the 1.25 GHz grade of the same layout,
+was reviewed before the timing work against the requirements, the plan and
+the locked limits of both levels. The fixes are in the specification (Decision
+bound, Output stream and Grades). Release 2.1 is not signed off yet; the
+runs behind the last column are recorded in runs/speed.rst, where both
+levels' whole runs of commit de5b137 passed power, goals, bench, coverage
+and mutants and failed only the clocks check (tclk0 port skew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Outside its two 8 us measurement windows the locked bench's workload
+       run scales with cclk: the AHB writes cross the bridge in fewer hclk
+       cycles and the final drain is faster. The run ends near 31,550 ns at
+       0.8 ns against 32,259 ns at 0.9009 ns, so a floor of 32,000 ns fails
+       a correct design at 1.25 GHz.
+     - high
+     - The 1.25 GHz level's floor on the run's length is 31,000 ns, which
+       still makes power cover the whole run.
+     - power and goals checks of level ``voghera_enc_1250``, with the run's
+       length recorded (``workload_ns``)
+   * - R16
+     - With word A on the stream port and word B in the skid, and
+       ``stream_ready`` high at edges k and k+1, an enable registered before
+       edge k cannot know that A moved at k, so A is sent again at k+1. One
+       that assumes a move overwrites A when ready is low at k, and the only
+       safe registered form halves the rate.
+     - medium
+     - ``stream_ready`` stays on the load of the 73 port registers, which
+       synthesis leaves ungated, and the skid's writes and pointers work
+       from a registered fill level.
+     - stream output unit bench (random and adversarial ready patterns
+       against a reference queue), bench ``backpressure`` at both grades
+   * - R17
+     - The decision latency is worst 4 cycles after an idle buffer but 1
+       after the coder's previous pass, which is at its bound. A stage in
+       the tile reader or between the buffer manager's start and the first
+       read makes the busy case 2, and the buffer manager's assertion fires
+       in every bench run.
+     - low
+     - The tile reader and the buffer manager keep their cycle counts and
+       close by logic and cell choice. Only the classifiers may take a spare
+       cycle, and only where the latency check shows room.
+     - decision latency check at both grades (``make checks``); the bench's
+       property checkers and the buffer manager's assertions in every run at
+       0.8 ns (``make properties``, sign-off bench of both levels)

@@ -235,6 +235,10 @@ both cases in every simulation run. The tile must start within 4 cycles of
 its last write, or in the last read cycle of the running pass, and its
 first read follows one cycle later.
 
+The second case is at its bound, so the tile reader and the buffer manager
+keep their cycle counts at both grades (design review R17); only the
+classifiers could take a spare cycle, and in release 2.1 they do not.
+
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
@@ -606,6 +610,21 @@ where ``stream_valid`` and ``stream_ready`` are both 1.
 Tiles leave in the order in which they started. Within one head that is
 the arrival order. Across heads it follows the start rule above.
 
+While ``stream_valid`` is 0, ``stream_data`` and ``stream_sideband`` are 0
+from the first edge after the cclk reset on.
+
+The port is three flops deep behind its pins: every word is written into a
+three-entry skid and keeps its slot until the cycle after the port is seen
+to take it, so the word on the port always has a copy there. The skid's
+writes and pointers work from a registered fill level and never see
+``stream_ready``; ``stream_ready`` reaches only the 73 port registers
+(``stream_valid``, ``stream_sideband``, ``stream_data``) and the flop that
+records a move. The port registers are left ungated, so that ready is the
+select between the word after the port word and the port word's copy, with
+the whole cycle. A registered enable on the port registers would send a
+word twice or drop one (design review R16). No word is lost or repeated
+under any ready pattern, and with ready held at 1 one word moves each cycle.
+
 Resets of one domain
 --------------------
 
@@ -797,6 +816,29 @@ Crossings
 
 Every crossing path is bounded by set_max_delay of at most 0.9 ns with its
 hold check cut.
+
+Grades
+------
+
+Release 2.1 is one layout with two grades. Level ``voghera_enc`` runs cclk
+at 1.11 GHz (0.9009 ns, 18 ps of setup uncertainty) and level
+``voghera_enc_1250`` at 1.25 GHz (0.8 ns, 16 ps), both with 10 ps of hold
+uncertainty; at each, crossings and asynchronous ports are bounded by one
+cclk period. Function, ports, pin order, outline, macros, tclk0, tclk1,
+hclk, the scan shift mode and every port budget in picoseconds are the same
+at both. The functional constraints take the grade from ``CCLK_GRADE``
+(1110 by default, or 1250), and the layout is built at 1.25 GHz.
+
+At 1.25 GHz an image tile of over 256 Huffman symbols is coded at 0.67
+pixel per cycle, 837 Mpixel/s against 744 at 1.11 GHz; the lanes still cap
+both heads at 1.07 Gpixel/s. The image coder's latency is no part of the
+decision, so its products take more stages: colour conversion +2 cycles,
+each DCT pass +2 and the quantizer +1. Each new stage register loads only
+with its data's valid bit, so synthesis gives it a clock gate.
+
+The locked bench's workload run is shorter at 1.25 GHz outside its two
+measurement windows (bus handshakes and the final drain), so that level's
+floor on the run's length is 31,000 ns (design review R15).
 
 Floorplan
 ---------

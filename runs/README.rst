@@ -50,9 +50,11 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_1_4`_          release 1.4, whole PASS +22.1    0        +9.4      0        0    8,590
 `power`_                base and 2.0, whole     +24.1    0        +11.7     0        0    8,498
 `release_2_0`_          release 2.0, whole PASS +24.1    0        +11.7     0        0    8,498
+`speed`_                2.1, both levels, FAIL  +40.1    0        +12.6     0        0    8,973
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
+.. _speed: speed.rst
 .. _shift_constraints: shift_constraints.rst
 .. _synthesis_margin: synthesis_margin.rst
 .. _outline_aspect: outline_aspect.rst

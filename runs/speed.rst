@@ -1,0 +1,97 @@
+Release 2.1: the 1.25 GHz grade
+===============================
+
+Release 2.1 is one layout signed off twice: as level ``voghera_enc`` with cclk at 1.11 GHz
+(0.9009 ns) and as level ``voghera_enc_1250`` with cclk at 1.25 GHz (0.8 ns, 16 ps of setup
+uncertainty, crossings bounded by 0.8 ns). The functional constraints take the grade from
+``CCLK_GRADE``, the 1.25 GHz level's design file ``design_1250.json`` is written from
+``design.json`` by ``flow/grade_design.py``, and the flow implements the block at 1.25 GHz.
+``checks/endpoints_by_unit.py`` gives the tables of endpoints by unit from a sign-off run's
+timing table.
+
+Release 2.0's layout at 1.25 GHz
+--------------------------------
+
+Release 2.0's routed layout (DEF ``59bfff9d...``, GDS ``e82983cb...``, rebuilt from 3a54063)
+was timed against the 1.25 GHz level::
+
+  signoff run signoff/voghera_enc_1250.toml --only slack,power,goals -j 6 --out build/signoff/before_1250
+
+  FAIL  slack        44 of 45 items passed, 292 s
+        fail setup/func/SS: -0.074754 ns (at least 0), u_image_coder.u_quantizer.g_lane[0].magnitude[1]$_DFFE_PP_/QN
+        to u_image_coder.u_quantizer.g_lane[0].scaled[11]$_DFFE_PP_/D; 196 of 26951 endpoints miss, by 5.739 ns in all
+  PASS  power        6 of 6 items passed, 481 s
+        note: activity is counted from 0 to 31554.4 ns of the run's 31554.4
+  figures: power_mw=23.764 period_ns=0.8 setup_slack_ns=-0.074754 hold_slack_ns=0.011682 cell_power_mw=10.088
+
+The ``goals`` check stopped on the figures that a partial run does not make (throughput and
+die area). Setup at TT and FF passed (+70.5 and +125.5 ps), and so did hold everywhere. The
+failing endpoints at func SS:
+
+================================= ========= ========== =========== ======================================
+Unit                              Endpoints Worst (ps) Missed (ns) Cause
+================================= ========= ========== =========== ======================================
+``u_image_coder.u_quantizer``     10        -74.8      0.476       reciprocal scaling in one cycle
+``u_image_coder.u_dct_row``       42        -74.1      1.588       one-cycle constant products
+``u_classifier_1``                2         -71.3      0.141       stage registers from the tile writer
+``u_classifier_0``                2         -71.1      0.134       stage registers from the tile writer
+``u_image_coder.u_color_convert`` 13        -70.7      0.463       colour conversion products
+``u_image_coder.u_dct_column``    49        -68.4      1.648       one-cycle constant products
+``u_reg_file``                    6         -59.8      0.175       32-bit event counters
+``u_stream_out``                  65        -48.8      1.023       ``stream_ready`` to the skid's enables
+``u_tile_reader``                 2         -25.9      0.050       buffer manager state to the read start
+clock-gate enables                5         -24.1      0.040       ``stream_ready`` to the skid's gates
+================================= ========= ========== =========== ======================================
+
+The 1.11 GHz layout was never repaired for 0.8 ns, so this table shows where the RTL is long,
+not what a layout at 1.25 GHz gives.
+
+Release 2.1 layout at both grades (not signed off)
+--------------------------------------------------
+
+Commit de5b137, layout built at 1.25 GHz (final DEF ``9a91e1bd...``, GDS ``ada1eb12...``), whole
+runs of both levels on the same build (``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record``; the record was not written, since neither run passed)::
+
+  FAIL  clocks       27 of 28 items passed
+        fail port_skew/func/SS/tclk0: 0.12781 ns (at most 0.125), u_lane_rx_0.capture_rise_q[9]$_DFF_P_/CLK at 0.03811, mean 0.1659; 36 of 36 port registers over
+  SIGNOFF FAIL voghera_enc (not signed off): 27 passed; failed: clocks
+  SIGNOFF FAIL voghera_enc_1250 (not signed off): 27 passed; failed: clocks
+
+Every other check of both levels passed, equiv, rtl, bench, gatesim, mutants, coverage, drc,
+lvs, ir, power and goals included.
+
+===================================== ================ ================ =====================
+Figure                                Release 2.1,     Release 2.1,     Release 2.0 at
+                                      1.25 GHz level   1.11 GHz level   1.11 GHz (release run)
+===================================== ================ ================ =====================
+setup, func SS / TT / FF (ps)         +40.1 / +125.1   +114.4 / +126.6  +24.1 (SS)
+                                      / +137.7         / +137.7
+hold, func SS / TT / FF (ps)          +36.0 / +23.3    +36.0 / +23.3    +11.7
+                                      / +12.6          / +12.6
+shift mode setup SS (ns)              +1.934           +1.934           
+cclk port skew SS (ps, limit)         11.3 (40)        11.3 (45)        
+tclk0 / tclk1 port skew SS (ps)       127.8 / 108.5    127.8 / 108.5    
+                                      (125)            (125)
+power (mW), outside the macros        24.822, 11.146   23.963, 10.367   22.956, 9.362
+IR drop VDD / VSS                     0.82% / 0.77%    0.79% / 0.71%    
+synthesized cells                     42,016           42,016           
+cell area (um2)                       8,972.6          8,972.6          
+mutants caught                        27 of 30         28 of 30         
+line / branch coverage                99.89% / 99.88%  99.89% / 99.88%  
+===================================== ================ ================ =====================
+
+Empty cells were not read from release 2.0's record for this table.
+
+The failing item is lane 0's capture flops against the mean clock arrival of tclk0's
+registers: the capture flops have a buffer of their own at the pin (38.1 ps at SS), and the
+rest of lane 0's tree arrives later than lane 1's (mean 165.9 against 146.7 ps), so the spread
+is 127.8 ps against 5% of the 2.5 ns period. At TT and FF it passes (97.6 and 80.4 ps). The
+tree of the rest of each lane is built by the tree builder with the gated branches; lane 0's
+came out 19 ps later than lane 1's in this layout, and release 2.0's layout passed the same
+item. No fix has been run yet.
+
+The starting utilization, a check of the project's own, also fails on this netlist: 53.2% of the
+core before placement against the plan's 52% +-1 point, taps not counted; the image coder's
+1,134 pipeline registers add 331 um2 of cells in the fixed outline. Synthesis with more effort
+gave 53.0% and with area as the goal 53.1% (the netlists were not laid out).

@@ -26,6 +26,33 @@ own checks on that layout with that run's extracted parasitics, in 1,725 s
 so the sign-off command's own timing is its flat timing. The views and how
 to use them are in the integration notes (doc/integration.rst).
 
+## Release 2.1, the 1.25 GHz grade (in progress, not signed off)
+
+Main now holds the work towards release 2.1: one layout signed off twice,
+as level `voghera_enc` with cclk at 1.11 GHz and as level
+`voghera_enc_1250` with cclk at 1.25 GHz (0.8 ns), with the same function,
+ports, pins, outline and port budgets (specification, Grades). The layout
+is built at 1.25 GHz; the functional constraints take the grade from
+`CCLK_GRADE`. The image coder's products have deeper pipelines, the
+stream output keeps `stream_ready` on its 73 port registers only, and
+every clock gate has a known enable in scan capture. Release 2.0 stays
+buildable from commit 67a253a.
+
+Whole runs of both levels at commit de5b137 (runs/speed.rst) passed every
+check but one: SIGNOFF FAIL at both levels on the clocks check, tclk0's
+port skew at SS 127.8 ps against 125 ps. Setup +40.1 ps at 1.25 GHz and
++114.4 ps at 1.11 GHz, hold +12.6 ps, 24.822 mW (11.146 mW outside the
+macros) at 1.25 GHz and 23.963 mW (10.367 mW) at 1.11 GHz. Open for
+release 2.1:
+
+- tclk0 port skew at SS (127.8 ps, limit 125 ps), both levels.
+- The starting utilization, 53.2% of the core against the plan's 52%
+  +-1 point (check `check-utilization`), from the image coder's pipeline
+  registers in the fixed outline.
+- No release run from a clean checkout has been made, the DRC windows
+  have not been planned on this layout, and the targets table below
+  still gives release 2.0's figures.
+
 ## The power revision
 
 Release 1.4's workload power was 47.1 mW, half of it in the SRAMs' clock
