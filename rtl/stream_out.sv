@@ -74,6 +74,7 @@ module stream_out (
   logic [6:0]  last_index_q;
   logic [4:0]  sequence_q;
   logic        last_read;
+  logic        payload_room;
   logic        read_request;
   logic        read_issue;
   logic        half_free_q;
@@ -83,29 +84,21 @@ module stream_out (
   logic        in_valid;
   logic [63:0] in_data;
   logic [7:0]  in_sideband;
-  logic [63:0] in_word_data;
-  logic [7:0]  in_word_sideband;
 
-  logic [63:0] skid_data_q [3];
-  logic [7:0]  skid_sideband_q [3];
-  logic [1:0]  skid_fill_q;            // words written and not yet seen taken, 0 to 3
-  logic [1:0]  skid_write_q;
-  logic [1:0]  skid_read_q;            // slot of the oldest word not yet seen taken
-  logic        taken_q;                // the port word was taken at the last edge
-  logic [1:0]  skid_unsent;
-  logic [1:0]  skid_front;
-  logic [1:0]  skid_next;
-  logic        skid_waiting;
-  logic        skid_room;
-  logic        advance_valid;
-  logic [63:0] advance_data;
-  logic [7:0]  advance_sideband;
-  logic        hold_valid;
-  logic [63:0] hold_data;
-  logic [7:0]  hold_sideband;
+  logic [63:0] skid_data_q [2];
+  logic [7:0]  skid_sideband_q [2];
+  logic [1:0]  skid_valid_q;
+  logic        skid_write_q;
+  logic        skid_read_q;
+  logic        skid_any;
+  logic        skid_full;
+  logic        skid_push;
+  logic        skid_pop;
+  logic        out_load;
   logic        stream_valid_q;
   logic [63:0] stream_data_q;
   logic [7:0]  stream_sideband_q;
+  logic        tile_sent_q;
 
   // DESCRIPTOR QUEUE
   always_comb begin
@@ -159,11 +152,12 @@ module stream_out (
   assign front_flat = entry_coding_q[read_pointer_q] == CODING_ONE_COLOR;
   assign header_word = {entry_upper_q[read_pointer_q], entry_palette_q[read_pointer_q], entry_head_q[read_pointer_q], entry_class_q[read_pointer_q], entry_coding_q[read_pointer_q], entry_header_q[read_pointer_q]};
   assign front_last_index = 7'((entry_upper_q[read_pointer_q][12:0] - 13'd1) >> 6);
-  assign header_issue = ~tile_active_q & front_ready & ~arrive_q & skid_room;
+  assign header_issue = ~tile_active_q & front_ready & ~arrive_q & ~skid_full;
 
   // PAYLOAD READS
   // A read is issued only while the output stage can hold it even if the port takes nothing for two cycles.
-  assign read_request = tile_active_q & skid_room;
+  assign payload_room = ~skid_full & ~((skid_valid_q[0] ^ skid_valid_q[1]) & arrive_q);
+  assign read_request = tile_active_q & payload_room;
   assign s0_rd_req = read_request & ~source_q;
   assign s1_rd_req = read_request & source_q;
   assign s0_rd_addr = {half_q, index_q};
@@ -207,86 +201,60 @@ module stream_out (
   assign half_free_id = half_q;
 
   // OUTPUT STAGE
-  // Every word is written into a three-entry skid and holds its slot until the cycle after the
-  // port is seen to take it (taken_q), so the port word always has a copy there. The skid never
-  // depends on stream_ready, and the port registers never load from themselves: ready is only
-  // the select between the word after the port word and the port word's own copy.
-  function automatic logic [1:0] slot_after(logic [1:0] slot);
-    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  endfunction
-
+  // The port register is backed by a two-entry skid register, so stream_ready only drives load enables.
   assign in_valid = header_issue | s0_rd_valid | s1_rd_valid;
   assign in_data = arrive_q ? (source_q ? s1_rd_data : s0_rd_data) : header_word;
   assign in_sideband = arrive_q ? arrive_sideband_q : {sequence_q, entry_head_q[read_pointer_q], front_flat, 1'b1};
-
-  // Fill level
-  // At most three words are not yet taken: the port word and two behind it. A header or a read
-  // is let in only while that holds with the word already arriving.
-  assign skid_unsent = skid_fill_q - 2'(taken_q);
-  assign skid_room = (skid_unsent != 2'd3) & ~((skid_unsent == 2'd2) & arrive_q);
-  assign skid_front = taken_q ? slot_after(skid_read_q) : skid_read_q;
-  assign skid_next = slot_after(skid_front);
-  assign skid_waiting = skid_unsent > 2'(stream_valid_q);
+  assign skid_any = |skid_valid_q;
+  assign skid_full = &skid_valid_q;
+  assign out_load = ~stream_valid_q | stream_ready;
+  assign skid_pop = out_load & skid_any;
+  assign skid_push = in_valid & (skid_any | ~out_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_fill_q <= 2'd0;
-      skid_write_q <= 2'd0;
-      skid_read_q <= 2'd0;
+      skid_valid_q <= 2'b00;
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
+      stream_valid_q <= 1'b0;
+      stream_sideband_q <= '0;
+      tile_sent_q <= 1'b0;
     end else begin
-      skid_fill_q <= skid_fill_q + 2'(in_valid) - 2'(taken_q);
-      if (in_valid)
-        skid_write_q <= slot_after(skid_write_q);
-      if (taken_q)
-        skid_read_q <= slot_after(skid_read_q);
+      for (int i = 0; i < 2; i++) begin
+        if (skid_push & (skid_write_q == 1'(i)))
+          skid_valid_q[i] <= 1'b1;
+        else if (skid_pop & (skid_read_q == 1'(i)))
+          skid_valid_q[i] <= 1'b0;
+      end
+      skid_write_q <= skid_write_q ^ skid_push;
+      skid_read_q <= skid_read_q ^ skid_pop;
+      if (out_load)
+        stream_valid_q <= skid_any | in_valid;
+      if (out_load & skid_any)
+        stream_sideband_q <= skid_sideband_q[skid_read_q];
+      else if (out_load & in_valid)
+        stream_sideband_q <= in_sideband;
+      tile_sent_q <= stream_valid_q & stream_ready & stream_sideband_q[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (in_valid & (skid_write_q == 2'(i))) begin
+    for (int i = 0; i < 2; i++) begin
+      if (skid_push & (skid_write_q == 1'(i))) begin
         skid_data_q[i] <= in_data;
         skid_sideband_q[i] <= in_sideband;
       end
     end
-  end
-
-  // Port candidates
-  // advance is the word after the port word, hold the port word again or, at an empty port, the
-  // word arriving.
-  // The arriving word counts only with its valid bit, so that an empty port holds zeros, never the
-  // unloaded header or read data behind it.
-  assign in_word_data = in_valid ? in_data : '0;
-  assign in_word_sideband = in_valid ? in_sideband : '0;
-  assign advance_valid = skid_waiting | in_valid;
-  assign advance_data = skid_waiting ? skid_data_q[skid_next] : in_word_data;
-  assign advance_sideband = skid_waiting ? skid_sideband_q[skid_next] : in_word_sideband;
-  assign hold_valid = stream_valid_q | in_valid;
-  assign hold_data = stream_valid_q ? skid_data_q[skid_front] : in_word_data;
-  assign hold_sideband = stream_valid_q ? skid_sideband_q[skid_front] : in_word_sideband;
-
-  // Port registers
-  // Keep these out of clock gating: they have no load enable, and ready must stay a mux select.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stream_valid_q <= 1'b0;
-      stream_sideband_q <= '0;
-      taken_q <= 1'b0;
-    end else begin
-      stream_valid_q <= stream_ready ? advance_valid : hold_valid;
-      stream_sideband_q <= stream_ready ? advance_sideband : hold_sideband;
-      taken_q <= stream_valid_q & stream_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stream_data_q <= stream_ready ? advance_data : hold_data;
+    if (out_load & skid_any)
+      stream_data_q <= skid_data_q[skid_read_q];
+    else if (out_load & in_valid)
+      stream_data_q <= in_data;
   end
 
   assign stream_valid = stream_valid_q;
   assign stream_data = stream_data_q;
   assign stream_sideband = stream_sideband_q;
-  assign tile_sent = taken_q & skid_sideband_q[skid_read_q][1];
+  assign tile_sent = tile_sent_q;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -294,11 +262,7 @@ module stream_out (
       payload_arrives_as_read: assert (arrive_q == (s0_rd_valid | s1_rd_valid));
       push_only_with_space: assert (~desc_push | desc_space_q);
       coded_payload_not_empty: assert (~desc_done | (desc_bits != 13'd0));
-      skid_never_overflows: assert (~in_valid | (skid_unsent != 2'd3));
-      taken_word_counted: assert (~taken_q | (skid_fill_q != 2'd0));
-      empty_port_nothing_waiting: assert (stream_valid_q | (skid_unsent == 2'd0));
-      port_word_in_skid: assert (~stream_valid_q
-                                 | ((skid_data_q[skid_front] == stream_data_q) & (skid_sideband_q[skid_front] == stream_sideband_q)));
+      skid_never_overflows: assert (~skid_push | ~skid_full | skid_pop);
     end
   end
 
