@@ -231,7 +231,9 @@ the locked limits of both levels. The fixes are in the specification (Decision
 bound, Output stream and Grades). Release 2.1 is not signed off yet; the
 runs behind the last column are recorded in runs/speed.rst, where both
 levels' whole runs of commit de5b137 passed power, goals, bench, coverage
-and mutants and failed only the clocks check (tclk0 port skew).
+and mutants and failed only the clocks check (tclk0 port skew). That
+commit had the stream output of R16, which has since left the RTL again
+(see R16).
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +266,10 @@ and mutants and failed only the clocks check (tclk0 port skew).
        synthesis leaves ungated, and the skid's writes and pointers work
        from a registered fill level.
      - stream output unit bench (random and adversarial ready patterns
-       against a reference queue), bench ``backpressure`` at both grades
+       against a reference queue), bench ``backpressure`` at both grades.
+       Open: the skid structure was laid out and signed off in commit
+       de5b137 but left the RTL again, since the project's equivalence
+       check of the placed netlist ended undecided on it.
    * - R17
      - The decision latency is worst 4 cycles after an idle buffer but 1
        after the coder's previous pass, which is at its bound. A stage in

@@ -610,20 +610,10 @@ where ``stream_valid`` and ``stream_ready`` are both 1.
 Tiles leave in the order in which they started. Within one head that is
 the arrival order. Across heads it follows the start rule above.
 
-While ``stream_valid`` is 0, ``stream_data`` and ``stream_sideband`` are 0
-from the first edge after the cclk reset on.
-
-The port is three flops deep behind its pins: every word is written into a
-three-entry skid and keeps its slot until the cycle after the port is seen
-to take it, so the word on the port always has a copy there. The skid's
-writes and pointers work from a registered fill level and never see
-``stream_ready``; ``stream_ready`` reaches only the 73 port registers
-(``stream_valid``, ``stream_sideband``, ``stream_data``) and the flop that
-records a move. The port registers are left ungated, so that ready is the
-select between the word after the port word and the port word's copy, with
-the whole cycle. A registered enable on the port registers would send a
-word twice or drop one (design review R16). No word is lost or repeated
-under any ready pattern, and with ready held at 1 one word moves each cycle.
+At 1.25 GHz the planned structure keeps ``stream_ready`` on the load of the
+73 port registers alone, with a three-entry skid behind them that works
+from a registered fill level (design review R16). It is not in the RTL
+yet: the port registers load with ``stream_ready`` as in release 2.0.
 
 Resets of one domain
 --------------------

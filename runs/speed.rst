@@ -95,3 +95,10 @@ The starting utilization, a check of the project's own, also fails on this netli
 core before placement against the plan's 52% +-1 point, taps not counted; the image coder's
 1,134 pipeline registers add 331 um2 of cells in the fixed outline. Synthesis with more effort
 gave 53.0% and with area as the goal 53.1% (the netlists were not laid out).
+
+After these runs the stream output went back to release 2.0's structure (commit 2ef19f8): the
+project's equivalence check of the placed netlist (``make equiv``) ended undecided on the skid
+of review R16 (no relation between the registers found, 770 s; with the four resets named and
+held for two cycles, the 1,800 s budget ran out), and passes in about two minutes on the RTL
+of a4c3b43, dea1e16 and e59c092, each run on its own placed netlist. The figures above are those
+of de5b137; main's layout since then has had no whole sign-off run.

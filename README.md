@@ -33,19 +33,25 @@ as level `voghera_enc` with cclk at 1.11 GHz and as level
 `voghera_enc_1250` with cclk at 1.25 GHz (0.8 ns), with the same function,
 ports, pins, outline and port budgets (specification, Grades). The layout
 is built at 1.25 GHz; the functional constraints take the grade from
-`CCLK_GRADE`. The image coder's products have deeper pipelines, the
-stream output keeps `stream_ready` on its 73 port registers only, and
+`CCLK_GRADE`. The image coder's products have deeper pipelines and
 every clock gate has a known enable in scan capture. Release 2.0 stays
 buildable from commit 67a253a.
 
-Whole runs of both levels at commit de5b137 (runs/speed.rst) passed every
-check but one: SIGNOFF FAIL at both levels on the clocks check, tclk0's
+Whole runs of both levels at commit de5b137, which also had the stream
+output of design review R16, passed every check but one (runs/speed.rst): SIGNOFF FAIL at both levels on the clocks check, tclk0's
 port skew at SS 127.8 ps against 125 ps. Setup +40.1 ps at 1.25 GHz and
 +114.4 ps at 1.11 GHz, hold +12.6 ps, 24.822 mW (11.146 mW outside the
 macros) at 1.25 GHz and 23.963 mW (10.367 mW) at 1.11 GHz. Open for
 release 2.1:
 
 - tclk0 port skew at SS (127.8 ps, limit 125 ps), both levels.
+- The stream output of review R16 (`stream_ready` on the 73 port
+  registers only, a three-entry skid behind them) left the RTL again
+  after those runs: the project's equivalence check of the placed netlist
+  (`make equiv`) ended undecided on it, in 770 s and again with the
+  resets named after 1,800 s, while it passes in about two minutes
+  without it. Main's stream output is release 2.0's, and main's layout
+  has not had a whole sign-off run.
 - The starting utilization, 53.2% of the core against the plan's 52%
   +-1 point (check `check-utilization`), from the image coder's pipeline
   registers in the fixed outline.
