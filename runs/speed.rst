@@ -102,3 +102,18 @@ of review R16 (no relation between the registers found, 770 s; with the four res
 held for two cycles, the 1,800 s budget ran out), and passes in about two minutes on the RTL
 of a4c3b43, dea1e16 and e59c092, each run on its own placed netlist. The figures above are those
 of de5b137; main's layout since then has had no whole sign-off run.
+
+Main's layout after the stream output went back (commit 2ef19f8, final DEF ``4dbd8130...``,
+GDS ``1364ec4f...``), timed against the 1.25 GHz level::
+
+  signoff run signoff/voghera_enc_1250.toml -j 6 --only clocks,slack --out build/signoff/clocks_1250
+
+  PASS  slack        45 of 45 items passed, 144 s
+  PASS  clocks       28 of 28 items passed, 328 s
+  figures: period_ns=0.8 setup_slack_ns=0.034483 hold_slack_ns=0.010474
+
+tclk0's port skew at SS is 115.5 ps here (tclk1 80.6 ps), against 125 ps. The cause of the
+spread is the same in both layouts: the flow's clock report puts lane 0's 42 clock gates at
+136.7 to 142.5 ps at SS and lane 1's at 100.2 to 102.7 ps, while each lane's capture flops sit
+near 39 ps on their own buffer, so lane 0's tree behind its gates sets the mean. The margin of
+this layout is 9.5 ps; the tree of the rest of each lane is not yet bounded by the flow.

@@ -44,7 +44,10 @@ port skew at SS 127.8 ps against 125 ps. Setup +40.1 ps at 1.25 GHz and
 macros) at 1.25 GHz and 23.963 mW (10.367 mW) at 1.11 GHz. Open for
 release 2.1:
 
-- tclk0 port skew at SS (127.8 ps, limit 125 ps), both levels.
+- tclk0 port skew at SS: 127.8 ps against 125 ps in de5b137's layout,
+  115.5 ps in main's (`--only clocks,slack` at 1.25 GHz, which passed
+  with setup +34.5 ps and hold +10.5 ps). Lane 0's clock gates arrive
+  about 37 ps after lane 1's, and the flow does not bound that yet.
 - The stream output of review R16 (`stream_ready` on the 73 port
   registers only, a three-entry skid behind them) left the RTL again
   after those runs: the project's equivalence check of the placed netlist
