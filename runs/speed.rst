@@ -117,3 +117,19 @@ spread is the same in both layouts: the flow's clock report puts lane 0's 42 clo
 136.7 to 142.5 ps at SS and lane 1's at 100.2 to 102.7 ps, while each lane's capture flops sit
 near 39 ps on their own buffer, so lane 0's tree behind its gates sets the mean. The margin of
 this layout is 9.5 ps; the tree of the rest of each lane is not yet bounded by the flow.
+
+Whole run of main's layout at the 1.25 GHz level (commit 5a15870, RTL of 2ef19f8, same build
+as above)::
+
+  signoff run signoff/voghera_enc_1250.toml -j 8 --record --out build/signoff/full_1250
+
+  PASS  clocks       28 of 28 items passed, 761 s
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: ... synth_cells=41916 ... cell_area_um2=8918.5 ... power_mw=24.896 period_ns=0.8
+           setup_slack_ns=0.034483 hold_slack_ns=0.010474 ... cell_power_mw=11.224
+  SIGNOFF PASS voghera_enc_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR drop 0.75% (VDD) and 0.82% (VSS); mutants 27 of 30 caught, control mutants 20 of 20; power
+24.896 mW, 11.224 mW outside the macros, against goals of 27 and 11.5 mW. The record's 16
+figures of level ``voghera_enc_1250`` are in runs/signoff.csv.
