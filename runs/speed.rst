@@ -133,3 +133,10 @@ as above)::
 IR drop 0.75% (VDD) and 0.82% (VSS); mutants 27 of 30 caught, control mutants 20 of 20; power
 24.896 mW, 11.224 mW outside the macros, against goals of 27 and 11.5 mW. The record's 16
 figures of level ``voghera_enc_1250`` are in runs/signoff.csv.
+
+Mutants that survived in that run, as the sign-off report names them: 3 (buffer manager,
+``rtl/buffer_manager.sv`` line 592, bit 1 of the sum of the two lanes' drop bits stuck at 0, in
+the dropped-tile count), 18 (quantizer, ``rtl/quantizer.sv`` line 262, ``low_carry[2]`` of lane 1
+stuck at 1; the image coder's unit bench catches it, the locked bench does not) and 22
+(``rtl/voghera_enc.sv`` line 289, ``buffer_read_select[0]`` inverted). Their causes were not
+analysed in this run.

@@ -53,8 +53,15 @@ release 2.1:
   after those runs: the project's equivalence check of the placed netlist
   (`make equiv`) ended undecided on it, in 770 s and again with the
   resets named after 1,800 s, while it passes in about two minutes
-  without it. Main's stream output is release 2.0's, and main's layout
-  has not had a whole sign-off run.
+  without it. Main's stream output is release 2.0's.
+
+Main's layout (RTL of commit 2ef19f8) has a whole run with `--record` of
+the 1.25 GHz level: **SIGNOFF PASS voghera_enc_1250**, 28 checks, setup
++34.5 ps, hold +10.5 ps, 24.896 mW and 11.224 mW outside the macros,
+IR 0.82%, mutants 27 of 30 (survivors 3, 18 and 22, listed in
+runs/speed.rst's run log), tclk0 port skew 115.5 ps against 125 ps
+(runs/speed.rst). The 1.11 GHz level's whole run of that layout, the own
+and hand-off checks on it and a clean-checkout release run are open.
 - The starting utilization, 53.2% of the core against the plan's 52%
   +-1 point (check `check-utilization`), from the image coder's pipeline
   registers in the fixed outline.
