@@ -1,20 +1,20 @@
 name,figure,value
 voghera_enc,bench_mpixels_per_s,1061.2
 voghera_enc,bench_mpixels_per_s_lossless,1060.9
-voghera_enc,cell_area_um2,8497.87
-voghera_enc,cell_power_mw,9.36204
+voghera_enc,cell_area_um2,8918.48
+voghera_enc,cell_power_mw,10.4454
 voghera_enc,core_area_um2,19889.5
 voghera_enc,die_area_um2,21550.4
-voghera_enc,excepted_endpoints,912
+voghera_enc,excepted_endpoints,880
 voghera_enc,exceptions,21
-voghera_enc,hold_slack_ns,0.011682
+voghera_enc,hold_slack_ns,0.010474
 voghera_enc,max_delays_ns,0.9
 voghera_enc,period_ns,0.9009
-voghera_enc,power_mw,22.9562
-voghera_enc,setup_slack_ns,0.024145
-voghera_enc,synth_cells,40535
-voghera_enc,timed_endpoints,54164
-voghera_enc,wire_length_um,275206
+voghera_enc,power_mw,24.0376
+voghera_enc,setup_slack_ns,0.11839
+voghera_enc,synth_cells,41916
+voghera_enc,timed_endpoints,58692
+voghera_enc,wire_length_um,281932
 voghera_enc_1250,bench_mpixels_per_s,1061.2
 voghera_enc_1250,bench_mpixels_per_s_lossless,1060.9
 voghera_enc_1250,cell_area_um2,8918.48

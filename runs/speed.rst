@@ -140,3 +140,16 @@ the dropped-tile count), 18 (quantizer, ``rtl/quantizer.sv`` line 262, ``low_car
 stuck at 1; the image coder's unit bench catches it, the locked bench does not) and 22
 (``rtl/voghera_enc.sv`` line 289, ``buffer_read_select[0]`` inverted). Their causes were not
 analysed in this run.
+
+Whole run of the same layout at the 1.11 GHz level, right after it::
+
+  signoff run signoff/voghera_enc.toml -j 8 --record --out build/signoff/full
+
+  figures: ... synth_cells=41916 ... cell_area_um2=8918.5 ... power_mw=24.038 period_ns=0.9009
+           setup_slack_ns=0.11839 hold_slack_ns=0.010474 ... cell_power_mw=10.445
+  SIGNOFF PASS voghera_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+IR drop 0.71% (VDD) and 0.76% (VSS); mutants 28 of 30, control mutants 20 of 20; tclk0's port
+skew 115.5 ps against 125 ps. The record's figures of level ``voghera_enc`` in runs/signoff.csv
+are now this layout's. The project's own and hand-off checks were not run on this layout with
+these runs' parasitics.
