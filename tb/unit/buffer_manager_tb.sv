@@ -251,6 +251,19 @@ module buffer_manager_tb;
   endfunction
 
   // LANE FRONT ENDS AND WRITERS
+  task automatic send_class(int h, int t);
+    class_valid[h] <= 1'b1;
+    class_bank[h] <= 1'(tile_buffer[t] % 2);
+    if (h == 0) begin
+      class_kind_0 <= tile_kind[t];
+      class_colors_0 <= tile_colors[t];
+    end else begin
+      class_kind_1 <= tile_kind[t];
+      class_colors_1 <= tile_colors[t];
+    end
+    palette_entry0[24 * tile_buffer[t] +: 24] <= color_of(t);
+  endtask
+
   int   credits [2] = '{0, 0};
   logic previous_credit [2] = '{1'b0, 1'b0};
   int   last_toggle [2] = '{-100, -100};
@@ -262,7 +275,28 @@ module buffer_manager_tb;
   int   writer_count [2];
   int   writer_wait [2];
   int   drop_due [2][$];
+  int   class_due [2][$];                    // written tiles whose class result is still to come
+  logic overlap_tiles = 1'b0;                // take the next header before the last tile's class
   logic sending = 1'b0;
+
+  // DROP COUNTS
+  // The drops that the DUT counts at the coming edge, checked in the next cycle (-1 before the first reset)
+  int   expected_dropped [2] = '{-1, -1};
+  int   lane_drops [2];
+  int   paired_drops_seen [2] = '{0, 0};
+
+  function automatic logic next_header(int h, int c);
+    if (sending && send_queue[h].size() > 0 && credits[h] > 0 && c >= tile_send_at[send_queue[h][0]]) begin
+      writer_tile[h] = send_queue[h].pop_front();
+      writer_state[h] = 1;
+      writer_count[h] = $urandom_range(2, 12);
+      writer_wait[h] = 0;
+      credits[h]--;
+      tile_state[writer_tile[h]] = HEADER;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // READER, PACKERS AND DESCRIPTOR QUEUE
   int   reads_left = 0;
@@ -316,6 +350,15 @@ module buffer_manager_tb;
     pk1_done <= 1'b0;
     half_free <= 1'b0;
     noise_q <= 1'($urandom());
+    lane_drops = '{0, 0};
+    for (int h = 0; h < 2; h++) begin
+      logic [1:0] dropped;
+      dropped = (h == 0) ? dropped_0 : dropped_1;
+      if (expected_dropped[h] >= 0 && dropped !== 2'(expected_dropped[h]))
+        fail($sformatf("head %0d counted %0d drops in one cycle, expected %0d", h, dropped, expected_dropped[h]));
+      if (expected_dropped[h] == 2 && dropped === 2'd2)
+        paired_drops_seen[h]++;
+    end
     pk0_bits <= 13'($urandom());
     pk1_bits <= 13'($urandom());
     pk0_half <= 1'($urandom());
@@ -354,6 +397,7 @@ module buffer_manager_tb;
           if (writer_state[h] == 2)
             writer_state[h] = 0;
           unstarted[h].delete();
+          class_due[h].delete();
         end
         stream_queue.delete();
         free_due.delete();
@@ -630,6 +674,8 @@ module buffer_manager_tb;
 
     // WRITERS
     for (int h = 0; h < 2; h++) begin
+      logic class_sent;
+      class_sent = 1'b0;
       while (drop_due[h].size() > 0 && drop_due[h][0] <= c + 1) begin
         void'(drop_due[h].pop_front());
         drop_pulse[h] <= 1'b1;
@@ -646,19 +692,14 @@ module buffer_manager_tb;
               close_tile(t, LOST);
               expect_free[tile_buffer[t]] = c + 1;
               unstarted[h].delete(i);
+              lane_drops[h]++;
             end
           end
         end
+        class_due[h].delete();
         writer_state[h] = 0;
       end else if (writer_state[h] == 0) begin
-        if (sending && send_queue[h].size() > 0 && credits[h] > 0 && c >= tile_send_at[send_queue[h][0]]) begin
-          writer_tile[h] = send_queue[h].pop_front();
-          writer_state[h] = 1;
-          writer_count[h] = $urandom_range(2, 12);
-          writer_wait[h] = 0;
-          credits[h]--;
-          tile_state[writer_tile[h]] = HEADER;
-        end
+        void'(next_header(h, c));
       end else if (writer_state[h] == 1) begin
         logic arrive;
         if (writer_count[h] > 0)
@@ -713,21 +754,30 @@ module buffer_manager_tb;
           if (tile_done_cycle[t] == c + 1)
             tile_done[h] <= 1'b1;
           if (tile_class_cycle[t] == c + 1) begin
-            class_valid[h] <= 1'b1;
-            class_bank[h] <= 1'(tile_buffer[t] % 2);
-            if (h == 0) begin
-              class_kind_0 <= tile_kind[t];
-              class_colors_0 <= tile_colors[t];
-            end else begin
-              class_kind_1 <= tile_kind[t];
-              class_colors_1 <= tile_colors[t];
-            end
-            palette_entry0[24 * tile_buffer[t] +: 24] <= color_of(t);
+            send_class(h, t);
+            class_sent = 1'b1;
           end
-          if (c + 1 >= tile_done_cycle[t] && c + 1 >= tile_class_cycle[t])
+          if (c + 1 >= tile_done_cycle[t] && c + 1 >= tile_class_cycle[t]) begin
             writer_state[h] = 0;
+          end else if (overlap_tiles && c + 1 >= tile_done_cycle[t]) begin
+            // the next header follows the last write at once, as the tile writer allows
+            class_due[h].push_back(t);
+            writer_state[h] = 0;
+            if (next_header(h, c))
+              writer_count[h] = 1;
+          end
         end
       end
+
+      // LATE CLASS RESULTS
+      if (lane_rst_n[h] && rst_n && class_due[h].size() > 0 && tile_class_cycle[class_due[h][0]] == c + 1) begin
+        if (class_sent)
+          fail($sformatf("head %0d has two class results for one cycle", h));
+        send_class(h, class_due[h].pop_front());
+      end
+
+      // The DUT counts this cycle's buffer drops and drop pulse at the coming edge, unless the cclk reset holds it.
+      expected_dropped[h] = rst_n ? lane_drops[h] + int'(drop_pulse[h]) : 0;
     end
 
     previous_rst_n = rst_n;
@@ -902,6 +952,31 @@ module buffer_manager_tb;
       drain(20000);
       check_settled("lane reset");
     end
+
+    // PAIRED DROPS
+    // Each head takes its next header in the cycle after a tile's last write, and the lane reset reaches the
+    // buffer manager with the class result of the first tile, two cycles after that write. Both buffers are
+    // still filling then, so both tiles are dropped in one cycle and both count (Voghera-ENC interface,
+    // Dropped tiles).
+    overlap_tiles = 1'b1;
+    for (int h = 0; h < 2; h++) begin
+      int first;
+      int second;
+      first = add_tile(1'(h), IMAGE, 0, 20, 2, 0, 60);
+      second = add_tile(1'(h), TEXT, 0, 30, 0, 0, 60);
+      wait (tile_state[second] == WAITING);
+      @(posedge clk);
+      if (tile_state[first] != WAITING)
+        fail($sformatf("paired drops: the first tile of head %0d left its buffer before the reset", h));
+      lane_rst_n[h] <= 1'b0;
+      wait_cycles(4);
+      lane_rst_n[h] <= 1'b1;
+      drain(20000);
+      check_settled("paired drops");
+      if (paired_drops_seen[h] != 1)
+        fail($sformatf("paired drops: head %0d counted two drops in one cycle %0d times, expected once", h, paired_drops_seen[h]));
+    end
+    overlap_tiles = 1'b0;
 
     // CCLK RESET
     // The core is reset with tiles in the buffers and headers in flight. Lost tiles and dropped headers
