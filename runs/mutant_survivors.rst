@@ -217,3 +217,162 @@ coder's holds, each drew 30 mutants and 20 in control logic from the new RTL and
   ``near_raw`` in the run with the image coder's holds, whose draw was otherwise the same). No mutant of an SRAM gate's
   enable was drawn, so R14's case stays untried by the sign-off's check. The SRAM gate's enable
   is ``ce_in`` itself, which the tile buffer checker holds to each buffer's own accesses.
+
+Release 2.1
+-----------
+
+We ran the mutant check alone at both levels on the RTL of commit 2ef19f8, one level after the
+other::
+
+  signoff run signoff/voghera_enc_1250.toml -j 4 --only mutants --out build/signoff/mut_1250
+  signoff run signoff/voghera_enc.toml -j 4 --only mutants --out build/signoff/mut_1110
+
+The check needs no other check beside it. Both runs drew the same mutants, 30 over all modules
+and 24 in control logic, of which 4 were replaced as proved equivalent. Every control mutant was
+caught at both levels. The 1.25 GHz run reported::
+
+  note: survivor 3 (all): rtl/buffer_manager.sv:592: bit 1 of '2'(lane_drop[2 * h]) + 2'(lane_drop[2 * h + 1])' stuck at 0 in '2'(lane_drop[2 * h]) + 2'(lane_drop[2 * h + 1]) + 2'(drop_pulse[h])', in the logic of u_buffer_manager.dropped_q (Yosys's $add, pin A, bit 1 of 2)
+  note: survivor 18 (all): rtl/quantizer.sv:262: u_image_coder.u_quantizer.g_lane[1].low_carry[2] stuck at 1 as the condition of 'low_carry[part] ? carried : plain', in the logic of u_image_coder.u_quantizer.g_lane[1].low_carry
+  note: survivor 22 (all): rtl/voghera_enc.sv:289: buffer_read_select[0] inverted
+
+The 1.11 GHz run reported 18 and 22 in the same words, and its ``test=lane_reset`` run caught
+mutant 3.
+
+======== ========================================= ================== ==================
+Mutant   Change                                    ``mut_1250``       ``mut_1110``
+======== ========================================= ================== ==================
+3        head 1 counts two buffer drops as none    survived           caught
+18       lane 1 quantizer carry into bit 10        survived           survived
+22       tile buffer 0 enabled outside its reads   survived           survived
+all      caught                                    27 of 30           28 of 30
+control  caught                                    20 of 20           20 of 20
+run      check time                                227 s              193 s
+======== ========================================= ================== ==================
+
+Mutant 3: the window is closed at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated adder takes the sum for head 1 only (``dropped_q[1]`` in the mutated netlist). Two
+drops of buffers 2 and 3 in one cycle then count as none. That happens when lane 1's reset
+reaches cclk while both buffers are filling, which needs the next header to take a buffer
+before the previous tile's class result, two cycles after its last pixel. Both drops must be
+counted (Voghera-ENC interface, Dropped tiles).
+
+The locked bench sweeps the lane reset over 24 points after a second header to reach that
+cycle, and accepts one or two drops at each point. With a probe in a scratch copy of the buffer
+manager we counted the cycles in which both buffers of a head were filling:
+
+=========================================== ================ ================
+Run of the locked bench                     cclk 0.8 ns      cclk 0.9009 ns
+=========================================== ================ ================
+``test=lane_reset``, head 0 / head 1         0 / 0            10 / 9
+``test=workload``                           0 / 0            9 / 8
+``test=library``                            0 / 0            12 / 10
+``test=random +seed=1``                     0 / 0            3 / 3
+pairs dropped in one cycle, ``lane_reset``  0 / 0            1 / 2
+=========================================== ================ ================
+
+A lane delivers one word each tclk period, 2.5 ns at 400 MHz. At 0.8 ns that is more than three
+cclk cycles, and the next header is never taken before the class result, so no stimulus within
+the interface opens the window. At 0.9009 ns it opens for a cycle at some cclk phases. With the
+mutant on, the 1.25 GHz sweep saw lane 1 go up by 1 or 2 at all 24 points, so none of them was a
+paired drop. A scratch copy of the bench with five reset cycles in place of three also passed
+with the mutant. At 1.11 GHz the sign-off's run of the mutant stopped with::
+
+  BENCH FAIL lane reset 5.45 ns after a second header at cclk phase 0.408 ns: DROPPED_TILES1 went up by 0, expected 1 to 2
+
+The buffer manager's unit bench now checks both drop counts in every cycle against its models,
+and a new section makes each head take its next header in the cycle after a tile's last write
+and resets the lane two cycles after that write. We planted the mutant in a copy of the RTL
+under ``/tmp`` and ran ``make unit`` with ``UNIT_ROOT`` on that copy::
+
+  ERROR cycle 47159: head 1 counted 0 drops in one cycle, expected 2
+  ERROR cycle 47261: paired drops: head 1 counted two drops in one cycle 0 times, expected once
+  buffer_manager_tb: FAILED (exit 0), see /tmp/m3/unit_mutant/buffer_manager_tb.log
+  unit: 9 of 10 benches passed
+
+The earlier unit bench passed on the same copy, and the new one passes on the RTL. The sign-off
+count at 1.25 GHz does not change, since the sign-off runs the locked bench only.
+
+Mutant 18: the default table never reaches it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the mutated netlist the stuck net is the select of the part-1 carry, so ``low_carry[2]`` is
+always the carried sum of bits 5 to 9, whatever bits 0 to 4 give. The report names the carry
+that the select forms. The same change at the select of ``low_carry[3]`` is another mutant,
+and the library run catches that one.
+
+The scaled magnitude changes only when bits 5 to 12 of the product's carry-save sum are all
+ones with no carry out of bits 0 to 4. That puts ``|F| * r`` modulo 8192 between 4064 and 4095,
+a fraction just under one half, which then rounds up. The quantization table that the bench loads
+is the model's own, with reciprocals 8192, 4096, 2731, 2048 and 1638 (steps 1 to 5). The powers
+of two leave the low 11 bits of the product at zero, and 2731 and 1638 reach the band only for
+magnitudes above 2047. We compared the quantizer with a copy holding the mutant in a scratch harness,
+every 12-bit coefficient into lane 1:
+
+========================================== =====================
+Reciprocals                                Products that differ
+========================================== =====================
+the model's table (5 values)               0 of 20,480
+the image coder unit bench's table         857 of 262,144
+all 16,384, coefficients -64 to 63         7,616 of 2,097,152
+========================================== =====================
+
+No tile can reach it with the model's table, so the probe in the top-level bench saw nothing to
+count. The image coder's unit bench reaches it because it loads steps of its own (reciprocals
+such as 273, 455 and 1365).
+
+A directed top-level run can reach it with another table, which software may load while the
+encoder is disabled. Reciprocals 4064 to 4095 reach the band for a coefficient of 1 or -1. In a scratch copy we
+set every odd-row field to 4080 and regenerated the case files with the model for that table.
+The unchanged locked bench then passed on the RTL, and its library run failed on the mutant::
+
+  BENCH FAIL head 1 tile 35 (header 8001a023) word 0: expected 00013f1a8001a023, seen 0001551a8001a023
+
+The locked bench and its case files load the model's table only, so the mutant stays a listed
+survivor of the sign-off count at both levels.
+
+Mutant 22: the clock gate holds the word too
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is survivor 21 of the earlier releases at line 289. Since release 2.0 each SRAM wrapper
+clocks its macro through a gate that ``ce_in`` enables. With the mutant, buffer 0 gets a clock
+edge in every cycle but its own reads. It reads the held address a cycle early, and in the read
+cycle the gate is closed, so no edge comes and the output keeps that word. The earlier analysis
+still holds, and the gate only turns an ignored edge into a missing one. In the library run at
+0.8 ns, buffer 0's macro clock had 8,961 edges in 59,328 cclk cycles on the RTL and 54,976 with
+the mutant, and the bench passed on both.
+
+The tile buffer checker sees the extra enables, since it compares each macro's ``ce_in`` with
+the writers' and the reader's requests. ``make properties`` passed on the RTL at both grades,
+and ``make check-properties-bad-inputs`` plants this very change (named ``mutant_21`` there)::
+
+  PASS bench properties bad inputs: mutant_21 failed in 12 runs: tile buffer 0 enabled at 1.038 ns with no read or write
+
+A copy planted under ``/tmp`` and run with the 1.25 GHz design file failed in all 12 runs with
+``tile buffer 0 enabled at 0.937 ns with no read or write``.
+
+The 1.11 GHz level
+~~~~~~~~~~~~~~~~~~
+
+The two survivors at 1.11 GHz are 18 and 22. Neither depends on the period. Mutant 18 needs a
+coefficient and reciprocal pair that the model's table never forms, and mutant 22 shows only at
+the macro pins, which the sign-off bench cannot watch.
+
+Result
+~~~~~~
+
+============================================ ================== ==================
+Check                                        before             after
+============================================ ================== ==================
+unit bench on mutant 3, planted              passes             fails
+sign-off survivors at 1.25 GHz               3, 18, 22          3, 18, 22
+sign-off survivors at 1.11 GHz               not recorded       18, 22
+property checkers on mutant 22               fail, 12 runs      fail, 12 runs
+============================================ ================== ==================
+
+Open: mutant 3 stays a sign-off survivor at 1.25 GHz, since no lane timing within the interface
+fills both buffers of a head at once, and only the unit bench checks that count. The probe of
+filling buffers ran in four of the twelve runs at each grade. The directed run with another
+quantization table was a scratch experiment, and no table other than the model's is run in the
+project's checks.
