@@ -62,8 +62,10 @@ IR 0.82%, mutants 27 of 30 (survivors 3, 18 and 22, listed in
 runs/speed.rst), tclk0 port skew 115.5 ps against 125 ps. The same
 layout's whole run with `--record` of the 1.11 GHz level gave **SIGNOFF
 PASS voghera_enc**, 28 checks, setup +118.4 ps, hold +10.5 ps, 24.038 mW
-and 10.445 mW outside the macros, mutants 28 of 30. The own and hand-off
-checks on this layout and a clean-checkout release run are open.
+and 10.445 mW outside the macros, mutants 28 of 30 (survivors 18 and 22).
+The causes of both levels' survivors are in the run record Surviving
+mutants, section Release 2.1. The own and hand-off checks on this layout
+and a clean-checkout release run are open.
 - The starting utilization, 53.2% of the core against the plan's 52%
   +-1 point (check `check-utilization`), from the image coder's pipeline
   registers in the fixed outline.
