@@ -1055,13 +1055,18 @@ Clock structure
 * In shift every port is timed from the mean clock arrival, and a reset
   reaches its own domain's synchronizer ahead of the clock, so removal
   fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n``, three on
-  ``hclk_rst_n`` and two on each lane reset ahead of their synchronizers
-  add the delay. The functional bound of 0.9 ns on the reset inputs has
-  room for it.
+  ``hclk_rst_n`` and three on each lane reset ahead of their synchronizers
+  add the delay. The functional bound of one cclk period on the reset
+  inputs has room for it.
 * Each tclk drives a small balanced tree from its pin with the capture
   flops on the shortest branch. Targets: insertion to the capture flops at
   most 120 ps, and the spread of pin-to-flop data delay minus clock
   insertion within 60 ps at SS and FF.
+* Every other register and clock gate of a lane clock is placed in the
+  west 38 um of its lane's half, behind the capture column, so the tree
+  behind the lane's gates is short and the same for both lanes. The clock
+  stage stops when a lane's registers see their clock over more than
+  100 ps at SS, which keeps 25 ps under the 125 ps port skew limit.
 * hclk drives a small tree near the south pins.
 
 The SRAM clock gates' places and the reset delays are set in the clock-tree

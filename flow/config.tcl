@@ -31,6 +31,7 @@ set macro_plan {
 
 # LANE CAPTURE FLOPS
 set capture_column 6.0             ;# width of the column beside the west pins
+set write_column 38.0              ;# width of each lane's write-side band, to the first buffer column
 
 # PINS
 # Each group is centred on its point of the edge (a fraction of the edge from its south or west

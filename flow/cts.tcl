@@ -192,6 +192,17 @@ read_constraints_strictly $::env(SDC_FILE)
 estimate_parasitics -placement
 source flow/report_clocks.tcl
 
+# LANE TREE BOUND
+set slow_latencies [clock_latencies slow]
+foreach {lane port} $lane_clock_ports {
+  set times [lmap entry [dict get $slow_latencies $port] { expr {[lindex $entry 0] eq "register" ? [lindex $entry 2] : [continue]} }]
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  if {$spread > $lane_spread_bound} {
+    error [format "clock: %s reaches its registers over %.1f ps at the slow corner, above %.0f ps" $port $spread $lane_spread_bound]
+  }
+  puts [format "clock: %s reaches its %d registers over %.1f ps at the slow corner" $port [llength $times] $spread]
+}
+
 # TAP BALANCE
 # Each tap's tree is balanced on its own, so a tap with few or no gated registers ends early.
 # Delay buffers ahead of its tap buffer bring its mean insertion at the slow corner up to

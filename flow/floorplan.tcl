@@ -172,6 +172,38 @@ foreach lane {0 1} {
   puts "capture: lane $lane keeps [llength [lsort -unique $flops]] flops at the west edge"
 }
 
+# LANE WRITE SIDES
+# Every other register and clock gate on a lane clock stays in the west band of its half,
+# behind the capture column. Left free, the placer drew lane 0's FIFO 190 um east, towards its
+# cclk readers, and its gates then sat 37 ps later in the tree than lane 1's. The FIFO words
+# cross to cclk under the one-period crossing bound, which has room for the distance.
+foreach {lane port} {0 tclk0 1 tclk1} {
+  set members {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend members $inst
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] isSequential] && [$inst getRegion] eq "NULL"} {
+        lappend members $inst
+      }
+    }
+  }
+  set region [odb::dbRegion_create $block write_lane$lane]
+  $region setRegionType INCLUSIVE
+  set half [expr {$lane == 0 ? 1 : 0}]
+  odb::dbBox_create $region [microns $core_left] [microns [expr {$core_bottom + $half * $core_height / 2}]] \
+    [microns [expr {$core_left + $write_column}]] [microns [expr {$core_bottom + ($half + 1) * $core_height / 2}]]
+  foreach inst [lsort -unique $members] {
+    $region addInst $inst
+  }
+  puts "lane: lane $lane keeps [llength [lsort -unique $members]] registers and gates of $port in the west [format %.0f $write_column] um"
+}
+
 # POWER GRID
 source flow/pdn.tcl
 

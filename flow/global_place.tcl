@@ -11,6 +11,12 @@ puts "macros: [check_macros $block $macro_orientations] placed and legal"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
+# The lane write-side regions only steer global placement. Legalization keeps other cells out
+# of a region, which pushed the lane trees' buffers outside their own sinks, so they go here.
+foreach lane {0 1} {
+  odb::dbRegion_destroy [$block findRegion write_lane$lane]
+}
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -5,6 +5,7 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set clock_max_skew 60              ;# ps, the tree's own, under the 80 ps target
 set core_clock_port cclk
 set lane_clock_ports {0 tclk0 1 tclk1}
+set lane_spread_bound 100         ;# ps at SS over a lane's registers, 25 ps under the port skew limit
 set bus_clock_port hclk
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_buffer_step 20           ;# ps, one delay buffer at the slow corner
@@ -22,8 +23,8 @@ set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delays {
   cclk_rst_n u_rst_cclk.* 4
   hclk_rst_n u_rst_hclk.* 3
-  tclk0_rst_n u_rst_tclk0.* 2
-  tclk1_rst_n u_rst_tclk1.* 2
+  tclk0_rst_n u_rst_tclk0.* 3
+  tclk1_rst_n u_rst_tclk1.* 3
 }
 
 # REPAIR

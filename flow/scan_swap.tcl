@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm [[$iterm getMTerm] getName]] connect $net
   }
   [$scan_flop findITerm SE] connect $enable_net
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   incr swapped
