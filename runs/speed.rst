@@ -153,3 +153,47 @@ IR drop 0.71% (VDD) and 0.76% (VSS); mutants 28 of 30, control mutants 20 of 20;
 skew 115.5 ps against 125 ps. The record's figures of level ``voghera_enc`` in runs/signoff.csv
 are now this layout's. The project's own and hand-off checks were not run on this layout with
 these runs' parasitics.
+
+Lane trees
+----------
+
+The flow's clock report and the placement showed why lane 0's tree behind its gates was late.
+Each lane's FIFO words, write pointer and 42 clock gates were placed towards their cclk readers,
+lane 0's at x = 182 to 203 um and lane 1's at x = 98 to 116 um, while both tclk pins sit on the
+west edge. The tree builder then ran lane 0's tree over 190 um of wire with four buffer levels
+ahead of the gates, and lane 1's over about 105 um with three. The capture flops sit on their
+own buffer at the pin in both lanes, so the longer tree set the mean arrival that the port skew
+is measured from. The scan swap also dropped region membership when it replaced a flop, so the
+capture column of the floorplan held its flops only by wirelength.
+
+The fix is in the flow and treats both lanes alike (commit 97eef1e):
+
+- the floorplan puts every other register and clock gate of a lane clock in a region of the
+  west 38 um of its lane's half, behind the capture column; global placement honours it, and
+  the regions are removed after it so that legalization and the tree builder are free
+- the scan swap keeps a flop's region on its scan twin
+- the clock stage stops when a lane's registers see their clock over more than 100 ps at SS;
+  run on the earlier placement it stopped with ``tclk0 reaches its registers over 141.8 ps``
+- each lane reset gets a third delay buffer, since shift removal at ``u_rst_tclk1`` missed by
+  1.2 ps at FF once the synchronizers sat beside the pins
+
+The FIFO words now travel east to their cclk readers under the one-period crossing bound. The
+capture flops' insertion stays far inside the lane targets (at most 47.2 ps at SS, flow
+report).
+
+==================================== ================ ================== ==========
+Figure                               Before (2ef19f8) After (97eef1e)    Limit
+==================================== ================ ================== ==========
+tclk0 port skew SS / TT / FF (ps)    115.5 / - / -    62.9 / 46.6 / 37.4 125
+tclk1 port skew SS / TT / FF (ps)    80.6 / - / -     62.3 / 46.1 / 36.9 125
+tclk0 gates at SS, flow (ps)         136.7 to 142.5   84.4 to 88.9
+tclk1 gates at SS, flow (ps)         100.2 to 102.7   83.8 to 88.6
+lane registers' spread SS, flow (ps) 131.7 / 92.6     75.1 / 74.6        100 (flow)
+setup / hold, all modes (ps)         +34.5 / +10.5    +13.6 / +8.0       0
+==================================== ================ ================== ==========
+
+Before is the whole run of the 1.25 GHz level on main's layout above (TT and FF were not
+noted from it); after is ``signoff run signoff/voghera_enc_1250.toml -j 8 --only clocks,slack
+--out build/signoff/cs_1250b`` on the layout of 97eef1e. Its worst setup path runs from
+``stream_ready`` to the stream port registers, whose slack moves with each placement (+31.4 ps
+in the run before the third reset buffer).
