@@ -57,6 +57,27 @@ module quantizer #(
     return rows;
   endfunction
 
+  // Synthesis builds a ripple adder for a plain sum, which would not fit after the last carry-save level.
+  function automatic word_t prefix_sum(input word_t first, input word_t second);
+    word_t generate_bits;
+    word_t propagate_bits;
+    word_t next_generate;
+    word_t next_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < PRODUCT_BITS; span = 2 * span) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = span; bit_index < PRODUCT_BITS; bit_index++) begin
+        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return (first ^ second) ^ {generate_bits[PRODUCT_BITS-2:0], 1'b0};
+  endfunction
+
   // TABLE READ
   // The column pass registers the address one cycle before its coefficients.
   assign qt_en = lookup_valid;
@@ -69,9 +90,6 @@ module quantizer #(
   logic       partial_valid;
   logic [2:0] partial_column;
   logic       partial_last;
-  logic       segment_valid;
-  logic [2:0] segment_column;
-  logic       segment_last;
   logic       scaled_valid;
   logic [2:0] scaled_column;
   logic       scaled_last;
@@ -80,13 +98,11 @@ module quantizer #(
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
       partial_valid <= 1'b0;
-      segment_valid <= 1'b0;
       scaled_valid <= 1'b0;
     end else begin
       magnitude_valid <= coefficient_valid;
       partial_valid <= magnitude_valid;
-      segment_valid <= partial_valid;
-      scaled_valid <= segment_valid;
+      scaled_valid <= partial_valid;
     end
   end
 
@@ -106,15 +122,8 @@ module quantizer #(
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
-      segment_column <= partial_column;
-      segment_last <= partial_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (segment_valid) begin
-      scaled_column <= segment_column;
-      scaled_last <= segment_last;
+      scaled_column <= partial_column;
+      scaled_last <= partial_last;
     end
   end
 
@@ -155,15 +164,8 @@ module quantizer #(
   // LANES
   // A negative coefficient is taken in complement, which is its magnitude less one, so the product's
   // rows are one for each bit of that, one with the reciprocal again for a negative coefficient and one
-  // for the rounding term. The partial stage reduces them to three. The segment stage reduces those to
-  // two and adds them in segments, each both without and with a carry in: below SHIFT only the carries
-  // are kept, from segments of five bits, and above it the sums too, from segments of three. The scaled
-  // stage picks the sums by the carries.
-  localparam int LOW_SEGMENT = 5;
-  localparam int HIGH_SEGMENT = 3;
-  localparam int LOW_SEGMENTS = (SHIFT + LOW_SEGMENT - 1) / LOW_SEGMENT;
-  localparam int HIGH_SEGMENTS = (PRODUCT_BITS - SHIFT + HIGH_SEGMENT - 1) / HIGH_SEGMENT;
-
+  // for the rounding term. The partial stage reduces them to three. The scaled stage reduces those to two
+  // and adds them.
   for (genvar lane = 0; lane < TRANSFORM_WIDTH; lane++) begin : g_lane
     logic signed [11:0] coefficient;
     logic [10:0]        magnitude;
@@ -172,13 +174,9 @@ module quantizer #(
     rows_t              left;
     word_t              partial [3];
     logic               partial_sign;
-    logic               segment_sign;
     rows_t              three;
     rows_t              two;
-    logic               low_carry [LOW_SEGMENTS + 1];
-    logic               high_carry_plain [HIGH_SEGMENTS + 1];     // with no carry into SHIFT
-    logic               high_carry_carried [HIGH_SEGMENTS + 1];   // with a carry into SHIFT
-    logic [11:0]        high_total [2];
+    word_t              product;
     logic [11:0]        scaled;
     logic               scaled_sign;
     logic [9:0]         clamped;
@@ -212,88 +210,20 @@ module quantizer #(
       end
     end
 
-    // SEGMENT SUMS
+    // SCALED MAGNITUDE
     always_comb begin
       three = '{default: '0};
       for (int line = 0; line < 3; line++) begin
         three[line] = partial[line];
       end
       two = compress(three, 3, 2);
+      product = prefix_sum(two[0], two[1]);
     end
-
-    assign low_carry[0] = 1'b0;
-    assign high_carry_plain[0] = 1'b0;
-    assign high_carry_carried[0] = 1'b1;
 
     always_ff @(posedge clk) begin
       if (partial_valid) begin
-        segment_sign <= partial_sign;
-      end
-    end
-
-    for (genvar part = 0; part < LOW_SEGMENTS; part++) begin : g_low
-      localparam int BOTTOM = LOW_SEGMENT * part;
-      localparam int WIDTH = (SHIFT - BOTTOM < LOW_SEGMENT) ? SHIFT - BOTTOM : LOW_SEGMENT;
-      logic [WIDTH:0] plain_sum;
-      logic           plain;
-
-      assign plain_sum = {1'b0, two[0][BOTTOM +: WIDTH]} + {1'b0, two[1][BOTTOM +: WIDTH]};
-
-      always_ff @(posedge clk) begin
-        if (partial_valid) begin
-          plain <= plain_sum[WIDTH];
-        end
-      end
-
-      if (part == 0) begin : g_first
-        assign low_carry[part + 1] = plain;
-      end else begin : g_next
-        logic [WIDTH:0] carried_sum;
-        logic           carried;
-
-        assign carried_sum = {1'b0, two[0][BOTTOM +: WIDTH]} + {1'b0, two[1][BOTTOM +: WIDTH]} + 1'b1;
-
-        always_ff @(posedge clk) begin
-          if (partial_valid) begin
-            carried <= carried_sum[WIDTH];
-          end
-        end
-
-        assign low_carry[part + 1] = low_carry[part] ? carried : plain;
-      end
-    end
-
-    for (genvar part = 0; part < HIGH_SEGMENTS; part++) begin : g_high
-      localparam int BOTTOM = SHIFT + HIGH_SEGMENT * part;
-      localparam int WIDTH = (PRODUCT_BITS - BOTTOM < HIGH_SEGMENT) ? PRODUCT_BITS - BOTTOM : HIGH_SEGMENT;
-      localparam int KEPT = (part < HIGH_SEGMENTS - 1) ? WIDTH + 1 : WIDTH;   // the top segment's carry goes
-      logic [KEPT-1:0] plain;
-      logic [KEPT-1:0] carried;
-
-      always_ff @(posedge clk) begin
-        if (partial_valid) begin
-          plain <= KEPT'({1'b0, two[0][BOTTOM +: WIDTH]} + {1'b0, two[1][BOTTOM +: WIDTH]});
-          carried <= KEPT'({1'b0, two[0][BOTTOM +: WIDTH]} + {1'b0, two[1][BOTTOM +: WIDTH]} + 1'b1);
-        end
-      end
-
-      assign high_total[0][HIGH_SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0]
-                                                                                   : plain[WIDTH-1:0];
-      assign high_total[1][HIGH_SEGMENT * part +: WIDTH] = high_carry_carried[part] ? carried[WIDTH-1:0]
-                                                                                     : plain[WIDTH-1:0];
-
-      if (part < HIGH_SEGMENTS - 1) begin : g_carry
-        assign high_carry_plain[part + 1] = high_carry_plain[part] ? carried[WIDTH] : plain[WIDTH];
-        assign high_carry_carried[part + 1] = high_carry_carried[part] ? carried[WIDTH] : plain[WIDTH];
-      end
-    end
-
-    // SCALED MAGNITUDE
-    // The high segments run both ways while the low carry forms, so that it picks the sum at the end.
-    always_ff @(posedge clk) begin
-      if (segment_valid) begin
-        scaled <= low_carry[LOW_SEGMENTS] ? high_total[1] : high_total[0];
-        scaled_sign <= segment_sign;
+        scaled <= product[PRODUCT_BITS-1:SHIFT];
+        scaled_sign <= partial_sign;
       end
     end
 
