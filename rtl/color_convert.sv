@@ -103,6 +103,27 @@ module color_convert (
     return rows;
   endfunction
 
+  // Synthesis builds a ripple adder for a plain sum, which would not fit after the last carry-save level.
+  function automatic color_word_t prefix_sum(input color_word_t first, input color_word_t second);
+    color_word_t generate_bits;
+    color_word_t propagate_bits;
+    color_word_t next_generate;
+    color_word_t next_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < COLOR_BITS; span = 2 * span) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = span; bit_index < COLOR_BITS; bit_index++) begin
+        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return (first ^ second) ^ {generate_bits[COLOR_BITS-2:0], 1'b0};
+  endfunction
+
   localparam color_word_t BLUE_CONSTANT = color_word_t'(32896) + offset(5) + offset(3) + offset(1) + offset(0) +
                                           offset(6) + offset(4) + offset(2) + offset(0);
   localparam color_word_t RED_CONSTANT = color_word_t'(32896) + offset(7) + offset(4) + offset(2) + offset(0);
@@ -189,51 +210,14 @@ module color_convert (
     end
   end
 
-  // SEGMENT STAGE
-  // The three rows of a sum are reduced to two, which are added in segments of three bits, each both
-  // without and with a carry in: below bit 8 only the carries are kept, and above it the sums too. The
-  // sample stage picks the sums by the carries. Luma has no bit 16.
-  localparam int SHIFT = 8;
-  localparam int SEGMENT = 3;
-  localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
-
-  logic       segment_valid;
-  logic [7:0] segment_index;
-  logic       segment_first;
-  logic       segment_last;
-  logic       segment_staging;
-  logic [8:0] component_total [COMPONENTS];   // bits 16 to 8 of each sum
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_valid <= 1'b0;
-    end else begin
-      segment_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      segment_index <= product_index;
-      segment_first <= product_first;
-      segment_last <= product_last;
-      segment_staging <= product_staging;
-    end
-  end
+  // COMPONENT SUMS
+  // The three rows of a sum are reduced to two and added, and bits 16 to 8 are kept. Luma has no bit 16.
+  logic [8:0] component_total [COMPONENTS];
 
   for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
-    localparam int TOP = (component == 0) ? 16 : 17;
-    localparam int HIGH_SEGMENTS = (TOP - SHIFT + SEGMENT - 1) / SEGMENT;
     color_rows_t three;
     color_rows_t two;
-    /* verilator lint_off UNUSEDSIGNAL */
-    color_word_t first;                                  // luma leaves bit 16
-    color_word_t second;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        low_carry [LOW_SEGMENTS + 1];
-    logic        high_carry_plain [HIGH_SEGMENTS + 1];     // with no carry into bit 8
-    logic        high_carry_carried [HIGH_SEGMENTS + 1];   // with a carry into bit 8
-    logic [8:0]  high_total [2];
+    color_word_t total;
 
     always_comb begin
       three = '{default: '0};
@@ -241,77 +225,14 @@ module color_convert (
         three[line] = product[component][line];
       end
       two = compress(three, 3, 2);
+      total = prefix_sum(two[0], two[1]);
     end
 
-    assign first = two[0];
-    assign second = two[1];
-    assign low_carry[0] = 1'b0;
-    assign high_carry_plain[0] = 1'b0;
-    assign high_carry_carried[0] = 1'b1;
-
-    for (genvar part = 0; part < LOW_SEGMENTS; part++) begin : g_low
-      localparam int BOTTOM = SEGMENT * part;
-      localparam int WIDTH = (SHIFT - BOTTOM < SEGMENT) ? SHIFT - BOTTOM : SEGMENT;
-      logic [WIDTH:0] plain_sum;
-      logic           plain;
-
-      assign plain_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]};
-
-      always_ff @(posedge clk) begin
-        if (product_valid) begin
-          plain <= plain_sum[WIDTH];
-        end
-      end
-
-      if (part == 0) begin : g_first
-        assign low_carry[part + 1] = plain;
-      end else begin : g_next
-        logic [WIDTH:0] carried_sum;
-        logic           carried;
-
-        assign carried_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1;
-
-        always_ff @(posedge clk) begin
-          if (product_valid) begin
-            carried <= carried_sum[WIDTH];
-          end
-        end
-
-        assign low_carry[part + 1] = low_carry[part] ? carried : plain;
-      end
+    if (component == 0) begin : g_luma
+      assign component_total[component] = {1'b0, total[15:8]};
+    end else begin : g_chroma
+      assign component_total[component] = total[16:8];
     end
-
-    for (genvar part = 0; part < HIGH_SEGMENTS; part++) begin : g_high
-      localparam int BOTTOM = SHIFT + SEGMENT * part;
-      localparam int WIDTH = (TOP - BOTTOM < SEGMENT) ? TOP - BOTTOM : SEGMENT;
-      localparam int KEPT = (part < HIGH_SEGMENTS - 1) ? WIDTH + 1 : WIDTH;   // the top segment's carry goes
-      logic [KEPT-1:0] plain;
-      logic [KEPT-1:0] carried;
-
-      always_ff @(posedge clk) begin
-        if (product_valid) begin
-          plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
-          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
-        end
-      end
-
-      assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0] : plain[WIDTH-1:0];
-      assign high_total[1][SEGMENT * part +: WIDTH] = high_carry_carried[part] ? carried[WIDTH-1:0]
-                                                                                : plain[WIDTH-1:0];
-
-      if (part < HIGH_SEGMENTS - 1) begin : g_carry
-        assign high_carry_plain[part + 1] = high_carry_plain[part] ? carried[WIDTH] : plain[WIDTH];
-        assign high_carry_carried[part + 1] = high_carry_carried[part] ? carried[WIDTH] : plain[WIDTH];
-      end
-    end
-
-    if (TOP < 17) begin : g_no_top
-      assign high_total[0][8] = 1'b0;
-      assign high_total[1][8] = 1'b0;
-    end
-
-    // The high segments run both ways while the low carry forms, so that it picks the sum at the end.
-    assign component_total[component] = low_carry[LOW_SEGMENTS] ? high_total[1] : high_total[0];
   end
 
   // CONVERTED SAMPLES
@@ -329,19 +250,19 @@ module color_convert (
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= segment_valid;
+      sample_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_valid) begin
+    if (product_valid) begin
       sample_luma <= component_total[0][7:0];
       sample_blue <= component_total[1][8] ? 8'd255 : component_total[1][7:0];
       sample_red <= component_total[2][8] ? 8'd255 : component_total[2][7:0];
-      sample_index <= segment_index;
-      sample_first <= segment_first;
-      sample_last <= segment_last;
-      sample_staging <= segment_staging;
+      sample_index <= product_index;
+      sample_first <= product_first;
+      sample_last <= product_last;
+      sample_staging <= product_staging;
     end
   end
 
