@@ -63,9 +63,9 @@ module color_convert (
   typedef logic [COLOR_BITS-1:0] color_word_t;
   typedef color_word_t color_rows_t [COLOR_ROWS];
 
-  function automatic color_word_t complemented(input logic [7:0] color, input int shift);
+  function automatic color_word_t complemented(input logic [7:0] color, input int shift, input bit masks);
     logic [7:0] inverted;
-    inverted = ~color;
+    inverted = masks ? color : ~color;
     return color_word_t'(inverted) << shift;
   endfunction
 
@@ -74,7 +74,9 @@ module color_convert (
     return (color_word_t'(1) << shift) - (color_word_t'(1) << (8 + shift));
   endfunction
 
-  function automatic color_rows_t compress(input color_rows_t rows, input int count, input int target);
+  // With masks set, the rows are masks of the bits that may be one, and so is the result.
+  function automatic color_rows_t compress(input color_rows_t rows, input int count, input int target,
+                                           input bit masks);
     color_rows_t next;
     int          kept;
     for (int level = 0; level < 8; level++) begin
@@ -82,7 +84,8 @@ module color_convert (
         kept = 0;
         for (int group = 0; group < COLOR_ROWS / 3; group++) begin
           if (3 * group + 2 < count) begin
-            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept] = masks ? rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2]
+                               : rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
             next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
                               (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
             kept = kept + 2;
@@ -128,56 +131,78 @@ module color_convert (
                                           offset(6) + offset(4) + offset(2) + offset(0);
   localparam color_word_t RED_CONSTANT = color_word_t'(32896) + offset(7) + offset(4) + offset(2) + offset(0);
 
+  // Rows are set one by one: a function call inside an array pattern does not simulate alike everywhere.
+  // With masks set, each color is all ones and a complemented row keeps them, which gives the bits that
+  // may be one.
+  function automatic color_rows_t sum_rows(input int component, input logic [7:0] red, input logic [7:0] green,
+                                           input logic [7:0] blue, input bit masks);
+    color_rows_t rows;
+    rows = '{default: '0};
+    case (component)
+      0: begin
+        rows[0] = color_word_t'(red) << 6;
+        rows[1] = color_word_t'(red) << 3;
+        rows[2] = color_word_t'(red) << 2;
+        rows[3] = color_word_t'(red);
+        rows[4] = color_word_t'(green) << 7;
+        rows[5] = color_word_t'(green) << 4;
+        rows[6] = color_word_t'(green) << 2;
+        rows[7] = color_word_t'(green) << 1;
+        rows[8] = color_word_t'(blue) << 4;
+        rows[9] = color_word_t'(blue) << 3;
+        rows[10] = color_word_t'(blue) << 2;
+        rows[11] = color_word_t'(blue);
+        rows[12] = color_word_t'(128);
+      end
+      1: begin
+        rows[0] = color_word_t'(blue) << 7;
+        rows[1] = complemented(red, 5, masks);
+        rows[2] = complemented(red, 3, masks);
+        rows[3] = complemented(red, 1, masks);
+        rows[4] = complemented(red, 0, masks);
+        rows[5] = complemented(green, 6, masks);
+        rows[6] = complemented(green, 4, masks);
+        rows[7] = complemented(green, 2, masks);
+        rows[8] = complemented(green, 0, masks);
+        rows[9] = BLUE_CONSTANT;
+      end
+      2: begin
+        rows[0] = color_word_t'(red) << 7;
+        rows[1] = complemented(green, 7, masks);
+        rows[2] = color_word_t'(green) << 4;
+        rows[3] = color_word_t'(green) << 2;
+        rows[4] = color_word_t'(green);
+        rows[5] = complemented(blue, 4, masks);
+        rows[6] = complemented(blue, 2, masks);
+        rows[7] = complemented(blue, 0, masks);
+        rows[8] = RED_CONSTANT;
+      end
+      default: ;
+    endcase
+    return rows;
+  endfunction
+
+  localparam int COMPONENT_ROWS [COMPONENTS] = '{13, 10, 9};
+
+  // PRODUCT MASKS
+  // Bits of the three rows that are zero for every pixel get no register.
+  function automatic color_rows_t product_masks(input int component);
+    return compress(sum_rows(component, 8'hFF, 8'hFF, 8'hFF, 1'b1), COMPONENT_ROWS[component], 3, 1'b1);
+  endfunction
+
   logic [7:0]  red;
   logic [7:0]  green;
   logic [7:0]  blue;
-  color_rows_t color_rows [COMPONENTS];
   color_rows_t color_left [COMPONENTS];
 
   assign red = input_pixel[23:16];
   assign green = input_pixel[15:8];
   assign blue = input_pixel[7:0];
 
-  // Rows are set one by one: a function call inside an array pattern does not simulate alike everywhere.
   always_comb begin
     for (int component = 0; component < COMPONENTS; component++) begin
-      color_rows[component] = '{default: '0};
+      color_left[component] = compress(sum_rows(component, red, green, blue, 1'b0), COMPONENT_ROWS[component], 3, 1'b0);
     end
-    color_rows[0][0] = color_word_t'(red) << 6;
-    color_rows[0][1] = color_word_t'(red) << 3;
-    color_rows[0][2] = color_word_t'(red) << 2;
-    color_rows[0][3] = color_word_t'(red);
-    color_rows[0][4] = color_word_t'(green) << 7;
-    color_rows[0][5] = color_word_t'(green) << 4;
-    color_rows[0][6] = color_word_t'(green) << 2;
-    color_rows[0][7] = color_word_t'(green) << 1;
-    color_rows[0][8] = color_word_t'(blue) << 4;
-    color_rows[0][9] = color_word_t'(blue) << 3;
-    color_rows[0][10] = color_word_t'(blue) << 2;
-    color_rows[0][11] = color_word_t'(blue);
-    color_rows[0][12] = color_word_t'(128);
-    color_rows[1][0] = color_word_t'(blue) << 7;
-    color_rows[1][1] = complemented(red, 5);
-    color_rows[1][2] = complemented(red, 3);
-    color_rows[1][3] = complemented(red, 1);
-    color_rows[1][4] = complemented(red, 0);
-    color_rows[1][5] = complemented(green, 6);
-    color_rows[1][6] = complemented(green, 4);
-    color_rows[1][7] = complemented(green, 2);
-    color_rows[1][8] = complemented(green, 0);
-    color_rows[1][9] = BLUE_CONSTANT;
-    color_rows[2][0] = color_word_t'(red) << 7;
-    color_rows[2][1] = complemented(green, 7);
-    color_rows[2][2] = color_word_t'(green) << 4;
-    color_rows[2][3] = color_word_t'(green) << 2;
-    color_rows[2][4] = color_word_t'(green);
-    color_rows[2][5] = complemented(blue, 4);
-    color_rows[2][6] = complemented(blue, 2);
-    color_rows[2][7] = complemented(blue, 0);
-    color_rows[2][8] = RED_CONSTANT;
-    color_left[0] = compress(color_rows[0], 13, 3);
-    color_left[1] = compress(color_rows[1], 10, 3);
-    color_left[2] = compress(color_rows[2], 9, 3);
   end
 
   // PRODUCT STAGE
@@ -196,13 +221,30 @@ module color_convert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      for (int component = 0; component < COMPONENTS; component++) begin
-        for (int line = 0; line < 3; line++) begin
-          product[component][line] <= color_left[component][line];
+  for (genvar component = 0; component < COMPONENTS; component++) begin : g_product
+    localparam color_rows_t MASKS = product_masks(component);
+
+    for (genvar line = 0; line < 3; line++) begin : g_line
+      for (genvar bit_index = 0; bit_index < COLOR_BITS; bit_index++) begin : g_bit
+        if (MASKS[line][bit_index]) begin : g_kept
+          logic kept;
+
+          always_ff @(posedge clk) begin
+            if (input_valid) begin
+              kept <= color_left[component][line][bit_index];
+            end
+          end
+
+          assign product[component][line][bit_index] = kept;
+        end else begin : g_zero
+          assign product[component][line][bit_index] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
       product_index <= input_index;
       product_first <= input_first;
       product_last <= input_last;
@@ -224,7 +266,7 @@ module color_convert (
       for (int line = 0; line < 3; line++) begin
         three[line] = product[component][line];
       end
-      two = compress(three, 3, 2);
+      two = compress(three, 3, 2, 1'b0);
       total = prefix_sum(two[0], two[1]);
     end
 
