@@ -27,8 +27,9 @@ module quantizer #(
   typedef logic [PRODUCT_BITS-1:0] word_t;
   typedef word_t rows_t [ROWS];
 
-  // Carry-save reduction, three rows into two a level, until at most target rows are left
-  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+  // Carry-save reduction, three rows into two a level, until at most target rows are left. With masks set,
+  // the rows are masks of the bits that may be one, and so is the result.
+  function automatic rows_t compress(input rows_t rows, input int count, input int target, input bit masks);
     rows_t next;
     int    kept;
     for (int level = 0; level < 8; level++) begin
@@ -36,7 +37,8 @@ module quantizer #(
         kept = 0;
         for (int group = 0; group < ROWS / 3; group++) begin
           if (3 * group + 2 < count) begin
-            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept] = masks ? rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2]
+                               : rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
             next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
                               (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
             kept = kept + 2;
@@ -77,6 +79,21 @@ module quantizer #(
     end
     return (first ^ second) ^ {generate_bits[PRODUCT_BITS-2:0], 1'b0};
   endfunction
+
+  // Rows of a product of the magnitude and a reciprocal, or with all bits set, the masks of the bits that may
+  // be one
+  function automatic rows_t product_rows(input logic [10:0] magnitude, input logic sign, input logic [13:0] reciprocal);
+    rows_t rows;
+    rows = '{default: '0};
+    for (int line = 0; line < 11; line++) begin
+      rows[line] = magnitude[line] ? word_t'(reciprocal) << line : '0;
+    end
+    rows[11] = sign ? word_t'(reciprocal) : '0;
+    rows[12] = word_t'(4096);
+    return rows;
+  endfunction
+
+  localparam rows_t PARTIAL_MASKS = compress(product_rows('1, 1'b1, '1), ROWS, 3, 1'b1);
 
   // TABLE READ
   // The column pass registers the address one cycle before its coefficients.
@@ -170,7 +187,6 @@ module quantizer #(
     logic signed [11:0] coefficient;
     logic [10:0]        magnitude;
     logic               magnitude_sign;
-    rows_t              rows;
     rows_t              left;
     word_t              partial [3];
     logic               partial_sign;
@@ -191,21 +207,29 @@ module quantizer #(
     end
 
     // PARTIAL SUMS
-    always_comb begin
-      rows = '{default: '0};
-      for (int line = 0; line < 11; line++) begin
-        rows[line] = magnitude[line] ? word_t'(reciprocal[lane]) << line : '0;
+    // Bits of the three rows that are zero for every product get no register.
+    assign left = compress(product_rows(magnitude, magnitude_sign, reciprocal[lane]), ROWS, 3, 1'b0);
+
+    for (genvar line = 0; line < 3; line++) begin : g_line
+      for (genvar bit_index = 0; bit_index < PRODUCT_BITS; bit_index++) begin : g_bit
+        if (PARTIAL_MASKS[line][bit_index]) begin : g_kept
+          logic kept;
+
+          always_ff @(posedge clk) begin
+            if (magnitude_valid) begin
+              kept <= left[line][bit_index];
+            end
+          end
+
+          assign partial[line][bit_index] = kept;
+        end else begin : g_zero
+          assign partial[line][bit_index] = 1'b0;
+        end
       end
-      rows[11] = magnitude_sign ? word_t'(reciprocal[lane]) : '0;
-      rows[12] = word_t'(4096);
-      left = compress(rows, ROWS, 3);
     end
 
     always_ff @(posedge clk) begin
       if (magnitude_valid) begin
-        for (int line = 0; line < 3; line++) begin
-          partial[line] <= left[line];
-        end
         partial_sign <= magnitude_sign;
       end
     end
@@ -216,7 +240,7 @@ module quantizer #(
       for (int line = 0; line < 3; line++) begin
         three[line] = partial[line];
       end
-      two = compress(three, 3, 2);
+      two = compress(three, 3, 2, 1'b0);
       product = prefix_sum(two[0], two[1]);
     end
 
