@@ -95,8 +95,9 @@ module dct_column #(
     return total;
   endfunction
 
-  // Carry-save reduction, three rows into two a level, until at most target rows are left
-  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+  // Carry-save reduction, three rows into two a level, until at most target rows are left. With masks set,
+  // the rows are masks of the bits that may be one, and so is the result.
+  function automatic rows_t compress(input rows_t rows, input int count, input int target, input bit masks);
     rows_t next;
     int    kept;
     for (int level = 0; level < 8; level++) begin
@@ -104,7 +105,8 @@ module dct_column #(
         kept = 0;
         for (int group = 0; group < (ODD_ROWS + 1) / 3; group++) begin
           if (3 * group + 2 < count) begin
-            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept] = masks ? rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2]
+                               : rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
             next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
                               (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
             kept = kept + 2;
@@ -507,15 +509,59 @@ module dct_column #(
       lane_rows[1][term] = word_t'(odd_term) << ODD_SHIFT[term];
     end
     lane_rows[1][ODD_ROWS] = odd_constant(partial_pair);
-    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 4);
-    lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4);
+    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 4, 1'b0);
+    lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4, 1'b0);
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (partial_load[lane]) begin
-        for (int line = 0; line < 4; line++) begin
-          partial[lane][line] <= lane_left[lane][line];
+  // Bits of the four rows that are zero for every operand and pair get no register. The masks come from
+  // the same reduction of rows of all ones, for each pair.
+  function automatic rows_t partial_masks(input int lane);
+    rows_t rows;
+    rows_t masks;
+    masks = '{default: '0};
+    for (int pair = 0; pair < 4; pair++) begin
+      rows = '{default: '0};
+      if (lane == 0) begin
+        for (int term = 0; term < EVEN_ROWS; term++) begin
+          if (pair % 2 == 0) begin
+            rows[term] = word_t'({FOLD_BITS{1'b1}}) << EVEN_SHIFT[0][term];
+          end else if (EVEN_USED[1][term]) begin
+            rows[term] = word_t'({FOLD_BITS{1'b1}}) << EVEN_SHIFT[1][term];
+          end
+        end
+        rows[EVEN_ROWS] = even_constant(2'(pair));
+        rows = compress(rows, EVEN_ROWS + 1, 4, 1'b1);
+      end else begin
+        for (int term = 0; term < ODD_ROWS; term++) begin
+          rows[term] = word_t'({DIFFERENCE_BITS{1'b1}}) << ODD_SHIFT[term];
+        end
+        rows[ODD_ROWS] = odd_constant(2'(pair));
+        rows = compress(rows, ODD_ROWS + 1, 4, 1'b1);
+      end
+      for (int line = 0; line < 4; line++) begin
+        masks[line] = masks[line] | rows[line];
+      end
+    end
+    return masks;
+  endfunction
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_partial
+    localparam rows_t MASKS = partial_masks(lane);
+
+    for (genvar line = 0; line < 4; line++) begin : g_line
+      for (genvar bit_index = 0; bit_index < SUM_BITS; bit_index++) begin : g_bit
+        if (MASKS[line][bit_index]) begin : g_kept
+          logic kept;
+
+          always_ff @(posedge clk) begin
+            if (partial_load[lane]) begin
+              kept <= lane_left[lane][line][bit_index];
+            end
+          end
+
+          assign partial[lane][line][bit_index] = kept;
+        end else begin : g_zero
+          assign partial[lane][line][bit_index] = 1'b0;
         end
       end
     end
@@ -537,7 +583,7 @@ module dct_column #(
       for (int line = 0; line < 4; line++) begin
         lane_four[lane][line] = partial[lane][line];
       end
-      lane_two[lane] = compress(lane_four[lane], 4, 2);
+      lane_two[lane] = compress(lane_four[lane], 4, 2, 1'b0);
     end
   end
 
