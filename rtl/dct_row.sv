@@ -177,13 +177,8 @@ module dct_row #(
   end
 
   // PIPELINE CONTROL
-  // The butterfly and fold stages work once a row, in its first output pair, and hold for the rest.
+  // The fold stage works once a row, in its first output pair, and holds for the rest.
   // Every stage after them works once an output pair. Control loads with the valid bit of its stage.
-  logic       butterfly_valid;
-  logic [1:0] butterfly_pair;
-  logic       butterfly_first;
-  logic [2:0] butterfly_row;
-  logic       butterfly_last;
   logic       fold_valid;
   logic [1:0] fold_pair;
   logic       fold_first;
@@ -206,15 +201,13 @@ module dct_row #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      butterfly_valid <= 1'b0;
       fold_valid <= 1'b0;
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
       segment_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      butterfly_valid <= issue;
-      fold_valid <= butterfly_valid;
+      fold_valid <= issue;
       operand_valid <= fold_valid;
       partial_valid <= operand_valid;
       segment_valid <= partial_valid;
@@ -224,19 +217,10 @@ module dct_row #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      butterfly_pair <= phase[PHASE_BITS-1 -: 2];
-      butterfly_first <= row_start;
-      butterfly_row <= row;
-      butterfly_last <= (row == 3'd7) & (phase == LAST_PHASE);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (butterfly_valid) begin
-      fold_pair <= butterfly_pair;
-      fold_first <= butterfly_first;
-      fold_row <= butterfly_row;
-      fold_last <= butterfly_last;
+      fold_pair <= phase[PHASE_BITS-1 -: 2];
+      fold_first <= row_start;
+      fold_row <= row;
+      fold_last <= (row == 3'd7) & (phase == LAST_PHASE);
     end
   end
 
@@ -284,15 +268,11 @@ module dct_row #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   if (TRANSFORM_WIDTH == 1) begin : g_one_lane
-    logic butterfly_odd;
     logic fold_odd;
 
     always_ff @(posedge clk) begin
       if (issue) begin
-        butterfly_odd <= phase[0];
-      end
-      if (butterfly_valid) begin
-        fold_odd <= butterfly_odd;
+        fold_odd <= phase[0];
       end
       if (fold_valid) begin
         operand_odd <= fold_odd;
@@ -325,30 +305,54 @@ module dct_row #(
   assign segment_load[0] = segment_valid & ~segment_odd;
   assign segment_load[1] = segment_valid & ((TRANSFORM_WIDTH == 2) | segment_odd);
 
-  // BUTTERFLY
-  // e = s[x] + s[7 - x], once a row
-  logic signed [DIFFERENCE_BITS-1:0] pair_sum [4];
-
-  always_ff @(posedge clk) begin
-    if (butterfly_valid & butterfly_first) begin
-      for (int x = 0; x < 4; x++) begin
-        pair_sum[x] <= DIFFERENCE_BITS'(sample[x]) + DIFFERENCE_BITS'(sample[7 - x]);
-      end
-    end
-  end
-
   // FOLDS
-  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2, and d = s[x] - s[7 - x] from the
-  // row register, which still holds the row, once a row
+  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2 with e = s[x] + s[7 - x], and
+  // d = s[x] - s[7 - x], once a row. A fold reduces its four samples, in complement where subtracted,
+  // to two rows and adds them with a parallel prefix adder, since synthesis builds a ripple adder for
+  // a plain sum.
+  function automatic word_t prefix_sum(input word_t first, input word_t second);
+    word_t generate_bits;
+    word_t propagate_bits;
+    word_t next_generate;
+    word_t next_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < SUM_BITS; span = 2 * span) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = span; bit_index < SUM_BITS; bit_index++) begin
+        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return (first ^ second) ^ {generate_bits[SUM_BITS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [FOLD_BITS-1:0] fold_sum(input logic signed [7:0] first, input logic signed [7:0] second,
+                                                    input logic signed [7:0] third, input logic signed [7:0] fourth,
+                                                    input bit subtract);
+    rows_t rows;
+    rows = '{default: '0};
+    rows[0] = word_t'(FOLD_BITS'(first));
+    rows[1] = word_t'(FOLD_BITS'(second));
+    rows[2] = word_t'(FOLD_BITS'(third) ^ {FOLD_BITS{subtract}});
+    rows[3] = word_t'(FOLD_BITS'(fourth) ^ {FOLD_BITS{subtract}});
+    rows[4] = subtract ? word_t'(2) : '0;
+    rows = compress(rows, 5, 2, 1'b0);
+    return FOLD_BITS'(prefix_sum(rows[0], rows[1]));
+  endfunction
+
   logic [FOLD_BITS-1:0]       fold [4];
   logic [DIFFERENCE_BITS-1:0] difference [4];
 
   always_ff @(posedge clk) begin
     if (fold_valid & fold_first) begin
-      fold[0] <= FOLD_BITS'(pair_sum[0]) + FOLD_BITS'(pair_sum[3]);
-      fold[1] <= FOLD_BITS'(pair_sum[1]) + FOLD_BITS'(pair_sum[2]);
-      fold[2] <= FOLD_BITS'(pair_sum[0]) - FOLD_BITS'(pair_sum[3]);
-      fold[3] <= FOLD_BITS'(pair_sum[1]) - FOLD_BITS'(pair_sum[2]);
+      fold[0] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b0);
+      fold[1] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b0);
+      fold[2] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b1);
+      fold[3] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b1);
       for (int x = 0; x < 4; x++) begin
         difference[x] <= DIFFERENCE_BITS'(sample[x]) - DIFFERENCE_BITS'(sample[7 - x]);
       end
