@@ -400,8 +400,9 @@ module dct_row #(
   end
 
   // PARTIAL SUMS
-  // Rows are reduced to four here and to two in the segment stage. Each even row picks the term of its
-  // pair's constant through its own copy of the choice.
+  // The odd lane's rows are reduced to four here and the even lane's, which are fewer, to three in as
+  // many levels. The segment stage reduces both to two. Each even row picks the term of its pair's
+  // constant through its own copy of the choice.
   logic [EVEN_ROWS-1:0]       partial_second;
   logic [FOLD_BITS-1:0]       even_offset [2];
   logic [DIFFERENCE_BITS-1:0] odd_offset [4];
@@ -442,7 +443,7 @@ module dct_row #(
       lane_rows[1][term] = word_t'(odd_term) << ODD_SHIFT[term];
     end
     lane_rows[1][ODD_ROWS] = odd_constant(partial_pair);
-    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 4, 1'b0);
+    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 3, 1'b0);
     lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4, 1'b0);
   end
 
@@ -463,7 +464,7 @@ module dct_row #(
           end
         end
         rows[EVEN_ROWS] = even_constant(2'(pair));
-        rows = compress(rows, EVEN_ROWS + 1, 4, 1'b1);
+        rows = compress(rows, EVEN_ROWS + 1, 3, 1'b1);
       end else begin
         for (int term = 0; term < ODD_ROWS; term++) begin
           rows[term] = word_t'({DIFFERENCE_BITS{1'b1}}) << ODD_SHIFT[term];
@@ -516,7 +517,7 @@ module dct_row #(
       for (int line = 0; line < 4; line++) begin
         lane_four[lane][line] = partial[lane][line];
       end
-      lane_two[lane] = compress(lane_four[lane], 4, 2, 1'b0);
+      lane_two[lane] = compress(lane_four[lane], (lane == 0) ? 3 : 4, 2, 1'b0);
     end
   end
 
