@@ -127,6 +127,46 @@ module dct_column #(
     return rows;
   endfunction
 
+  // SPLIT SUMS
+  // The butterfly and fold stages keep each sum as its low bits, the carry out of them and the top five
+  // bits without that carry, so that no carry runs the whole word. The next stage adds the carry in.
+  localparam int HIGH_BITS = 5;
+  localparam int LOW_BITS = FOLD_BITS - HIGH_BITS;
+
+  typedef struct packed {
+    logic [HIGH_BITS-1:0] high;
+    logic                 carry;
+    logic [LOW_BITS-1:0]  low;
+  } split_t;
+
+  function automatic split_t split_add(input logic [FOLD_BITS-1:0] first, input logic [FOLD_BITS-1:0] second,
+                                       input logic carry_in);
+    split_t sum;
+    {sum.carry, sum.low} = {1'b0, first[LOW_BITS-1:0]} + {1'b0, second[LOW_BITS-1:0]} + {{LOW_BITS{1'b0}}, carry_in};
+    sum.high = first[FOLD_BITS-1:LOW_BITS] + second[FOLD_BITS-1:LOW_BITS];
+    return sum;
+  endfunction
+
+  // A fold adds two split sums without joining them. The top bits take both carries of the low bits as
+  // carry in, and a subtrahend's carry as a row of ones, since its complement is one less above the low
+  // bits.
+  function automatic split_t fold_add(input split_t first, input split_t second, input logic subtract);
+    split_t               sum;
+    logic [LOW_BITS-1:0]  second_low;
+    logic [HIGH_BITS-1:0] second_high;
+    logic [HIGH_BITS-1:0] second_carry;
+    second_low = subtract ? ~second.low : second.low;
+    second_high = subtract ? ~second.high : second.high;
+    second_carry = subtract ? {HIGH_BITS{second.carry}} : {{(HIGH_BITS - 1){1'b0}}, second.carry};
+    {sum.carry, sum.low} = {1'b0, first.low} + {1'b0, second_low} + {{LOW_BITS{1'b0}}, subtract};
+    sum.high = first.high + second_high + second_carry + {{(HIGH_BITS - 1){1'b0}}, first.carry};
+    return sum;
+  endfunction
+
+  function automatic logic [FOLD_BITS-1:0] joined(input split_t sum);
+    return {sum.high + {{(HIGH_BITS - 1){1'b0}}, sum.carry}, sum.low};
+  endfunction
+
   // SEQUENCER
   logic [2:0]            column;
   logic [PHASE_BITS-1:0] phase;
@@ -185,8 +225,14 @@ module dct_column #(
   end
 
   // PIPELINE CONTROL
-  // The fold stage works once a column, in its first output pair, and holds for the rest.
+  // The butterfly and fold stages work once a column, in its first output pair, and hold for the rest.
   // Every stage after them works once an output pair. Control loads with the valid bit of its stage.
+  logic       butterfly_valid;
+  logic [1:0] butterfly_pair;
+  logic       butterfly_first;
+  logic [2:0] butterfly_column;
+  logic       butterfly_last;
+  logic       butterfly_chroma;
   logic       fold_valid;
   logic [1:0] fold_pair;
   logic       fold_first;
@@ -214,13 +260,15 @@ module dct_column #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      butterfly_valid <= 1'b0;
       fold_valid <= 1'b0;
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
       segment_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      fold_valid <= issue;
+      butterfly_valid <= issue;
+      fold_valid <= butterfly_valid;
       operand_valid <= fold_valid;
       partial_valid <= operand_valid;
       segment_valid <= partial_valid;
@@ -230,11 +278,21 @@ module dct_column #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      fold_pair <= phase[PHASE_BITS-1 -: 2];
-      fold_first <= phase == '0;
-      fold_column <= column;
-      fold_last <= (column == 3'd7) & (phase == LAST_PHASE);
-      fold_chroma <= issue_chroma;
+      butterfly_pair <= phase[PHASE_BITS-1 -: 2];
+      butterfly_first <= phase == '0;
+      butterfly_column <= column;
+      butterfly_last <= (column == 3'd7) & (phase == LAST_PHASE);
+      butterfly_chroma <= issue_chroma;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (butterfly_valid) begin
+      fold_pair <= butterfly_pair;
+      fold_first <= butterfly_first;
+      fold_column <= butterfly_column;
+      fold_last <= butterfly_last;
+      fold_chroma <= butterfly_chroma;
     end
   end
 
@@ -291,11 +349,15 @@ module dct_column #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   if (TRANSFORM_WIDTH == 1) begin : g_one_lane
+    logic butterfly_odd;
     logic fold_odd;
 
     always_ff @(posedge clk) begin
       if (issue) begin
-        fold_odd <= phase[0];
+        butterfly_odd <= phase[0];
+      end
+      if (butterfly_valid) begin
+        fold_odd <= butterfly_odd;
       end
       if (fold_valid) begin
         operand_odd <= fold_odd;
@@ -328,67 +390,33 @@ module dct_column #(
   assign segment_load[0] = segment_valid & ~segment_odd;
   assign segment_load[1] = segment_valid & ((TRANSFORM_WIDTH == 2) | segment_odd);
 
-  // FOLDS
-  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2 with e = s[y] + s[7 - y], and
-  // d = s[y] - s[7 - y], once a column. Each sum takes its samples, in complement where subtracted,
-  // reduces them to two rows and adds them with a parallel prefix adder, since synthesis builds a
-  // ripple adder for a plain sum.
-  function automatic word_t prefix_sum(input word_t first, input word_t second);
-    word_t generate_bits;
-    word_t propagate_bits;
-    word_t next_generate;
-    word_t next_propagate;
-    generate_bits = first & second;
-    propagate_bits = first ^ second;
-    for (int span = 1; span < SUM_BITS; span = 2 * span) begin
-      next_generate = generate_bits;
-      next_propagate = propagate_bits;
-      for (int bit_index = span; bit_index < SUM_BITS; bit_index++) begin
-        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+  // BUTTERFLY
+  // e = s[y] + s[7 - y] and d = s[y] - s[7 - y], once a column
+  split_t pair_sum [4];
+  split_t pair_difference [4];
+
+  always_ff @(posedge clk) begin
+    if (butterfly_valid & butterfly_first) begin
+      for (int y = 0; y < 4; y++) begin
+        pair_sum[y] <= split_add(FOLD_BITS'(sample[y]), FOLD_BITS'(sample[7 - y]), 1'b0);
+        pair_difference[y] <= split_add(FOLD_BITS'(sample[y]), ~FOLD_BITS'(sample[7 - y]), 1'b1);
       end
-      generate_bits = next_generate;
-      propagate_bits = next_propagate;
     end
-    return (first ^ second) ^ {generate_bits[SUM_BITS-2:0], 1'b0};
-  endfunction
+  end
 
-  function automatic logic [FOLD_BITS-1:0] fold_sum(input logic signed [11:0] first, input logic signed [11:0] second,
-                                                    input logic signed [11:0] third, input logic signed [11:0] fourth,
-                                                    input bit subtract);
-    rows_t rows;
-    rows = '{default: '0};
-    rows[0] = word_t'(FOLD_BITS'(first));
-    rows[1] = word_t'(FOLD_BITS'(second));
-    rows[2] = word_t'(FOLD_BITS'(third) ^ {FOLD_BITS{subtract}});
-    rows[3] = word_t'(FOLD_BITS'(fourth) ^ {FOLD_BITS{subtract}});
-    rows[4] = subtract ? word_t'(2) : '0;
-    rows = compress(rows, 5, 2, 1'b0);
-    return FOLD_BITS'(prefix_sum(rows[0], rows[1]));
-  endfunction
-
-  function automatic logic [DIFFERENCE_BITS-1:0] pair_difference(input logic signed [11:0] first,
-                                                                 input logic signed [11:0] second);
-    rows_t rows;
-    rows = '{default: '0};
-    rows[0] = word_t'(DIFFERENCE_BITS'(first));
-    rows[1] = word_t'(~DIFFERENCE_BITS'(second));
-    rows[2] = word_t'(1);
-    rows = compress(rows, 3, 2, 1'b0);
-    return DIFFERENCE_BITS'(prefix_sum(rows[0], rows[1]));
-  endfunction
-
-  logic [FOLD_BITS-1:0]       fold [4];
+  // FOLDS
+  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2, and the differences joined, once a column
+  split_t                     fold [4];
   logic [DIFFERENCE_BITS-1:0] difference [4];
 
   always_ff @(posedge clk) begin
     if (fold_valid & fold_first) begin
-      fold[0] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b0);
-      fold[1] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b0);
-      fold[2] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b1);
-      fold[3] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b1);
+      fold[0] <= fold_add(pair_sum[0], pair_sum[3], 1'b0);
+      fold[1] <= fold_add(pair_sum[1], pair_sum[2], 1'b0);
+      fold[2] <= fold_add(pair_sum[0], pair_sum[3], 1'b1);
+      fold[3] <= fold_add(pair_sum[1], pair_sum[2], 1'b1);
       for (int y = 0; y < 4; y++) begin
-        difference[y] <= pair_difference(sample[y], sample[7 - y]);
+        difference[y] <= DIFFERENCE_BITS'(joined(pair_difference[y]));
       end
     end
   end
@@ -397,12 +425,17 @@ module dct_column #(
   // Slot A takes g0, h0 for p = 1 and -h1 for p = 3; slot B takes g1, h1 for p = 1, -g1 for p = 2 and h0
   // for p = 3. Each odd slot takes the difference that the pair gives it. A negated operand is taken in
   // complement. The choices are decoded a stage ahead, so that no decoder sits before the multiplexers.
+  logic [FOLD_BITS-1:0]       fold_total [4];
   logic [FOLD_BITS-1:0]       even_operand [2];
   logic [DIFFERENCE_BITS-1:0] odd_operand [4];
   logic [1:0]                 even_source [2];
   logic [1:0]                 even_negate;
   logic [1:0]                 odd_source [4];
   logic [3:0]                 odd_negate;
+
+  for (genvar index = 0; index < 4; index++) begin : g_fold_total
+    assign fold_total[index] = joined(fold[index]);
+  end
 
   always_ff @(posedge clk) begin
     if (fold_valid) begin
@@ -420,7 +453,7 @@ module dct_column #(
   always_ff @(posedge clk) begin
     if (operand_load[0]) begin
       for (int slot = 0; slot < 2; slot++) begin
-        even_operand[slot] <= fold[even_source[slot]] ^ {FOLD_BITS{even_negate[slot]}};
+        even_operand[slot] <= fold_total[even_source[slot]] ^ {FOLD_BITS{even_negate[slot]}};
       end
     end
   end
