@@ -70,9 +70,13 @@ module quantizer #(
     for (int span = 1; span < PRODUCT_BITS; span = 2 * span) begin
       next_generate = generate_bits;
       next_propagate = propagate_bits;
-      for (int bit_index = span; bit_index < PRODUCT_BITS; bit_index++) begin
-        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      for (int bit_index = 0; bit_index < PRODUCT_BITS; bit_index++) begin
+        if ((bit_index & span) != 0) begin
+          int below;
+          below = (bit_index & ~(span - 1)) - 1;
+          next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[below]);
+          next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[below];
+        end
       end
       generate_bits = next_generate;
       propagate_bits = next_propagate;
