@@ -55,7 +55,8 @@ module color_convert (
   // Each sum is rows of shifted colors: Y = 77 R + 150 G + 29 B + 128, Cb = 128 B - 43 R - 85 G + 32896
   // and Cr = 128 R - 107 G - 21 B + 32896, with 107 as 128 - 16 - 4 - 1. A subtracted row holds the
   // complement of its color, which is 255 less the color, and the constant row takes that back. The
-  // product stage reduces each sum to three rows.
+  // product stage reduces the luma and Cb sums to three rows, and the Cr sum, which has fewer, to two in
+  // as many levels.
   localparam int COLOR_BITS = 17;
   localparam int COLOR_ROWS = 13;
   localparam int COMPONENTS = 3;              // 0 Y, 1 Cb, 2 Cr
@@ -187,11 +188,13 @@ module color_convert (
   endfunction
 
   localparam int COMPONENT_ROWS [COMPONENTS] = '{13, 10, 9};
+  localparam int PRODUCT_ROWS [COMPONENTS] = '{3, 3, 2};
 
   // PRODUCT MASKS
-  // Bits of the three rows that are zero for every pixel get no register.
+  // Bits of the product rows that are zero for every pixel get no register.
   function automatic color_rows_t product_masks(input int component);
-    return compress(sum_rows(component, 8'hFF, 8'hFF, 8'hFF, 1'b1), COMPONENT_ROWS[component], 3, 1'b1);
+    return compress(sum_rows(component, 8'hFF, 8'hFF, 8'hFF, 1'b1), COMPONENT_ROWS[component],
+                    PRODUCT_ROWS[component], 1'b1);
   endfunction
 
   logic [7:0]  red;
@@ -205,7 +208,8 @@ module color_convert (
 
   always_comb begin
     for (int component = 0; component < COMPONENTS; component++) begin
-      color_left[component] = compress(sum_rows(component, red, green, blue, 1'b0), COMPONENT_ROWS[component], 3, 1'b0);
+      color_left[component] = compress(sum_rows(component, red, green, blue, 1'b0), COMPONENT_ROWS[component],
+                                       PRODUCT_ROWS[component], 1'b0);
     end
   end
 
@@ -257,7 +261,7 @@ module color_convert (
   end
 
   // COMPONENT SUMS
-  // The three rows of a sum are reduced to two and added, and bits 16 to 8 are kept. Luma has no bit 16.
+  // The rows of a sum are reduced to two and added, and bits 16 to 8 are kept. Luma has no bit 16.
   logic [8:0] component_total [COMPONENTS];
 
   for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
@@ -270,7 +274,7 @@ module color_convert (
       for (int line = 0; line < 3; line++) begin
         three[line] = product[component][line];
       end
-      two = compress(three, 3, 2, 1'b0);
+      two = compress(three, PRODUCT_ROWS[component], 2, 1'b0);
       total = prefix_sum(two[0], two[1]);
     end
 
