@@ -153,3 +153,42 @@ IR drop 0.71% (VDD) and 0.76% (VSS); mutants 28 of 30, control mutants 20 of 20;
 skew 115.5 ps against 125 ps. The record's figures of level ``voghera_enc`` in runs/signoff.csv
 are now this layout's. The project's own and hand-off checks were not run on this layout with
 these runs' parasitics.
+
+Image coder stages at placement
+-------------------------------
+
+Commit a4c3b43 pipelined colour conversion, both transform passes and the quantizer, and took
+the starting utilization to 53.0% (``make place THREADS=6`` then ``make check-utilization`` at
+commit 7092b19), outside the plan's 52% +-1 point. Commits 7863c7f to 224f1e0 keep a stage only
+where the placed timing at 1.25 GHz needs it. The quantizer and colour conversion add their last
+rows with a prefix adder in the stage that used to pick carry-select segments, the row pass forms
+its folds from the samples without a butterfly stage, the even lanes and the Cr sum keep fewer
+partial rows, and no partial bit that is zero for every input gets a register. Against commit
+a4c3b43 colour conversion, the row pass and the quantizer are one cycle shorter each.
+
+Worst setup slack at placement by unit, from the placed database timed with the flow's
+placement estimate (``make place THREADS=6`` at each commit):
+
+=================================== =============== ===============
+Figure                              Commit 7092b19  Commit 224f1e0
+=================================== =============== ===============
+``u_image_coder.u_color_convert``   +91.2 ps        +92.3 ps
+``u_image_coder.u_dct_row``         +91.3 ps        +99.8 ps
+``u_image_coder.u_dct_column``      +41.7 ps        +121.0 ps
+``u_image_coder.u_quantizer``       +52.6 ps        +100.4 ps
+``u_image_coder.u_huffman_coder``   +112.7 ps       +120.4 ps
+design WNS (unit)                   +34.0 ps        +31.5 ps
+                                    (classifier 1)  (stream output)
+synthesized cells, registers        41,924, 14,085  41,380, 13,698
+starting utilization                53.0% (FAIL)    52.4% (PASS)
+=================================== =============== ===============
+
+The placed netlist of commit 224f1e0 passed ``make equiv``, and ``make function`` passed lock,
+design, bench, coverage and mutants. No sign-off run has been made on its layout.
+
+Two further cuts were tried and left out. Quantizer half products, each fully added in the stage
+after the magnitude, gave between -23.4 and +58.0 ps at placement, and one-stage column folds
+between +10.4 and +41.0 ps, because synthesis rebuilds the written prefix adders into carry
+chains of its own. Units whose logic did not change moved with each placement in these runs,
+the classifiers between +4.3 and +85.2 ps, the stream output between -65.0 and +46.2 ps and the
+tile reader down to -4.4 ps, so the design's placement WNS is not a figure of the image coder.

@@ -64,9 +64,12 @@ layout's whole run with `--record` of the 1.11 GHz level gave **SIGNOFF
 PASS voghera_enc**, 28 checks, setup +118.4 ps, hold +10.5 ps, 24.038 mW
 and 10.445 mW outside the macros, mutants 28 of 30. The own and hand-off
 checks on this layout and a clean-checkout release run are open.
-- The starting utilization, 53.2% of the core against the plan's 52%
-  +-1 point (check `check-utilization`), from the image coder's pipeline
-  registers in the fixed outline.
+- Main's layout predates the image coder's trimmed stages (commits
+  7863c7f to 224f1e0), which take the starting utilization from 53.0% to
+  52.4% of the core against the plan's 52% +-1 point (check
+  `check-utilization` after `make place`), as the section "Image coder
+  stages at placement" of the 1.25 GHz grade's run record gives. No
+  sign-off run has been made on the layout they give.
 - No release run from a clean checkout has been made, the DRC windows
   have not been planned on this layout, and the targets table below
   still gives release 2.0's figures.
