@@ -503,7 +503,9 @@ module dct_row #(
 
   // SEGMENT SUMS
   // The last two rows are added in segments of three bits, each both without and with a carry in. Below
-  // SHIFT only the carries are kept. The sum stage picks the sums by the carries.
+  // SHIFT only the carries are kept, and above it only the sums without a carry in. The sum stage adds one
+  // to those for the sums with a carry in, which cannot pass the segment's carry out, and picks the sums
+  // by the carries.
   localparam int SEGMENT = 3;
   localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
   localparam int HIGH_SEGMENTS = (SUM_BITS - SHIFT + SEGMENT - 1) / SEGMENT;
@@ -584,9 +586,10 @@ module dct_row #(
       always_ff @(posedge clk) begin
         if (load) begin
           plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
-          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
         end
       end
+
+      assign carried = plain + 1'b1;
 
       assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0]
                                                                                    : plain[WIDTH-1:0];
