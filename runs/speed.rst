@@ -159,36 +159,45 @@ Image coder stages at placement
 
 Commit a4c3b43 pipelined colour conversion, both transform passes and the quantizer, and took
 the starting utilization to 53.0% (``make place THREADS=6`` then ``make check-utilization`` at
-commit 7092b19), outside the plan's 52% +-1 point. Commits 7863c7f to 224f1e0 keep a stage only
+commit 7092b19), outside the plan's 52% +-1 point. Commits 7863c7f to ee8a725 keep a stage only
 where the placed timing at 1.25 GHz needs it. The quantizer and colour conversion add their last
 rows with a prefix adder in the stage that used to pick carry-select segments, the row pass forms
 its folds from the samples without a butterfly stage, the even lanes and the Cr sum keep fewer
-partial rows, and no partial bit that is zero for every input gets a register. Against commit
-a4c3b43 colour conversion, the row pass and the quantizer are one cycle shorter each.
+partial rows, the transform passes register each high segment's sum once, and no partial bit
+that is zero for every input gets a register. Against commit a4c3b43 colour conversion, the row
+pass and the quantizer are one cycle shorter each.
 
 Worst setup slack at placement by unit, from the placed database timed with the flow's
 placement estimate (``make place THREADS=6`` at each commit):
 
-=================================== =============== ===============
-Figure                              Commit 7092b19  Commit 224f1e0
-=================================== =============== ===============
-``u_image_coder.u_color_convert``   +91.2 ps        +92.3 ps
-``u_image_coder.u_dct_row``         +91.3 ps        +99.8 ps
-``u_image_coder.u_dct_column``      +41.7 ps        +121.0 ps
-``u_image_coder.u_quantizer``       +52.6 ps        +100.4 ps
-``u_image_coder.u_huffman_coder``   +112.7 ps       +120.4 ps
-design WNS (unit)                   +34.0 ps        +31.5 ps
-                                    (classifier 1)  (stream output)
-synthesized cells, registers        41,924, 14,085  41,380, 13,698
-starting utilization                53.0% (FAIL)    52.4% (PASS)
-=================================== =============== ===============
+=================================== =============== =============== ===============
+Figure                              Commit 7092b19  Commit 224f1e0  Commit ee8a725
+=================================== =============== =============== ===============
+``u_image_coder.u_color_convert``   +91.2 ps        +92.3 ps        +94.1 ps
+``u_image_coder.u_dct_row``         +91.3 ps        +99.8 ps        +58.4 ps
+``u_image_coder.u_dct_column``      +41.7 ps        +121.0 ps       +95.7 ps
+``u_image_coder.u_quantizer``       +52.6 ps        +100.4 ps       +76.3 ps
+``u_image_coder.u_huffman_coder``   +112.7 ps       +120.4 ps       +74.2 ps
+design WNS (unit)                   +34.0 ps        +31.5 ps        +18.1 ps
+                                    (classifier 1)  (stream output) (classifier 1)
+synthesized cells                   41,924          41,380          41,373
+registers                           14,085          13,698          13,638
+starting utilization                53.0% (FAIL)    52.4% (52.36%)  52.3% (52.26%)
+=================================== =============== =============== ===============
 
-The placed netlist of commit 224f1e0 passed ``make equiv``, and ``make function`` passed lock,
-design, bench, coverage and mutants. No sign-off run has been made on its layout.
+The placed netlists of commits 224f1e0 and ee8a725 passed ``make equiv``, and ``make function``
+passed lock, design, bench, coverage and mutants at both. At commit ee8a725 ``make cts
+THREADS=6`` gave setup +27.4 ps and hold +15.0 ps at 1.25 GHz, and the flow through ``make final
+THREADS=6`` gave setup +36.0 ps and hold +13.6 ps with no slew or capacitance misses, by the
+flow's own timing. No sign-off run has been made on either layout.
+
+The design's placement WNS is not a figure of the image coder. Synthesis closes each path to
+its own target, 20 ps beyond the constraints, and stops there, so the classifiers' ripple
+chains, whose logic did not change, came out of placement between +4.3 and +113.4 ps in the
+runs of this series, the stream output between -65.0 and +46.2 ps and the tile reader down to
+-4.4 ps. Commit ee8a725's +18.1 ps is classifier 1's chain into ``stage_upper_q``.
 
 Two further cuts were tried and left out. Quantizer half products, each fully added in the stage
 after the magnitude, gave between -23.4 and +58.0 ps at placement, and one-stage column folds
 between +10.4 and +41.0 ps, because synthesis rebuilds the written prefix adders into carry
-chains of its own. Units whose logic did not change moved with each placement in these runs,
-the classifiers between +4.3 and +85.2 ps, the stream output between -65.0 and +46.2 ps and the
-tile reader down to -4.4 ps, so the design's placement WNS is not a figure of the image coder.
+chains of its own.

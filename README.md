@@ -65,8 +65,8 @@ PASS voghera_enc**, 28 checks, setup +118.4 ps, hold +10.5 ps, 24.038 mW
 and 10.445 mW outside the macros, mutants 28 of 30. The own and hand-off
 checks on this layout and a clean-checkout release run are open.
 - Main's layout predates the image coder's trimmed stages (commits
-  7863c7f to 224f1e0), which take the starting utilization from 53.0% to
-  52.4% of the core against the plan's 52% +-1 point (check
+  7863c7f to ee8a725), which take the starting utilization from 53.0% to
+  52.3% of the core against the plan's 52% +-1 point (check
   `check-utilization` after `make place`), as the section "Image coder
   stages at placement" of the 1.25 GHz grade's run record gives. No
   sign-off run has been made on the layout they give.
