@@ -55,7 +55,8 @@ module color_convert (
   // Each sum is rows of shifted colors: Y = 77 R + 150 G + 29 B + 128, Cb = 128 B - 43 R - 85 G + 32896
   // and Cr = 128 R - 107 G - 21 B + 32896, with 107 as 128 - 16 - 4 - 1. A subtracted row holds the
   // complement of its color, which is 255 less the color, and the constant row takes that back. The
-  // product stage reduces each sum to three rows.
+  // product stage reduces the luma and Cb sums to three rows, and the Cr sum, which has fewer, to two in
+  // as many levels.
   localparam int COLOR_BITS = 17;
   localparam int COLOR_ROWS = 13;
   localparam int COMPONENTS = 3;              // 0 Y, 1 Cb, 2 Cr
@@ -63,9 +64,9 @@ module color_convert (
   typedef logic [COLOR_BITS-1:0] color_word_t;
   typedef color_word_t color_rows_t [COLOR_ROWS];
 
-  function automatic color_word_t complemented(input logic [7:0] color, input int shift);
+  function automatic color_word_t complemented(input logic [7:0] color, input int shift, input bit masks);
     logic [7:0] inverted;
-    inverted = ~color;
+    inverted = masks ? color : ~color;
     return color_word_t'(inverted) << shift;
   endfunction
 
@@ -74,7 +75,9 @@ module color_convert (
     return (color_word_t'(1) << shift) - (color_word_t'(1) << (8 + shift));
   endfunction
 
-  function automatic color_rows_t compress(input color_rows_t rows, input int count, input int target);
+  // With masks set, the rows are masks of the bits that may be one, and so is the result.
+  function automatic color_rows_t compress(input color_rows_t rows, input int count, input int target,
+                                           input bit masks);
     color_rows_t next;
     int          kept;
     for (int level = 0; level < 8; level++) begin
@@ -82,7 +85,8 @@ module color_convert (
         kept = 0;
         for (int group = 0; group < COLOR_ROWS / 3; group++) begin
           if (3 * group + 2 < count) begin
-            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept] = masks ? rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2]
+                               : rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
             next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
                               (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
             kept = kept + 2;
@@ -103,60 +107,110 @@ module color_convert (
     return rows;
   endfunction
 
+  // Synthesis builds a ripple adder for a plain sum, which would not fit after the last carry-save level.
+  function automatic color_word_t prefix_sum(input color_word_t first, input color_word_t second);
+    color_word_t generate_bits;
+    color_word_t propagate_bits;
+    color_word_t next_generate;
+    color_word_t next_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < COLOR_BITS; span = 2 * span) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = 0; bit_index < COLOR_BITS; bit_index++) begin
+        if ((bit_index & span) != 0) begin
+          int below;
+          below = (bit_index & ~(span - 1)) - 1;
+          next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[below]);
+          next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[below];
+        end
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return (first ^ second) ^ {generate_bits[COLOR_BITS-2:0], 1'b0};
+  endfunction
+
   localparam color_word_t BLUE_CONSTANT = color_word_t'(32896) + offset(5) + offset(3) + offset(1) + offset(0) +
                                           offset(6) + offset(4) + offset(2) + offset(0);
   localparam color_word_t RED_CONSTANT = color_word_t'(32896) + offset(7) + offset(4) + offset(2) + offset(0);
 
+  // Rows are set one by one: a function call inside an array pattern does not simulate alike everywhere.
+  // With masks set, each color is all ones and a complemented row keeps them, which gives the bits that
+  // may be one.
+  function automatic color_rows_t sum_rows(input int component, input logic [7:0] red, input logic [7:0] green,
+                                           input logic [7:0] blue, input bit masks);
+    color_rows_t rows;
+    rows = '{default: '0};
+    case (component)
+      0: begin
+        rows[0] = color_word_t'(red) << 6;
+        rows[1] = color_word_t'(red) << 3;
+        rows[2] = color_word_t'(red) << 2;
+        rows[3] = color_word_t'(red);
+        rows[4] = color_word_t'(green) << 7;
+        rows[5] = color_word_t'(green) << 4;
+        rows[6] = color_word_t'(green) << 2;
+        rows[7] = color_word_t'(green) << 1;
+        rows[8] = color_word_t'(blue) << 4;
+        rows[9] = color_word_t'(blue) << 3;
+        rows[10] = color_word_t'(blue) << 2;
+        rows[11] = color_word_t'(blue);
+        rows[12] = color_word_t'(128);
+      end
+      1: begin
+        rows[0] = color_word_t'(blue) << 7;
+        rows[1] = complemented(red, 5, masks);
+        rows[2] = complemented(red, 3, masks);
+        rows[3] = complemented(red, 1, masks);
+        rows[4] = complemented(red, 0, masks);
+        rows[5] = complemented(green, 6, masks);
+        rows[6] = complemented(green, 4, masks);
+        rows[7] = complemented(green, 2, masks);
+        rows[8] = complemented(green, 0, masks);
+        rows[9] = BLUE_CONSTANT;
+      end
+      2: begin
+        rows[0] = color_word_t'(red) << 7;
+        rows[1] = complemented(green, 7, masks);
+        rows[2] = color_word_t'(green) << 4;
+        rows[3] = color_word_t'(green) << 2;
+        rows[4] = color_word_t'(green);
+        rows[5] = complemented(blue, 4, masks);
+        rows[6] = complemented(blue, 2, masks);
+        rows[7] = complemented(blue, 0, masks);
+        rows[8] = RED_CONSTANT;
+      end
+      default: ;
+    endcase
+    return rows;
+  endfunction
+
+  localparam int COMPONENT_ROWS [COMPONENTS] = '{13, 10, 9};
+  localparam int PRODUCT_ROWS [COMPONENTS] = '{3, 3, 2};
+
+  // PRODUCT MASKS
+  // Bits of the product rows that are zero for every pixel get no register.
+  function automatic color_rows_t product_masks(input int component);
+    return compress(sum_rows(component, 8'hFF, 8'hFF, 8'hFF, 1'b1), COMPONENT_ROWS[component],
+                    PRODUCT_ROWS[component], 1'b1);
+  endfunction
+
   logic [7:0]  red;
   logic [7:0]  green;
   logic [7:0]  blue;
-  color_rows_t color_rows [COMPONENTS];
   color_rows_t color_left [COMPONENTS];
 
   assign red = input_pixel[23:16];
   assign green = input_pixel[15:8];
   assign blue = input_pixel[7:0];
 
-  // Rows are set one by one: a function call inside an array pattern does not simulate alike everywhere.
   always_comb begin
     for (int component = 0; component < COMPONENTS; component++) begin
-      color_rows[component] = '{default: '0};
+      color_left[component] = compress(sum_rows(component, red, green, blue, 1'b0), COMPONENT_ROWS[component],
+                                       PRODUCT_ROWS[component], 1'b0);
     end
-    color_rows[0][0] = color_word_t'(red) << 6;
-    color_rows[0][1] = color_word_t'(red) << 3;
-    color_rows[0][2] = color_word_t'(red) << 2;
-    color_rows[0][3] = color_word_t'(red);
-    color_rows[0][4] = color_word_t'(green) << 7;
-    color_rows[0][5] = color_word_t'(green) << 4;
-    color_rows[0][6] = color_word_t'(green) << 2;
-    color_rows[0][7] = color_word_t'(green) << 1;
-    color_rows[0][8] = color_word_t'(blue) << 4;
-    color_rows[0][9] = color_word_t'(blue) << 3;
-    color_rows[0][10] = color_word_t'(blue) << 2;
-    color_rows[0][11] = color_word_t'(blue);
-    color_rows[0][12] = color_word_t'(128);
-    color_rows[1][0] = color_word_t'(blue) << 7;
-    color_rows[1][1] = complemented(red, 5);
-    color_rows[1][2] = complemented(red, 3);
-    color_rows[1][3] = complemented(red, 1);
-    color_rows[1][4] = complemented(red, 0);
-    color_rows[1][5] = complemented(green, 6);
-    color_rows[1][6] = complemented(green, 4);
-    color_rows[1][7] = complemented(green, 2);
-    color_rows[1][8] = complemented(green, 0);
-    color_rows[1][9] = BLUE_CONSTANT;
-    color_rows[2][0] = color_word_t'(red) << 7;
-    color_rows[2][1] = complemented(green, 7);
-    color_rows[2][2] = color_word_t'(green) << 4;
-    color_rows[2][3] = color_word_t'(green) << 2;
-    color_rows[2][4] = color_word_t'(green);
-    color_rows[2][5] = complemented(blue, 4);
-    color_rows[2][6] = complemented(blue, 2);
-    color_rows[2][7] = complemented(blue, 0);
-    color_rows[2][8] = RED_CONSTANT;
-    color_left[0] = compress(color_rows[0], 13, 3);
-    color_left[1] = compress(color_rows[1], 10, 3);
-    color_left[2] = compress(color_rows[2], 9, 3);
   end
 
   // PRODUCT STAGE
@@ -175,13 +229,30 @@ module color_convert (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      for (int component = 0; component < COMPONENTS; component++) begin
-        for (int line = 0; line < 3; line++) begin
-          product[component][line] <= color_left[component][line];
+  for (genvar component = 0; component < COMPONENTS; component++) begin : g_product
+    localparam color_rows_t MASKS = product_masks(component);
+
+    for (genvar line = 0; line < 3; line++) begin : g_line
+      for (genvar bit_index = 0; bit_index < COLOR_BITS; bit_index++) begin : g_bit
+        if (MASKS[line][bit_index]) begin : g_kept
+          logic kept;
+
+          always_ff @(posedge clk) begin
+            if (input_valid) begin
+              kept <= color_left[component][line][bit_index];
+            end
+          end
+
+          assign product[component][line][bit_index] = kept;
+        end else begin : g_zero
+          assign product[component][line][bit_index] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
       product_index <= input_index;
       product_first <= input_first;
       product_last <= input_last;
@@ -189,129 +260,29 @@ module color_convert (
     end
   end
 
-  // SEGMENT STAGE
-  // The three rows of a sum are reduced to two, which are added in segments of three bits, each both
-  // without and with a carry in: below bit 8 only the carries are kept, and above it the sums too. The
-  // sample stage picks the sums by the carries. Luma has no bit 16.
-  localparam int SHIFT = 8;
-  localparam int SEGMENT = 3;
-  localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
-
-  logic       segment_valid;
-  logic [7:0] segment_index;
-  logic       segment_first;
-  logic       segment_last;
-  logic       segment_staging;
-  logic [8:0] component_total [COMPONENTS];   // bits 16 to 8 of each sum
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      segment_valid <= 1'b0;
-    end else begin
-      segment_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      segment_index <= product_index;
-      segment_first <= product_first;
-      segment_last <= product_last;
-      segment_staging <= product_staging;
-    end
-  end
+  // COMPONENT SUMS
+  // The rows of a sum are reduced to two and added, and bits 16 to 8 are kept. Luma has no bit 16.
+  logic [8:0] component_total [COMPONENTS];
 
   for (genvar component = 0; component < COMPONENTS; component++) begin : g_component
-    localparam int TOP = (component == 0) ? 16 : 17;
-    localparam int HIGH_SEGMENTS = (TOP - SHIFT + SEGMENT - 1) / SEGMENT;
     color_rows_t three;
     color_rows_t two;
-    /* verilator lint_off UNUSEDSIGNAL */
-    color_word_t first;                                  // luma leaves bit 16
-    color_word_t second;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        low_carry [LOW_SEGMENTS + 1];
-    logic        high_carry_plain [HIGH_SEGMENTS + 1];     // with no carry into bit 8
-    logic        high_carry_carried [HIGH_SEGMENTS + 1];   // with a carry into bit 8
-    logic [8:0]  high_total [2];
+    color_word_t total;
 
     always_comb begin
       three = '{default: '0};
       for (int line = 0; line < 3; line++) begin
         three[line] = product[component][line];
       end
-      two = compress(three, 3, 2);
+      two = compress(three, PRODUCT_ROWS[component], 2, 1'b0);
+      total = prefix_sum(two[0], two[1]);
     end
 
-    assign first = two[0];
-    assign second = two[1];
-    assign low_carry[0] = 1'b0;
-    assign high_carry_plain[0] = 1'b0;
-    assign high_carry_carried[0] = 1'b1;
-
-    for (genvar part = 0; part < LOW_SEGMENTS; part++) begin : g_low
-      localparam int BOTTOM = SEGMENT * part;
-      localparam int WIDTH = (SHIFT - BOTTOM < SEGMENT) ? SHIFT - BOTTOM : SEGMENT;
-      logic [WIDTH:0] plain_sum;
-      logic           plain;
-
-      assign plain_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]};
-
-      always_ff @(posedge clk) begin
-        if (product_valid) begin
-          plain <= plain_sum[WIDTH];
-        end
-      end
-
-      if (part == 0) begin : g_first
-        assign low_carry[part + 1] = plain;
-      end else begin : g_next
-        logic [WIDTH:0] carried_sum;
-        logic           carried;
-
-        assign carried_sum = {1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1;
-
-        always_ff @(posedge clk) begin
-          if (product_valid) begin
-            carried <= carried_sum[WIDTH];
-          end
-        end
-
-        assign low_carry[part + 1] = low_carry[part] ? carried : plain;
-      end
+    if (component == 0) begin : g_luma
+      assign component_total[component] = {1'b0, total[15:8]};
+    end else begin : g_chroma
+      assign component_total[component] = total[16:8];
     end
-
-    for (genvar part = 0; part < HIGH_SEGMENTS; part++) begin : g_high
-      localparam int BOTTOM = SHIFT + SEGMENT * part;
-      localparam int WIDTH = (TOP - BOTTOM < SEGMENT) ? TOP - BOTTOM : SEGMENT;
-      localparam int KEPT = (part < HIGH_SEGMENTS - 1) ? WIDTH + 1 : WIDTH;   // the top segment's carry goes
-      logic [KEPT-1:0] plain;
-      logic [KEPT-1:0] carried;
-
-      always_ff @(posedge clk) begin
-        if (product_valid) begin
-          plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
-          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
-        end
-      end
-
-      assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0] : plain[WIDTH-1:0];
-      assign high_total[1][SEGMENT * part +: WIDTH] = high_carry_carried[part] ? carried[WIDTH-1:0]
-                                                                                : plain[WIDTH-1:0];
-
-      if (part < HIGH_SEGMENTS - 1) begin : g_carry
-        assign high_carry_plain[part + 1] = high_carry_plain[part] ? carried[WIDTH] : plain[WIDTH];
-        assign high_carry_carried[part + 1] = high_carry_carried[part] ? carried[WIDTH] : plain[WIDTH];
-      end
-    end
-
-    if (TOP < 17) begin : g_no_top
-      assign high_total[0][8] = 1'b0;
-      assign high_total[1][8] = 1'b0;
-    end
-
-    // The high segments run both ways while the low carry forms, so that it picks the sum at the end.
-    assign component_total[component] = low_carry[LOW_SEGMENTS] ? high_total[1] : high_total[0];
   end
 
   // CONVERTED SAMPLES
@@ -329,19 +300,19 @@ module color_convert (
     if (!rst_n) begin
       sample_valid <= 1'b0;
     end else begin
-      sample_valid <= segment_valid;
+      sample_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (segment_valid) begin
+    if (product_valid) begin
       sample_luma <= component_total[0][7:0];
       sample_blue <= component_total[1][8] ? 8'd255 : component_total[1][7:0];
       sample_red <= component_total[2][8] ? 8'd255 : component_total[2][7:0];
-      sample_index <= segment_index;
-      sample_first <= segment_first;
-      sample_last <= segment_last;
-      sample_staging <= segment_staging;
+      sample_index <= product_index;
+      sample_first <= product_first;
+      sample_last <= product_last;
+      sample_staging <= product_staging;
     end
   end
 

@@ -93,8 +93,9 @@ module dct_row #(
     return total;
   endfunction
 
-  // Carry-save reduction, three rows into two a level, until at most target rows are left
-  function automatic rows_t compress(input rows_t rows, input int count, input int target);
+  // Carry-save reduction, three rows into two a level, until at most target rows are left. With masks set,
+  // the rows are masks of the bits that may be one, and so is the result.
+  function automatic rows_t compress(input rows_t rows, input int count, input int target, input bit masks);
     rows_t next;
     int    kept;
     for (int level = 0; level < 8; level++) begin
@@ -102,7 +103,8 @@ module dct_row #(
         kept = 0;
         for (int group = 0; group < (ODD_ROWS + 1) / 3; group++) begin
           if (3 * group + 2 < count) begin
-            next[kept] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[kept] = masks ? rows[3 * group] | rows[3 * group + 1] | rows[3 * group + 2]
+                               : rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
             next[kept + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
                               (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
             kept = kept + 2;
@@ -175,13 +177,8 @@ module dct_row #(
   end
 
   // PIPELINE CONTROL
-  // The butterfly and fold stages work once a row, in its first output pair, and hold for the rest.
+  // The fold stage works once a row, in its first output pair, and holds for the rest.
   // Every stage after them works once an output pair. Control loads with the valid bit of its stage.
-  logic       butterfly_valid;
-  logic [1:0] butterfly_pair;
-  logic       butterfly_first;
-  logic [2:0] butterfly_row;
-  logic       butterfly_last;
   logic       fold_valid;
   logic [1:0] fold_pair;
   logic       fold_first;
@@ -204,15 +201,13 @@ module dct_row #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      butterfly_valid <= 1'b0;
       fold_valid <= 1'b0;
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
       segment_valid <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      butterfly_valid <= issue;
-      fold_valid <= butterfly_valid;
+      fold_valid <= issue;
       operand_valid <= fold_valid;
       partial_valid <= operand_valid;
       segment_valid <= partial_valid;
@@ -222,19 +217,10 @@ module dct_row #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      butterfly_pair <= phase[PHASE_BITS-1 -: 2];
-      butterfly_first <= row_start;
-      butterfly_row <= row;
-      butterfly_last <= (row == 3'd7) & (phase == LAST_PHASE);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (butterfly_valid) begin
-      fold_pair <= butterfly_pair;
-      fold_first <= butterfly_first;
-      fold_row <= butterfly_row;
-      fold_last <= butterfly_last;
+      fold_pair <= phase[PHASE_BITS-1 -: 2];
+      fold_first <= row_start;
+      fold_row <= row;
+      fold_last <= (row == 3'd7) & (phase == LAST_PHASE);
     end
   end
 
@@ -282,15 +268,11 @@ module dct_row #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   if (TRANSFORM_WIDTH == 1) begin : g_one_lane
-    logic butterfly_odd;
     logic fold_odd;
 
     always_ff @(posedge clk) begin
       if (issue) begin
-        butterfly_odd <= phase[0];
-      end
-      if (butterfly_valid) begin
-        fold_odd <= butterfly_odd;
+        fold_odd <= phase[0];
       end
       if (fold_valid) begin
         operand_odd <= fold_odd;
@@ -323,30 +305,54 @@ module dct_row #(
   assign segment_load[0] = segment_valid & ~segment_odd;
   assign segment_load[1] = segment_valid & ((TRANSFORM_WIDTH == 2) | segment_odd);
 
-  // BUTTERFLY
-  // e = s[x] + s[7 - x], once a row
-  logic signed [DIFFERENCE_BITS-1:0] pair_sum [4];
-
-  always_ff @(posedge clk) begin
-    if (butterfly_valid & butterfly_first) begin
-      for (int x = 0; x < 4; x++) begin
-        pair_sum[x] <= DIFFERENCE_BITS'(sample[x]) + DIFFERENCE_BITS'(sample[7 - x]);
-      end
-    end
-  end
-
   // FOLDS
-  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2, and d = s[x] - s[7 - x] from the
-  // row register, which still holds the row, once a row
+  // g0 = e0 + e3, g1 = e1 + e2, h0 = e0 - e3 and h1 = e1 - e2 with e = s[x] + s[7 - x], and
+  // d = s[x] - s[7 - x], once a row. A fold reduces its four samples, in complement where subtracted,
+  // to two rows and adds them with a parallel prefix adder, since synthesis builds a ripple adder for
+  // a plain sum.
+  function automatic word_t prefix_sum(input word_t first, input word_t second);
+    word_t generate_bits;
+    word_t propagate_bits;
+    word_t next_generate;
+    word_t next_propagate;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < SUM_BITS; span = 2 * span) begin
+      next_generate = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = span; bit_index < SUM_BITS; bit_index++) begin
+        next_generate[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits = next_generate;
+      propagate_bits = next_propagate;
+    end
+    return (first ^ second) ^ {generate_bits[SUM_BITS-2:0], 1'b0};
+  endfunction
+
+  function automatic logic [FOLD_BITS-1:0] fold_sum(input logic signed [7:0] first, input logic signed [7:0] second,
+                                                    input logic signed [7:0] third, input logic signed [7:0] fourth,
+                                                    input bit subtract);
+    rows_t rows;
+    rows = '{default: '0};
+    rows[0] = word_t'(FOLD_BITS'(first));
+    rows[1] = word_t'(FOLD_BITS'(second));
+    rows[2] = word_t'(FOLD_BITS'(third) ^ {FOLD_BITS{subtract}});
+    rows[3] = word_t'(FOLD_BITS'(fourth) ^ {FOLD_BITS{subtract}});
+    rows[4] = subtract ? word_t'(2) : '0;
+    rows = compress(rows, 5, 2, 1'b0);
+    return FOLD_BITS'(prefix_sum(rows[0], rows[1]));
+  endfunction
+
   logic [FOLD_BITS-1:0]       fold [4];
   logic [DIFFERENCE_BITS-1:0] difference [4];
 
   always_ff @(posedge clk) begin
     if (fold_valid & fold_first) begin
-      fold[0] <= FOLD_BITS'(pair_sum[0]) + FOLD_BITS'(pair_sum[3]);
-      fold[1] <= FOLD_BITS'(pair_sum[1]) + FOLD_BITS'(pair_sum[2]);
-      fold[2] <= FOLD_BITS'(pair_sum[0]) - FOLD_BITS'(pair_sum[3]);
-      fold[3] <= FOLD_BITS'(pair_sum[1]) - FOLD_BITS'(pair_sum[2]);
+      fold[0] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b0);
+      fold[1] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b0);
+      fold[2] <= fold_sum(sample[0], sample[7], sample[3], sample[4], 1'b1);
+      fold[3] <= fold_sum(sample[1], sample[6], sample[2], sample[5], 1'b1);
       for (int x = 0; x < 4; x++) begin
         difference[x] <= DIFFERENCE_BITS'(sample[x]) - DIFFERENCE_BITS'(sample[7 - x]);
       end
@@ -394,8 +400,9 @@ module dct_row #(
   end
 
   // PARTIAL SUMS
-  // Rows are reduced to four here and to two in the segment stage. Each even row picks the term of its
-  // pair's constant through its own copy of the choice.
+  // The odd lane's rows are reduced to four here and the even lane's, which are fewer, to three in as
+  // many levels. The segment stage reduces both to two. Each even row picks the term of its pair's
+  // constant through its own copy of the choice.
   logic [EVEN_ROWS-1:0]       partial_second;
   logic [FOLD_BITS-1:0]       even_offset [2];
   logic [DIFFERENCE_BITS-1:0] odd_offset [4];
@@ -436,15 +443,59 @@ module dct_row #(
       lane_rows[1][term] = word_t'(odd_term) << ODD_SHIFT[term];
     end
     lane_rows[1][ODD_ROWS] = odd_constant(partial_pair);
-    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 4);
-    lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4);
+    lane_left[0] = compress(lane_rows[0], EVEN_ROWS + 1, 3, 1'b0);
+    lane_left[1] = compress(lane_rows[1], ODD_ROWS + 1, 4, 1'b0);
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (partial_load[lane]) begin
-        for (int line = 0; line < 4; line++) begin
-          partial[lane][line] <= lane_left[lane][line];
+  // Bits of the four rows that are zero for every operand and pair get no register. The masks come from
+  // the same reduction of rows of all ones, for each pair.
+  function automatic rows_t partial_masks(input int lane);
+    rows_t rows;
+    rows_t masks;
+    masks = '{default: '0};
+    for (int pair = 0; pair < 4; pair++) begin
+      rows = '{default: '0};
+      if (lane == 0) begin
+        for (int term = 0; term < EVEN_ROWS; term++) begin
+          if (pair % 2 == 0) begin
+            rows[term] = word_t'({FOLD_BITS{1'b1}}) << EVEN_SHIFT[0][term];
+          end else if (EVEN_USED[1][term]) begin
+            rows[term] = word_t'({FOLD_BITS{1'b1}}) << EVEN_SHIFT[1][term];
+          end
+        end
+        rows[EVEN_ROWS] = even_constant(2'(pair));
+        rows = compress(rows, EVEN_ROWS + 1, 3, 1'b1);
+      end else begin
+        for (int term = 0; term < ODD_ROWS; term++) begin
+          rows[term] = word_t'({DIFFERENCE_BITS{1'b1}}) << ODD_SHIFT[term];
+        end
+        rows[ODD_ROWS] = odd_constant(2'(pair));
+        rows = compress(rows, ODD_ROWS + 1, 4, 1'b1);
+      end
+      for (int line = 0; line < 4; line++) begin
+        masks[line] = masks[line] | rows[line];
+      end
+    end
+    return masks;
+  endfunction
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_partial
+    localparam rows_t MASKS = partial_masks(lane);
+
+    for (genvar line = 0; line < 4; line++) begin : g_line
+      for (genvar bit_index = 0; bit_index < SUM_BITS; bit_index++) begin : g_bit
+        if (MASKS[line][bit_index]) begin : g_kept
+          logic kept;
+
+          always_ff @(posedge clk) begin
+            if (partial_load[lane]) begin
+              kept <= lane_left[lane][line][bit_index];
+            end
+          end
+
+          assign partial[lane][line][bit_index] = kept;
+        end else begin : g_zero
+          assign partial[lane][line][bit_index] = 1'b0;
         end
       end
     end
@@ -452,7 +503,9 @@ module dct_row #(
 
   // SEGMENT SUMS
   // The last two rows are added in segments of three bits, each both without and with a carry in. Below
-  // SHIFT only the carries are kept. The sum stage picks the sums by the carries.
+  // SHIFT only the carries are kept, and above it only the sums without a carry in. The sum stage adds one
+  // to those for the sums with a carry in, which cannot pass the segment's carry out, and picks the sums
+  // by the carries.
   localparam int SEGMENT = 3;
   localparam int LOW_SEGMENTS = (SHIFT + SEGMENT - 1) / SEGMENT;
   localparam int HIGH_SEGMENTS = (SUM_BITS - SHIFT + SEGMENT - 1) / SEGMENT;
@@ -466,7 +519,7 @@ module dct_row #(
       for (int line = 0; line < 4; line++) begin
         lane_four[lane][line] = partial[lane][line];
       end
-      lane_two[lane] = compress(lane_four[lane], 4, 2);
+      lane_two[lane] = compress(lane_four[lane], (lane == 0) ? 3 : 4, 2, 1'b0);
     end
   end
 
@@ -533,9 +586,10 @@ module dct_row #(
       always_ff @(posedge clk) begin
         if (load) begin
           plain <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]});
-          carried <= KEPT'({1'b0, first[BOTTOM +: WIDTH]} + {1'b0, second[BOTTOM +: WIDTH]} + 1'b1);
         end
       end
+
+      assign carried = plain + 1'b1;
 
       assign high_total[0][SEGMENT * part +: WIDTH] = high_carry_plain[part] ? carried[WIDTH-1:0]
                                                                                    : plain[WIDTH-1:0];
