@@ -822,9 +822,12 @@ at both. The functional constraints take the grade from ``CCLK_GRADE``
 At 1.25 GHz an image tile of over 256 Huffman symbols is coded at 0.67
 pixel per cycle, 837 Mpixel/s against 744 at 1.11 GHz; the lanes still cap
 both heads at 1.07 Gpixel/s. The image coder's latency is no part of the
-decision, so its products take more stages: colour conversion +2 cycles,
-each DCT pass +2 and the quantizer +1. Each new stage register loads only
-with its data's valid bit, so synthesis gives it a clock gate.
+decision, so its products take more stages than at 1.11 GHz: colour
+conversion +1 cycle, the row pass +1 and the column pass +2. A stage is
+cut only where the placed timing at 1.25 GHz needs it, after a
+carry-propagate add where one fits, and a partial bit that is zero for
+every input gets no register. Each new stage register loads only with its
+data's valid bit, so synthesis gives it a clock gate.
 
 The locked bench's workload run is shorter at 1.25 GHz outside its two
 measurement windows (bus handshakes and the final drain), so that level's
