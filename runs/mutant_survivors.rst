@@ -376,3 +376,23 @@ fills both buffers of a head at once, and only the unit bench checks that count.
 filling buffers ran in four of the twelve runs at each grade. The directed run with another
 quantization table was a scratch experiment, and no table other than the model's is run in the
 project's checks.
+
+Release 2.1's final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole runs with ``--record`` of commit 079f189, after the image coder's stages were
+trimmed, drew their mutants from the changed RTL::
+
+  PASS  mutants      2 of 2 items passed, 1009 s        (voghera_enc)
+        note: survivor 22 (all): rtl/voghera_enc.sv:289: buffer_read_select[0] inverted
+  PASS  mutants      2 of 2 items passed, 1131 s        (voghera_enc_1250)
+        note: survivor 4 (all): rtl/buffer_manager.sv:592: bit 1 of '2'(lane_drop[2 * h]) + 2'(lane_drop[2 * h + 1])' stuck at 0 [...]
+        note: survivor 22 (all): rtl/voghera_enc.sv:289: buffer_read_select[0] inverted
+
+The 1.11 GHz level caught 29 of 30 and the 1.25 GHz level 28 of 30, with 20 of 20 control
+mutants at both. Survivor 4 is the same change as mutant 3 above under another number, and the
+buffer manager's unit bench fails on it as above. Survivor 22 is unchanged. The quantizer's
+``low_carry`` select no longer exists: its scaled stage now adds its rows with a prefix adder
+(commit 7863c7f), and no quantizer mutant survived in these runs. We have not rerun the
+directed table of mutant 18 on the new quantizer, so the weakness it showed, that the bench
+runs only the model's quantization table, stands as an open item.
