@@ -269,8 +269,8 @@ signoff: $(FINAL).gds
 # each reaches and the fewest seeds that reach them all. drc-seeds runs the chosen seeds, each
 # with its own output folder, and drc-table names the windows that each run judged, against the
 # plan. DRC_SEEDS and DRC_UNREACHED are the plan of the layout named in the DRC draws run record.
-DRC_SEEDS := 77 8 24 26 19 25 55 12 3 9 45 42 74 75 89 22 23 52 53 73 96
-DRC_UNREACHED := 2.0 2.1 2.5 5.0 5.5 10.6 13.0 17.0 21.6 24.1 24.3 30.0 30.2 30.3 31.0
+DRC_SEEDS := 18 3 55 90 74 8 22 23 45 10 35 39 89 38 49 9 19 32 52 53 70 73
+DRC_UNREACHED := 0.3 1.0 1.3 2.0 2.1 2.5 5.0 5.5 24.1 24.3 30.0 30.2 30.3
 DRC_DEFAULT_RUN ?= $(SIGNOFF_RUN)
 DRC_DRAWS := $(SIGNOFF)/drc_draws
 DRC_JOBS ?= 4
