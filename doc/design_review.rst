@@ -228,12 +228,8 @@ Release 2.1 review
 The release 2.1 section of the plan, the 1.25 GHz grade of the same layout,
 was reviewed before the timing work against the requirements, the plan and
 the locked limits of both levels. The fixes are in the specification (Decision
-bound, Output stream and Grades). Release 2.1 is not signed off yet; the
-runs behind the last column are recorded in runs/speed.rst, where both
-levels' whole runs of commit de5b137 passed power, goals, bench, coverage
-and mutants and failed only the clocks check (tclk0 port skew). That
-commit had the stream output of R16, which has since left the RTL again
-(see R16).
+bound, Output stream and Grades). The runs behind the last column are
+recorded in runs/speed.rst and runs/release_2_1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -262,14 +258,18 @@ commit had the stream output of R16, which has since left the RTL again
        that assumes a move overwrites A when ready is low at k, and the only
        safe registered form halves the rate.
      - medium
-     - ``stream_ready`` stays on the load of the 73 port registers, which
-       synthesis leaves ungated, and the skid's writes and pointers work
-       from a registered fill level.
+     - Withdrawn from the release. ``stream_ready`` on the load of the 73
+       port registers only, with the skid's writes and pointers working from
+       a registered fill level, was laid out in commit de5b137, whose whole
+       runs passed every check but the lane clocks, but the project's
+       equivalence check of the placed netlist
+       ended undecided on it (770 s, and 1,800 s with the resets named).
+       Release 2.1 ships release 2.0's stream output, which closes at
+       1.25 GHz with +26.8 ps on its worst path (``stream_ready`` to
+       ``stream_sideband_q[7]``, whole run of level ``voghera_enc_1250``).
      - stream output unit bench (random and adversarial ready patterns
-       against a reference queue), bench ``backpressure`` at both grades.
-       Open: the skid structure was laid out and signed off in commit
-       de5b137 but left the RTL again, since the project's equivalence
-       check of the placed netlist ended undecided on it.
+       against a reference queue), which passes on the shipped RTL, and
+       bench ``backpressure`` at both grades.
    * - R17
      - The decision latency is worst 4 cycles after an idle buffer but 1
        after the coder's previous pass, which is at its bound. A stage in

@@ -11,7 +11,8 @@ From the clock tree on, the trees are built and propagated, WNS and TNS are setu
 hold is read at FF, each the worst of the flow's two corners. Overflow is then that of global
 routing and DRC the count of the router's markers, except in the whole sign-off run, where it
 is that of the kit's deck (all in the power grid's via stacks). The sign-off rows give the
-sign-off command's own figures.
+sign-off command's own figures. The rows of release 2.1 give the 1.25 GHz level's
+slack, and the same layout's setup at 1.11 GHz is +122.3 ps.
 
 The table gives the state after each run's fix, where it was recorded (n/a where it was not,
 or where the run stopped before placement). Overflow is the global placer's final density
@@ -50,11 +51,13 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_1_4`_          release 1.4, whole PASS +22.1    0        +9.4      0        0    8,590
 `power`_                base and 2.0, whole     +24.1    0        +11.7     0        0    8,498
 `release_2_0`_          release 2.0, whole PASS +24.1    0        +11.7     0        0    8,498
-`speed`_                2.1, both levels, FAIL  +40.1    0        +12.6     0        0    8,973
+`speed`_                2.1, both levels, PASS  +26.8    0        +7.7      0        0    8,712
+`release_2_1`_          release 2.1, whole PASS +26.8    0        +7.7      0        0    8,712
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
 .. _speed: speed.rst
+.. _release_2_1: release_2_1.rst
 .. _shift_constraints: shift_constraints.rst
 .. _synthesis_margin: synthesis_margin.rst
 .. _outline_aspect: outline_aspect.rst
@@ -88,7 +91,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
 from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
 trunk, with the power grid and signal wiring hidden) is written by ``make picture`` from the final
-DEF of release 2.0. ``voghera_enc_routed.png`` (all signal and clock wiring, release 1.0),
+DEF of release 2.1. ``voghera_enc_routed.png`` (all signal and clock wiring, release 1.0),
 ``voghera_enc_spares.png`` (the spare groups of release 1.2), ``voghera_enc_eco2.png`` (the 20
 nets of release 1.3's change) and ``voghera_enc_eco3.png`` (the 4 nets of release 1.4's) were
 written from those releases' final DEFs, at the commits that built them.

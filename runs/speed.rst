@@ -245,3 +245,78 @@ Two further cuts were tried and left out. Quantizer half products, each fully ad
 after the magnitude, gave between -23.4 and +58.0 ps at placement, and one-stage column folds
 between +10.4 and +41.0 ps, because synthesis rebuilds the written prefix adders into carry
 chains of its own.
+
+Release 2.1 at both grades
+--------------------------
+
+The build of commit 079f189 (lane trees bounded, image coder stages trimmed; final DEF and
+GDS byte for byte those of the release run of 3c2516b) had whole runs of both levels with
+``--record``, each followed by the project's own and hand-off checks of ``make signoff``::
+
+  make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+  SIGNOFF PASS voghera_enc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS voghera_enc_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+make ended with 0, every own and hand-off check passing. The figures of release 2.0's layout
+at 1.25 GHz come from a whole run of the 1.25 GHz level on release 2.0's layout, rebuilt from
+3a54063 (DEF ``59bfff9d...``, the release layout) with the level's configuration and design
+file copied in::
+
+  signoff run signoff/voghera_enc_1250.toml -j 4 --out build/signoff/full_1250
+
+  FAIL  slack        44 of 45 items passed, 731 s
+        fail setup/func/SS: -0.074754 ns (at least 0), u_image_coder.u_quantizer.g_lane[0].magnitude[1]$_DFFE_PP_/QN
+        to u_image_coder.u_quantizer.g_lane[0].scaled[11]$_DFFE_PP_/D; 196 of 26951 endpoints miss
+  SIGNOFF FAIL voghera_enc_1250 (not signed off): 26 passed; failed: slack, record
+
+Every other check of that run passed. Its power classes are from ``checks/power_breakdown.py``
+on that run, and its decision latency from ``make check-latency`` at 0.8 ns with the current
+check script on release 2.0's RTL. Release 2.0's per-corner slack and lane port skew at
+1.11 GHz come from ``signoff run signoff/voghera_enc.toml -j 4 --only slack,clocks`` on the same
+rebuilt layout, and its other figures from its release run (runs/release_2_0.rst) and
+runs/power.rst.
+
+================================================= ============================= ============================= ============================ ============================
+Figure                                            Release 2.0, 1.11 GHz         Release 2.0 layout, 1.25 GHz  Release 2.1, 1.25 GHz        Release 2.1, 1.11 GHz
+================================================= ============================= ============================= ============================ ============================
+setup func SS / TT / FF (ps)                      +24.1 / +137.5 / +141.3       -74.8 / +70.5 / +125.5        +26.8 / +120.6 / +139.6      +122.3 / +134.0 / +139.6
+hold func SS / TT / FF (ps)                       +33.9 / +22.6 / +13.1         +33.9 / +22.6 / +13.1         +40.1 / +23.6 / +12.9        +40.1 / +23.6 / +12.9
+setup shift SS (ns), hold shift SS / TT / FF (ps) +1.994, +33.9 / +21.4 / +11.7 +1.994, +33.9 / +21.4 / +11.7 +2.047, +31.6 / +15.6 / +7.7 +2.047, +31.6 / +15.6 / +7.7
+failing endpoints                                 0                             196 of 26,951 (func SS)       0                            0
+SLVT share                                        5.6%                          5.6%                          3.1%                         3.1%
+cells synthesized, placed                         40,535, 50,272                40,535, 50,272                41,365, 50,130               41,365, 50,130
+cell area (um2)                                   8,497.9                       8,497.9                       8,712.0                      8,712.0
+power, outside the macros (mW)                    22.956, 9.362                 23.764, 10.088                24.793, 11.120               23.905, 10.314
+SRAM clock pins, SRAM fixed (mW)                  3.606, 9.988                  3.686, 9.990                  3.686, 9.987                 3.606, 9.985
+register clock pins, registers (mW)               2.337, 0.701                  2.493, 0.719                  2.711, 0.864                 2.547, 0.844
+clock tree, other logic, leakage (mW)             4.942, 1.284, 0.098           5.463, 1.316, 0.098           6.264, 1.200, 0.082          5.673, 1.168, 0.082
+clock buffers, clock gates                        1,209, 656                    1,209, 656                    1,236, 735                   1,236, 735
+cclk skew, insertion SS (ps)                      29.4, 318.3                   29.4, 318.3                   37.9, 296.9                  37.9, 296.9
+tclk0 / tclk1 port skew SS (ps)                   83.6 / 92.0                   83.6 / 92.0                   62.3 / 64.2                  62.3 / 64.2
+IR drop VDD / VSS                                 0.70% / 0.66%                 0.71% / 0.72%                 0.84% / 0.81%                0.77% / 0.75%
+decision latency, idle and busy                   4, 1                          4, 1                          4, 1                         4, 1
+coverage, lines and branches                      99.86%, 99.84%                99.86%, 99.84%                99.89%, 99.34%               99.89%, 99.34%
+mutants, all and control                          29/30, 20/20                  28/30, 20/20                  28/30, 20/20                 29/30, 20/20
+================================================= ============================= ============================= ============================ ============================
+
+Clock buffers of release 2.1 are the buffers that drive a clock net in the final DEF, and clock
+gates every ICG cell, 8 of them at the SRAMs. Release 2.0's are from runs/power.rst, and the
+two were not counted by the same script.
+
+What the table shows:
+
+- Release 2.1 closes at 1.25 GHz with +26.8 ps, on ``stream_ready`` into the stream port
+  registers of release 2.0's stream output. The image coder's worst path no longer leads.
+- The worst hold slack at both grades, +7.7 ps, is the shift-mode removal check of lane 0's
+  reset synchronizer at FF, which the third reset delay buffer holds.
+- tclk0's and tclk1's port skew fell from 83.6 and 92.0 ps (release 2.0's layout) to 62.3 and
+  64.2 ps, both lanes alike.
+- The clock tree takes 0.7 mW more than release 2.0's at 1.11 GHz, from the pipeline registers'
+  gates and the tree behind them (735 gates against 656).
+- Branch coverage fell from 99.84% to 99.34%. Four of the five uncovered branches are the mask
+  branch of the carry-save reduction function in colour conversion, both transform passes and
+  the quantizer, which only the constant masks of the registered bits take; the fifth is the
+  register file's drop counter carry, uncovered in release 2.0 too.
+- The 1.25 GHz level has one survivor more than the 1.11 GHz level, the buffer manager's drop
+  count (runs/mutant_survivors.rst).
