@@ -49,3 +49,40 @@ not judge, were 46,348 (default), 48,522, 47,437 and 48,778 (seed 303, in 17 rul
 Not checked: the other 107 windows. Every column of the strip has at least one judged
 window, but columns 2, 3 and 23 only one each. Row 0, along the south edge with the AHB and
 test pins, has 11 of its 33 windows judged, and row 6, along the north edge, 14.
+
+Release 2.1
+-----------
+
+The draws follow the routing, so they were planned again on release 2.1's final layout (the
+build of 079f189, whose DEF ``05385f35...`` and GDS ``37124423...`` the release run of 3c2516b
+reproduced byte for byte). ``make drc-plan`` started the default draw and seeds 1 to 100, each
+stopped once its windows were written, and chose the fewest seeds that reach every window that
+any of them reaches: 22 seeds, which with the default draw reach 218 of the 231 windows. The
+Makefile's ``DRC_SEEDS`` and ``DRC_UNREACHED`` hold that plan. Each seed then ran in a run of its
+own, on the working build, as ``make drc-seeds`` runs them::
+
+  signoff run signoff/voghera_enc.toml --only drc --seed SEED -j 4 --out build/signoff/drc_seed_SEED
+
+Every run passed, in 394 to 568 s, with no marker in the judged rules; the 47,091 to 51,644
+markers of each draw lie in the 16 rules that stock blocks break too. ``make drc-table`` named
+the windows of each run against the plan::
+
+  PASS drc cover: 218 of 231 windows judged by 23 runs (default, seed 18, seed 3, ...); 13 unreached windows not judged
+
+The first draw that judged each window (``d`` is the whole run's default draw of the 1.11 GHz
+level, a number a seed, ``--`` no draw), by column west to east and row south to north::
+
+  Row      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16  17  18  19  20  21  22  23  24  25  26  27  28  29  30  31  32
+  6       10  19  74  22  55  74  35   d   3  49  18  18  55   d  18  90  55   3   8  74   3  90  10  55   3  39  18   d   d  55  90  23  39
+  5       90  23  --  35  18  --  70  74  55   3  23  18   d  55   3   d   d   d   3   3  90   d  90   3   3  55  90  23   d   d   3  18  90
+  4       35  18   8  74  18  74   3  18  18  55   d  18   3  18  18   d   3  18  55  55   3   8  18   3   d  90   d   d   d  18  89  23  55
+  3       --  --  90  10  90  90  18   3   d  18   d   d  18  90   d  74   d  18   d  74  55   d   3  23  --  22  18   8   d   d  --  55   3
+  2       18  74   8  45   d  45   d  18   d   d  18   d  18  18  74  22  18  22  18   d  18   8  90   3  89   8  45  53  74  38  --   d   d
+  1       90  52  --  55  18  55   d  22  18   d  18   3  55   d   3  18   8   3  55   3   d  18   d   3  --  55   3  73  22  49  45  74   d
+  0       55  --  --   3  39  --  89   d   3   d   d  18   d  32  74  90   8  22  18   d  18   d   d  55  38  90  18   9  55  22  --  45   3
+
+Not checked: the 13 windows that no draw among the default and seeds 1 to 100 reaches (0.3,
+1.0, 1.3, 2.0, 2.1, 2.5, 5.0, 5.5, 24.1, 24.3, 30.0, 30.2 and 30.3). Ten of them lie over
+the tile buffer, Huffman table and staging SRAMs, whose area has little signal wiring, and
+0.3, 1.0 and 1.3 in the west strip beside the lane pins. The command offers no way to name a
+window, so they stay open.
