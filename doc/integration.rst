@@ -10,12 +10,59 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-Release 2.0 is a full-layer revision of release 1.4 for power, with release
-1.4's function, ports, pins, outline, clocks, modes and port budgets. The
-README states its sign-off state and names the commit and the run, and the
-run records in ``runs/`` hold the report lines. The port budgets, the lane
+Release 2.1 adds a second grade of the core clock to release 2.0: one
+layout, signed off with ``cclk`` at 1.11 GHz and at 1.25 GHz, with release
+2.0's function, ports, pins, outline, tile clocks, modes and port budgets.
+The README states its sign-off state and names the commit and the run, and
+the run records in ``runs/`` hold the report lines. The port budgets, the lane
 and stream protocols and the registers are in the interface document
 (Voghera-ENC interface).
+
+Release 2.1
+-----------
+
+The chip picks a grade by the ``cclk`` it supplies. Every view below is
+the same layout's, and the views that depend on the grade come once a
+grade, named after the sign-off level that judged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``cclk``
+     - Liberty models
+     - Functional SDC
+   * - ``voghera_enc``
+     - 1.11 GHz (0.9009 ns)
+     - ``voghera_enc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``voghera_enc_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+   * - ``voghera_enc_1250``
+     - 1.25 GHz (0.8 ns)
+     - ``voghera_enc_1250_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``voghera_enc_1250_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+
+The shift-mode SDC (``voghera_enc_shift_CORNER.sdc``), the SPEF, the
+netlist, the GDS, the LEF and the pin order serve both grades. The two
+grades' models of one corner differ in their library name and in
+``cclk``'s minimum period arc alone, which counts the grade's setup
+uncertainty (760.7 against 758.7 ps at SS in the release views). For the
+chip, against release 2.0:
+
+* every layer of the GDS, the netlist, the SPEF and the Liberty models
+  change. The LEF holds the same pin shapes at the same places, the pin
+  order file is release 1.4's byte for byte, and the outline is the same;
+* the reset inputs and the credit outputs are bounded inside the block to
+  one ``cclk`` period of the grade, 0.9 ns at 1.11 GHz and 0.8 ns at
+  1.25 GHz, and every path between two clocks likewise;
+* the image coder takes more cycles per block (colour conversion one, the
+  row pass one and the column pass two), which changes no port protocol
+  and no decision latency;
+* the block's power on the workload is 23.905 mW at 1.11 GHz and
+  24.793 mW at 1.25 GHz (Power and IR drop, below);
+* the scan chains are stitched again, so the test program's patterns must
+  be generated again (Scan, below);
+* the spare cells are placed again by the flow, 32 groups of 21 cells as
+  in release 2.0.
 
 Release 2.0
 -----------
@@ -161,8 +208,9 @@ setup and hold tables keep them, so the flow scales each output's tables by
 that output's ratio of derated to plain arrival (1.05 late, 0.95 early). The
 chip must not derate the block again.
 
-The reset inputs and the credit outputs are bounded to 0.9 ns with
-``set_max_delay -ignore_clock_latency``, which counts no clock insertion.
+The reset inputs and the credit outputs are bounded to one ``cclk`` period
+of the grade (0.9 ns or 0.8 ns) with ``set_max_delay
+-ignore_clock_latency``, which counts no clock insertion.
 The model writer counts the block's insertion into every arc, so the flow
 writes each model a second time with the clock pins of the 18
 reset-synchronizer flops and the two credit toggle flops held at zero
@@ -176,43 +224,53 @@ edges of its own ``tclkN``. The hand-off check reads them at the worst point
 of every table and fails when an arc is missing or setup plus hold does not
 fit in the 400 ps window.
 
-The context check puts the SS and FF models under a wrapper with the
-hand-off SDC of their corner, as a chip would read them, and compares the
-port slacks with the block-level sign-off run of the same layout. It fails
-when a tile, stream, AHB or reset port reads more than 5 ps better in
-context than at block level, or a credit output more than 5 ps better or
-worse. On release 2.0 every port agrees within 1.4 ps at SS and FF (run
-record of release 2.0):
+The context check puts each grade's SS, TT and FF models under a wrapper
+with the hand-off SDC of their grade and corner, as a chip would read them,
+and compares the port slacks with the block-level sign-off run of that
+grade on the same layout. It fails when a tile, stream, AHB or reset port
+reads more than 5 ps better in context than at block level, or a credit
+output more than 5 ps better or worse. On release 2.1 every judged port
+agrees within 2.8 ps, at both grades and every corner (whole runs with
+``--record`` of both levels, run record of release 2.1); the largest
+difference of either grade:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Largest difference at SS
+     - At SS
+     - At TT
      - At FF
    * - tile lanes
-     - 0.3 ps
-     - 0.3 ps
+     - 0.4 ps
+     - 0.4 ps
+     - 0.4 ps
    * - stream
-     - 1.3 ps (setup)
-     - 1.4 ps (setup)
-   * - AHB
+     - 2.8 ps (setup, worse in context)
+     - 0.9 ps
      - 0.6 ps
+   * - AHB
+     - 0.8 ps
+     - 0.5 ps
      - 0.5 ps
    * - credit
-     - 0.4 ps
+     - 0.1 ps
+     - 0.1 ps
      - 0.1 ps
    * - reset
-     - 0.9 ps
-     - 0.7 ps
+     - 0.4 ps
+     - 0.3 ps
+     - 0.3 ps
    * - test, not judged
-     - 0.5 ps
-     - 0.9 ps
+     - 2.1 ps
+     - 1.0 ps
+     - 0.7 ps
 
-What remains on the stream outputs is mostly the reference register. The
-router that writes the views and the sign-off's timer pick two registers
-within 0.01 ps of the mean cclk arrival at SS, whose late arrivals lie
-0.9 ps apart.
+On release 2.0 what remained on the stream outputs was mostly the reference
+register: the router that writes the views and the sign-off's timer picked
+two registers within 0.01 ps of the mean cclk arrival at SS, whose late
+arrivals lay 0.9 ps apart. The 2.8 ps of release 2.1 at SS was not traced
+to its cause.
 
 The models have these limits:
 
@@ -317,7 +375,7 @@ Clocks
      - Source
      - Block targets
    * - ``cclk``
-     - 1.11 GHz (0.9009 ns)
+     - 1.11 GHz (0.9009 ns) or 1.25 GHz (0.8 ns), by grade
      - chip PLL
      - insertion at most 350 ps, skew within 80 ps
    * - ``tclk0``, ``tclk1``
@@ -466,7 +524,8 @@ for the release to take effect. A domain leaves reset on the second rising
 edge of its own clock after the input rises, and a lane takes its first
 half on the second rising edge of tclkN. Assertion is asynchronous, so the chip must
 deliver each reset free of glitches. Inside the block the path from each
-reset pin to its synchronizers is bounded to 0.9 ns.
+reset pin to its synchronizers is bounded to one ``cclk`` period of the
+grade, 0.9 ns at 1.11 GHz and 0.8 ns at 1.25 GHz.
 
 The block handles a reset of any one domain alone, and the four may be
 released in any order. At power-up this order is advised, since it drops no
@@ -495,7 +554,8 @@ The front end keeps these credit rules:
 * It starts with no credit, holds at most two, and sends a tile only while
   it holds one.
 
-The encoder's toggles are at least 8 cclk cycles (7.2 ns) apart, and the
+The encoder's toggles are at least 8 cclk cycles (7.2 ns at 1.11 GHz,
+6.4 ns at 1.25 GHz) apart, and the
 first after a lane reset comes at least 64 cclk cycles after the release
 inside the encoder, so a two-flop sampler on ``tclkN`` sees each one. The
 toggle is a level, and the chip may route ``tileN_credit`` with any delay as
@@ -507,7 +567,8 @@ AHB clock ratio
 The register bridge assumes that ``cclk`` runs at more than 1.5 times the
 ``hclk`` frequency. A request that an ``hclk`` reset drops stays low for at
 least two hclk periods, and that must outlast the register file's access
-of three cclk cycles. At the nominal clocks the ratio is 2.8. Any chip mode
+of three cclk cycles. At the nominal clocks the ratio is 2.8 at 1.11 GHz
+and 3.1 at 1.25 GHz. Any chip mode
 that slows ``cclk`` while ``hclk_rst_n`` can be asserted must keep it.
 
 The slave takes a transfer in the first hclk cycle after ``hclk_rst_n`` is
@@ -548,11 +609,12 @@ If the chip's bumps over the block differ from the points above, the
 block's drop must be run again with the chip's feed points, which are the
 power sources of the sign-off configuration.
 
-The release run of release 2.0 gave a static drop of 0.70% (4.9 mV) on VDD
-and 0.66% (4.7 mV) on VSS, at the workload power of 23.0 mW (typical
-corner, the bench's workload run for activity), of which 13.6 mW is in the
-SRAM macros; release 1.4 took 47.1 mW, 33.9 mW of it in the macros, and
-dropped 1.77% and 1.41%. The SRAM figures come from the macros' views and
+The whole runs of release 2.1 gave a static drop of 0.84% (5.9 mV) on VDD
+and 0.81% (5.7 mV) on VSS at 1.25 GHz, at the workload power of 24.8 mW
+(typical corner, the bench's workload run for activity), of which 13.7 mW
+is in the SRAM macros, and 0.77% and 0.75% at 1.11 GHz, at 23.9 mW. The
+release run of release 2.0 gave 0.70% and 0.66% at 23.0 mW; release 1.4
+took 47.1 mW, 33.9 mW of it in the macros, and dropped 1.77% and 1.41%. The SRAM figures come from the macros' views and
 the specification's figures (1.0 mW for each 128x64 macro, 1.5 mW for each
 256x64 macro and 0.4 mW for the quantization table), so power and drop are
 estimates. Most of release 2.0's saving is in the SRAMs' clock pins, whose
@@ -575,7 +637,7 @@ the strip in columns.
      - Flops in the release netlist
    * - 0 to 4
      - cclk
-     - 2,430 each, 2,431 in chain 4
+     - 2,567 in chains 0 and 2, 2,568 in chains 1, 3 and 4
    * - 5
      - tclk0
      - 327, the 18 falling-edge capture flops first
@@ -590,8 +652,8 @@ The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
 instance). The LOSSLESS register (``u_reg_file.lossless_q``) is in chain 3
 like any other register, and the 64 spare flops are in none. The chains
-differ from release 1.4's in every position, so the test program's
-patterns must be generated again.
+differ from release 2.0's in every position, so the test program's
+patterns must be generated again for release 2.1.
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
@@ -603,12 +665,15 @@ patterns must be generated again.
   synchronizer flops and the SRAM outputs are the sources of every unknown
   value captured, none of them the LOSSLESS register. The scan capture
   check lists the flops and sources for a capture of every clock at once
-  and of each clock alone (run record of release 2.0).
+  and of each clock alone (run record of release 2.1).
 * Some clock gates that synthesis added take their enable from the
-  synchronizers, so in such a capture 98 flops see an unknown clock edge
-  (66 word registers of the lane receivers' cclk side and 32 of the
-  register file) and must be masked, or the synchronizers set by a first
-  capture.
+  synchronizers. With ``test_mode`` high the logic behind those
+  synchronizers reads fixed values (the lane FIFOs never read as empty, the
+  synchronized counts read zero, and the register bridge reads the
+  acknowledge low and the request high), so in release 2.1 no flop sees an
+  unknown clock edge in a capture. In a capture
+  of every clock 147 flops capture an unknown value, from 22 sources (4
+  SRAM outputs and 18 flops outside the chains), and must be masked.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
   flop and every register clock gate's test enable through a buffer tree,
   so every register is clocked in shift. Case
@@ -643,11 +708,11 @@ Open items and estimates
    * - SRAM layouts
      - not in the kit; the chip's GDS merge must supply them
    * - DRC
-     - the kit's deck judges a draw of windows in each run; on release 2.0
-       the whole run's draw and five more judged every window that holds an
-       SRAM clock gate, with no marker in the judged rules (run record of
-       release 2.0); the windows that no draw reaches, most of them over the
-       SRAM macros, were not checked
+     - the kit's deck judges a draw of windows in each run; on release 2.1
+       the whole run's draw and 22 more judged 218 of the 231 windows, with
+       no marker in the judged rules (run record ``drc_draws``); the 13
+       windows that no draw reaches, 10 of them over the SRAM macros, were
+       not checked
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
@@ -655,17 +720,15 @@ Open items and estimates
      - timed in the functional mode (above)
    * - reset and credit arcs in the timing model
      - without the block's clock insertion, so right only under the
-       hand-off SDC's 0.9 ns bounds (above)
-   * - TT timing model and SDC
-     - written like the SS and FF views, but not checked in context
-   * - mutant 21
+       hand-off SDC's bounds of one ``cclk`` period (above)
+   * - mutant 22 (mutant 21 of earlier releases)
      - survives the sign-off's mutant check, since no port can see it; the
        project's own bench checkers, which the sign-off's bench may not
        hold, catch it (record ``mutant_survivors``)
-   * - capture with unknown clock gate enables
-     - synthesis's clock gates take some enables from the synchronizers,
-       which are unknown after a load, so 98 flops see an unknown clock
-       at a capture; the test program must mask them (Scan, above)
+   * - unknown captures
+     - 147 flops capture an unknown value from the SRAM outputs and the
+       flops outside the chains; the test program must mask them (Scan,
+       above)
    * - spare cells in the chip's test
      - the unused ones' stuck-at faults are untestable, since their inputs
        are tied and their outputs open (the specification's Spare cells)

@@ -124,7 +124,7 @@ Port timing
    * - AHB outputs
      - output delay 1.125 ns
    * - ``tileN_credit``
-     - asynchronous, from one flop, bounded to 0.9 ns inside the block
+     - asynchronous, from one flop, bounded to one cclk period inside the block
    * - every input
      - driven by BUFx4_ASAP7_75t_R; every output loaded with 10 fF
 

@@ -7,76 +7,61 @@ baseline DCT (4:2:0, exact 8x8 transform, reciprocal quantization,
 run/size Huffman) or raw, whichever is shortest for its class. Coded tiles
 leave on a 64-bit valid/ready stream; registers and the coding tables sit
 behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
-closed at 1.11 GHz at SS (0.63 V, 100 C), with eight SRAM macros and
-`TRANSFORM_WIDTH` = 2.
+with eight SRAM macros and `TRANSFORM_WIDTH` = 2, closed at SS (0.63 V,
+100 C) at two grades of the core clock: 1.25 GHz and 1.11 GHz.
 
-![Layout of release 2.0: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
+![Layout of release 2.1: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
 
-This is **release 2.0**, a full-layer revision of release 1.4 for power,
-and the block is **signed off**. It has release 1.4's function, ports, pins,
-outline, clocks, modes and port budgets, and takes 23.0 mW on the
-workload against release 1.4's 47.1 mW (goal 27 mW), 9.4 mW of it
-outside the SRAM macros (goal 11.5 mW). On a clean checkout of commit 67a253a with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--release` built the block
-from synthesis to GDS, ran the whole sign-off with the release bars, which
-ended in SIGNOFF PASS with every goal met, wrote the hand-off views and
-passed every view check, the pins against release 1.4's and the project's
-own checks on that layout with that run's extracted parasitics, in 1,725 s
-(runs/release_2_0.rst). The block is flat,
-so the sign-off command's own timing is its flat timing. The views and how
-to use them are in the integration notes (doc/integration.rst).
+This is **release 2.1**, the 1.25 GHz grade, and the block is **signed
+off at both grades**. One layout is signed off twice: as level
+`voghera_enc_1250` with cclk at 1.25 GHz (0.8 ns) and as level
+`voghera_enc` with cclk at 1.11 GHz (0.9009 ns), with release 2.0's
+function, ports, pins, outline, tile clocks, modes and port budgets
+(specification, Grades). On a clean checkout of commit 3c2516b with an
+empty build folder and an empty HOME, `make signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` built the block from synthesis to
+GDS, ran the whole sign-off of both levels with the release bars, which
+ended in SIGNOFF PASS `voghera_enc` and SIGNOFF PASS `voghera_enc_1250`
+with every goal met, wrote the hand-off views of both grades and passed
+every view check, the pins against release 1.4's and the project's own
+checks on that layout with that run's extracted parasitics, in 4,089 s
+(runs/release_2_1.rst). The views and how to use them are in the
+integration notes (doc/integration.rst). Release 2.0 stays buildable from
+commit 67a253a.
 
-## Release 2.1, the 1.25 GHz grade (in progress, not signed off)
+## Release 2.1
 
-Main now holds the work towards release 2.1: one layout signed off twice,
-as level `voghera_enc` with cclk at 1.11 GHz and as level
-`voghera_enc_1250` with cclk at 1.25 GHz (0.8 ns), with the same function,
-ports, pins, outline and port budgets (specification, Grades). The layout
-is built at 1.25 GHz; the functional constraints take the grade from
-`CCLK_GRADE`. The image coder's products have deeper pipelines and
-every clock gate has a known enable in scan capture. Release 2.0 stays
-buildable from commit 67a253a.
+The flow implements the block at 1.25 GHz, and the functional constraints
+take the grade from `CCLK_GRADE`. Against release 2.0 (runs/speed.rst):
 
-Whole runs of both levels at commit de5b137, which also had the stream
-output of design review R16, passed every check but one (runs/speed.rst): SIGNOFF FAIL at both levels on the clocks check, tclk0's
-port skew at SS 127.8 ps against 125 ps. Setup +40.1 ps at 1.25 GHz and
-+114.4 ps at 1.11 GHz, hold +12.6 ps, 24.822 mW (11.146 mW outside the
-macros) at 1.25 GHz and 23.963 mW (10.367 mW) at 1.11 GHz. Open for
-release 2.1:
+- The image coder's products take more stages: colour conversion one
+  cycle, the row pass one and the column pass two. A stage is cut only
+  where the placed timing at 1.25 GHz needs it, after a carry-propagate
+  add where one fits, and a partial bit that is zero for every input gets
+  no register, so the starting utilization is 52.3% against the plan's
+  52% +-1 point.
+- Each lane's FIFO, write side and clock gates are placed in the west
+  band of the lane's half, behind the capture column, and the clock stage
+  stops when a lane's registers see their clock over more than 100 ps at
+  SS. tclk0's port skew at SS went from 115.5 to 62.3 ps and tclk1's from
+  80.6 to 64.2 ps, against 125 ps. Each lane reset has three delay
+  buffers.
+- Every clock gate has a known enable in scan capture: with `test_mode`
+  high the logic behind the synchronizers that feed gate enables reads
+  fixed values, so no flop sees an unknown clock edge in a capture. The
+  register file's tile counters count by bytes, so their carry is one
+  wide AND.
+- The hand-off has Liberty models and functional SDC for each grade, and
+  the timing models are checked in a chip context at SS, TT and FF.
 
-- tclk0 port skew at SS: 127.8 ps against 125 ps in de5b137's layout,
-  115.5 ps in main's (`--only clocks,slack` at 1.25 GHz, which passed
-  with setup +34.5 ps and hold +10.5 ps). Lane 0's clock gates arrive
-  about 37 ps after lane 1's, and the flow does not bound that yet.
-- The stream output of review R16 (`stream_ready` on the 73 port
-  registers only, a three-entry skid behind them) left the RTL again
-  after those runs: the project's equivalence check of the placed netlist
-  (`make equiv`) ended undecided on it, in 770 s and again with the
-  resets named after 1,800 s, while it passes in about two minutes
-  without it. Main's stream output is release 2.0's.
+The stream output of design review R16 (`stream_ready` on the port
+registers only, with a skid behind them) was laid out in one build, whose
+whole runs passed every check but the lane clocks, but the project's
+equivalence check of the placed netlist could not decide it, so release 2.1 ships release 2.0's stream output, which
+closes at 1.25 GHz with +26.8 ps on its worst path (`stream_ready` to the
+stream port registers).
 
-Main's layout (RTL of commit 2ef19f8) has a whole run with `--record` of
-the 1.25 GHz level: **SIGNOFF PASS voghera_enc_1250**, 28 checks, setup
-+34.5 ps, hold +10.5 ps, 24.896 mW and 11.224 mW outside the macros,
-IR 0.82%, mutants 27 of 30 (survivors 3, 18 and 22, listed in
-runs/speed.rst), tclk0 port skew 115.5 ps against 125 ps. The same
-layout's whole run with `--record` of the 1.11 GHz level gave **SIGNOFF
-PASS voghera_enc**, 28 checks, setup +118.4 ps, hold +10.5 ps, 24.038 mW
-and 10.445 mW outside the macros, mutants 28 of 30 (survivors 18 and 22).
-The causes of both levels' survivors are in the run record Surviving
-mutants, section Release 2.1. The own and hand-off checks on this layout
-and a clean-checkout release run are open.
-- Main's layout predates the image coder's trimmed stages (commits
-  7863c7f to ee8a725), which take the starting utilization from 53.0% to
-  52.3% of the core against the plan's 52% +-1 point (check
-  `check-utilization` after `make place`), as the section "Image coder
-  stages at placement" of the 1.25 GHz grade's run record gives. No
-  sign-off run has been made on the layout they give.
-- No release run from a clean checkout has been made, the DRC windows
-  have not been planned on this layout, and the targets table below
-  still gives release 2.0's figures.
-
-## The power revision
+## The power revision (release 2.0)
 
 Release 1.4's workload power was 47.1 mW, half of it in the SRAMs' clock
 pins, which were clocked every cycle while each macro is enabled in 4 to
@@ -123,6 +108,7 @@ change is a patch or a stage on the previous release's database.
 
 | Release | Change | Commit | Command | Release run |
 |---|---|---|---|---|
+| 2.1 | 1.25 GHz grade beside 1.11 GHz, every layer | 3c2516b | `make signoff` | runs/release_2_1.rst |
 | 2.0 | power revision, every layer | 67a253a | `make signoff` | runs/release_2_0.rst |
 | 1.4 | LOSSLESS register joins a scan chain, metal only | 11a8a45 | `make signoff` | runs/release_1_4.rst (0bfe38c) |
 | 1.3 | `CTRL.LOSSLESS` from spare cells, metal only | 11a8a45 | `make signoff-eco2` | runs/release_1_3.rst (3608320) |
@@ -130,90 +116,99 @@ change is a patch or a stage on the previous release's database.
 | 1.1 | functional ECO, `DROPPED_TILES0/1` | 11a8a45 | `make signoff-eco1` | runs/release_1_1.rst (3f5efc5) |
 | 1.0 | first tape-out | 11a8a45 | `make signoff-base` | runs/release.rst (48191ad) |
 
-These builds of releases 1.0 to 1.4 were not run again for release 2.0.
+These builds of releases 1.0 to 2.0 were not run again for release 2.1.
 The integration notes give what each release changed for the chip.
 
 ## Targets
 
-"Release" is the release run of release 2.0 (runs/release_2_0.rst);
-"checks" is the project's own checks inside it, with its extracted
-parasitics, and "hand-off" the view checks of that run. Release 1.4's
-column repeats its release run (runs/release_1_4.rst). The base is release
-1.4 in ordinary form before any power change (runs/power.rst).
+"Release" is the release run of release 2.1 (runs/release_2_1.rst), with
+the whole run of each level; "checks" is the project's own checks inside
+it, with the 1.11 GHz run's extracted parasitics and the period-dependent
+checks at both grades, and "hand-off" the view checks of that run. Release
+2.0's column repeats its release run (runs/release_2_0.rst). The figures
+of release 2.1 equal those of the whole runs with `--record` of both levels
+on the same build (commit 3c2516b), which the release run's record check
+compared.
 
-| Target | Limit | Release 2.0 | Release 1.4 | Run |
-|---|---|---|---|---|
-| Power, whole workload, func at TT | at most 27 mW | 22.956 mW (base 47.681) | 47.1 mW | release `goals` |
-| Power outside the SRAM macros | at most 11.5 mW | 9.362 mW (base 13.809) | 13.3 mW | release `goals` |
-| Workload run | at least 32,000 ns | 32,259 ns | 32,259 ns | release `goals` |
-| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 (1060.9 with LOSSLESS set) | 1061.2 (1060.9) | release, bench `+test=workload` |
-| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.86% and 99.84%; the property checkers pass all 12 runs | 12 of 12; 99.85% and 99.82% | release; checks `check-properties` |
-| Gate-level runs | all pass | 24 of 24 (synthesized and routed netlists, 12 runs each) | 24 of 24 | release `gatesim` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; survivor 21, which the property checkers catch | 29 of 30, 19 of 20 | release; runs/mutant_survivors.rst |
-| Cells | at most 96,000 (plan 48,000) | 40,535 synthesized, 50,272 placed | 42,330, 51,097 | release |
-| Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um) | same | release |
-| Pins | release 1.4's | the pin order file equals release 1.4's; 282 LEF pin shapes equal | n/a | hand-off `handoff-pins-check` |
-| Setup slack / hold slack, every mode and corner | not negative | +24.1 ps / +11.7 ps | +22.1 ps / +9.4 ps | release |
-| Per-lane window spread, SS and FF | within 60 ps | 3.1 ps worst (SS) | 3.7 ps | checks `check-window`; hand-off skew script |
-| tclk insertion to capture flops | at most 120 ps | 43.7 ps (SS) | 43.8 ps | checks `check-window` |
-| Tile-port window in the timing model | setup + hold within 400 ps | 161.1 ps worst (SS) | 161.2 ps | hand-off `handoff-window` |
-| Timing model in context | within 5 ps of the block-level run | every port within 1.4 ps at SS and FF | within 1.5 ps (SS), 0.9 ps (FF) | hand-off `handoff-context` |
-| cclk skew | within 80 ps | 29.4 ps SS, 25.9 ps FF | 30.7 ps, 21.9 ps | checks `check-skew` |
-| cclk insertion | at most 350 ps | 318.3 ps SS, 193.2 ps FF | 307.1 ps, 186.5 ps | checks `check-skew` |
-| Clock slew at registers, TT | at most 60 ps | 32.2 ps | 28.4 ps | release `clocks` |
-| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,209 buffers, 656 gates (base 1,240 and 84) | 1,182, 84 | runs/power.rst |
-| SLVT share | at most 25% of cells | 5.6% | 5.9% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 0.70% VDD, 0.66% VSS | 1.77%, 1.41% | release `ir` |
-| Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | 4 and 1 | checks `check-latency` |
-| DRC | no marker beyond a stock block's | 0 in the judged rules; the whole run's draw and seeds 59, 49, 40, 6 and 16 judge every window that holds an SRAM clock gate | 0 | release; runs/release_2_0.rst |
-| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | clean | release |
-| Scan shift through every chain | passes | 8 of 8 chains, cclk chains of 2,430 and 2,431 flops; capture check passes with every clock and each alone | 8 of 8 | checks `check-scan`, `check-capture` |
-| Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | 0 | checks `check-x` |
-| Starting utilization | 52% | 51.7% at the floorplan, 61.5% placed | 52.2%, 62.0% | checks `check-utilization` |
-| Spare reach | every placed cell within 30 um of a whole group | 27.22 um; 32 groups | 28.49 um; 33 groups | checks `check-spares` |
+| Target | Limit | Release 2.1, 1.25 GHz | Release 2.1, 1.11 GHz | Release 2.0 | Run |
+|---|---|---|---|---|---|
+| Power, whole workload, func at TT | at most 27 mW | 24.793 mW | 23.905 mW | 22.956 mW | release `goals` |
+| Power outside the SRAM macros | at most 11.5 mW | 11.120 mW | 10.314 mW | 9.362 mW | release `goals` |
+| Workload run | at least 31,000 ns (1.25 GHz), 32,000 ns (1.11 GHz) | 31,554 ns | 32,259 ns | 32,259 ns | release `goals` |
+| Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 (1060.9 with LOSSLESS set) | 1061.2 (1060.9) | 1061.2 (1060.9) | release, bench `+test=workload` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.89% and 99.34%; the property checkers pass all 12 runs | 12 of 12; 99.89% and 99.34%; property checkers pass | 12 of 12; 99.86% and 99.84% | release; checks `check-properties` |
+| Gate-level runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | release `gatesim` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors 4 and 22 | 29 of 30, 20 of 20; survivor 22 | 29 of 30, 20 of 20 | release; runs/mutant_survivors.rst |
+| Cells | at most 96,000 (plan 48,000) | 41,365 synthesized, 50,130 placed | same layout | 40,535, 50,272 | release |
+| Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um) | same | same | release |
+| Pins | release 1.4's | the pin order file equals release 1.4's; 282 LEF pin shapes equal | same views | same | hand-off `handoff-pins-check` |
+| Setup slack / hold slack, every mode and corner | not negative | +26.8 ps / +7.7 ps | +122.3 ps / +7.7 ps | +24.1 ps / +11.7 ps | release |
+| Lane port skew, tclk0 / tclk1 at SS | at most 125 ps | 62.3 / 64.2 ps (TT 46.0 / 47.3, FF 36.8 / 37.8) | same | 83.6 / 92.0 ps | release `clocks` |
+| Per-lane window spread, SS and FF | within 60 ps | 3.6 ps worst (SS) | same | 3.1 ps | checks `check-window`; hand-off skew script |
+| tclk insertion to capture flops | at most 120 ps | 46.1 ps (SS) | same | 43.7 ps | checks `check-window` |
+| Tile-port window in the timing model | setup + hold within 400 ps | 165.4 ps worst (SS) | 165.4 ps | 161.1 ps | hand-off `handoff-window` |
+| Timing model in context | within 5 ps of the block-level run | every judged port within 2.8 ps at SS, TT and FF | same | within 1.4 ps at SS and FF | hand-off `handoff-context` |
+| cclk skew | within 80 ps | 37.9 ps SS, 25.1 ps FF | same | 29.4 ps, 25.9 ps | checks `check-skew` |
+| cclk insertion | at most 350 ps | 296.9 ps SS, 177.2 ps FF | same | 318.3 ps, 193.2 ps | checks `check-skew` |
+| Clock slew at registers, TT | at most 60 ps | 31.9 ps | same | 32.2 ps | release `clocks` |
+| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,236 buffers, 735 gates (drivers of clock nets in the final DEF) | same | 1,209 buffers, 656 gates | runs/speed.rst |
+| SLVT share | at most 25% of cells | 3.1% | same | 5.6% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 0.84% VDD, 0.81% VSS | 0.77%, 0.75% | 0.70%, 0.66% | release `ir` |
+| Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | worst 4 and 1 | 4 and 1 | checks `check-latency` |
+| DRC | no marker beyond a stock block's | 0 in the judged rules; the whole run's draw and 22 seeds judge 218 of 231 windows | same layout | 0 in the judged rules; 155 of 231 windows judged | release; runs/drc_draws.rst |
+| LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | same | clean | release |
+| Scan shift through every chain | passes | 8 of 8 chains, cclk chains of 2,567 and 2,568 flops; capture check passes with every clock and each alone, no unknown clock edge, 147 flops capture an unknown (at most 207) | same | 8 of 8 | checks `check-scan`, `check-capture` |
+| Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | 0 unknown | 0 | checks `check-x` |
+| Starting utilization | 52% +-1 point | 52.3% at the floorplan, 62.6% placed | same | 51.7%, 61.5% | checks `check-utilization` |
+| Spare reach | every placed cell within 30 um of a whole group | 27.35 um; 32 groups | same | 27.22 um; 32 groups | checks `check-spares` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
-specification states, so those figures are estimates. The SRAM part of the
-power saving (20.3 mW) rests on the macros' views charging every clock
+specification states, so those figures are estimates. The SRAM part of
+release 2.0's power saving rests on the macros' views charging every clock
 edge alike; a compiled SRAM that charges an idle edge less would save less.
+The worst hold slack at both grades is the shift-mode removal check of
+lane 0's reset synchronizer at FF.
 
 Open, each with its record:
 
-- The clock buffers (1,209) are 27 more than release 1.4's 1,182. Fewer
-  came only with clock gates driving registers spread too far, which broke
-  the 60 ps clock slew limit (runs/power.rst).
-- Mutant 21 survives the sign-off's mutant check, as in every release,
-  since no port can observe it. The property checkers of the bench catch it
-  in every run, but the sign-off's bench may not reach inside the design
-  and its mutant runs drop assertions (runs/mutant_survivors.rst). No
-  mutant of a clock gate's enable was drawn in this run (design review
-  R14).
-- The scan capture check takes every SRAM output and every synchronizer as
-  unknown after a load, and its list of flops that capture an unknown
-  depends on the load pattern. Synthesis's clock gates take some enables
-  from the synchronizers, so 98 of their flops see an unknown clock at a
-  capture; the test program must mask them or set the synchronizers first
-  (runs/release_2_0.rst).
-- DRC: the windows that no draw reaches, most of them over the SRAM
-  macros, were not checked (runs/release_2_0.rst).
+- Mutant 22 survives the sign-off's mutant check at both grades, as
+  mutant 21 did in every release, since no port can observe it; the
+  property checkers of the bench catch it in every run. At 1.25 GHz
+  mutant 4 survives too: it needs both buffers of one head to be dropped
+  in one cycle, which no lane timing within the interface reaches at
+  0.8 ns, and the buffer manager's unit bench now catches it
+  (runs/mutant_survivors.rst).
+- The bench runs only the reference model's quantization table, and a
+  probe showed that the image coder's unit bench does not reach
+  coefficient magnitudes of 1024 or more; a quantizer fault there would be
+  caught by the equivalence checks, not by a bench
+  (runs/mutant_survivors.rst, runs/speed.rst).
+- The clock buffers (1,236) are more than release 1.4's 1,182. Fewer came
+  only with clock gates driving registers spread too far, which broke the
+  60 ps clock slew limit (runs/power.rst).
+- The scan capture check takes every SRAM output and every flop outside
+  the chains as unknown after a load: 147 flops capture an unknown from
+  22 sources, which the test program must mask (runs/release_2_1.rst).
+- DRC: the 13 windows that no draw among seeds 1 to 100 reaches, 10 of
+  them over the SRAM macros, were not checked (runs/drc_draws.rst).
 - The unused spare cells' stuck-at faults cannot be tested: their inputs
   are tied and their outputs open (doc/integration.rst).
 - The timing models' reset and credit arcs hold no clock insertion, so they
-  are right only under the hand-off SDC's 0.9 ns bounds. The TT model and
-  SDC are not checked in context (doc/integration.rst).
+  are right only under the hand-off SDC's bounds of one cclk period
+  (doc/integration.rst).
+- The stream output of design review R16 is not in the release: the
+  project's equivalence check could not decide it (doc/design_review.rst).
 - The SRAM macros have no layout in the kit; the chip's GDS merge must
-  supply it.
-
-`TRANSFORM_WIDTH` was set to 2 after the first synthesis: 41,937 cells at
-width 2 against 40,754 at width 1, and 44,456 cells at placement, the
-nearest to the planned 48,000 with the throughput goal met.
+  supply them.
 
 ## RTL freeze
 
-The RTL of release 1.0 was frozen at commit c1d20e5, and release 2.0's RTL
+The RTL of release 1.0 was frozen at commit c1d20e5. Release 2.0's RTL
 changes only for the power revision and the changes of releases 1.1 and
-1.3, each named in its commit.
+1.3, and release 2.1's only for the image coder's stages, the clock gate
+enables in scan capture and the register file's byte-wise tile counters,
+each named in its commit.
 
 ## Using it
 
