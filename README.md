@@ -213,13 +213,14 @@ each named in its commit.
 ## Using it
 
 The test command is `make ci`, which CI runs through `.ci/run`: the
-model's self-check, the unit benches, the sign-off command's lock, design,
-bench, coverage and mutant checks, the bench's property checkers with
-their planted mutants, the flow through placement with the floorplan and
-scan check, equivalence of the placed netlist with the RTL, and the
-sign-off command's early run on the placed design: 7 steps, all passed,
-in 402 s on a fresh clone of 9c4a564 with an empty HOME and FLOW_HOME unset
-(function took 175 s).
+check of the 1.25 GHz design file against its generator, the model's
+self-check, the unit benches, the sign-off command's lock, design, bench,
+coverage and mutant checks, the bench's property checkers with their
+planted mutants, the flow through placement with the floorplan and scan
+check, equivalence of the placed netlist with the RTL, and the sign-off
+command's early run on the placed design: 8 steps, all passed, in 385 s on
+a fresh clone of 9149662 (release 2.1's design and flow) with an empty
+HOME and FLOW_HOME unset (function took 203 s).
 
 | Target | Result |
 |---|---|
