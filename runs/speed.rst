@@ -294,6 +294,7 @@ clock tree, other logic, leakage (mW)             4.942, 1.284, 0.098           
 clock buffers, clock gates                        1,209, 656                    1,209, 656                    1,236, 735                   1,236, 735
 cclk skew, insertion SS (ps)                      29.4, 318.3                   29.4, 318.3                   37.9, 296.9                  37.9, 296.9
 tclk0 / tclk1 port skew SS (ps)                   83.6 / 92.0                   83.6 / 92.0                   62.3 / 64.2                  62.3 / 64.2
+tclk0 / tclk1 port skew TT, FF (ps)               64.3 / 71.5, 53.1 / 59.7      64.3 / 71.5, 53.1 / 59.7      46.0 / 47.3, 36.8 / 37.8     46.0 / 47.3, 36.8 / 37.8
 IR drop VDD / VSS                                 0.70% / 0.66%                 0.71% / 0.72%                 0.84% / 0.81%                0.77% / 0.75%
 decision latency, idle and busy                   4, 1                          4, 1                          4, 1                         4, 1
 coverage, lines and branches                      99.86%, 99.84%                99.86%, 99.84%                99.89%, 99.34%               99.89%, 99.34%
