@@ -62,6 +62,8 @@ module stream_out (
 
   logic        front_ready;
   logic        front_flat;
+  logic        front_empty;            // a coded tile of 0 bits
+  logic        front_alone;            // the header is the tile's only word
   logic [63:0] header_word;
   logic [6:0]  front_last_index;
   logic        header_issue;
@@ -150,6 +152,8 @@ module stream_out (
   // A header goes out in a cycle with no payload word arriving, so the two never meet at the output stage.
   assign front_ready = entry_valid_q[read_pointer_q] & entry_complete_q[read_pointer_q];
   assign front_flat = entry_coding_q[read_pointer_q] == CODING_ONE_COLOR;
+  assign front_empty = ~front_flat & (entry_upper_q[read_pointer_q][12:0] == 13'd0);
+  assign front_alone = front_flat | front_empty;
   assign header_word = {entry_upper_q[read_pointer_q], entry_palette_q[read_pointer_q], entry_head_q[read_pointer_q], entry_class_q[read_pointer_q], entry_coding_q[read_pointer_q], entry_header_q[read_pointer_q]};
   assign front_last_index = 7'((entry_upper_q[read_pointer_q][12:0] - 13'd1) >> 6);
   assign header_issue = ~tile_active_q & front_ready & ~arrive_q & ~skid_full;
@@ -173,12 +177,12 @@ module stream_out (
       arrive_q <= 1'b0;
     end else begin
       if (header_issue)
-        tile_active_q <= ~front_flat;
+        tile_active_q <= ~front_alone;
       else if (read_issue & last_read)
         tile_active_q <= 1'b0;
-      if ((header_issue & front_flat) | (read_issue & last_read))
+      if ((header_issue & front_alone) | (read_issue & last_read))
         sequence_q <= sequence_q + 5'd1;
-      half_free_q <= read_issue & last_read;
+      half_free_q <= (header_issue & front_empty) | (read_issue & last_read);
       arrive_q <= read_issue;
     end
   end
@@ -197,6 +201,7 @@ module stream_out (
   end
 
   // No header issues while the last payload word arrives, so the half and source stay put for that cycle.
+  // A tile of 0 bits frees its half in the cycle after its header, from the half loaded with it.
   assign half_free = half_free_q;
   assign half_free_id = half_q;
 
@@ -204,7 +209,7 @@ module stream_out (
   // The port register is backed by a two-entry skid register, so stream_ready only drives load enables.
   assign in_valid = header_issue | s0_rd_valid | s1_rd_valid;
   assign in_data = arrive_q ? (source_q ? s1_rd_data : s0_rd_data) : header_word;
-  assign in_sideband = arrive_q ? arrive_sideband_q : {sequence_q, entry_head_q[read_pointer_q], front_flat, 1'b1};
+  assign in_sideband = arrive_q ? arrive_sideband_q : {sequence_q, entry_head_q[read_pointer_q], front_alone, 1'b1};
   assign skid_any = |skid_valid_q;
   assign skid_full = &skid_valid_q;
   assign out_load = ~stream_valid_q | stream_ready;
@@ -261,7 +266,6 @@ module stream_out (
     if (rst_n) begin
       payload_arrives_as_read: assert (arrive_q == (s0_rd_valid | s1_rd_valid));
       push_only_with_space: assert (~desc_push | desc_space_q);
-      coded_payload_not_empty: assert (~desc_done | (desc_bits != 13'd0));
       skid_never_overflows: assert (~skid_push | ~skid_full | skid_pop);
     end
   end
