@@ -6,10 +6,10 @@ module stream_out_tb;
   // Each run of PHASE_TILES tiles in start order has its own ready pattern and traffic.
   typedef enum int {
     READY_DENSE, READY_HALF, READY_SPARSE, READY_TOGGLE, READY_STALLS,
-    ONE_IN_FLIGHT, DROP_WHEN_FULL, FULL_RATE, READY_MIXED
+    ONE_IN_FLIGHT, DROP_WHEN_FULL, FULL_RATE, READY_MIXED, ZERO_BITS
   } phase_t;
 
-  localparam int PHASES = 9;
+  localparam int PHASES = 10;
   localparam int PHASE_TILES = 60;
   localparam int TILES = PHASES * PHASE_TILES;
   localparam int WATCHDOG = 400000;
@@ -41,6 +41,7 @@ module stream_out_tb;
       FULL_RATE:      return 0;
       DROP_WHEN_FULL: return $urandom_range(0, 10);
       ONE_IN_FLIGHT:  return $urandom_range(0, 20);
+      ZERO_BITS:      return $urandom_range(0, 20);
       default:        return $urandom_range(0, 300);
     endcase
   endfunction
@@ -130,6 +131,29 @@ module stream_out_tb;
       else
         tile_bits[t] = 13'($urandom_range(1, 6144));
       tile_palette[t] = (tile_coding[t] == 2'd1) ? 3'($urandom_range(0, 7)) : 3'd0;
+
+      // Tiles of 0 bits in each coding, alone and back to back, between ordinary and flat tiles
+      if (phase == ZERO_BITS) begin
+        int slot;
+        int coding;
+        slot = (t - int'(ZERO_BITS) * PHASE_TILES) % 6;
+        coding = 1 + ((t - int'(ZERO_BITS) * PHASE_TILES) / 6 + slot) % 3;
+        tile_flat[t] = slot == 4;
+        if (slot == 4) begin
+          tile_class[t] = 2'd0;
+          tile_coding[t] = 2'd0;
+        end else begin
+          tile_class[t] = (coding == 1) ? 2'd1 : (coding == 2) ? 2'd2 : 2'd3;
+          tile_coding[t] = 2'(coding);
+        end
+        if (slot == 0 || slot == 2 || slot == 3)
+          tile_bits[t] = 13'd0;
+        else if (coding == 3)
+          tile_bits[t] = 13'd6144;
+        else
+          tile_bits[t] = 13'($urandom_range(1, 6144));
+        tile_palette[t] = (tile_coding[t] == 2'd1) ? 3'($urandom_range(0, 7)) : 3'd0;
+      end
       tile_half[t] = 1'b0;
       tile_done[t] = 1'b0;
       tile_reads[t] = 0;
@@ -226,6 +250,7 @@ module stream_out_tb;
   int          stall_length = 0;
   int          single_words = 0;
   int          back_to_back = 0;
+  int          empty_taken [4] = '{0, 0, 0, 0};
 
   // Payload words in the output stage in the current cycle, the port word included. Headers are
   // left out, because one waiting behind the port can't be seen from outside.
@@ -295,6 +320,9 @@ module stream_out_tb;
           stream_ready <= $urandom_range(0, 99) < 70;
         end
       end
+      // Ready held high for the first half of the phase, then at random
+      ZERO_BITS: stream_ready <= (out_tile < int'(ZERO_BITS) * PHASE_TILES + PHASE_TILES / 2)
+                                 || ($urandom_range(0, 99) < 50);
       default: stream_ready <= 1'b1;
     endcase
 
@@ -355,7 +383,8 @@ module stream_out_tb;
           half_tile[desc_half] = t;
           done_wait[desc_half] = done_delay(phase_of(t));
           done_pending[desc_half] = 1'b1;
-          read_order.push_back(t);
+          if (words_of(t) > 0)
+            read_order.push_back(t);
           coded_pushed++;
         end
         pushed++;
@@ -374,6 +403,8 @@ module stream_out_tb;
         logic [7:0] address;
         int t;
         address = s0_rd_grant ? s0_rd_addr : s1_rd_addr;
+        if (half_busy[address[7]] && words_of(half_tile[address[7]]) == 0)
+          fail($sformatf("staging read at %h in the half of tile %0d, which has 0 bits", address, half_tile[address[7]]));
         if (read_order.size() == 0) begin
           fail("staging read with no coded tile started");
         end else begin
@@ -447,6 +478,14 @@ module stream_out_tb;
             fail($sformatf("tile %0d word %0d: data %h sideband %h, expected %h and %h", head.tile, head.word,
                            stream_data, stream_sideband, head.data, head.sideband));
           takes_in[phase_of(head.tile)]++;
+
+          // A coded tile of 0 bits ends at its header, so its half must be free when it leaves.
+          if (!tile_flat[head.tile] && words_of(head.tile) == 0) begin
+            empty_taken[tile_coding[head.tile]]++;
+            if (half_busy[tile_half[head.tile]] && half_tile[tile_half[head.tile]] == head.tile)
+              fail($sformatf("tile %0d of 0 bits left the port with its half %0d still held", head.tile,
+                             tile_half[head.tile]));
+          end
           if (head.word > 0)
             payload_taken++;
           if (head.word == words_of(head.tile)) begin
@@ -518,9 +557,14 @@ module stream_out_tb;
       fail($sformatf("only %0d words alone in flight under ready held high", single_words));
     if (back_to_back < 1000)
       fail($sformatf("only %0d payload words checked at full rate", back_to_back));
+    for (int c = 1; c < 4; c++)
+      if (empty_taken[c] < 5)
+        fail($sformatf("only %0d tiles of 0 bits taken with coding %0d", empty_taken[c], c));
 
     $display("stream_out: %0d tiles, %0d words in %0d cycles; %0d drops at a full skid, %0d cycles with two words behind the port, %0d long stalls, %0d lone words, %0d full-rate words",
              TILES, taken, cycle, full_drops, two_behind, long_stalls, single_words, back_to_back);
+    $display("stream_out: tiles of 0 bits taken: %0d palette, %0d DCT, %0d raw",
+             empty_taken[1], empty_taken[2], empty_taken[3]);
     $display("stream_out: %0d errors", errors);
 
     // The unit target reads the UNIT line.
