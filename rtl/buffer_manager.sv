@@ -617,11 +617,12 @@ module buffer_manager (
 
   assign bound_other_start = desc_push | read_start;
 
+  // rst_n is unknown for the first two edges after power-up, so only a known high enables these.
   for (genvar h = 0; h < 2; h++) begin : bound
-    decision_bound_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    decision_bound_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ($past(bound_wait[h], 3) & $past(bound_wait[h], 2) & $past(bound_wait[h], 1) & bound_hold[h] & ~bound_other_start & ~read_last)
       |-> ~(bound_flat[h] | read_idle));
-    decision_bound_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    decision_bound_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       ~($past(bound_wait[h], 3) & $past(bound_wait[h], 2) & $past(bound_wait[h], 1) & bound_hold[h] & ~bound_other_start & read_last));
   end
 

@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronous release.
+// Reset synchronizer whose output moves only on a rising edge of its clock.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -8,14 +8,12 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  // Assertion is sampled like the release, because every consumer takes the output as a
+  // synchronous reset or as data. An asynchronous clear would let the output fall within a
+  // cycle and reach some consumers one edge before others.
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_in_n;
+    stage2_q <= stage1_q;
   end
 
   assign rst_out_n = stage2_q;
