@@ -194,9 +194,6 @@ proc is_synchronizer {inst} {
   foreach pattern $::synchronizer_patterns {
     if {[string match $pattern [$inst getName]]} { return 1 }
   }
-  foreach pattern $::reset_synchronizer_cells {
-    if {[string match $pattern [[$inst getMaster] getName]]} { return 1 }
-  }
   return 0
 }
 

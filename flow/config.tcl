@@ -67,8 +67,7 @@ set supply_nets {VDD VSS}
 set grid_pin_layer M9
 
 # SCAN
-set synchronizer_patterns {*sync*stage1_q* *sync*stage2_q*}
-set reset_synchronizer_cells {DFFASR*}   ;# the only flops with an asynchronous clear
+set synchronizer_patterns {*stage1_q* *stage2_q*}   ;# both stages of sync_2ff and reset_sync
 set scan_enable_port scan_enable
 set case_ports {scan_enable test_mode}   ;# held at 0 by the functional constraints
 set port_buffer_cell BUFx4_ASAP7_75t_R

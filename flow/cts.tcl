@@ -394,9 +394,9 @@ foreach round {0 1} {
 }
 
 # RESET DELAYS
-# In shift every port is timed from the mean clock arrival, and a reset reaches its own
-# domain's synchronizer well before the clock does, so removal fails there. Buffers on the
-# reset ahead of those flops add the delay; the functional bound of 0.9 ns has room for it.
+# In shift every port is timed from the mean clock arrival, and a reset reaches the first
+# stage of its own domain's synchronizer well before the clock does, so hold fails there. Buffers
+# on the reset ahead of that flop add the delay; the functional bound of one cclk period has room for it.
 proc reset_pins {net pattern} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -404,8 +404,8 @@ proc reset_pins {net pattern} {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend pins {*}[reset_pins [[$inst findITerm Y] getNet] $pattern]
-    } elseif {[[$iterm getMTerm] getName] eq "RESETN" && [string match $pattern [$inst getName]]} {
-      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/RESETN"]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [string match $pattern [$inst getName]]} {
+      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/D"]
     }
   }
   return $pins
