@@ -63,6 +63,27 @@ foreach lane {0 1} {
   set_input_delay -clock tclk$lane -clock_fall -min 200 -add_delay $lane_inputs
 }
 
+# LANE CLOCK DUTY
+# tclkN may run at 45 to 55% duty while its clock is created at 50%, so a path from its falling
+# edge to its rising edge may have 125 ps less than the half period. The registers and clock
+# gates that the falling-edge flops feed therefore take 125 ps more setup uncertainty. The port's
+# capture flops keep the window above, because each half word is valid about the edge that takes
+# it at any duty. No register path runs from a rising edge to a falling one, and hold between the
+# two edges keeps over 1 ns at any duty, so neither needs more.
+set duty_setup_uncertainty 175
+foreach lane {0 1} {
+  set port_flops [get_fanout -from [get_ports [list tile${lane}_data* tile${lane}_ctrl*]] \
+    -endpoints_only -only_cells -flat]
+  set half_cycle_ends {}
+  foreach cell [get_fanout -from [all_registers -fall_clock tclk$lane -output_pins] \
+      -endpoints_only -only_cells -flat] {
+    if {$cell ni $port_flops} {
+      lappend half_cycle_ends $cell
+    }
+  }
+  set_clock_uncertainty -setup $duty_setup_uncertainty [get_pins -of_objects $half_cycle_ends -filter is_clock]
+}
+
 # CODED STREAM
 set cclk_outside [at_mean_arrival cclk]
 set_input_delay {*}$cclk_outside -max 450 [get_ports stream_ready]
