@@ -74,7 +74,10 @@ module voghera_enc (
     .rst_out_n (tclk_rst_n[1])
   );
 
-  reset_sync u_rst_hclk (
+  // The AHB master drives IDLE and drops its data phase as soon as HRESETn falls, so the slave
+  // must leave the transfer at the same moment. Every consumer of hrst_n is then idle, and an
+  // edge on which some of them see the assertion and others do not changes nothing.
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_rst_hclk (
     .clk       (hclk),
     .rst_in_n  (hclk_rst_n),
     .rst_out_n (hrst_n)

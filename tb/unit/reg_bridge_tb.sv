@@ -75,7 +75,7 @@ module reg_bridge_tb;
   assign core_in_reset = ~core_rst_hclk_n;
 
   reset_sync u_rst_cclk (.clk(cclk), .rst_in_n(cclk_rst_n), .rst_out_n(rst_n));
-  reset_sync u_rst_hclk (.clk(hclk), .rst_in_n(hclk_rst_n), .rst_out_n(hrst_n));
+  reset_sync #(.ASYNC_ASSERT(1'b1)) u_rst_hclk (.clk(hclk), .rst_in_n(hclk_rst_n), .rst_out_n(hrst_n));
   reset_sync u_core_rst_hclk (.clk(hclk), .rst_in_n(cclk_rst_n), .rst_out_n(core_rst_hclk_n));
 
   ahb_slave u_ahb_slave (

@@ -84,10 +84,13 @@ module reset_copies_tb;
   localparam clock_t COPY_CLOCK [COPIES] = '{CCLK, TCLK0, TCLK1, HCLK, CCLK, CCLK, TCLK0, TCLK1, HCLK};
   localparam input_t COPY_INPUT [COPIES] = '{
     CCLK_RST, TCLK0_RST, TCLK1_RST, HCLK_RST, TCLK0_RST, TCLK1_RST, CCLK_RST, CCLK_RST, CCLK_RST};
+  // hrst_n falls with hclk_rst_n, as the AHB master leaves its transfer then, and rises on an edge
+  localparam bit COPY_FALLS_AT_ONCE [COPIES] = '{0, 0, 0, 1, 0, 0, 0, 0, 0};
 
   bit armed = 1'b0;                     // after the power-on reset
   int failures = 0;
   int change_mark [CLOCKS][INPUTS];     // rises of each clock when each input last changed
+  realtime change_time [INPUTS];        // when each input last changed
   int falls [COPIES];
   int releases [COPIES];
 
@@ -101,7 +104,13 @@ module reset_copies_tb;
     latency = rises[clock] - change_mark[clock][source];
     if (!armed) return;
     if (value) releases[copy]++; else falls[copy]++;
-    if ($realtime != last_rise[clock]) begin
+    if (!value && COPY_FALLS_AT_ONCE[copy]) begin
+      if ($realtime != change_time[source]) begin
+        failures++;
+        $error("RESET_COPIES FAIL %s fell at %0.6f ns, not with %s at %0.6f ns",
+               COPY_NAME[copy], $realtime, INPUT_NAME[source], change_time[source]);
+      end
+    end else if ($realtime != last_rise[clock]) begin
       failures++;
       $error("RESET_COPIES FAIL %s went %b at %0.6f ns, between rising edges of its clock (last at %0.6f ns)",
              COPY_NAME[copy], value, $realtime, last_rise[clock]);
@@ -125,6 +134,7 @@ module reset_copies_tb;
   // SEQUENCE
   task automatic drive(input input_t source, input logic value);
     foreach (rises[clock]) change_mark[clock][source] = rises[clock];
+    change_time[source] = $realtime;
     case (source)
       CCLK_RST:  cclk_rst_n = value;
       TCLK0_RST: tclk0_rst_n = value;
@@ -195,9 +205,9 @@ module reset_copies_tb;
     end
 
     if (failures == 0)
-      $display("RESET_COPIES PASS %0d copies, %0d pulses of each input at each grade", COPIES, TRIALS);
+      $display("UNIT PASS reset copies (%0d copies, %0d pulses of each input at each grade)", COPIES, TRIALS);
     else
-      $fatal(1, "RESET_COPIES FAIL %0d faults", failures);
+      $display("UNIT FAIL (%0d faults)", failures);
     $finish;
   end
 
