@@ -176,13 +176,14 @@ detailed_placement
 set_dont_touch [get_cells [lmap name $trunk_cells { string cat $name _buffer }]]
 
 # TREES
-# The gated branches are built first, so that each tap's tree reaches its clock gates early
-# by the insertion behind them and balances them against its own registers.
+# The gated branches are built first, so that each tap's tree and each lane's tree reach their
+# clock gates early by the insertion behind them and balance them against their own registers.
 set bus_net [[$block findBTerm $bus_clock_port] getNet]
-set first_nets [concat $gated_nets $lane_nets [list $bus_net]]
+set first_nets [concat $gated_nets [list $bus_net]]
 clock_tree_synthesis -clk_nets [lmap net $first_nets { $net getName }] \
   -root_buf $clock_buffer -tree_buf $clock_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
-clock_tree_synthesis -clk_nets [lmap net [dict values $taps] { $net getName }] \
+set second_nets [concat [dict values $taps] $lane_nets]
+clock_tree_synthesis -clk_nets [lmap net $second_nets { $net getName }] \
   -root_buf $clock_buffer -tree_buf $clock_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # CONSTRAINTS BEHIND THE TREE
@@ -394,9 +395,11 @@ foreach round {0 1} {
 }
 
 # RESET DELAYS
-# In shift every port is timed from the mean clock arrival, and a reset reaches the first
-# stage of its own domain's synchronizer well before the clock does, so hold fails there. Buffers
-# on the reset ahead of that flop add the delay; the functional bound of one cclk period has room for it.
+# In shift every port is timed from the mean clock arrival, and a reset reaches its own
+# domain's synchronizer well before the clock does. Hold at the first stage's D pin, or removal
+# at the clear pins of the one synchronizer that keeps an asynchronous clear, starts short
+# there. Buffers on the reset ahead of those pins add the delay; the functional bound of one
+# cclk period has room for it.
 proc reset_pins {net pattern} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -404,8 +407,8 @@ proc reset_pins {net pattern} {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend pins {*}[reset_pins [[$inst findITerm Y] getNet] $pattern]
-    } elseif {[[$iterm getMTerm] getName] eq "D" && [string match $pattern [$inst getName]]} {
-      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/D"]
+    } elseif {[[$iterm getMTerm] getName] in {D RESETN} && [string match $pattern [$inst getName]]} {
+      lappend pins [get_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
     }
   }
   return $pins

@@ -17,8 +17,9 @@ set gate_direct_span 20.0          ;# um, half perimeter of such a gate and its 
 set direct_gate_cell ICGx2_ASAP7_75t_L  ;# such a gate, sized for the clock slew at its registers
 
 # RESET DELAYS
-# Shift removal at the reset synchronizers missed by up to 45 ps at SS without them, and one
-# BUFx2 adds about 15 ps there.
+# Shift removal at the reset synchronizers missed by up to 45 ps at SS without them, when all
+# of them had an asynchronous clear, and one BUFx2 adds about 15 ps there. The D pins that now
+# take three of these resets get the same delays.
 set reset_delay_buffer BUFx2_ASAP7_75t_R
 set reset_delays {
   cclk_rst_n u_rst_cclk.* 4
