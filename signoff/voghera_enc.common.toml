@@ -86,19 +86,19 @@ reason = "register read data and error, held stable while the acknowledge is up 
 scheme = "reset"
 from = ["cclk_rst_n"]
 modes = ["func"]
-reason = "asynchronous core reset, released through reset_sync in cclk and through its copies in hclk and in each lane's tclk (rx_hold)"
+reason = "asynchronous core reset, sampled on assertion and on release by reset_sync in cclk and by its copies in hclk and in each lane's tclk (rx_hold), so that each copy moves on an edge of its clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["tclk0_rst_n", "tclk1_rst_n"]
 modes = ["func"]
-reason = "asynchronous lane resets, released through reset_sync in their tclk and through their copies in cclk (lane_rst)"
+reason = "asynchronous lane resets, sampled on assertion and on release by reset_sync in their tclk and by their copies in cclk (lane_rst), so that each copy moves on an edge of its clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["hclk_rst_n"]
 modes = ["func"]
-reason = "asynchronous AHB reset (HRESETn), released through reset_sync in hclk"
+reason = "asynchronous AHB reset (HRESETn), asserted at once by the clear of reset_sync in hclk, as the bus master leaves its transfer then, and released through it"
 
 # The credit toggles drive tileN_credit straight from their cclk flops. The constraints time
 # those outputs against cclk under the bound of one cclk period, so the search finds no crossing there for
