@@ -24,7 +24,7 @@ First review
    * - R1
      - At two samples a cycle the column pass emits two positions per
        cycle, but a quantization word held one position, so a tile needed
-       384 reads and image tiles ran at 0.67 pixel a cycle.
+       384 reads and image tiles ran at 2/3 pixel a cycle.
      - high
      - A word holds the two 14-bit reciprocals of the two positions emitted
        together, 32 words per component, 192 reads a tile.

@@ -574,7 +574,7 @@ that slows ``cclk`` while ``hclk_rst_n`` can be asserted must keep it.
 The slave takes a transfer in the first hclk cycle after ``hclk_rst_n`` is
 released, while its reset synchronizer still holds it. This relies on the
 AHB rule that the master drives IDLE while HRESETn is low. An access takes
-5 to 8 hclk wait states at the nominal clocks, and one wait state then
+4 to 8 hclk wait states at the nominal clocks, and one wait state then
 ERROR while the core reset is seen.
 
 Power and IR drop

@@ -161,7 +161,7 @@ AHB-Lite slave
 
 A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]``
 set. IDLE and BUSY transfers complete with OKAY and no wait. Every other
-transfer goes through the register bridge into cclk and takes 5 to 8 hclk
+transfer goes through the register bridge into cclk and takes 4 to 8 hclk
 wait states. Only word transfers are taken: ``hsize`` other than 2 or
 ``haddr[1:0]`` other than 0 ends with ERROR. An ERROR takes two cycles as
 AHB-Lite states (``hresp`` 1 with ``hreadyout`` 0, then ``hresp`` 1 with
@@ -313,12 +313,12 @@ once, in one of two ways.
 * Held receive path. Each header word that lane n drops while the cclk
   reset holds its receive path (specification, Resets of one domain) is
   counted when the drop reaches cclk. That is on the third rising cclk
-  edge after the tclkN edge that completes the word, or on the fourth. The
-  drop is counted if that edge is not earlier than the edge on which the
-  cclk domain leaves reset (section Resets). A drop that reaches cclk
-  earlier is cleared with the counter. A header word that completes after
-  the cclk domain has left reset, while the lane is still held, is
-  therefore always counted.
+  edge after the first rising tclkN edge that follows the word's last half,
+  or on the fourth. The drop is counted if that edge is not earlier than
+  the edge on which the cclk domain leaves reset (section Resets). A drop
+  that reaches cclk earlier is cleared with the counter. A header word
+  that completes after the cclk domain has left reset, while the lane is
+  still held, is therefore always counted.
 
 Tiles that the cclk reset itself clears are not counted: tiles in
 buffers, in the lane FIFO or in the tile writer when the reset is asserted,

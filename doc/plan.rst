@@ -275,7 +275,7 @@ Mpixel/s on both lanes together against the 1061 that they deliver.
 
 At ``TRANSFORM_WIDTH`` = 1, or for an image tile of more than 256 Huffman
 symbols, the image path takes more than 256 cycles a tile, and image
-content sustains 0.67 pixel a cycle. The tile reader then waits at block
+content sustains 2/3 pixel a cycle. The tile reader then waits at block
 boundaries and the credits hold the lanes. The reader is held only while
 both luma halves of the color converter are busy. The zig-zag store holds
 two blocks, though, so a tile of close to 256 symbols that has them bunched
@@ -819,8 +819,8 @@ hclk, the scan shift mode and every port budget in picoseconds are the same
 at both. The functional constraints take the grade from ``CCLK_GRADE``
 (1110 by default, or 1250), and the layout is built at 1.25 GHz.
 
-At 1.25 GHz an image tile of over 256 Huffman symbols is coded at 0.67
-pixel per cycle, 837 Mpixel/s against 744 at 1.11 GHz; the lanes still cap
+At 1.25 GHz an image tile of over 256 Huffman symbols is coded at 2/3
+pixel a cycle, 833 Mpixel/s against 740 at 1.11 GHz; the lanes still cap
 both heads at 1.07 Gpixel/s. The image coder's latency is no part of the
 decision, so its products take more stages than at 1.11 GHz: colour
 conversion +1 cycle, the row pass +1 and the column pass +2. A stage is

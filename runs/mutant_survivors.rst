@@ -249,8 +249,8 @@ control  caught                                    20 of 20           20 of 20
 run      check time                                227 s              193 s
 ======== ========================================= ================== ==================
 
-Mutant 3: the window is closed at 1.25 GHz
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutant 3: the locked bench misses the window at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutated adder takes the sum for head 1 only (``dropped_q[1]`` in the mutated netlist). Two
 drops of buffers 2 and 3 in one cycle then count as none. That happens when lane 1's reset
@@ -272,12 +272,16 @@ Run of the locked bench                     cclk 0.8 ns      cclk 0.9009 ns
 pairs dropped in one cycle, ``lane_reset``  0 / 0            1 / 2
 =========================================== ================ ================
 
-A lane delivers one word each tclk period, 2.5 ns at 400 MHz. At 0.8 ns that is more than three
-cclk cycles, and the next header is never taken before the class result, so no stimulus within
-the interface opens the window. At 0.9009 ns it opens for a cycle at some cclk phases. With the
-mutant on, the 1.25 GHz sweep saw lane 1 go up by 1 or 2 at all 24 points, so none of them was a
-paired drop. A scratch copy of the bench with five reset cycles in place of three also passed
-with the mutant. At 1.11 GHz the sign-off's run of the mutant stopped with::
+A lane delivers one word each tclk period, 2.5 ns at 400 MHz, which is more than three cclk
+cycles at 0.8 ns. The window does open at that period, but the locked bench's sweep does not
+reach it. With both lanes at 400 MHz, a lane reset swept in small steps round the end of a tile
+drops a written but unclassified tile and the next tile, which is already filling, in one
+cycle, one to four times in a sweep of 56 steps, and DROPPED_TILESn goes up by 2 as the
+interface requires. At 0.9009 ns the locked bench's points reach the window at some cclk
+phases. With the mutant on, the locked bench at 1.25 GHz saw lane 1 go up by 1 or 2 at all 24
+points, so none of them was a paired drop. A scratch copy of the bench with five reset cycles in
+place of three also passed with the mutant. At 1.11 GHz the sign-off's run of the mutant stopped
+with::
 
   BENCH FAIL lane reset 5.45 ns after a second header at cclk phase 0.408 ns: DROPPED_TILES1 went up by 0, expected 1 to 2
 
@@ -371,11 +375,11 @@ sign-off survivors at 1.11 GHz               not recorded       18, 22
 property checkers on mutant 22               fail, 12 runs      fail, 12 runs
 ============================================ ================== ==================
 
-Open: mutant 3 stays a sign-off survivor at 1.25 GHz, since no lane timing within the interface
-fills both buffers of a head at once, and only the unit bench checks that count. The probe of
-filling buffers ran in four of the twelve runs at each grade. The directed run with another
-quantization table was a scratch experiment, and no table other than the model's is run in the
-project's checks.
+Open: mutant 3 stays a sign-off survivor at 1.25 GHz, since the locked bench's sweep does not
+reach the cycle that drops both buffers of a head at 0.8 ns, and only the unit bench checks that
+count. The probe of filling buffers ran in four of the twelve runs at each grade. The directed
+run with another quantization table was a scratch experiment, and no table other than the
+model's is run in the project's checks.
 
 Release 2.1's final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

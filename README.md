@@ -176,8 +176,8 @@ Open, each with its record:
   mutant 21 did in every release, since no port can observe it; the
   property checkers of the bench catch it in every run. At 1.25 GHz
   mutant 4 survives too: it needs both buffers of one head to be dropped
-  in one cycle, which no lane timing within the interface reaches at
-  0.8 ns, and the buffer manager's unit bench now catches it
+  in one cycle, which the locked bench's sweep does not reach at 0.8 ns,
+  and the buffer manager's unit bench catches it
   (runs/mutant_survivors.rst).
 - The bench runs only the reference model's quantization table, and a
   probe showed that the image coder's unit bench does not reach
