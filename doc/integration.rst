@@ -515,7 +515,7 @@ Resets and start-up
      - cclk (FIFO read side, tile writer, classifier, credit logic)
    * - ``hclk_rst_n``
      - hclk
-     - not specified
+     - one rising hclk edge
      - none
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -542,7 +542,8 @@ tile:
 
 In other orders, tiles that a lane sends while the core reset holds its
 receive path are dropped and their credits returned, and tiles that arrive
-while the encoder is disabled wait in their buffers.
+while the encoder is disabled wait in their buffers. A lane that is not
+used keeps ``tclkN_rst_n`` low, and its clock may then stop.
 
 The front end keeps these credit rules:
 
@@ -570,6 +571,8 @@ least two hclk periods, and that must outlast the register file's access
 of three cclk cycles. At the nominal clocks the ratio is 2.8 at 1.11 GHz
 and 3.1 at 1.25 GHz. Any chip mode
 that slows ``cclk`` while ``hclk_rst_n`` can be asserted must keep it.
+``hclk`` may run at any frequency up to 400 MHz at which ``cclk`` stays
+above 1.5 times it.
 
 The slave takes a transfer in the first hclk cycle after ``hclk_rst_n`` is
 released, while its reset synchronizer still holds it. This relies on the

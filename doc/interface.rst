@@ -160,13 +160,17 @@ AHB-Lite slave
 --------------
 
 A transfer starts in a cycle with ``hsel``, ``hready`` and ``htrans[1]``
-set. IDLE and BUSY transfers complete with OKAY and no wait. Every other
-transfer goes through the register bridge into cclk and takes 4 to 8 hclk
-wait states. Only word transfers are taken: ``hsize`` other than 2 or
-``haddr[1:0]`` other than 0 ends with ERROR. An ERROR takes two cycles as
-AHB-Lite states (``hresp`` 1 with ``hreadyout`` 0, then ``hresp`` 1 with
-``hreadyout`` 1). ``hrdata`` is 0 except in the cycle that completes an
-OKAY read.
+set. IDLE and BUSY transfers complete with OKAY and no wait. Only word
+transfers are taken: ``hsize`` other than 2 or ``haddr[1:0]`` other than 0
+ends with ERROR at once, without the bridge. Every other transfer goes
+through the register bridge into cclk and takes 4 to 8 hclk wait states.
+An ERROR takes two cycles as AHB-Lite states (``hresp`` 1 with
+``hreadyout`` 0, then ``hresp`` 1 with ``hreadyout`` 1). Wait states are
+OKAY cycles with ``hreadyout`` 0, and an ERROR's two cycles follow them. A
+refused table access takes as many wait states as an OKAY access.
+``hrdata`` is 0 except in the cycle that completes an OKAY read.
+``hreadyout`` is 1 and ``hresp`` 0 from the first rising hclk edge while
+``hclk_rst_n`` is low.
 
 Registers
 ~~~~~~~~~
@@ -264,8 +268,9 @@ among them). Bits that are not listed read 0.
 
 A write of HUFF_LO is held in a write register and does not reach the
 table. A write of HUFF_HI writes the whole entry i, with the held low word
-as bits 31:0. Software therefore writes the low word of an entry first. A
-read of either half reads the entry from the table.
+as bits 31:0. Software therefore writes the low word of an entry first.
+The held word stays until the next HUFF_LO write, through a cclk reset
+too. A read of either half reads the entry from the table.
 
 Table accesses (QUANT, HUFF_LO, HUFF_HI) are taken only while
 ``CTRL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0, both judged in cclk in the
@@ -281,10 +286,10 @@ Lossless mode
 Release 1.3 adds ``CTRL.LOSSLESS`` for screens that must reach the operator
 bit for bit. While it is 1, an image tile goes raw and a mixed tile goes
 palette when its palette payload fits in 6144 bits and raw otherwise. Flat
-and text tiles are coded as before. The class counters, RAW_TILES and the
-header's class and coding fields follow the coding that each tile takes.
-The bit is cleared by the cclk reset, like ``CTRL.ENABLE``, and a write of
-CTRL sets both.
+and text tiles are coded as before. The class counters and the header's
+class field keep the tile's class. RAW_TILES and the coding field follow
+the coding that the tile takes. The bit is cleared by the cclk reset, like
+``CTRL.ENABLE``, and a write of CTRL sets both.
 
 A write takes effect in the cclk cycle after the register file takes the
 access. Each image or mixed tile reads the bit once, near the end of its
@@ -376,8 +381,8 @@ Where requests meet
      - ERROR, also when the access completes in the cycle the reset is
        seen; the access may or may not have been performed before the
        reset, and the reset clears the registers either way
-   * - an AHB access in the first cycle after ``cclk_rst_n`` is seen
-       released in hclk
+   * - an AHB access whose address phase is on the second rising hclk
+       edge after ``cclk_rst_n`` rises, or later
      - performed once, normally
    * - ``hclk_rst_n`` asserted during an access
      - the access is abandoned on the AHB side; if the cclk side has taken

@@ -190,8 +190,8 @@ A tile starts when it takes its place in the output order. Tiles of one
 head start in their arrival order, flat tiles included, so a flat tile
 waits behind an earlier tile of its head. When both heads have a tile that
 can start in the same cycle, the head that did not start the previous tile
-goes first, and the first tie after a cclk reset goes to head 0. A tile
-can start only while the encoder is enabled (``CTRL.ENABLE``).
+goes first, and head 0 goes first when no tile has started since the cclk
+reset. A tile can start only while the encoder is enabled (``CTRL.ENABLE``).
 
 * A flat tile can start when ``stream_out`` has a free descriptor entry. It
   needs no coder. Its buffer is released when it starts.
@@ -636,8 +636,10 @@ Resets of one domain
   also holds both lanes' receive paths through ``rx_hold``: a held lane
   writes no word into its FIFO, and after the hold it takes words again
   from the next header word on. A header whose word completes during the
-  hold is counted as dropped. The credit logic and the toggle flops are not
-  reset, and each lost tile returns its credit through the queue: a tile in
+  hold is counted as dropped. A header word whose last half comes on the
+  rising tclkN edge that ends the hold, or later, is taken. The credit
+  logic and the toggle flops are not reset, and each lost tile returns its
+  credit through the queue: a tile in
   a buffer in the first cycle of the reset, a dropped header as it is
   counted, and a header written into the FIFO whose tile had not taken a
   buffer before the reset (a tile start in the reset's first cycle takes
