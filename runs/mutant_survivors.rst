@@ -275,9 +275,9 @@ pairs dropped in one cycle, ``lane_reset``  0 / 0            1 / 2
 A lane delivers one word each tclk period, 2.5 ns at 400 MHz, which is more than three cclk
 cycles at 0.8 ns. The window does open at that period, but the locked bench's sweep does not
 reach it. With both lanes at 400 MHz, a lane reset swept in small steps round the end of a tile
-drops a written but unclassified tile and the next tile, which is already filling, in one
-cycle, one to four times in a sweep of 56 steps, and DROPPED_TILESn goes up by 2 as the
-interface requires. At 0.9009 ns the locked bench's points reach the window at some cclk
+can drop a written but unclassified tile and the next tile, which is already filling, in one
+cycle, and DROPPED_TILESn then goes up by 2 as the interface requires. We have not run such a
+sweep here. At 0.9009 ns the locked bench's points reach the window at some cclk
 phases. With the mutant on, the locked bench at 1.25 GHz saw lane 1 go up by 1 or 2 at all 24
 points, so none of them was a paired drop. A scratch copy of the bench with five reset cycles in
 place of three also passed with the mutant. At 1.11 GHz the sign-off's run of the mutant stopped
