@@ -268,6 +268,61 @@ module reg_file_tb;
       dropped[1] = 2'($urandom);
     end
 
+  // COUNTS ACROSS A RESET
+  localparam string COUNTER_NAME [8] = '{"FLAT_TILES", "TEXT_TILES", "IMAGE_TILES", "MIXED_TILES",
+                                         "RAW_TILES", "SENT_TILES", "DROPPED_TILES0", "DROPPED_TILES1"};
+
+  // Counters 0 to 5 take one event a cycle and the drop lanes up to three, from a falling edge
+  // on until each counter has taken its own count.
+  task automatic count_events(input int count [8]);
+    int left [8];
+    bit pending;
+    left = count;
+    pending = 1'b1;
+    while (pending) begin
+      for (int index = 0; index < 6; index++) begin
+        count_pulse[index] = left[index] > 0;
+        left[index] -= int'(count_pulse[index]);
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        dropped[lane] = 2'(left[6 + lane] < 3 ? left[6 + lane] : 3);
+        left[6 + lane] -= int'(dropped[lane]);
+      end
+      @(negedge clk);
+      pending = 1'b0;
+      foreach (left[index])
+        pending |= left[index] > 0;
+    end
+    count_pulse = 6'd0;
+    dropped[0] = 2'd0;
+    dropped[1] = 2'd0;
+  endtask
+
+  task automatic expect_counters(input logic [31:0] value [8], input string when);
+    logic [31:0] read_data;
+    for (int index = 0; index < 8; index++) begin
+      access(1'b0, ADDR_FLAT_TILES + 12'(4 * index), 32'd0, read_data);
+      if (read_data !== value[index])
+        fail($sformatf("%s reads %h %s, expected %h", COUNTER_NAME[index], read_data, when, value[index]));
+    end
+  endtask
+
+  // rst_n is held low for four cycles. With events_on set, every event input is high for the
+  // first three of them.
+  task automatic counter_reset(input bit events_on);
+    rst_n = 1'b0;
+    count_pulse = events_on ? 6'h3F : 6'd0;
+    dropped[0] = events_on ? 2'd3 : 2'd0;
+    dropped[1] = events_on ? 2'd3 : 2'd0;
+    repeat (3) @(negedge clk);
+    count_pulse = 6'd0;
+    dropped[0] = 2'd0;
+    dropped[1] = 2'd0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
   logic [31:0] carry_start [6] = '{32'h0000_00FF, 32'h0000_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF,
                                   32'h0012_34FF, 32'h0000_FF10};
 
@@ -444,6 +499,52 @@ module reg_file_tb;
     drop(2'd1, 2'd0);
     expect_register(ADDR_DROPPED_TILES0, 32'd1);
     expect_register(ADDR_DROPPED_TILES1, 32'd0);
+
+    // COUNTS ACROSS A RESET
+    // Each counter counts past 65535, is cleared, and counts past 255 again.
+    begin
+      int          count [8];
+      logic [31:0] start [8];
+      logic [31:0] value [8];
+      logic [31:0] zero [8];
+
+      for (int index = 0; index < 8; index++)
+        access(1'b0, ADDR_FLAT_TILES + 12'(4 * index), 32'd0, start[index]);
+      zero = '{default: 32'd0};
+      count = '{32'h0001_0101, 32'h0001_0203, 32'h0001_0305, 32'h0001_0407, 32'h0001_0509,
+                32'h0001_060B, 32'h0003_0201, 32'h0002_0403};
+      count_events(count);
+      foreach (value[index])
+        value[index] = start[index] + 32'(count[index]);
+      expect_counters(value, "after the long count");
+      counter_reset(1'b0);
+      expect_counters(zero, "after the reset");
+      count = '{300, 301, 302, 303, 304, 305, 511, 256};
+      count_events(count);
+      foreach (value[index])
+        value[index] = 32'(count[index]);
+      expect_counters(value, "when counted again after the reset");
+
+      // Every bit is set before the second reset, and the events go on through it. The counters
+      // are preloaded as in the wrap test, because counting to the top takes 2^32 cycles.
+      for (int index = 0; index < 6; index++)
+        u_reg_file.counter_q[index] = 32'hFFFF_FF00;
+      u_reg_file.dropped_q[0] = 32'hFFFF_FF00;
+      u_reg_file.dropped_q[1] = 32'hFFFF_FF00;
+      foreach (counter_model[index])
+        counter_model[index] = 32'hFFFF_FF00;
+      count = '{default: 255};
+      count_events(count);
+      value = '{default: 32'hFFFF_FFFF};
+      expect_counters(value, "after the count to the top");
+      counter_reset(1'b1);
+      expect_counters(zero, "after the reset from the top");
+      count = '{256, 257, 258, 259, 260, 261, 262, 263};
+      count_events(count);
+      foreach (value[index])
+        value[index] = 32'(count[index]);
+      expect_counters(value, "when counted again after the reset from the top");
+    end
 
     if (errors == 0)
       $display("UNIT PASS reg_file");
