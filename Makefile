@@ -459,8 +459,8 @@ CHECK_BENCH = tb/voghera_enc_tb.sv
 SCAN_SPARE_PREFIX := spare_
 SPEF_SS ?=
 SPEF_FF ?=
-CHECK_TARGETS := check-window check-skew check-slvt check-utilization check-latency check-x check-scan \
-  check-spares check-capture check-properties
+CHECK_TARGETS := check-window check-skew check-duty check-slvt check-utilization check-latency check-x \
+  check-scan check-spares check-capture check-properties
 GRADE_CHECK_TARGETS := check-window check-skew check-latency check-x check-properties
 
 .PHONY: checks checks-bad-inputs $(CHECK_TARGETS)
@@ -507,6 +507,9 @@ check-window: | $(CHECKS)
 
 check-skew: | $(CHECKS)
 	$(call timing_check,clock_skew)
+
+check-duty: | $(CHECKS)
+	$(call timing_check,lane_duty)
 
 check-slvt:
 	@python3 checks/slvt_share.py $(CHECK_STAGE).def

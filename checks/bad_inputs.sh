@@ -57,9 +57,15 @@ sed '0,/      stream_valid_q <= 1'"'"'b0;/{//d}' rtl/stream_out.sv > "$bad/strea
 awk '/\.SI\(/ { count++; if (count == 1000) sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)") } { print }' "$netlist" \
   > "$bad/broken_chain.v"
 
+# CONSTRAINT COPIES
+# The functional constraints without the lane clocks' duty uncertainty
+awk '/^# LANE CLOCK DUTY/ { skip = 1 } /^# CODED STREAM/ { skip = 0 } !skip { print }' \
+  constraints/func.sdc > "$bad/no_duty.sdc"
+
 # DAMAGE APPLIED
 for pair in rtl/tile_reader.sv:tile_reader.sv rtl/stream_out.sv:stream_out.sv $netlist:broken_chain.v \
-            $stage.def:moved_flops.def $stage.def:slvt.def $stage.def:crowded_west.def; do
+            $stage.def:moved_flops.def $stage.def:slvt.def $stage.def:crowded_west.def \
+            constraints/func.sdc:no_duty.sdc; do
   if cmp -s "${pair%%:*}" "$bad/${pair#*:}"; then
     echo "bad inputs: $bad/${pair#*:} came out unchanged, so its damage no longer applies"
     missed="$missed ${pair#*:}"
@@ -71,6 +77,8 @@ for check in lane_window clock_skew; do
   expect_failure $check env DESIGN=$bad/moved_flops.def SDC_FILE=constraints/func.sdc CORNER=SS \
     LIB_FILES="$SLOW_LIB_FILES" SPEF_FILE= timeout 1800 $PNR_RUN checks/$check.tcl
 done
+expect_failure lane_duty env DESIGN=$stage.def SDC_FILE=$bad/no_duty.sdc CORNER=SS \
+  LIB_FILES="$SLOW_LIB_FILES" SPEF_FILE= timeout 1800 $PNR_RUN checks/lane_duty.tcl
 expect_failure slvt_share python3 checks/slvt_share.py "$bad/slvt.def"
 expect_failure utilization env DESIGN=$bad/crowded_west.def timeout 1800 $PNR_RUN checks/utilization.tcl
 expect_failure decision_latency env CHECK_BUILD=$bad/latency SIMULATE="$SIM_CHECK voghera_enc_tb" \
