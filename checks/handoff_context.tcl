@@ -51,6 +51,14 @@ foreach pin $referenced {
   }
 }
 
+# INNER UNCERTAINTY
+# Clock uncertainty on inner pins (the lane clocks' duty) bears only on paths inside the block,
+# which the model has no pins for, so those lines are left out here.
+set inner_uncertainty {^set_clock_uncertainty [^\n]*\[get_pins [^\n]*\n}
+set dropped [llength [regexp -all -inline -line -- $inner_uncertainty $text]]
+set text [regsub -all -line -- $inner_uncertainty $text {}]
+puts "handoff context: $dropped lines of clock uncertainty on inner pins left out for the model"
+
 set translated [file rootname $figures_file].sdc
 set channel [open $translated w]
 puts -nonewline $channel [regsub -all -- $pattern $text {-reference_pin {\1}}]

@@ -159,7 +159,11 @@ def read_chains(path):
 
 # STATE THAT THE LOAD DOES NOT SET
 # The test program can rely on no flop outside the chains and on no SRAM output, except a flop
-# that the load itself fills from tie cells (a reset synchronizer with its reset released).
+# that the load itself fills from tie cells or from a reset input, which the test program holds
+# released as the capture bench does (a reset synchronizer with its reset released).
+HELD_PORTS = {"cclk_rst_n", "tclk0_rst_n", "tclk1_rst_n", "hclk_rst_n"}
+
+
 def unset_state(design, chained):
     def constant(net):
         while net in design.driver:
@@ -172,7 +176,7 @@ def unset_state(design, chained):
             if len(inputs) != 1 or len(inputs[0]) != 1:
                 return False
             net = inputs[0][0]
-        return False
+        return net in HELD_PORTS and net in design.ports
 
     outside = [name for name in design.cells
                if design.is_flop(name) and name not in chained and design.output_net(name) is not None]
@@ -222,7 +226,7 @@ def prepare(args):
         out.write("\n".join(nets) + "\n")
 
     print(f"scan capture: {len(unset)} flops outside the chains and {len(memories)} SRAM outputs are made "
-          f"unknown after the load, {len(settled)} flops set by tie cells keep their value, "
+          f"unknown after the load, {len(settled)} flops set by tie cells or held resets keep their value, "
           f"{silent} flops drive no net")
     return 0
 
