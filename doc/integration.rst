@@ -216,7 +216,7 @@ writes each model a second time with the clock pins of the 18
 reset-synchronizer flops and the two credit toggle flops held at zero
 latency, and takes the pin groups of these six ports from it. Their arcs
 therefore hold only the path inside the block. A reset arc is the path
-from the pin to the synchronizer plus its recovery time, and a credit arc
+from the pin to the synchronizer plus its setup or recovery time, and a credit arc
 the path from the toggle flop's clock pin to the output.
 
 Every ``tile*_data*`` and ``tile*_ctrl*`` port has setup and hold to both
@@ -518,12 +518,18 @@ Resets and start-up
      - one rising hclk edge
      - none
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in every domain that uses it, so each domain's clock must run
-for the release to take effect. A domain leaves reset on the second rising
-edge of its own clock after the input rises, and a lane takes its first
-half on the second rising edge of tclkN. Assertion is asynchronous, so the chip must
-deliver each reset free of glitches. Inside the block the path from each
+Each reset may fall at any time and goes through a two-stage synchronizer
+in every domain that uses it, so each domain's clock must run for the
+reset to take effect. The synchronizers of ``cclk_rst_n`` and the lane
+resets sample the assertion too: a domain enters reset on the second
+rising edge of its own clock after the fall, and its registers take their
+reset values on the third. ``hclk_rst_n`` clears its synchronizer at once,
+as AHB expects, and the slave's registers take their reset values on the
+first rising hclk edge. A domain leaves reset on the second rising edge of
+its own clock after the input rises, and a lane takes its first half on
+the second rising edge of tclkN. Each reset must be low over at least one
+rising edge of every clock that it resets, and ``hclk_rst_n`` must reach the
+block free of glitches. Inside the block the path from each
 reset pin to its synchronizers is bounded to one ``cclk`` period of the
 grade, 0.9 ns at 1.11 GHz and 0.8 ns at 1.25 GHz.
 

@@ -338,11 +338,27 @@ timing are those of release 1.0.
 Resets
 ------
 
-Every reset input is asserted asynchronously and released through a
-two-flop synchronizer in each clock domain that it resets. A domain
-therefore leaves reset on the second rising edge of its own clock after
-the input rises. A release within a flop's recovery time of an edge can be
-seen one edge later.
+Every reset input goes through a two-flop synchronizer in each clock
+domain that it resets, and may fall at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Enters reset
+     - Leaves reset
+   * - ``cclk_rst_n``, ``tclkN_rst_n``
+     - on the second rising edge of each domain's clock after the fall,
+       whose registers take their reset values on the third
+     - on the second rising edge after the rise
+   * - ``hclk_rst_n``
+     - at the fall, and the registers take their reset values on the first
+       rising hclk edge
+     - on the second rising hclk edge after the rise
+
+An input that changes within a flop's setup, hold or recovery time of an
+edge can be seen one edge later. A reset must be low over at least one
+rising edge of every clock that it resets.
 
 For a lane this sets the first half that is taken. The lane ignores every
 half that comes while ``tileN_rst_n`` is low, the half on the first rising

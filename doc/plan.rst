@@ -47,15 +47,32 @@ Clocks, resets and modes
 
 All four clocks are asynchronous to each other. Setup uncertainty is 2% of
 each period (18 ps on cclk, 50 ps on the others) and hold uncertainty is
-10 ps.
+10 ps. The paths from the falling to the rising edge of a tclk take 125 ps
+more setup uncertainty, because 55% high leaves 1125 ps between them.
 
 Each domain has its own active-low reset input: ``cclk_rst_n``,
 ``tclk0_rst_n``, ``tclk1_rst_n`` and ``hclk_rst_n`` (the AHB HRESETn). Each
-is asserted asynchronously and released through a two-stage reset
-synchronizer in its domain. Functional registers take a synchronous reset
-from that synchronizer, because no ASAP7 scan flop has an asynchronous
-clear. Only the synchronizer flops have one, and they stay off the scan
-chains. Three more synchronized copies are used:
+may be asserted at any time and goes through a two-stage reset
+synchronizer in every domain that uses it. Functional registers take a
+synchronous reset from the synchronizer, because no ASAP7 scan flop has an
+asynchronous clear.
+
+* The synchronizers of ``cclk_rst_n``, ``tclk0_rst_n`` and ``tclk1_rst_n``
+  sample the assertion as they sample the release, so that every register
+  of a domain sees it on the same edge. A copy falls on the second rising
+  edge of its clock after the input falls, and the registers take their
+  reset values on the third.
+* The synchronizer of ``hclk_rst_n`` keeps an asynchronous clear, because
+  an AHB master leaves its transfer as soon as HRESETn falls. The AHB slave
+  and its half of the bridge are in reset from that fall and take their
+  reset values on the first rising hclk edge.
+* Every copy rises on the second rising edge of its clock after the input
+  rises. An input that changes within a flop's setup, hold or recovery time
+  of an edge is seen one edge later, and a reset must be held low over at
+  least one rising edge of every clock that it resets.
+
+The synchronizer flops stay off the scan chains. Three more synchronized
+copies are used:
 
 * each lane reset in cclk (``lane_rst`` for lanes 0 and 1),
 * the cclk reset in each tclk domain (``rx_hold``), which holds the lane's
@@ -568,8 +585,8 @@ Output stream
 -------------
 
 A tile leaves the east port as its header word followed by its payload
-words, ceil(bits / 64) of them. A one-color tile is a single word with
-both the first and the last sideband bit set. Words move on each cclk edge
+words, ceil(bits / 64) of them. A one-color tile, and a coded tile of 0
+bits, is a single word with both the first and the last sideband bit set. Words move on each cclk edge
 where ``stream_valid`` and ``stream_ready`` are both 1.
 
 .. list-table::
@@ -619,7 +636,8 @@ Resets of one domain
 --------------------
 
 ``tclkN_rst_n`` alone
-  Resets that lane's capture, word assembly, FIFO write side,
+  Takes effect on the third rising tclkN edge and the third rising cclk
+  edge after the fall. Resets that lane's capture, word assembly, FIFO write side,
   dropped-header and written-header counts, and through ``lane_rst`` the
   FIFO read side, the tile writer, the classifier and the credit logic. A
   tile being written, or written but not yet classified, is dropped and its
@@ -631,7 +649,8 @@ Resets of one domain
   at least two tclk cycles.
 
 ``cclk_rst_n`` alone
-  Resets the buffer manager, the coders, staging, the stream port, the
+  Takes effect on the third rising edge after the fall in cclk, in each
+  tclk and in hclk. Resets the buffer manager, the coders, staging, the stream port, the
   register file, and the FIFO read sides, tile writers and classifiers. It
   also holds both lanes' receive paths through ``rx_hold``: a held lane
   writes no word into its FIFO, and after the hold it takes words again
@@ -654,7 +673,9 @@ Resets of one domain
   repeat an access.
 
 ``hclk_rst_n`` alone
-  Resets the AHB slave and the request flop of its half of the bridge. The
+  Takes effect at the fall, and the registers take their reset values on
+  the first rising hclk edge. Resets the AHB slave and the request flop of
+  its half of the bridge. The
   address, write data and write flag of the bridge are not reset and change
   only while no request is up and the synchronized acknowledge is low. An
   access whose request the cclk side has already taken completes there,
@@ -1053,15 +1074,16 @@ Clock structure
   the gate span at most 20 um (half perimeter), drives them directly as an
   ICGx2, because a tree below it adds a buffer that runs whenever the gate
   is open. Every other gate gets a tree of its own, built ahead of the
-  taps' trees so that each tap's tree reaches the gate early by the
-  insertion behind it. Registers spread wider need the tree's buffer: at
+  taps' and the lanes' trees so that each of those reaches the gate early
+  by the insertion behind it. Registers spread wider need the tree's buffer: at
   up to 24 registers on an ICGx1 the clock slew reached 212 ps at TT
   against 60 ps.
 * In shift every port is timed from the mean clock arrival, and a reset
-  reaches its own domain's synchronizer ahead of the clock, so removal
-  fails there by up to 45 ps at SS. Four BUFx2 on ``cclk_rst_n``, three on
-  ``hclk_rst_n`` and three on each lane reset ahead of their synchronizers
-  add the delay. The functional bound of one cclk period on the reset
+  reaches its own domain's synchronizer ahead of the clock. Removal at the
+  synchronizers' clears failed there by up to 45 ps at SS, and the first
+  stages' D pins of the sampled synchronizers have the same hold check.
+  Four BUFx2 on ``cclk_rst_n``, three on ``hclk_rst_n`` and three on each
+  lane reset ahead of their synchronizers add the delay. The functional bound of one cclk period on the reset
   inputs has room for it.
 * Each tclk drives a small balanced tree from its pin with the capture
   flops on the shortest branch. Targets: insertion to the capture flops at

@@ -12,22 +12,38 @@ with eight SRAM macros and `TRANSFORM_WIDTH` = 2, closed at SS (0.63 V,
 
 ![Layout of release 2.1: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
 
-This is **release 2.1**, the 1.25 GHz grade, and the block is **signed
-off at both grades**. One layout is signed off twice: as level
-`voghera_enc_1250` with cclk at 1.25 GHz (0.8 ns) and as level
-`voghera_enc` with cclk at 1.11 GHz (0.9009 ns), with release 2.0's
-function, ports, pins, outline, tile clocks, modes and port budgets
-(specification, Grades). On a clean checkout of commit 3c2516b with an
-empty build folder and an empty HOME, `make signoff THREADS=8
-SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release` built the block from synthesis to
-GDS, ran the whole sign-off of both levels with the release bars, which
-ended in SIGNOFF PASS `voghera_enc` and SIGNOFF PASS `voghera_enc_1250`
-with every goal met, wrote the hand-off views of both grades and passed
-every view check, the pins against release 1.4's and the project's own
-checks on that layout with that run's extracted parasitics, in 4,089 s
-(runs/release_2_1.rst). The views and how to use them are in the
-integration notes (doc/integration.rst). Release 2.0 stays buildable from
-commit 67a253a.
+This is **release 2.2**, a new layout of release 2.1 with three mends,
+and both levels pass their whole sign-off runs: SIGNOFF PASS
+`voghera_enc_1250` (setup +30.4 ps, hold +10.1 ps) and SIGNOFF PASS
+`voghera_enc` (setup +122.6 ps, hold +10.1 ps), from runs with `--record`
+on one build of commit c159acf's design and flow (runs/release_2_2.rst).
+No `--release` run from a clean checkout was made for release 2.2, and
+two of the project's own checks that ran after those sign-off runs (the
+views' context check and the scan capture check) failed there and passed
+on the same build once mended (commit 6c34432). The views and how to use
+them are in the integration notes (doc/integration.rst).
+
+## Release 2.2
+
+- Every synchronized copy of `cclk_rst_n` and of the lane resets samples
+  the assertion as it samples the release, so it falls on the second
+  rising edge of its own clock after the input and the domain's registers
+  take their reset on the third. `hclk_rst_n` keeps its asynchronous
+  clear, because the AHB master leaves its transfer as soon as HRESETn
+  falls (specification, Clocks, resets and modes).
+- A coded tile of 0 bits leaves as one word with the first and last
+  sideband bits set.
+- The paths from the falling to the rising edge of each lane clock are
+  timed at 55% high (125 ps more setup uncertainty), and `check-duty`
+  holds them: worst setup slack 354.2 ps, hold 1,286 ps at SS.
+- The lane trees are built after the gated branches; port skew at SS is
+  76.8 ps against 125 ps.
+
+Open for release 2.2: mutant 107 (the tile counters' reset) survives the
+sign-off's mutant check, caught by the register file's unit bench; the
+DRC draws beyond the run's 47 windows were not run on this layout; the
+table of targets below is release 2.1's except where runs/release_2_2.rst
+gives the new figure.
 
 ## Release 2.1
 
@@ -108,6 +124,7 @@ change is a patch or a stage on the previous release's database.
 
 | Release | Change | Commit | Command | Release run |
 |---|---|---|---|---|
+| 2.2 | reset assertion, 0-bit tiles, lane clock duty, every layer | c159acf | `make signoff` | runs/release_2_2.rst (runs with `--record`) |
 | 2.1 | 1.25 GHz grade beside 1.11 GHz, every layer | 3c2516b | `make signoff` | runs/release_2_1.rst |
 | 2.0 | power revision, every layer | 67a253a | `make signoff` | runs/release_2_0.rst |
 | 1.4 | LOSSLESS register joins a scan chain, metal only | 11a8a45 | `make signoff` | runs/release_1_4.rst (0bfe38c) |
