@@ -552,8 +552,9 @@ module buffer_manager (
 
   // A header that had entered the lane FIFO but had not started a tile when the cclk reset came is lost
   // with the FIFO. Its credit is returned in the first cycle after the reset, from the difference between
-  // the lane's count of written headers and the tiles started. The write side is held from the start of
-  // the reset, so that count is settled by then. A tile start in a reset cycle takes no buffer, so it is
+  // the lane's count of written headers and the tiles started. The write side is held from the third
+  // rising tclk edge after the cclk reset falls, which the shortest cclk reset covers, so that count is
+  // settled by then. A tile start in a reset cycle takes no buffer, so it is
   // not counted and its header comes back as flushed.
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin

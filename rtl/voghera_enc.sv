@@ -83,17 +83,55 @@ module voghera_enc (
     .rst_out_n (hrst_n)
   );
 
+  // A lane's cclk side shares the FIFO pointers and the written-header count with its tclk side,
+  // which takes the reset up to three tclk periods after the input falls. The cclk copy falls
+  // through its own synchronizer, and is held low until the tclk copy, seen in cclk through a
+  // second synchronizer, has been low while the cclk copy was and is high again. The cclk side
+  // therefore leaves reset only after the tclk side has been reset, for a lane reset of any
+  // length, and its copy still moves only on a rising cclk edge.
+  logic [1:0] lane_input_n;     // lane reset input in cclk
+  logic [1:0] lane_taken_n;     // tclk copy of the lane reset in cclk
+  logic [1:0] lane_hold_q;      // cclk copy held until the tclk side has taken the reset
+  logic [1:0] lane_seen_q;      // tclk copy seen low since the cclk copy fell
+
   reset_sync u_rst_lane0_cclk (
     .clk       (cclk),
     .rst_in_n  (tclk0_rst_n),
-    .rst_out_n (lane_rst_n[0])
+    .rst_out_n (lane_input_n[0])
   );
 
   reset_sync u_rst_lane1_cclk (
     .clk       (cclk),
     .rst_in_n  (tclk1_rst_n),
-    .rst_out_n (lane_rst_n[1])
+    .rst_out_n (lane_input_n[1])
   );
+
+  reset_sync u_taken_lane0_cclk (
+    .clk       (cclk),
+    .rst_in_n  (tclk_rst_n[0]),
+    .rst_out_n (lane_taken_n[0])
+  );
+
+  reset_sync u_taken_lane1_cclk (
+    .clk       (cclk),
+    .rst_in_n  (tclk_rst_n[1]),
+    .rst_out_n (lane_taken_n[1])
+  );
+
+  always_ff @(posedge cclk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!lane_input_n[lane])
+        lane_hold_q[lane] <= 1'b1;
+      else if (lane_seen_q[lane] && lane_taken_n[lane])
+        lane_hold_q[lane] <= 1'b0;
+      if (lane_rst_n[lane])
+        lane_seen_q[lane] <= 1'b0;
+      else if (!lane_taken_n[lane])
+        lane_seen_q[lane] <= 1'b1;
+    end
+  end
+
+  assign lane_rst_n = lane_input_n & ~lane_hold_q;
 
   reset_sync u_hold_tclk0 (
     .clk       (tclk0),

@@ -86,6 +86,10 @@ module reset_copies_tb;
     CCLK_RST, TCLK0_RST, TCLK1_RST, HCLK_RST, TCLK0_RST, TCLK1_RST, CCLK_RST, CCLK_RST, CCLK_RST};
   // hrst_n falls with hclk_rst_n, as the AHB master leaves its transfer then, and rises on an edge
   localparam bit COPY_FALLS_AT_ONCE [COPIES] = '{0, 0, 0, 1, 0, 0, 0, 0, 0};
+  // The cclk copy of a lane reset rises only after the lane's tclk copy has risen: on the third
+  // rising cclk edge after it (two synchronizer stages and the hold register).
+  localparam int COPY_RELEASE_AFTER [COPIES] = '{-1, -1, -1, -1, 1, 2, -1, -1, -1};
+  localparam int AFTER_LATENCY = 3;
 
   bit armed = 1'b0;                     // after the power-on reset
   int failures = 0;
@@ -93,6 +97,7 @@ module reset_copies_tb;
   realtime change_time [INPUTS];        // when each input last changed
   int falls [COPIES];
   int releases [COPIES];
+  int copy_rise_mark [COPIES];          // rises of cclk when each copy last rose
 
   task automatic copy_changed(input int copy, input logic value);
     clock_t clock;
@@ -102,6 +107,7 @@ module reset_copies_tb;
     clock = COPY_CLOCK[copy];
     source = COPY_INPUT[copy];
     latency = rises[clock] - change_mark[clock][source];
+    if (value) copy_rise_mark[copy] = rises[CCLK];
     if (!armed) return;
     if (value) releases[copy]++; else falls[copy]++;
     if (!value && COPY_FALLS_AT_ONCE[copy]) begin
@@ -114,6 +120,16 @@ module reset_copies_tb;
       failures++;
       $error("RESET_COPIES FAIL %s went %b at %0.6f ns, between rising edges of its clock (last at %0.6f ns)",
              COPY_NAME[copy], value, $realtime, last_rise[clock]);
+    end else if (value && COPY_RELEASE_AFTER[copy] >= 0) begin
+      int after;
+
+      after = COPY_RELEASE_AFTER[copy];
+      latency = rises[CCLK] - copy_rise_mark[after];
+      if (copy_rise_mark[after] < change_mark[CCLK][source] || latency != AFTER_LATENCY) begin
+        failures++;
+        $error("RESET_COPIES FAIL %s rose on rising cclk edge %0d after %s rose, not edge %0d of its release",
+               COPY_NAME[copy], latency, COPY_NAME[after], AFTER_LATENCY);
+      end
     end else if (latency != LATENCY) begin
       failures++;
       $error("RESET_COPIES FAIL %s went %b on rising edge %0d after %s changed, not edge %0d",
