@@ -507,7 +507,7 @@ Resets and start-up
      - Synchronized also in
    * - ``cclk_rst_n``
      - cclk
-     - 8 tclk cycles (20 ns)
+     - 8 tclk cycles (20 ns), and over three rising hclk edges
      - tclk0 and tclk1 (receive hold), hclk (AHB ERROR)
    * - ``tclk0_rst_n``, ``tclk1_rst_n``
      - tclkN
@@ -527,7 +527,10 @@ reset values on the third. ``hclk_rst_n`` clears its synchronizer at once,
 as AHB expects, and the slave's registers take their reset values on the
 first rising hclk edge. A domain leaves reset on the second rising edge of
 its own clock after the input rises, and a lane takes its first half on
-the second rising edge of tclkN. Each reset must be low over at least one
+the second rising edge of tclkN. A lane's cclk side leaves reset only
+after its tclkN side has taken the reset, on the third rising cclk edge
+after the tclkN side leaves it, so tclkN must run until a lane reset is
+released. Each reset must be low over at least one
 rising edge of every clock that it resets, and ``hclk_rst_n`` must reach the
 block free of glitches. Inside the block the path from each
 reset pin to its synchronizers is bounded to one ``cclk`` period of the

@@ -51,7 +51,8 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, at least 8 tclk cycles long
+     - core reset, active low, at least 8 tclk cycles long and over three
+       rising hclk edges
    * - ``stream_data``
      - out
      - 64
@@ -350,7 +351,8 @@ domain that it resets, and may fall at any time.
    * - ``cclk_rst_n``, ``tclkN_rst_n``
      - on the second rising edge of each domain's clock after the fall,
        whose registers take their reset values on the third
-     - on the second rising edge after the rise
+     - on the second rising edge after the rise; a lane's cclk side on the
+       third rising cclk edge after its tclkN side has left reset
    * - ``hclk_rst_n``
      - at the fall, and the registers take their reset values on the first
        rising hclk edge
@@ -358,7 +360,8 @@ domain that it resets, and may fall at any time.
 
 An input that changes within a flop's setup, hold or recovery time of an
 edge can be seen one edge later. A reset must be low over at least one
-rising edge of every clock that it resets.
+rising edge of every clock that it resets. ``cclk_rst_n`` must be held for
+at least 8 tclk cycles (20 ns), and over three rising hclk edges.
 
 For a lane this sets the first half that is taken. The lane ignores every
 half that comes while ``tileN_rst_n`` is low, the half on the first rising

@@ -646,7 +646,11 @@ Resets of one domain
   usual. The credit toggle restarts from 0 and returns one credit for each
   free buffer of the head, the first no sooner than 64 cclk cycles after
   the release, then one for each later release. The reset must be held for
-  at least two tclk cycles.
+  at least two tclk cycles. The cclk side leaves reset only after the tclkN
+  side has taken it: on the third rising cclk edge after the tclkN side
+  leaves reset, which is the second rising tclkN edge after the rise. The
+  FIFO read side, the tile writer and the credit logic therefore never run
+  on words or counts from before the reset.
 
 ``cclk_rst_n`` alone
   Takes effect on the third rising edge after the fall in cclk, in each
@@ -664,13 +668,16 @@ Resets of one domain
   buffer before the reset (a tile start in the reset's first cycle takes
   none) in the first cycle after the reset. The toggles of the first two kinds can come while the reset is
   still asserted. The tables keep their contents. ``stream_valid`` is 0
-  throughout. The reset must be held for at least 8 tclk cycles.
+  throughout. The reset must be held for at least 8 tclk cycles and over
+  three rising hclk edges.
 
   While the cclk reset is asserted (as seen in hclk), the AHB slave
   answers every access with ERROR, and an access whose handshake is pending
-  ends with ERROR and drops its request. A new request is raised only after
-  the acknowledge has been seen low, so the release of the reset cannot
-  repeat an access.
+  ends with ERROR and drops its request. The request is dropped on the third
+  rising hclk edge after the fall, which the shortest reset covers, so the
+  cclk domain leaves reset with no request up. A new request is raised only
+  after the acknowledge has been seen low, so the release of the reset
+  cannot repeat an access.
 
 ``hclk_rst_n`` alone
   Takes effect at the fall, and the registers take their reset values on
