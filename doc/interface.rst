@@ -395,8 +395,8 @@ Where requests meet
        ``STATUS.BUSY`` falls after the last decision
    * - an AHB access while ``cclk_rst_n`` is asserted (as seen in hclk)
      - one wait state, then ERROR, and nothing is written
-   * - an AHB access whose handshake is pending when ``cclk_rst_n`` is
-       asserted
+   * - an AHB access whose handshake is still pending on the third rising
+       hclk edge after ``cclk_rst_n`` falls
      - ERROR, also when the access completes in the cycle the reset is
        seen; the access may or may not have been performed before the
        reset, and the reset clears the registers either way
