@@ -45,17 +45,20 @@ sources.VSS = [
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx_0.write_gray_q", "u_lane_rx_1.write_gray_q"]
-reason = "lane FIFO write pointers in Gray code, tclkN into cclk through sync_2ff"
+reason = "lane FIFO write pointers in Gray code, tclkN into cclk through sync_2ff, cleared by the lane reset in cclk, which lane_hold_q holds until the tclk side has taken it"
+gated_by = ["lane_hold_q"]
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx_0.drop_gray_q", "u_lane_rx_1.drop_gray_q"]
-reason = "dropped-header counts, two-bit Gray counts from tclkN into cclk through sync_2ff"
+reason = "dropped-header counts, two-bit Gray counts from tclkN into cclk through sync_2ff, cleared by the lane reset in cclk, which lane_hold_q holds until the tclk side has taken it"
+gated_by = ["lane_hold_q"]
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx_0.header_gray_q", "u_lane_rx_1.header_gray_q"]
-reason = "written-header counts, two-bit Gray counts from tclkN into cclk through sync_2ff"
+reason = "written-header counts, two-bit Gray counts from tclkN into cclk through sync_2ff, cleared by the lane reset in cclk, which lane_hold_q holds until the tclk side has taken it"
+gated_by = ["lane_hold_q"]
 
 [[crossing]]
 scheme = "synchroniser"
@@ -66,6 +69,11 @@ reason = "register bridge request level, hclk into cclk through sync_2ff (four-p
 scheme = "synchroniser"
 from = ["u_reg_bridge.acknowledge_q"]
 reason = "register bridge acknowledge level, cclk into hclk through sync_2ff (four-phase handshake)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_tclk0.stage2_q", "u_rst_tclk1.stage2_q"]
+reason = "tclk copies of the lane resets into cclk through reset_sync, so that a lane's cclk side leaves reset only after its tclk side has taken it"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +100,7 @@ reason = "asynchronous core reset, sampled on assertion and on release by reset_
 scheme = "reset"
 from = ["tclk0_rst_n", "tclk1_rst_n"]
 modes = ["func"]
-reason = "asynchronous lane resets, sampled on assertion and on release by reset_sync in their tclk and by their copies in cclk (lane_rst), so that each copy moves on an edge of its clock"
+reason = "asynchronous lane resets, sampled on assertion and on release by reset_sync in their tclk and by their copies in cclk (lane_rst, held until the tclk copy has been low and high again), so that each copy moves on an edge of its clock"
 
 [[crossing]]
 scheme = "reset"
