@@ -342,6 +342,13 @@ $(PICTURE): $(FINAL).odb flow/picture.tcl
 	  > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $@"
 
+# CLOCK CELLS
+# The buffers and clock gates that drive the final layout's clock nets
+.PHONY: clock-cells
+
+clock-cells: $(FINAL).odb flow/clock_cells.py
+	@python3 flow/clock_cells.py $(FINAL).def
+
 clean-flow:
 	rm -rf $(BUILD)
 
