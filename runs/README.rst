@@ -54,12 +54,14 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `speed`_                2.1, both levels, PASS  +26.8    0        +7.7      0        0    8,712
 `release_2_1`_          release 2.1, whole PASS +26.8    0        +7.7      0        0    8,712
 `release_2_2`_          release 2.2, whole PASS +30.4    0        +10.1     0        0    8,712
+`release_2_3`_          release 2.3, whole PASS +28.0    0        +9.0      0        0    8,717
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
 .. _speed: speed.rst
 .. _release_2_1: release_2_1.rst
 .. _release_2_2: release_2_2.rst
+.. _release_2_3: release_2_3.rst
 .. _shift_constraints: shift_constraints.rst
 .. _synthesis_margin: synthesis_margin.rst
 .. _outline_aspect: outline_aspect.rst
