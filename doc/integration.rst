@@ -10,16 +10,42 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-Release 2.1 adds a second grade of the core clock to release 2.0: one
-layout, signed off with ``cclk`` at 1.11 GHz and at 1.25 GHz, with release
-2.0's function, ports, pins, outline, tile clocks, modes and port budgets.
-The README states its sign-off state and names the commit and the run, and
-the run records in ``runs/`` hold the report lines. The port budgets, the lane
-and stream protocols and the registers are in the interface document
-(Voghera-ENC interface).
+Release 2.3 is release 2.1's block, with two grades of the core clock, and
+the reset changes of releases 2.2 and 2.3: one layout, signed off with
+``cclk`` at 1.11 GHz and at 1.25 GHz, with release 2.1's ports, pins,
+outline, tile clocks, modes and port budgets. The README states its
+sign-off state and names the commit and the run, and the run records in
+``runs/`` hold the report lines. The port budgets, the lane and stream
+protocols and the registers are in the interface document (Voghera-ENC
+interface).
 
-Release 2.1
------------
+Releases 2.2 and 2.3
+--------------------
+
+For the chip, against release 2.1:
+
+* every layer of the GDS, the netlist, the SPEF and the Liberty models
+  change. The LEF holds the same pin shapes at the same places, the pin
+  order file is release 1.4's byte for byte, and the outline is the same;
+* the synchronized copies of ``cclk_rst_n`` and of the lane resets sample
+  the assertion, so a domain's registers take their reset on the third
+  rising edge of its clock after the fall (Resets and start-up, below);
+* a lane's cclk side leaves reset on the third rising cclk edge after its
+  tclkN side has left it, so ``tclkN`` must run until a lane reset is
+  released;
+* ``cclk_rst_n`` must be held for 8 tclk cycles and over three rising hclk
+  edges;
+* a coded tile of 0 bits leaves as one word with the first and last
+  sideband bits set;
+* the lane clocks may have a duty of 45 to 55%: the paths from their
+  falling to their rising edges are timed with it;
+* the block's power on the workload is 23.752 mW at 1.11 GHz and 24.624 mW at
+  1.25 GHz (Power and IR drop, below);
+* the scan chains are stitched again, so the test program's patterns must
+  be generated again (Scan, below).
+
+Grades
+------
 
 The chip picks a grade by the ``cclk`` it supplies. Every view below is
 the same layout's, and the views that depend on the grade come once a
@@ -45,8 +71,9 @@ The shift-mode SDC (``voghera_enc_shift_CORNER.sdc``), the SPEF, the
 netlist, the GDS, the LEF and the pin order serve both grades. The two
 grades' models of one corner differ in their library name and in
 ``cclk``'s minimum period arc alone, which counts the grade's setup
-uncertainty (760.7 against 758.7 ps at SS in the release views). For the
-chip, against release 2.0:
+uncertainty (774.1 against 772.1 ps at SS in the views of release 2.3).
+
+Release 2.1 brought the grades. For the chip, against release 2.0:
 
 * every layer of the GDS, the netlist, the SPEF and the Liberty models
   change. The LEF holds the same pin shapes at the same places, the pin
@@ -57,11 +84,10 @@ chip, against release 2.0:
 * the image coder takes more cycles per block (colour conversion one, the
   row pass one and the column pass two), which changes no port protocol
   and no decision latency;
-* the block's power on the workload is 23.905 mW at 1.11 GHz and
-  24.793 mW at 1.25 GHz (Power and IR drop, below);
-* the scan chains are stitched again, so the test program's patterns must
-  be generated again (Scan, below);
-* the spare cells are placed again by the flow, 32 groups of 21 cells as
+* the block's power on the workload was 23.905 mW at 1.11 GHz and
+  24.793 mW at 1.25 GHz;
+* the scan chains were stitched again;
+* the spare cells were placed again by the flow, 32 groups of 21 cells as
   in release 2.0.
 
 Release 2.0
@@ -229,10 +255,9 @@ with the hand-off SDC of their grade and corner, as a chip would read them,
 and compares the port slacks with the block-level sign-off run of that
 grade on the same layout. It fails when a tile, stream, AHB or reset port
 reads more than 5 ps better in context than at block level, or a credit
-output more than 5 ps better or worse. On release 2.1 every judged port
-agrees within 2.8 ps, at both grades and every corner (whole runs with
-``--record`` of both levels, run record of release 2.1); the largest
-difference of either grade:
+output more than 5 ps better or worse. On release 2.3 every judged port
+agrees within 1.8 ps, at both grades and every corner (release run,
+run record of release 2.3); the largest difference of either grade:
 
 .. list-table::
    :header-rows: 1
@@ -246,31 +271,29 @@ difference of either grade:
      - 0.4 ps
      - 0.4 ps
    * - stream
-     - 2.8 ps (setup, worse in context)
-     - 0.9 ps
-     - 0.6 ps
+     - 1.6 ps
+     - 1.5 ps
+     - 1.8 ps
    * - AHB
-     - 0.8 ps
      - 0.5 ps
-     - 0.5 ps
+     - 0.4 ps
+     - 0.4 ps
    * - credit
-     - 0.1 ps
+     - 0.0 ps
      - 0.1 ps
      - 0.1 ps
    * - reset
-     - 0.4 ps
-     - 0.3 ps
-     - 0.3 ps
+     - 0.1 ps
+     - 0.1 ps
+     - 0.1 ps
    * - test, not judged
-     - 2.1 ps
-     - 1.0 ps
-     - 0.7 ps
+     - 0.9 ps
+     - 0.8 ps
+     - 1.3 ps
 
-On release 2.0 what remained on the stream outputs was mostly the reference
-register: the router that writes the views and the sign-off's timer picked
-two registers within 0.01 ps of the mean cclk arrival at SS, whose late
-arrivals lay 0.9 ps apart. The 2.8 ps of release 2.1 at SS was not traced
-to its cause.
+What remains on the stream outputs is mostly the reference register: the
+router that writes the views and the sign-off's timer pick different
+registers near the mean cclk arrival.
 
 The models have these limits:
 
@@ -280,7 +303,7 @@ The models have these limits:
   hold only under the hand-off SDC's ``-ignore_clock_latency`` bounds on
   these ports. Under an ordinary clocked budget the reset inputs would read
   pessimistic, but the credit outputs would read the cclk insertion (about
-  290 ps at SS) early.
+  280 ps at SS) early.
 * The models are functional mode only (``scan_enable`` and ``test_mode``
   at 0).
 * The kit has one set of extraction rules, so the three SPEF files carry
@@ -392,7 +415,9 @@ them is inside the block. The stream and AHB budgets count from the mean
 arrival of ``cclk`` or ``hclk`` at the block's registers. The chip's clock
 at those pins must therefore lead the clock of the network engine and of
 the fabric by the block's insertion delay, which the Liberty model
-carries. The built trees, from the release run:
+carries. The built trees of release 2.3, from its release run (the cclk
+and capture-flop figures from the project's checks, the hclk figures from
+the clock stage's report):
 
 .. list-table::
    :header-rows: 1
@@ -402,16 +427,16 @@ carries. The built trees, from the release run:
      - Spread, SS
      - Target
    * - ``cclk``, registers
-     - 307.0 ps
-     - 30.7 ps
+     - 294.5 ps
+     - 38.5 ps
      - insertion at most 350 ps, skew within 80 ps
    * - ``tclk0``, ``tclk1``, capture flops
-     - at most 43.8 ps
-     - window spread at most 3.7 ps
+     - at most 47.0 ps
+     - window spread at most 7.7 ps
      - insertion at most 120 ps, spread within 60 ps
-   * - ``hclk``
-     - about 61 ps
-     - 1.5 ps
+   * - ``hclk``, registers
+     - 63.5 to 65.7 ps
+     - 2.2 ps
      - none
 
 Tile port window
@@ -621,11 +646,12 @@ If the chip's bumps over the block differ from the points above, the
 block's drop must be run again with the chip's feed points, which are the
 power sources of the sign-off configuration.
 
-The whole runs of release 2.1 gave a static drop of 0.84% (5.9 mV) on VDD
-and 0.81% (5.7 mV) on VSS at 1.25 GHz, at the workload power of 24.8 mW
-(typical corner, the bench's workload run for activity), of which 13.7 mW
-is in the SRAM macros, and 0.77% and 0.75% at 1.11 GHz, at 23.9 mW. The
-release run of release 2.0 gave 0.70% and 0.66% at 23.0 mW; release 1.4
+The release run of release 2.3 gave a static drop of 0.74% (5.2 mV) on
+VDD and 0.80% (5.6 mV) on VSS at 1.25 GHz, at the workload power of
+24.6 mW (typical corner, the bench's workload run for activity), of which
+13.7 mW is in the SRAM macros, and 0.71% and 0.74% at 1.11 GHz, at
+23.8 mW. The release run of release 2.0 gave 0.70% and 0.66% at 23.0 mW;
+release 1.4
 took 47.1 mW, 33.9 mW of it in the macros, and dropped 1.77% and 1.41%. The SRAM figures come from the macros' views and
 the specification's figures (1.0 mW for each 128x64 macro, 1.5 mW for each
 256x64 macro and 0.4 mW for the quantization table), so power and drop are
@@ -649,7 +675,7 @@ the strip in columns.
      - Flops in the release netlist
    * - 0 to 4
      - cclk
-     - 2,567 in chains 0 and 2, 2,568 in chains 1, 3 and 4
+     - 2,568 in chains 0, 1 and 3, 2,569 in chains 2 and 4
    * - 5
      - tclk0
      - 327, the 18 falling-edge capture flops first
@@ -662,30 +688,30 @@ the strip in columns.
 
 The lengths of the delivered netlist are in its chain record, one row a
 flop in order from ``scan_in`` to ``scan_out`` (chain, clock, edge and
-instance). The LOSSLESS register (``u_reg_file.lossless_q``) is in chain 3
+instance). The LOSSLESS register (``u_reg_file.lossless_q``) is in chain 2
 like any other register, and the 64 spare flops are in none. The chains
-differ from release 2.0's in every position, so the test program's
-patterns must be generated again for release 2.1.
+differ from release 2.1's in every position, so the test program's
+patterns must be generated again for release 2.3.
 
 * ASAP7's scan flop has only an inverted output, so every stage of a chain
   inverts. A bit that passes an odd number of flops leaves the chain
   inverted, and the patterns must follow the chain record.
 * The falling-edge flops lead chains 5 and 6, so each shift moves every bit
   exactly one stage.
-* The 36 synchronizer flops and the 18 reset-synchronizer flops are plain
+* The 36 synchronizer flops and the 22 reset-synchronizer flops are plain
   flops and stay off the chains. In a capture that follows no reset, the
   synchronizer flops and the SRAM outputs are the sources of every unknown
   value captured, none of them the LOSSLESS register. The scan capture
   check lists the flops and sources for a capture of every clock at once
-  and of each clock alone (run record of release 2.1).
+  and of each clock alone (run record of release 2.3).
 * Some clock gates that synthesis added take their enable from the
   synchronizers. With ``test_mode`` high the logic behind those
   synchronizers reads fixed values (the lane FIFOs never read as empty, the
   synchronized counts read zero, and the register bridge reads the
-  acknowledge low and the request high), so in release 2.1 no flop sees an
-  unknown clock edge in a capture. In a capture
-  of every clock 147 flops capture an unknown value, from 22 sources (4
-  SRAM outputs and 18 flops outside the chains), and must be masked.
+  acknowledge low and the request high), so in release 2.3 no flop sees an
+  unknown clock edge in a capture. In a capture of every clock 59 flops
+  capture an unknown value, from 12 sources (2 SRAM outputs and 10 flops
+  outside the chains), and must be masked.
 * ``scan_enable`` enters through its own port buffer and reaches every scan
   flop and every register clock gate's test enable through a buffer tree,
   so every register is clocked in shift. Case
@@ -720,11 +746,10 @@ Open items and estimates
    * - SRAM layouts
      - not in the kit; the chip's GDS merge must supply them
    * - DRC
-     - the kit's deck judges a draw of windows in each run; on release 2.1
+     - the kit's deck judges a draw of windows in each run; on release 2.3
        the whole run's draw and 22 more judged 218 of the 231 windows, with
-       no marker in the judged rules (run record ``drc_draws``); the 13
-       windows that no draw reaches, 10 of them over the SRAM macros, were
-       not checked
+       no marker in the judged rules (run record of release 2.3); the 13
+       windows that no draw among seeds 1 to 100 reaches were not checked
    * - LVS
      - the kit has no LVS deck; the sign-off traced the GDS's metal and vias
        to the cells' pins, with the SRAMs as black boxes
@@ -738,7 +763,7 @@ Open items and estimates
        project's own bench checkers, which the sign-off's bench may not
        hold, catch it (record ``mutant_survivors``)
    * - unknown captures
-     - 147 flops capture an unknown value from the SRAM outputs and the
+     - 59 flops capture an unknown value from the SRAM outputs and the
        flops outside the chains; the test program must mask them (Scan,
        above)
    * - spare cells in the chip's test

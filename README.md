@@ -10,18 +10,31 @@ behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
 with eight SRAM macros and `TRANSFORM_WIDTH` = 2, closed at SS (0.63 V,
 100 C) at two grades of the core clock: 1.25 GHz and 1.11 GHz.
 
-![Layout of release 2.1: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
+![Layout of release 2.3: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
 
-This is **release 2.2**, a new layout of release 2.1 with three mends,
-and both levels pass their whole sign-off runs: SIGNOFF PASS
-`voghera_enc_1250` (setup +30.4 ps, hold +10.1 ps) and SIGNOFF PASS
-`voghera_enc` (setup +122.6 ps, hold +10.1 ps), from runs with `--record`
-on one build of commit c159acf's design and flow (runs/release_2_2.rst).
-No `--release` run from a clean checkout was made for release 2.2, and
-two of the project's own checks that ran after those sign-off runs (the
-views' context check and the scan capture check) failed there and passed
-on the same build once mended (commit 6c34432). The views and how to use
-them are in the integration notes (doc/integration.rst).
+This is **release 2.3**, a new layout with the lane reset's order mended,
+and both levels pass their whole sign-off runs with the release bars,
+from a clean checkout of commit 3c3854d: SIGNOFF PASS `voghera_enc_1250`
+(setup +28.0 ps, hold +9.0 ps) and SIGNOFF PASS `voghera_enc` (setup
++122.5 ps, hold +9.0 ps), with every other step of `make signoff` passing
+(runs/release_2_3.rst). The views and how to use them are in the
+integration notes (doc/integration.rst).
+
+## Release 2.3
+
+- A lane's cclk side leaves reset only after its tclk side has taken the
+  reset. The cclk copy of each lane reset falls through its own
+  synchronizer, as before, and is held low until the lane's tclk copy,
+  seen in cclk through a second synchronizer, has been low and is high
+  again; it rises on the third rising cclk edge after the tclk copy. The
+  shortest lane reset in mid-tile leaves no stale FIFO word, no taken
+  buffer and no third credit (unit bench `lane_reset_tb`, specification,
+  Resets of one domain).
+- `cclk_rst_n` must be held for 8 tclk cycles and over three rising hclk
+  edges, so that the AHB slave drops a pending request before the cclk
+  domain leaves reset at any hclk frequency (interface, Resets). An access
+  still pending on the third rising hclk edge after the fall ends with
+  ERROR.
 
 ## Release 2.2
 
@@ -35,15 +48,8 @@ them are in the integration notes (doc/integration.rst).
   sideband bits set.
 - The paths from the falling to the rising edge of each lane clock are
   timed at 55% high (125 ps more setup uncertainty), and `check-duty`
-  holds them: worst setup slack 354.2 ps, hold 1,286 ps at SS.
-- The lane trees are built after the gated branches; port skew at SS is
-  76.8 ps against 125 ps.
-
-Open for release 2.2: mutant 107 (the tile counters' reset) survives the
-sign-off's mutant check, caught by the register file's unit bench; the
-DRC draws beyond the run's 47 windows were not run on this layout; the
-table of targets below is release 2.1's except where runs/release_2_2.rst
-gives the new figure.
+  holds them.
+- The lane trees are built after the gated branches.
 
 ## Release 2.1
 
@@ -124,6 +130,7 @@ change is a patch or a stage on the previous release's database.
 
 | Release | Change | Commit | Command | Release run |
 |---|---|---|---|---|
+| 2.3 | lane reset order, every layer | 3c3854d | `make signoff SIGNOFF_FLAGS=--release` | runs/release_2_3.rst |
 | 2.2 | reset assertion, 0-bit tiles, lane clock duty, every layer | c159acf | `make signoff` | runs/release_2_2.rst (runs with `--record`) |
 | 2.1 | 1.25 GHz grade beside 1.11 GHz, every layer | 3c2516b | `make signoff` | runs/release_2_1.rst |
 | 2.0 | power revision, every layer | 67a253a | `make signoff` | runs/release_2_0.rst |
@@ -133,51 +140,52 @@ change is a patch or a stage on the previous release's database.
 | 1.1 | functional ECO, `DROPPED_TILES0/1` | 11a8a45 | `make signoff-eco1` | runs/release_1_1.rst (3f5efc5) |
 | 1.0 | first tape-out | 11a8a45 | `make signoff-base` | runs/release.rst (48191ad) |
 
-These builds of releases 1.0 to 2.0 were not run again for release 2.1.
+The builds of earlier releases were not run again for release 2.3; release
+2.2 had no run from a clean checkout.
 The integration notes give what each release changed for the chip.
 
 ## Targets
 
-"Release" is the release run of release 2.1 (runs/release_2_1.rst), with
+"Release" is the release run of release 2.3 (runs/release_2_3.rst), with
 the whole run of each level; "checks" is the project's own checks inside
 it, with the 1.11 GHz run's extracted parasitics and the period-dependent
 checks at both grades, and "hand-off" the view checks of that run. Release
-2.0's column repeats its release run (runs/release_2_0.rst). The figures
-of release 2.1 equal those of the whole runs with `--record` of both levels
-on the same build (commit 3c2516b), which the release run's record check
-compared.
+2.1's column repeats its release run (runs/release_2_1.rst). The release
+run's figures equal those of the whole runs with `--record` of both levels
+on the same layout (commit 42ac64a), which its record check compared.
 
-| Target | Limit | Release 2.1, 1.25 GHz | Release 2.1, 1.11 GHz | Release 2.0 | Run |
+| Target | Limit | Release 2.3, 1.25 GHz | Release 2.3, 1.11 GHz | Release 2.1, 1.25 / 1.11 GHz | Run |
 |---|---|---|---|---|---|
-| Power, whole workload, func at TT | at most 27 mW | 24.793 mW | 23.905 mW | 22.956 mW | release `goals` |
-| Power outside the SRAM macros | at most 11.5 mW | 11.120 mW | 10.314 mW | 9.362 mW | release `goals` |
-| Workload run | at least 31,000 ns (1.25 GHz), 32,000 ns (1.11 GHz) | 31,554 ns | 32,259 ns | 32,259 ns | release `goals` |
+| Power, whole workload, func at TT | at most 27 mW | 24.624 mW | 23.752 mW | 24.793 / 23.905 mW | release `goals` |
+| Power outside the SRAM macros | at most 11.5 mW | 10.949 mW | 10.159 mW | 11.120 / 10.314 mW | release `goals` |
+| Workload run | at least 31,000 ns (1.25 GHz), 32,000 ns (1.11 GHz) | 31,554 ns | 32,259 ns | 31,554 / 32,259 ns | release `goals` |
 | Throughput, both lanes | at least 1055 Mpixel/s | 1061.2 (1060.9 with LOSSLESS set) | 1061.2 (1060.9) | 1061.2 (1060.9) | release, bench `+test=workload` |
-| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.89% and 99.34%; the property checkers pass all 12 runs | 12 of 12; 99.89% and 99.34%; property checkers pass | 12 of 12; 99.86% and 99.84% | release; checks `check-properties` |
+| Bench runs, coverage | all pass; 90% lines and branches | 12 of 12; 99.90% and 99.35%; the property checkers pass all 12 runs | same | 12 of 12; 99.89% and 99.34% | release; checks `check-properties` |
 | Gate-level runs | all pass | 24 of 24 | 24 of 24 | 24 of 24 | release `gatesim` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; survivors 4 and 22 | 29 of 30, 20 of 20; survivor 22 | 29 of 30, 20 of 20 | release; runs/mutant_survivors.rst |
-| Cells | at most 96,000 (plan 48,000) | 41,365 synthesized, 50,130 placed | same layout | 40,535, 50,272 | release |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 4, 22 and 107 | 29 of 30, 19 of 20; survivors 22 and 107 | 28 and 29 of 30, 20 of 20 | release; runs/mutant_survivors.rst |
+| Cells | at most 96,000 (plan 48,000) | 41,220 synthesized, 50,171 placed | same layout | 41,365, 50,130 | release |
 | Outline (die area goal) | at most 21,551 um2 | 21,550 um2 (die 321.84 x 66.96 um) | same | same | release |
 | Pins | release 1.4's | the pin order file equals release 1.4's; 282 LEF pin shapes equal | same views | same | hand-off `handoff-pins-check` |
-| Setup slack / hold slack, every mode and corner | not negative | +26.8 ps / +7.7 ps | +122.3 ps / +7.7 ps | +24.1 ps / +11.7 ps | release |
-| Lane port skew, tclk0 / tclk1 at SS | at most 125 ps | 62.3 / 64.2 ps (TT 46.0 / 47.3, FF 36.8 / 37.8) | same | 83.6 / 92.0 ps | release `clocks` |
-| Per-lane window spread, SS and FF | within 60 ps | 3.6 ps worst (SS) | same | 3.1 ps | checks `check-window`; hand-off skew script |
-| tclk insertion to capture flops | at most 120 ps | 46.1 ps (SS) | same | 43.7 ps | checks `check-window` |
-| Tile-port window in the timing model | setup + hold within 400 ps | 165.4 ps worst (SS) | 165.4 ps | 161.1 ps | hand-off `handoff-window` |
-| Timing model in context | within 5 ps of the block-level run | every judged port within 2.8 ps at SS, TT and FF | same | within 1.4 ps at SS and FF | hand-off `handoff-context` |
-| cclk skew | within 80 ps | 37.9 ps SS, 25.1 ps FF | same | 29.4 ps, 25.9 ps | checks `check-skew` |
-| cclk insertion | at most 350 ps | 296.9 ps SS, 177.2 ps FF | same | 318.3 ps, 193.2 ps | checks `check-skew` |
-| Clock slew at registers, TT | at most 60 ps | 31.9 ps | same | 32.2 ps | release `clocks` |
-| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,236 buffers, 735 gates (drivers of clock nets in the final DEF) | same | 1,209 buffers, 656 gates | runs/speed.rst |
-| SLVT share | at most 25% of cells | 3.1% | same | 5.6% | checks `check-slvt` |
-| Static IR drop per rail | at most 2% | 0.84% VDD, 0.81% VSS | 0.77%, 0.75% | 0.70%, 0.66% | release `ir` |
+| Setup slack / hold slack, every mode and corner | not negative | +28.0 ps / +9.0 ps | +122.5 ps / +9.0 ps | +26.8 / +122.3 ps, +7.7 ps | release |
+| Lane port skew, tclk0 / tclk1 at SS | at most 125 ps | 67.4 / 77.5 ps (TT 49.7 / 57.9, FF 40.0 / 46.7) | same | 62.3 / 64.2 ps | release `clocks` |
+| Per-lane window spread, SS and FF | within 60 ps | 7.7 ps worst (SS) | same | 3.6 ps | checks `check-window`; hand-off skew script |
+| tclk insertion to capture flops | at most 120 ps | 47.0 ps (SS) | same | 46.1 ps | checks `check-window` |
+| Tile-port window in the timing model | setup + hold within 400 ps | 165.7 ps worst (SS) | 165.7 ps | 165.4 ps | hand-off `handoff-window` |
+| Timing model in context | within 5 ps of the block-level run | every judged port within 1.8 ps at SS, TT and FF | same | within 2.8 ps | hand-off `handoff-context` |
+| cclk skew | within 80 ps | 38.5 ps SS, 29.8 ps FF | same | 37.9 ps, 25.1 ps | checks `check-skew` |
+| cclk insertion | at most 350 ps | 294.5 ps SS, 178.0 ps FF | same | 296.9 ps, 177.2 ps | checks `check-skew` |
+| Lane clock duty, falling to rising edge | met at 45 to 55% duty | worst setup 411.3 ps, hold 1,284.8 ps (SS) | same | not checked | checks `check-duty` |
+| Clock slew at registers, TT | at most 60 ps | 30.8 ps | same | 31.9 ps | release `clocks` |
+| Clock buffers and gates | fewer buffers than release 1.4 where the tree allows | 1,231 buffers, 735 gates (drivers of clock nets in the final DEF) | same | 1,236 buffers, 735 gates | `make clock-cells` on the release DEF |
+| SLVT share | at most 25% of cells | 3.4% | same | 3.1% | checks `check-slvt` |
+| Static IR drop per rail | at most 2% | 0.74% VDD, 0.80% VSS | 0.71%, 0.74% | 0.84% / 0.77% VDD | release `ir` |
 | Decision latency | 5 cycles, or 1 after the previous pass | worst 4 and 1 | worst 4 and 1 | 4 and 1 | checks `check-latency` |
-| DRC | no marker beyond a stock block's | 0 in the judged rules; the whole run's draw and 22 seeds judge 218 of 231 windows | same layout | 0 in the judged rules; 155 of 231 windows judged | release; runs/drc_draws.rst |
+| DRC | no marker beyond a stock block's | 0 in the judged rules; the whole run's draw and 22 seeds judge 218 of 231 windows | same layout | 0 in the judged rules; 218 of 231 windows judged | release; runs/release_2_3.rst |
 | LVS, routing | clean | clean; 0 router markers, 0 opens or shorts | same | clean | release |
-| Scan shift through every chain | passes | 8 of 8 chains, cclk chains of 2,567 and 2,568 flops; capture check passes with every clock and each alone, no unknown clock edge, 147 flops capture an unknown (at most 207) | same | 8 of 8 | checks `check-scan`, `check-capture` |
+| Scan shift through every chain | passes | 8 of 8 chains, cclk chains of 2,568 and 2,569 flops; capture check passes with every clock and each alone, no unknown clock edge, 59 flops capture an unknown (at most 207) | same | 8 of 8; 147 flops capture an unknown | checks `check-scan`, `check-capture` |
 | Control outputs known after reset | none unknown | 0 unknown, RTL and netlist | 0 unknown | 0 | checks `check-x` |
-| Starting utilization | 52% +-1 point | 52.3% at the floorplan, 62.6% placed | same | 51.7%, 61.5% | checks `check-utilization` |
-| Spare reach | every placed cell within 30 um of a whole group | 27.35 um; 32 groups | same | 27.22 um; 32 groups | checks `check-spares` |
+| Starting utilization | 52% +-1 point | 52.2% at the floorplan, 62.6% placed | same | 52.3%, 62.6% | checks `check-utilization` |
+| Spare reach | every placed cell within 30 um of a whole group | 27.38 um; 32 groups | same | 27.35 um; 32 groups | checks `check-spares` |
 
 Timing through the SRAMs rests on their typical-only views with a 10%
 derate, and SRAM power and the IR drop on the powers that the
@@ -185,7 +193,7 @@ specification states, so those figures are estimates. The SRAM part of
 release 2.0's power saving rests on the macros' views charging every clock
 edge alike; a compiled SRAM that charges an idle edge less would save less.
 The worst hold slack at both grades is the shift-mode removal check of
-lane 0's reset synchronizer at FF.
+the AHB reset's synchronizer (`hclk_rst_n` to `u_rst_hclk`) at FF.
 
 Open, each with its record:
 
@@ -194,21 +202,22 @@ Open, each with its record:
   property checkers of the bench catch it in every run. At 1.25 GHz
   mutant 4 survives too: it needs both buffers of one head to be dropped
   in one cycle, which the locked bench's sweep does not reach at 0.8 ns,
-  and the buffer manager's unit bench catches it
-  (runs/mutant_survivors.rst).
+  and the buffer manager's unit bench catches it (runs/mutant_survivors.rst).
+  Control mutant 107 (the tile counters' reset) survives at both grades;
+  the register file's unit bench catches it (runs/release_2_3.rst).
 - The bench runs only the reference model's quantization table, and a
   probe showed that the image coder's unit bench does not reach
   coefficient magnitudes of 1024 or more; a quantizer fault there would be
   caught by the equivalence checks, not by a bench
   (runs/mutant_survivors.rst, runs/speed.rst).
-- The clock buffers (1,236) are more than release 1.4's 1,182. Fewer came
+- The clock buffers (1,231) are more than release 1.4's 1,182. Fewer came
   only with clock gates driving registers spread too far, which broke the
   60 ps clock slew limit (runs/power.rst).
 - The scan capture check takes every SRAM output and every flop outside
-  the chains as unknown after a load: 147 flops capture an unknown from
-  22 sources, which the test program must mask (runs/release_2_1.rst).
-- DRC: the 13 windows that no draw among seeds 1 to 100 reaches, 10 of
-  them over the SRAM macros, were not checked (runs/drc_draws.rst).
+  the chains as unknown after a load: 59 flops capture an unknown from
+  12 sources, which the test program must mask (runs/release_2_3.rst).
+- DRC: the 13 windows that no draw among seeds 1 to 100 reaches were not
+  checked (runs/release_2_3.rst).
 - The unused spare cells' stuck-at faults cannot be tested: their inputs
   are tied and their outputs open (doc/integration.rst).
 - The timing models' reset and credit arcs hold no clock insertion, so they
@@ -223,9 +232,11 @@ Open, each with its record:
 
 The RTL of release 1.0 was frozen at commit c1d20e5. Release 2.0's RTL
 changes only for the power revision and the changes of releases 1.1 and
-1.3, and release 2.1's only for the image coder's stages, the clock gate
+1.3, release 2.1's only for the image coder's stages, the clock gate
 enables in scan capture and the register file's byte-wise tile counters,
-each named in its commit.
+release 2.2's for the sampled reset assertion and the 0-bit tile, and
+release 2.3's for the hold of the lane resets' cclk copies, each named in
+its commit.
 
 ## Using it
 
@@ -235,9 +246,10 @@ self-check, the unit benches, the sign-off command's lock, design, bench,
 coverage and mutant checks, the bench's property checkers with their
 planted mutants, the flow through placement with the floorplan and scan
 check, equivalence of the placed netlist with the RTL, and the sign-off
-command's early run on the placed design: 8 steps, all passed, in 385 s on
-a fresh clone of 9149662 (release 2.1's design and flow) with an empty
-HOME and FLOW_HOME unset (function took 203 s).
+command's early run on the placed design: 8 steps, all passed, in 484 s on
+a fresh clone of 3c3854d (release 2.3's design and flow) with an empty
+HOME and FLOW_HOME unset (function took 286 s, while the release run
+shared the machine).
 
 | Target | Result |
 |---|---|
@@ -248,7 +260,8 @@ HOME and FLOW_HOME unset (function took 203 s).
 | `make signoff` | from a clean checkout: the whole sign-off run (`SIGNOFF_FLAGS=--release` or `--record`), the views with the context, skew and damaged-input checks and the pins against release 1.4's, the project's own checks with the spare, scan capture and property checks, the damaged copies of the spare, scan and property checks, and the power breakdown |
 | `make checks` | the project's own checks on the latest layout |
 | `make power-breakdown` | the power of a sign-off run by class, unit, SRAM enable and register clock |
-| `make drc-seeds` | the DRC draws that, with the whole run's, judge every window that holds an SRAM clock gate |
+| `make drc-seeds` | the DRC draws that, with the whole run's, reach every window that any of seeds 1 to 100 reaches (`make drc-plan` plans them, `make drc-table` tabulates them) |
+| `make clock-cells` | the buffers and clock gates that drive the final layout's clock nets |
 | `make change CHANGE_CONFIG=...` | a metal-only change on the final DEF, into `build/change`, with `change-gds` and `change-layers` |
 
 Results go to `build/`, which is best made a link to a scratch disk.
