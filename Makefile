@@ -268,7 +268,7 @@ signoff: $(FINAL).gds
 # 1 to 100 on the final layout (stopped once their windows are written) and prints which windows
 # each reaches and the fewest seeds that reach them all. drc-seeds runs the chosen seeds, each
 # with its own output folder, and drc-table names the windows that each run judged, against the
-# plan. DRC_SEEDS and DRC_UNREACHED are the plan of the layout named in the DRC draws run record.
+# plan. DRC_SEEDS and DRC_UNREACHED are the plan of release 2.3's layout (its run record).
 DRC_SEEDS := 59 70 75 32 55 18 69 74 73 89 90 77 35 52 3 8 9 19 23 24 45 53
 DRC_UNREACHED := 0.3 1.3 2.0 2.1 2.5 5.0 5.5 17.0 24.1 24.3 30.0 30.2 30.3
 DRC_DEFAULT_RUN ?= $(SIGNOFF_RUN)
