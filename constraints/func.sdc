@@ -22,9 +22,10 @@ create_clock -name tclk0 -period 2500 [get_ports tclk0]
 create_clock -name tclk1 -period 2500 [get_ports tclk1]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
+set hold_uncertainty 10
 set_clock_uncertainty -setup $cclk_setup_uncertainty [get_clocks cclk]
 set_clock_uncertainty -setup 50 [get_clocks {tclk0 tclk1 hclk}]
-set_clock_uncertainty -hold 10 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -69,7 +70,9 @@ foreach lane {0 1} {
 # gates that the falling-edge flops feed therefore take 125 ps more setup uncertainty. The port's
 # capture flops keep the window above, because each half word is valid about the edge that takes
 # it at any duty. No register path runs from a rising edge to a falling one, and hold between the
-# two edges keeps over 1 ns at any duty, so neither needs more.
+# two edges keeps over 1 ns at any duty, so neither needs more. These pins are given the clocks'
+# hold uncertainty as well, so that every pin uncertainty states both sides and no timer has to
+# choose what a pin with a setup value alone takes for hold.
 set duty_setup_uncertainty 175
 foreach lane {0 1} {
   set port_flops [get_fanout -from [get_ports [list tile${lane}_data* tile${lane}_ctrl*]] \
@@ -81,7 +84,9 @@ foreach lane {0 1} {
       lappend half_cycle_ends $cell
     }
   }
-  set_clock_uncertainty -setup $duty_setup_uncertainty [get_pins -of_objects $half_cycle_ends -filter is_clock]
+  set half_cycle_clocks [get_pins -of_objects $half_cycle_ends -filter is_clock]
+  set_clock_uncertainty -setup $duty_setup_uncertainty $half_cycle_clocks
+  set_clock_uncertainty -hold $hold_uncertainty $half_cycle_clocks
 }
 
 # CODED STREAM

@@ -48,7 +48,10 @@ Clocks, resets and modes
 All four clocks are asynchronous to each other. Setup uncertainty is 2% of
 each period (18 ps on cclk, 50 ps on the others) and hold uncertainty is
 10 ps. The paths from the falling to the rising edge of a tclk take 125 ps
-more setup uncertainty, because 55% high leaves 1125 ps between them.
+more setup uncertainty, because 55% high leaves 1125 ps between them. That
+uncertainty is set on the clock pins of the registers and clock gates they
+end at, and those pins are given the 10 ps hold uncertainty as well, so
+that every pin uncertainty in the constraints states both setup and hold.
 
 Each domain has its own active-low reset input: ``cclk_rst_n``,
 ``tclk0_rst_n``, ``tclk1_rst_n`` and ``hclk_rst_n`` (the AHB HRESETn). Each
@@ -811,7 +814,9 @@ so the requirement at FF is an estimate. 15 ps is 30% of the stated hold
 time, two or three of the delay cells that hold repair puts at an SRAM
 input, which the five buffer widths kept free at each pin edge can hold. The
 flow applies it as extra hold uncertainty on the SRAM clock pins while hold
-repair runs, and removes it after.
+repair runs, and removes it after. For that time each of those pins is
+also given, as its setup uncertainty, the one of its worst setup path, so
+that this pin uncertainty too states both sides.
 
 Crossings
 ---------
