@@ -55,6 +55,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 `release_2_1`_          release 2.1, whole PASS +26.8    0        +7.7      0        0    8,712
 `release_2_2`_          release 2.2, whole PASS +30.4    0        +10.1     0        0    8,712
 `release_2_3`_          release 2.3, whole PASS +28.0    0        +9.0      0        0    8,717
+`release_2_4`_          release 2.4, whole PASS +28.0    0        +9.0      0        0    8,717
 ======================= ======================= ======== ======== ========= ======== ==== =========
 
 .. _grid_stacks: grid_stacks.rst
@@ -62,6 +63,7 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _release_2_1: release_2_1.rst
 .. _release_2_2: release_2_2.rst
 .. _release_2_3: release_2_3.rst
+.. _release_2_4: release_2_4.rst
 .. _shift_constraints: shift_constraints.rst
 .. _synthesis_margin: synthesis_margin.rst
 .. _outline_aspect: outline_aspect.rst
@@ -93,9 +95,10 @@ Run                     Stage reached           WNS (ps) TNS (ps) Hold (ps) Over
 .. _release_2_0: release_2_0.rst
 
 The RTL was still being edited during these runs, so the synthesized netlist differs a little
-from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and the cclk
-trunk, with the power grid and signal wiring hidden) is written by ``make picture`` from the final
-DEF of release 2.1. ``voghera_enc_routed.png`` (all signal and clock wiring, release 1.0),
+from row to row (41,500 to 42,100 cells). ``voghera_enc_layout.png`` (macros, placed cells and
+the cclk trunk, with the power grid and signal wiring hidden) is written by ``make picture``
+from the final DEF of release 2.3, which release 2.4's equals byte for byte.
+``voghera_enc_routed.png`` (all signal and clock wiring, release 1.0),
 ``voghera_enc_spares.png`` (the spare groups of release 1.2), ``voghera_enc_eco2.png`` (the 20
 nets of release 1.3's change) and ``voghera_enc_eco3.png`` (the 4 nets of release 1.4's) were
 written from those releases' final DEFs, at the commits that built them.
