@@ -10,14 +10,28 @@ are on the south edge. Signals route on M1 to M7 and the block's power grid
 takes M8 and M9, so the chip cannot route signals across the block. The
 outline and the pins are fixed since RTL freeze.
 
-Release 2.3 is release 2.1's block, with two grades of the core clock, and
-the reset changes of releases 2.2 and 2.3: one layout, signed off with
-``cclk`` at 1.11 GHz and at 1.25 GHz, with release 2.1's ports, pins,
-outline, tile clocks, modes and port budgets. The README states its
-sign-off state and names the commit and the run, and the run records in
-``runs/`` hold the report lines. The port budgets, the lane and stream
-protocols and the registers are in the interface document (Voghera-ENC
-interface).
+Release 2.4 is release 2.1's block, with two grades of the core clock, the
+reset changes of releases 2.2 and 2.3, and release 2.4's functional SDC:
+one layout, signed off with ``cclk`` at 1.11 GHz and at 1.25 GHz, with
+release 2.1's ports, pins, outline, tile clocks, modes and port budgets.
+The README states its sign-off state and names the commit and the run, and
+the run records in ``runs/`` hold the report lines. The port budgets, the
+lane and stream protocols and the registers are in the interface document
+(Voghera-ENC interface).
+
+Release 2.4
+-----------
+
+For the chip, against release 2.3:
+
+* the functional SDC files give the clock pins that carry the lane clocks'
+  duty uncertainty (175 ps of setup) the 10 ps hold uncertainty as well,
+  one more line for each lane, so that every clock uncertainty on a pin
+  names both setup and hold;
+* the GDS, the LEF, the netlist, the Liberty models, the pin order and the
+  shift-mode SDC files are release 2.3's byte for byte, and the SPEF files
+  differ in their date line alone, so every figure below that names
+  release 2.3 holds for release 2.4.
 
 Releases 2.2 and 2.3
 --------------------

@@ -10,15 +10,29 @@ behind a 32-bit AHB-Lite slave. It is one flat ASAP7 block, `voghera_enc`,
 with eight SRAM macros and `TRANSFORM_WIDTH` = 2, closed at SS (0.63 V,
 100 C) at two grades of the core clock: 1.25 GHz and 1.11 GHz.
 
-![Layout of release 2.3: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
+![Layout of releases 2.3 and 2.4: SRAM macros, placed cells and the cclk trunk, with the power grid and signal wiring hidden; written by make picture](runs/voghera_enc_layout.png)
 
-This is **release 2.3**, a new layout with the lane reset's order mended,
-and both levels pass their whole sign-off runs with the release bars,
-from a clean checkout of commit 3c3854d: SIGNOFF PASS `voghera_enc_1250`
-(setup +28.0 ps, hold +9.0 ps) and SIGNOFF PASS `voghera_enc` (setup
-+122.5 ps, hold +9.0 ps), with every other step of `make signoff` passing
-(runs/release_2_3.rst). The views and how to use them are in the
+This is **release 2.4**, release 2.3's layout with every clock
+uncertainty on a pin naming both setup and hold, and both levels pass
+their whole sign-off runs with the release bars, from a clean checkout of
+commit ad3cc38: SIGNOFF PASS `voghera_enc_1250` (setup +28.0 ps, hold
++9.0 ps) and SIGNOFF PASS `voghera_enc` (setup +122.5 ps, hold +9.0 ps),
+with every other step of `make signoff` passing (runs/release_2_4.rst). The views and how to use them are in the
 integration notes (doc/integration.rst).
+
+## Release 2.4
+
+- The functional constraints give the pins that carry the lane clocks'
+  duty uncertainty (175 ps of setup on the clock pins of 666 registers
+  and clock gates) the clocks' 10 ps of hold uncertainty as well, so that
+  every clock uncertainty on a pin names both sides; the hand-off SDC
+  files carry both. Hold repair's wider margin on the SRAM clock pins
+  comes with each pin's setup uncertainty beside it.
+- The timer used here already gave those pins their clock's value for the
+  side left out, so the flow rebuilds release 2.3's layout byte for byte,
+  and every figure of the sign-off runs and the project's checks is the
+  same. Against release 2.3 only the functional SDC files of the hand-off
+  change (runs/release_2_4.rst).
 
 ## Release 2.3
 
@@ -130,6 +144,7 @@ change is a patch or a stage on the previous release's database.
 
 | Release | Change | Commit | Command | Release run |
 |---|---|---|---|---|
+| 2.4 | both sides of every pin clock uncertainty, functional SDC only | ad3cc38 | `make signoff SIGNOFF_FLAGS=--release` | runs/release_2_4.rst |
 | 2.3 | lane reset order, every layer | 3c3854d | `make signoff SIGNOFF_FLAGS=--release` | runs/release_2_3.rst |
 | 2.2 | reset assertion, 0-bit tiles, lane clock duty, every layer | c159acf | `make signoff` | runs/release_2_2.rst (runs with `--record`) |
 | 2.1 | 1.25 GHz grade beside 1.11 GHz, every layer | 3c2516b | `make signoff` | runs/release_2_1.rst |
@@ -140,21 +155,24 @@ change is a patch or a stage on the previous release's database.
 | 1.1 | functional ECO, `DROPPED_TILES0/1` | 11a8a45 | `make signoff-eco1` | runs/release_1_1.rst (3f5efc5) |
 | 1.0 | first tape-out | 11a8a45 | `make signoff-base` | runs/release.rst (48191ad) |
 
-The builds of earlier releases were not run again for release 2.3; release
+The builds of earlier releases were not run again for release 2.4; release
 2.2 had no run from a clean checkout.
 The integration notes give what each release changed for the chip.
 
 ## Targets
 
-"Release" is the release run of release 2.3 (runs/release_2_3.rst), with
+"Release" is the release run of release 2.4 (runs/release_2_4.rst), with
 the whole run of each level; "checks" is the project's own checks inside
 it, with the 1.11 GHz run's extracted parasitics and the period-dependent
 checks at both grades, and "hand-off" the view checks of that run. Release
 2.1's column repeats its release run (runs/release_2_1.rst). The release
 run's figures equal those of the whole runs with `--record` of both levels
-on the same layout (commit 42ac64a), which its record check compared.
+on the same layout (commit 42ac64a), which its record check compared. The
+DRC seeds and `make clock-cells` ran on release 2.3's DEF and GDS, which
+release 2.4's equal byte for byte (runs/release_2_3.rst); they were not run
+again.
 
-| Target | Limit | Release 2.3, 1.25 GHz | Release 2.3, 1.11 GHz | Release 2.1, 1.25 / 1.11 GHz | Run |
+| Target | Limit | Release 2.4, 1.25 GHz | Release 2.4, 1.11 GHz | Release 2.1, 1.25 / 1.11 GHz | Run |
 |---|---|---|---|---|---|
 | Power, whole workload, func at TT | at most 27 mW | 24.624 mW | 23.752 mW | 24.793 / 23.905 mW | release `goals` |
 | Power outside the SRAM macros | at most 11.5 mW | 10.949 mW | 10.159 mW | 11.120 / 10.314 mW | release `goals` |
@@ -218,6 +236,10 @@ Open, each with its record:
   12 sources, which the test program must mask (runs/release_2_3.rst).
 - DRC: the 13 windows that no draw among seeds 1 to 100 reaches were not
   checked (runs/release_2_3.rst).
+- No check of the project or of the sign-off command finds a clock
+  uncertainty on a pin that names one side alone: the timer used here
+  gives that pin its clock's value for the other side, so release 2.3's
+  one-sided pins showed in no figure (runs/release_2_4.rst).
 - The unused spare cells' stuck-at faults cannot be tested: their inputs
   are tied and their outputs open (doc/integration.rst).
 - The timing models' reset and credit arcs hold no clock insertion, so they
