@@ -268,10 +268,9 @@ self-check, the unit benches, the sign-off command's lock, design, bench,
 coverage and mutant checks, the bench's property checkers with their
 planted mutants, the flow through placement with the floorplan and scan
 check, equivalence of the placed netlist with the RTL, and the sign-off
-command's early run on the placed design: 8 steps, all passed, in 484 s on
-a fresh clone of 3c3854d (release 2.3's design and flow) with an empty
-HOME and FLOW_HOME unset (function took 286 s, while the release run
-shared the machine).
+command's early run on the placed design: 8 steps, all passed, in 462 s on
+a fresh clone of 511a772 (release 2.4's design and flow) with an empty
+HOME and FLOW_HOME unset.
 
 | Target | Result |
 |---|---|
